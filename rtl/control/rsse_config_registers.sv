@@ -59,7 +59,7 @@ module rsse_config_registers
   logic [7:0]  tap_offset;
 
   assign beat_position = beat_count[8:0];
-  assign tap_waiting = pending && (tap_flags != '0);
+  assign tap_waiting = tap_flags != '0;
   assign boundary = advance && (beat_count[3:0] == 4'd15);
   assign tap_offset = access_address - ADDRESS_TAP;
 
@@ -209,6 +209,7 @@ module rsse_config_registers
   always_ff @(posedge core_clk) begin
     if (!core_reset) begin
       assert (!pending || started);
+      assert (adaptation_hold || !tap_waiting);
       assert (!(access && (write_tap != '0) && !adaptation_hold));
       assert (!(access && write_ctrl && adaptation_hold && !access_data[1] && tap_waiting));
       assert (!(apply_immediate && apply_boundary));

@@ -126,9 +126,6 @@ module rsse_ring_node (
           if (!core_active) begin
             out_data <= reset_header;
             out_valid <= 1'b1;
-            if (!request_write) begin
-              request_data <= '0;
-            end
             state <= SENDING;
           end else if (!acknowledge_seen) begin
             request <= 1'b1;
@@ -140,9 +137,6 @@ module rsse_ring_node (
             request <= 1'b0;
             out_data <= reset_header;
             out_valid <= 1'b1;
-            if (!request_write) begin
-              request_data <= '0;
-            end
             state <= SENDING;
           end else if (acknowledge_seen) begin
             request <= 1'b0;

@@ -58,4 +58,13 @@ module rsse_working_set
     end
   end
 
+  // a tap load and an lms update never meet on one tap
+  always_ff @(posedge core_clk) begin
+    if (!core_reset) begin
+      for (int k = 1; k <= TAPS; k++) begin
+        assert (!(apply_now && tap_flags[k] && boundary && !adaptation_hold));
+      end
+    end
+  end
+
 endmodule
