@@ -198,7 +198,7 @@ All registers are in the core domain and 16 bits wide. Unused bits read as zero 
      - ``STATUS``
      - read
      - 0
-     - bit 0: an apply is pending; bit 1: a flagged tap waits for the apply
+     - bit 0: an apply is pending; bit 1: the written flag of at least one tap is set
    * - 0x05
      - ``APPLY_BEAT``
      - read
@@ -253,7 +253,8 @@ synchronizer.
 
 A core reset returns the whole core domain to its reset state: data path, configuration and status registers. The
 next accepted beat is beat 0 of a new stream, and window 0's lead-in is zero again. ``sym_out_valid`` is low and
-``echo_err_data`` zero from the assertion of the reset until the outputs of the new stream appear. The ring node keeps
+``echo_err_data`` zero from the first rising edge of ``core_clk`` after the assertion of the reset until the
+outputs of the new stream appear. The ring node keeps
 forwarding frames, and a request to a core register that is in flight or arrives during the core reset is answered
 with status 1. After the release the core side of the handshake waits until it sees the ring side's request low
 before it accepts a request, so that a request answered with status 1 is never performed.

@@ -106,7 +106,7 @@ Step ``j`` of a window, with sample ``y(n)``, runs as follows for every state ``
 
 1. Postcursor estimate and residual of the predecessor:
    ``p_w = sum over k = 1 to TAPS of h(k) a_w(n - k)`` and ``r_w = Y(n) - p_w``.
-   ``|r_w|`` stays below 25,088, so 16 bits hold it without saturation.
+   ``|r_w|`` is at most 25,088 (at ``TAPS`` = 16), so 16 bits hold it without saturation.
 2. Slicing within the branch subset ``b = s[0]``. For ``b = 0`` the symbol is ``x = +1`` if ``r_w + G >= 0``,
    else ``x = -3``. For ``b = 1`` it is ``x = +3`` if ``r_w - G >= 0``, else ``x = -1``.
 3. Slicer error ``e = r_w - G x`` (below 28,158 in magnitude) and branch metric
@@ -177,8 +177,8 @@ Block ``b`` is the 96 symbols ``96b`` to ``96b + 95``, which are the kept symbol
 - the error ``E(n) = Y(n) - G a(n) - sum over k = 1 to TAPS of h(k) a(n - k)``, 16 bits,
 - the clamped error ``Es(n) = min(2047, max(-2048, E(n)))``,
 - the weighted error ``W(n) = R(n) Es(n)``,
-- the echo error ``min(127, max(-128, W(n) >> 6))``, sent on ``echo_err_data`` while ``CTRL.ENABLE`` is set and
-  zero otherwise.
+- the echo error ``min(127, max(-128, W(n) >> 6))``, sent on ``echo_err_data`` if ``CTRL.ENABLE`` is set in the
+  advance cycle that writes it into the output register, and zero otherwise.
 
 Over the block it sums ``A(k) = sum over n of W(n) a(n - k)`` for every tap, in 25 bits. At boundary
 ``16(b + 20)``, if ``CTRL.HOLD`` is clear at the end of advance cycle ``16(b + 20) - 1``, every working tap is
