@@ -1,0 +1,105 @@
+set mode func
+if {[info exists ::env(SDC_MODE)]} {
+  set mode $::env(SDC_MODE)
+}
+
+# core clock
+set core_period 1066.7
+if {$mode eq "shift"} {
+  set core_period 10000.0
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 32 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# ring clock
+set ring_period 10000.0
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 32 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# test controls
+if {$mode eq "shift"} {
+  # shift mode opens every clock gate and routes the resets around their synchronizers
+  set_case_analysis 1 [get_ports {scan_en scan_mode}]
+  # the tester holds both resets released while it shifts
+  set_case_analysis 1 [get_ports {core_rst_n ring_rst_n}]
+} else {
+  # functional operation holds scan_en and scan_mode low
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the memory has one typical Liberty view for every corner, so it carries the wider derate
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+# late side of the same
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# samples in, west edge
+set_input_delay {*}$core_outside -max 430 [get_ports {sample_in_data[*] sample_in_valid}]
+set_input_delay {*}$core_outside -min 0 [get_ports {sample_in_data[*] sample_in_valid}]
+
+# echo errors out, west edge
+set_output_delay {*}$core_outside -max 480 [get_ports {echo_err_data[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {echo_err_data[*]}]
+
+# symbols out, east edge
+set_output_delay {*}$core_outside -max 535 [get_ports {sym_out_data[*] sym_out_valid}]
+set_output_delay {*}$core_outside -min 0 [get_ports {sym_out_data[*] sym_out_valid}]
+
+# register ring, south edge
+set_input_delay {*}$ring_outside -max 4000 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
+
+# scan chains, south edge
+# chains 0 to 35 shift on core_clk and chain 36 on ring_clk; the tester gets 40% of the period at each end
+set core_chains {}
+for {set chain 0} {$chain < 36} {incr chain} {
+  lappend core_chains $chain
+}
+set core_scan_in [get_ports [lmap chain $core_chains {format "scan_in\[%d\]" $chain}]]
+set core_scan_out [get_ports [lmap chain $core_chains {format "scan_out\[%d\]" $chain}]]
+set core_scan_budget [expr {0.4 * $core_period}]
+set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set ring_scan_budget [expr {0.4 * $ring_period}]
+set_input_delay {*}$ring_outside -max $ring_scan_budget [get_ports {scan_in[36]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[36]}]
+set_output_delay {*}$ring_outside -max $ring_scan_budget [get_ports {scan_out[36]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[36]}]
+
+# ring handshake between core_clk and ring_clk
+# every path between the clocks ends in a two-flop synchronizer or carries data held steady until a synchronized
+# request or acknowledge selects it, so a bound of one core period replaces the unrelated edges
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 1066.7
+# the same bound from the ring side, for the request and the held address and write data
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 1066.7
+# no hold check between unrelated edges; the synchronizers and the held data make it meaningless
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# the same for the other direction
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# resets
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+if {$mode ne "shift"} {
+  # both resets assert asynchronously and are released through a reset synchronizer in each clock domain, so
+  # the raw pins need only a bound
+  set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}] 1066.7
+  # and no removal or hold check against either clock
+  set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+}

@@ -1,0 +1,36 @@
+{
+  "top": "rsse_top",
+  "files": [
+    "rtl/rsse_pkg.sv",
+    "rtl/common/rsse_clock_gate.sv",
+    "rtl/common/rsse_reset_sync.sv",
+    "rtl/common/rsse_sram_128x64.sv",
+    "rtl/common/rsse_sync.sv",
+    "rtl/tile/rsse_tile.sv",
+    "rtl/control/rsse_control.sv",
+    "rtl/top/rsse_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0667, "target_ns": 1.0667},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "rsse_tb",
+    "files": ["sim/ICGx1_ASAP7_75t_R.sv", "sim/fakeregfile_128x64.sv", "tb/rsse_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+case=workload"],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/",
+  "macros": ["fakeregfile_128x64", "rsse_tile"],
+  "platform": "asap7",
+  "flow": {"config": "flow/top/top.mk", "sdc": ["constraints/rsse_top.sdc"]},
+  "goal": {"figure": "bench_symbols_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

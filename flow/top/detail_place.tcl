@@ -1,0 +1,32 @@
+source flow/common/openroad.tcl
+set build $::env(BUILD_DIR)
+
+read_kit_lef sram
+read_lef $::env(TILE_LEF)
+read_kit_liberty SS sram
+read_liberty $::env(TILE_LIB)
+read_db $build/3_1_place_gp.odb
+read_constraints constraints/rsse_top.sdc
+set_kit_rc
+set_kit_dont_use
+
+# electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+write_db $build/3_2_place_dp.odb
+
+# placed timing
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 2
+report_worst_slack -max
+report_worst_slack -min
+report_tns

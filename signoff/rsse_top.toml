@@ -1,0 +1,51 @@
+include = "signoff/rsse_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rsse_top/synth/rsse_top.v"
+odb = "build/rsse_top/final/rsse_top.odb"
+gds = "build/rsse_top/final/rsse_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rsse_top.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsse_top.sdc"]
+vars = { SDC_MODE = "shift" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "rsse_tile"
+lef = "build/rsse_tile/views/rsse_tile.lef"
+gds = "build/rsse_tile/final/rsse_tile.gds"
+lib = { slow = "build/rsse_tile/views/rsse_tile_SS.lib", typical = "build/rsse_tile/views/rsse_tile_TT.lib", fast = "build/rsse_tile/views/rsse_tile_FF.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous pin, released through a reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous pin, released through the ring node's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode routes both resets around their synchronizers, and the tester holds them released while it shifts"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched by the flow after placement; the RTL ties the chain outputs low"
