@@ -7,30 +7,92 @@
     "rtl/common/rsse_sram_128x64.sv",
     "rtl/common/rsse_sync.sv",
     "rtl/tile/rsse_tile.sv",
+    "rtl/tile/rsse_tile_acs.sv",
+    "rtl/tile/rsse_tile_best.sv",
+    "rtl/tile/rsse_tile_branch.sv",
+    "rtl/tile/rsse_tile_coefficients.sv",
+    "rtl/tile/rsse_tile_fold.sv",
+    "rtl/control/rsse_coefficient_broadcast.sv",
+    "rtl/control/rsse_config_registers.sv",
     "rtl/control/rsse_control.sv",
-    "rtl/top/rsse_top.sv"
+    "rtl/control/rsse_error_path.sv",
+    "rtl/control/rsse_handshake_core.sv",
+    "rtl/control/rsse_lms_accumulator.sv",
+    "rtl/control/rsse_ring_node.sv",
+    "rtl/control/rsse_working_set.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0667, "target_ns": 1.0667},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0667,
+      "target_ns": 1.0667
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rsse_tb",
-    "files": ["sim/ICGx1_ASAP7_75t_R.sv", "sim/fakeregfile_128x64.sv", "tb/rsse_tb.sv"],
+    "files": [
+      "sim/ICGx1_ASAP7_75t_R.sv",
+      "sim/fakeregfile_128x64.sv",
+      "tb/rsse_core_checker.sv",
+      "tb/rsse_ring_checker.sv",
+      "tb/rsse_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+case=workload"],
+    "plusargs": [
+      "+test=workload",
+      "+test=pauses",
+      "+test=config",
+      "+test=adapt",
+      "+test=resets",
+      "+test=extremes",
+      "+test=registers +seed=1",
+      "+test=core_reset +seed=2",
+      "+test=ring_reset +seed=3",
+      "+test=both_resets +seed=4"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/",
-  "macros": ["fakeregfile_128x64", "rsse_tile"],
+  "macros": [
+    "fakeregfile_128x64",
+    "rsse_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/top.mk", "sdc": ["constraints/rsse_top.sdc"]},
-  "goal": {"figure": "bench_symbols_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top/top.mk",
+    "sdc": [
+      "constraints/rsse_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -205,17 +205,19 @@ def check_utilization(design, level, free_area, used_area):
 
 
 def check_settings(settings, level):
+    prefix = {"rsse_top": "TOP", "rsse_tile": "TILE"}[level]
     values = {}
     with open(settings) as handle:
         for line in handle:
             match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(\S+)", line)
             if match:
                 values[match.group(1)] = match.group(2)
-    for name, value in values.items():
-        if name.endswith("UTILIZATION") and abs(float(value) - UTILIZATION[level]) > 1e-6:
-            fault(f"setting {name} = {value}, target {UTILIZATION[level]}")
-        if name.endswith("MAX_ROUTING_LAYER") and layer_number(value) != TOP_SIGNAL_LAYER[level]:
-            fault(f"setting {name} = {value}, target M{TOP_SIGNAL_LAYER[level]}")
+    utilization = values.get(f"{prefix}_UTILIZATION")
+    if utilization is None or abs(float(utilization) - UTILIZATION[level]) > 1e-6:
+        fault(f"setting {prefix}_UTILIZATION = {utilization}, target {UTILIZATION[level]}")
+    layers = values.get(f"{prefix}_ROUTING_LAYERS")
+    if layers is not None and layer_number(layers.split("-")[-1]) != TOP_SIGNAL_LAYER[level]:
+        fault(f"setting {prefix}_ROUTING_LAYERS = {layers}, target up to M{TOP_SIGNAL_LAYER[level]}")
 
 
 def check_top(design):

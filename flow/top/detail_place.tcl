@@ -8,6 +8,7 @@ read_liberty $::env(TILE_LIB)
 read_db $build/3_1_place_gp.odb
 read_constraints constraints/rsse_top.sdc
 set_kit_rc
+set_routing_layers -signal $::env(ROUTING_LAYERS)
 set_kit_dont_use
 
 # electrical repair
@@ -20,7 +21,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
-write_db $build/3_2_place_dp.odb
+write_db $build/3_place.odb
 
 # placed timing
 estimate_parasitics -placement

@@ -10,6 +10,7 @@ read_liberty $::env(TILE_LIB)
 read_db $build/2_pdn.odb
 read_constraints constraints/rsse_top.sdc
 set_kit_rc
+set_routing_layers -signal $::env(ROUTING_LAYERS)
 set_kit_dont_use
 
 # placement

@@ -1,0 +1,121 @@
+# Top level rsse_top: synthesis with the tiles and memories as black boxes, floorplan, power grid and placement.
+#
+#   make top-synth       top netlist (build/rsse_top/1_synth.v)
+#   make top-floorplan   scan flops, outline, tiles, memories, taps and pins (2_floorplan.odb)
+#   make top-pdn         power grid up to the M9 bump straps (2_pdn.odb)
+#   make top-gp          global placement, scan chains and the setup checks (3_1_place_gp.odb)
+#   make top-place       port buffers, repair, legal placement and placed timing at SS (3_place.odb)
+#   make top-check       floorplan and scan targets on the placed top
+#   make ci              the checks that run on every landing
+#
+# The tile's views come from the tile flow. Until it has written them, a stand-in with the tile's ports and the
+# planned outline takes their place, and paths into and out of the tiles stay untimed.
+
+TOP := build/rsse_top
+TOP_RTL := rtl/rsse_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/control/*.sv)) \
+  $(sort $(wildcard rtl/top/*.sv))
+TOP_ABC_DELAY ?= 1067
+TOP_UTILIZATION ?= 0.52
+TOP_PLACE_DENSITY ?= 0.60
+TOP_ROUTING_LAYERS ?= M2-M7
+TOP_TILE_WIDTH ?= 71.0
+TOP_TILE_HEIGHT ?= 54.0
+TOP_CPUS ?= 8-11
+TOP_RUN := taskset -c $(TOP_CPUS) $(NICE)
+KIT_SRAM_LIB := $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+
+TILE_VIEW_LEF := $(TILE)/views/rsse_tile.lef
+TILE_VIEW_LIB := $(TILE)/views/rsse_tile_ss.lib
+# The tile flow builds its views, so the top hashes them into its stamps and never remakes them itself.
+ifneq ($(wildcard $(TILE_VIEW_LEF)),)
+TOP_TILE_LEF := $(TILE_VIEW_LEF)
+TOP_TILE_LIB := $(TILE_VIEW_LIB)
+TOP_TILE_ABSTRACT :=
+else
+TOP_TILE_LEF := $(TOP)/abstract/rsse_tile.lef
+TOP_TILE_LIB := $(TOP)/abstract/rsse_tile.lib
+TOP_TILE_ABSTRACT := $(TOP_TILE_LIB)
+endif
+TOP_ENV := BUILD_DIR=$(TOP) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) THREADS=4
+
+.PHONY: top-synth top-floorplan top-pdn top-gp top-place top-check top-clean ci
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-pdn: $(TOP)/2_pdn.odb
+top-gp: $(TOP)/3_1_place_gp.odb
+top-place: $(TOP)/3_place.odb
+
+# tile stand-in
+$(TOP)/stamps/abstract: FORCE
+	$(STAMP) $@ "$(TOOLS) $(TOP_TILE_WIDTH) $(TOP_TILE_HEIGHT)" $(TILE_RTL) flow/top/tile_abstract.py
+
+$(TOP)/abstract/rsse_tile.lef $(TOP)/abstract/rsse_tile.lib &: $(TOP)/stamps/abstract
+	mkdir -p $(TOP)/abstract
+	$(YOSYS) -q -p "read_slang --top rsse_tile $(TILE_RTL); write_json $(TOP)/abstract/rsse_tile_ports.json" > /dev/null
+	python3 flow/top/tile_abstract.py --json $(TOP)/abstract/rsse_tile_ports.json \
+	  --width $(TOP_TILE_WIDTH) --height $(TOP_TILE_HEIGHT) \
+	  --lef $(TOP)/abstract/rsse_tile.lef --lib $(TOP)/abstract/rsse_tile.lib
+
+# synthesis
+$(TOP)/stamps/synth: $(TOP_TILE_ABSTRACT) FORCE
+	$(STAMP) $@ "$(TOOLS) $(TOP_ABC_DELAY) $(TOP_RTL) $(TOP_TILE_LIB)" $(TOP_RTL) $(TOP_TILE_LIB) \
+	  flow/common/kit.tcl flow/common/synth.tcl
+
+$(TOP)/1_synth.v: $(TOP)/stamps/synth $(KIT_LIB_DIR)/unpacked
+	mkdir -p $(TOP)/reports $(TOP)/logs
+	DESIGN=rsse_top OUT_DIR=$(TOP) RTL_FILES="$(TOP_RTL)" BLACKBOX_LIBS="$(KIT_SRAM_LIB) $(TOP_TILE_LIB)" \
+	  ABC_DELAY=$(TOP_ABC_DELAY) $(TOP_RUN) $(YOSYS) -q -l $(TOP)/logs/1_synth.log -c flow/common/synth.tcl > /dev/null
+	cat $(TOP)/reports/1_synth_summary.txt
+
+# floorplan
+$(TOP)/stamps/floorplan: $(TOP)/1_synth.v FORCE
+	$(STAMP) $@ "$(TOOLS) $(TOP_UTILIZATION)" $< $(TOP_TILE_LEF) $(OPENROAD_COMMON) flow/common/scan.tcl \
+	  flow/top/floorplan.tcl
+
+$(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
+	$(TOP_ENV) UTILIZATION=$(TOP_UTILIZATION) \
+	  $(TOP_RUN) $(OPENROAD) -no_init -exit flow/top/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log | grep -E '^floorplan|^scan|Error'
+
+# power grid
+$(TOP)/stamps/pdn: $(TOP)/2_floorplan.odb FORCE
+	$(STAMP) $@ "$(TOOLS)" $< $(OPENROAD_COMMON) flow/top/pdn.tcl
+
+$(TOP)/2_pdn.odb: $(TOP)/stamps/pdn
+	$(TOP_ENV) $(TOP_RUN) $(OPENROAD) -no_init -exit flow/top/pdn.tcl 2>&1 | tee $(TOP)/logs/2_pdn.log | grep -E '^pdn|Error'
+
+# global placement
+$(TOP)/stamps/gp: $(TOP)/2_pdn.odb FORCE
+	$(STAMP) $@ "$(TOOLS) $(TOP_PLACE_DENSITY) $(TOP_ROUTING_LAYERS)" $< $(OPENROAD_COMMON) flow/common/scan.tcl \
+	  flow/common/checks.tcl flow/top/global_place.tcl constraints/rsse_top.sdc
+
+$(TOP)/3_1_place_gp.odb: $(TOP)/stamps/gp
+	$(TOP_ENV) PLACE_DENSITY=$(TOP_PLACE_DENSITY) ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) \
+	  $(TOP_RUN) $(OPENROAD) -no_init -exit flow/top/global_place.tcl 2>&1 | tee $(TOP)/logs/3_1_place_gp.log | grep -E '^scan|^check|Error'
+
+# legal placement
+$(TOP)/stamps/place: $(TOP)/3_1_place_gp.odb FORCE
+	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS)" $< $(OPENROAD_COMMON) flow/top/detail_place.tcl \
+	  constraints/rsse_top.sdc
+
+$(TOP)/3_place.odb: $(TOP)/stamps/place
+	$(TOP_ENV) ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) \
+	  $(TOP_RUN) $(OPENROAD) -no_init -exit flow/top/detail_place.tcl 2>&1 | tee $(TOP)/logs/3_2_place.log | grep -E '^worst|^tns|^Design area|Error'
+
+top-check: $(TOP)/3_place.odb
+	$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py rsse_top $< flow/top/top.mk
+
+top-clean:
+	rm -rf $(TOP)
+
+# checks on every landing
+# Sign-off's design and bench checks at both levels, the tile through global placement with its floorplan
+# check, and each level's constraints held to the limits by the early run.
+ci:
+	signoff run signoff/rsse_top.toml --only lock,design,bench
+	signoff run signoff/rsse_tile.toml --only lock,design,bench
+	$(MAKE) tile-gp
+	$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py rsse_tile $(TILE)/3_1_place_gp.odb Makefile
+	signoff run signoff/rsse_tile.toml --early $(TILE)/3_1_place_gp.odb
+	$(MAKE) top-gp
+	$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py rsse_top $(TOP)/3_1_place_gp.odb flow/top/top.mk
+	signoff run signoff/rsse_top.toml --early $(TOP)/3_1_place_gp.odb
