@@ -43,6 +43,7 @@ module rsse_config_registers
 
   logic [31:0] beat_count;
   logic        started;
+  logic        last_phase;
   logic        pending;
   logic [15:0] apply_beat;
   logic [15:0] beat_high;
@@ -60,7 +61,7 @@ module rsse_config_registers
 
   assign beat_position = beat_count[8:0];
   assign tap_waiting = tap_flags != '0;
-  assign boundary = advance && (beat_count[3:0] == 4'd15);
+  assign boundary = advance && last_phase;
   assign tap_offset = access_address - ADDRESS_TAP;
 
   // decode
@@ -141,6 +142,7 @@ module rsse_config_registers
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       started <= 1'b0;
+      last_phase <= 1'b0;
       pending <= 1'b0;
       apply_beat <= '0;
       beat_count <= '0;
@@ -148,6 +150,7 @@ module rsse_config_registers
     end else begin
       if (advance) begin
         started <= 1'b1;
+        last_phase <= beat_count[3:0] == 4'd14;
         beat_count <= beat_count + 32'd1;
       end
       if (access && write_apply && !apply_immediate) begin
@@ -209,6 +212,7 @@ module rsse_config_registers
   always_ff @(posedge core_clk) begin
     if (!core_reset) begin
       assert (!pending || started);
+      assert (last_phase == (beat_count[3:0] == 4'd15));
       assert (adaptation_hold || !tap_waiting);
       assert (!(access && (write_tap != '0) && !adaptation_hold));
       assert (!(access && write_ctrl && adaptation_hold && !access_data[1] && tap_waiting));

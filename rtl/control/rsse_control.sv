@@ -167,7 +167,6 @@ module rsse_control
     .core_reset(core_reset),
     .advance(advance),
     .beat_position(beat_position),
-    .load_coefficients(beat_position[3:0] == 4'd0),
     .coefficients(coefficients),
     .echo_enable(echo_enable),
     .line_symbols(line_symbols),

@@ -12,7 +12,6 @@ module rsse_error_path
   input  logic                   core_reset,
   input  logic                   advance,
   input  logic [8:0]             beat_position,
-  input  logic                   load_coefficients,
   input  logic [TAPS:0][9:0]     coefficients,
   input  logic                   echo_enable,
   input  logic [35:0]            line_symbols,
@@ -25,6 +24,7 @@ module rsse_error_path
 
   // a window entry is {valid, code}; entry q holds symbol 6 * newest + 5 - q
   logic                   live;
+  logic                   load_coefficients;
   logic [WINDOW-1:0][2:0] window;
   logic [2:0][5:0][3:0]   reliability;
   logic [5:0][7:0]        samples;
@@ -97,7 +97,15 @@ module rsse_error_path
 
   assign symbol_window = window;
 
-  // error coefficient set, a copy of the set in place at the boundary
+  // error coefficient set, a copy of the set in place at the boundary, taken in the boundary's first advance cycle
+  always_ff @(posedge datapath_clk) begin
+    if (core_reset) begin
+      load_coefficients <= 1'b1;
+    end else begin
+      load_coefficients <= beat_position[3:0] == 4'd15;
+    end
+  end
+
   always_ff @(posedge datapath_clk) begin
     if (load_coefficients) begin
       main_single <= {6'd0, coefficients[0]};

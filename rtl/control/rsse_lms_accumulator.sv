@@ -16,23 +16,26 @@ module rsse_lms_accumulator
 );
 
   // the weighted errors belong to the beat three slots behind the newest in the window
-  localparam int OFFSET = 18;
+  localparam int POSITION = 18;
+  localparam int OPERANDS = 13;
+  localparam logic [20:0] OFFSET = 21'(-(6 * 131072));
 
-  logic [5:0][20:0]            single;
-  logic [5:0][20:0]            triple;
-  logic [TAPS:1][5:0][20:0]    terms;
-  logic [TAPS:1][5:0]          carries;
-  logic [TAPS:1][20:0]         beat_sum_next;
-  logic [TAPS:1][20:0]         beat_sum;
-  logic [TAPS:1][24:0]         accumulator;
-  logic [TAPS:1][24:0]         shifted;
-  logic [TAPS:1][18:0]         increment_next;
+  logic [5:0][17:0]                  single;
+  logic [TAPS:1][5:0][17:0]          terms;
+  logic [TAPS:1][5:0]                carries;
+  logic [TAPS:1][OPERANDS-1:0][20:0] operands;
+  logic [TAPS:1][20:0]               beat_sum_next;
+  logic [TAPS:1][20:0]               beat_sum;
+  logic [TAPS:1][24:0]               accumulator;
+  logic [TAPS:1][24:0]               shifted;
+  logic [TAPS:1][18:0]               increment_next;
+  logic                              restart;
 
-  // W(n) * a(n - k) as a magnitude, inverted for a negative symbol, and its carry
-  function automatic logic [21:0] product(input logic [2:0] symbol,
-                                          input logic [20:0] single_value,
-                                          input logic [20:0] triple_value);
-    logic [20:0] magnitude;
+  // W(n) * a(n - k) is the returned term plus its carry; a negative symbol inverts the magnitude
+  function automatic logic [18:0] product(input logic [2:0] symbol,
+                                          input logic [17:0] single_value,
+                                          input logic [17:0] triple_value);
+    logic [17:0] magnitude;
     magnitude = (symbol[1] == symbol[0]) ? triple_value : single_value;
     if (!symbol[2]) begin
       product = '0;
@@ -43,22 +46,35 @@ module rsse_lms_accumulator
     end
   endfunction
 
-  // beat sums
+  // the first beat of a block reaches the accumulators in phase 5
+  always_ff @(posedge datapath_clk) begin
+    if (core_reset) begin
+      restart <= 1'b0;
+    end else begin
+      restart <= phase == 4'd4;
+    end
+  end
+
+  // beat sums, every term with its sign bit inverted and the offset restoring the sum
   always_comb begin
     for (int i = 0; i < 6; i++) begin
-      single[i] = {{5{weighted_error[i][15]}}, weighted_error[i]};
-      triple[i] = {{3{weighted_error_triple[i][17]}}, weighted_error_triple[i]};
+      single[i] = {{2{weighted_error[i][15]}}, weighted_error[i]};
     end
     for (int k = 1; k <= TAPS; k++) begin
-      beat_sum_next[k] = '0;
       for (int i = 0; i < 6; i++) begin
-        {carries[k][i], terms[k][i]} = product(symbol_window[OFFSET+5-i+k], single[i], triple[i]);
-        beat_sum_next[k] = beat_sum_next[k] + terms[k][i] + {20'd0, carries[k][i]};
+        {carries[k][i], terms[k][i]} = product(symbol_window[POSITION+5-i+k], single[i], weighted_error_triple[i]);
+        operands[k][i] = {3'd0, !terms[k][i][17], terms[k][i][16:0]};
+        operands[k][6+i] = {20'd0, carries[k][i]};
+      end
+      operands[k][12] = OFFSET;
+      beat_sum_next[k] = '0;
+      for (int j = 0; j < OPERANDS; j++) begin
+        beat_sum_next[k] = beat_sum_next[k] + operands[k][j];
       end
     end
   end
 
-  // block sums, restarted with the first beat of each block
+  // block sums
   always_ff @(posedge datapath_clk) begin
     if (core_reset) begin
       beat_sum <= '0;
@@ -66,7 +82,7 @@ module rsse_lms_accumulator
     end else begin
       beat_sum <= beat_sum_next;
       for (int k = 1; k <= TAPS; k++) begin
-        if (phase == 4'd5) begin
+        if (restart) begin
           accumulator[k] <= {{4{beat_sum[k][20]}}, beat_sum[k]};
         end else begin
           accumulator[k] <= accumulator[k] + {{4{beat_sum[k][20]}}, beat_sum[k]};
@@ -92,7 +108,7 @@ module rsse_lms_accumulator
   always_ff @(posedge datapath_clk) begin
     if (core_reset) begin
       increments <= '0;
-    end else if (phase == 4'd5) begin
+    end else if (restart) begin
       increments <= increment_next;
     end
   end
