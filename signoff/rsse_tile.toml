@@ -21,7 +21,13 @@ name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
 [[timing.port]]
+name = "advance_in"
+input_pct = [3, 33]
+
+[[timing.port]]
 name = "*"
+input_pct = [3, 60]
+output_pct = [0, 60]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
