@@ -1,0 +1,19 @@
+source flow/common/openroad.tcl
+set build $::env(BUILD_DIR)
+set corner $::env(CORNER)
+set views $build/views
+
+# One corner a session: with several loaded, the fast model would take the slow clock to output.
+read_kit_liberty $corner
+read_db $build/3_place.odb
+set ::timing_view 1
+read_constraints constraints/rsse_tile.sdc
+set_kit_rc
+estimate_parasitics -placement
+
+file mkdir $views
+set name rsse_tile_[string tolower $corner]
+write_timing_model -library_name $name -cell_name rsse_tile $views/$name.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/rsse_tile.lef
+}
