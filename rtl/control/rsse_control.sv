@@ -21,7 +21,7 @@ module rsse_control
 );
 
   localparam int HISTORY_BEATS = (TAPS + 5) / 6;
-  localparam int WINDOW = 6 * (HISTORY_BEATS + 4);
+  localparam int WINDOW = 6 * (HISTORY_BEATS + 5);
 
   logic                   datapath_clk;
 
@@ -55,8 +55,7 @@ module rsse_control
 
   logic [WINDOW-1:0][2:0] symbol_window;
   logic [5:0][15:0]       weighted_error;
-  logic [5:0][17:0]       weighted_error_triple;
-  logic [TAPS:1][18:0]    increments;
+  logic [TAPS:1][17:0]    adapted_taps;
 
   // datapath clock
   rsse_clock_gate u_datapath_gate (
@@ -136,7 +135,7 @@ module rsse_control
     .shadow_main(shadow_main),
     .shadow_step(shadow_step),
     .shadow_taps(shadow_taps),
-    .increments(increments),
+    .adapted_taps(adapted_taps),
     .main_level(main_level),
     .step_shift(step_shift),
     .working_taps(working_taps)
@@ -173,7 +172,6 @@ module rsse_control
     .line_samples(line_samples),
     .symbol_window(symbol_window),
     .weighted_error(weighted_error),
-    .weighted_error_triple(weighted_error_triple),
     .echo_err_data(echo_err_data)
   );
 
@@ -184,8 +182,8 @@ module rsse_control
     .step_shift(step_shift),
     .symbol_window(symbol_window),
     .weighted_error(weighted_error),
-    .weighted_error_triple(weighted_error_triple),
-    .increments(increments)
+    .working_taps(working_taps),
+    .adapted_taps(adapted_taps)
   );
 
 endmodule

@@ -2,9 +2,8 @@ module rsse_error_path
   import rsse_pkg::*;
 #(
   localparam int HISTORY_BEATS = (TAPS + 5) / 6,
-  localparam int WINDOW = 6 * (HISTORY_BEATS + 4),
-  localparam int TERMS = TAPS + 2,
-  localparam int GROUP = (TERMS + 2) / 3
+  localparam int WINDOW = 6 * (HISTORY_BEATS + 5),
+  localparam int OPERANDS = 2 * TAPS + 4
 )
 (
   input  logic                   datapath_clk,
@@ -18,11 +17,10 @@ module rsse_error_path
   input  logic [47:0]            line_samples,
   output logic [WINDOW-1:0][2:0] symbol_window,
   output logic [5:0][15:0]       weighted_error,
-  output logic [5:0][17:0]       weighted_error_triple,
   output logic [47:0]            echo_err_data
 );
 
-  // a window entry is {valid, code}; entry q holds symbol 6 * newest + 5 - q
+  // a window entry is {valid, negative, magnitude three}; entry q holds symbol 6 * newest + 5 - q
   logic                   live;
   logic                   load_coefficients;
   logic [WINDOW-1:0][2:0] window;
@@ -32,35 +30,51 @@ module rsse_error_path
   logic                   valid_partial;
   logic                   valid_error;
 
-  logic [15:0]            main_single;
-  logic [15:0]            main_triple;
-  logic [TAPS:1][15:0]    tap_single;
-  logic [TAPS:1][15:0]    tap_triple;
+  logic [12:0]            main_single;
+  logic [12:0]            main_triple;
+  logic [TAPS:1][11:0]    tap_single;
+  logic [TAPS:1][11:0]    tap_triple;
 
-  logic [5:0][TERMS-1:0][15:0] terms;
-  logic [5:0][TERMS-1:0]       carries;
-  logic [5:0][2:0][15:0]       partial_next;
-  logic [5:0][2:0][15:0]       partial;
-  logic [5:0][15:0]            error_next;
-  logic [5:0][11:0]            clamped_next;
-  logic [5:0][11:0]            clamped;
-  logic [5:0][5:0]             reliability_triple;
-  logic [5:0][15:0]            weighted_next;
-  logic [5:0][17:0]            weighted_triple_next;
-  logic [5:0][7:0]             echo_next;
+  logic [5:0][12:0]               main_term;
+  logic [5:0][TAPS:1][11:0]       tap_terms;
+  logic [5:0][TAPS:0]             carries;
+  logic [5:0][OPERANDS-1:0][15:0] operands;
+  logic [5:0][15:0]               sum_next;
+  logic [5:0][15:0]               carry_next;
+  logic [5:0][15:0]               error_sum;
+  logic [5:0][15:0]               error_carry;
+  logic [5:0][15:0]               error_next;
+  logic [5:0][11:0]               clamped_next;
+  logic [5:0][11:0]               clamped;
+  logic [5:0][15:0]               weighted_next;
+  logic [5:0][7:0]                echo_next;
 
-  // -value * a(n) as a magnitude, inverted for a positive symbol, and its carry
-  function automatic logic [16:0] negated_product(input logic [2:0] symbol,
-                                                  input logic [15:0] single,
-                                                  input logic [15:0] triple);
-    logic [15:0] magnitude;
-    magnitude = (symbol[1] == symbol[0]) ? triple : single;
+  // -value * a(n) is the returned term plus its carry, so a positive symbol inverts the magnitude
+  function automatic logic [13:0] main_product(input logic [2:0] symbol,
+                                               input logic [12:0] single,
+                                               input logic [12:0] triple);
+    logic [12:0] magnitude;
+    magnitude = symbol[0] ? triple : single;
     if (!symbol[2]) begin
-      negated_product = '0;
-    end else if (symbol[1]) begin
-      negated_product = {1'b1, ~magnitude};
+      main_product = '0;
+    end else if (!symbol[1]) begin
+      main_product = {1'b1, ~magnitude};
     end else begin
-      negated_product = {1'b0, magnitude};
+      main_product = {1'b0, magnitude};
+    end
+  endfunction
+
+  function automatic logic [12:0] tap_product(input logic [2:0] symbol,
+                                              input logic [11:0] single,
+                                              input logic [11:0] triple);
+    logic [11:0] magnitude;
+    magnitude = symbol[0] ? triple : single;
+    if (!symbol[2]) begin
+      tap_product = '0;
+    end else if (!symbol[1]) begin
+      tap_product = {1'b1, ~magnitude};
+    end else begin
+      tap_product = {1'b0, magnitude};
     end
   endfunction
 
@@ -85,7 +99,9 @@ module rsse_error_path
         window[q] <= window[q-6];
       end
       for (int i = 0; i < 6; i++) begin
-        window[5-i] <= live ? {1'b1, line_symbols[6*i +: 2]} : 3'b000;
+        window[5-i][2] <= live;
+        window[5-i][1] <= live && !line_symbols[6*i+1];
+        window[5-i][0] <= live && (line_symbols[6*i+1] == line_symbols[6*i]);
         reliability[0][i] <= live ? line_symbols[6*i+2 +: 4] : 4'd0;
         samples[i] <= live ? line_samples[8*i +: 8] : 8'd0;
       end
@@ -108,43 +124,56 @@ module rsse_error_path
 
   always_ff @(posedge datapath_clk) begin
     if (load_coefficients) begin
-      main_single <= {6'd0, coefficients[0]};
-      main_triple <= {6'd0, coefficients[0]} + {5'd0, coefficients[0], 1'b0};
+      main_single <= {3'd0, coefficients[0]};
+      main_triple <= {3'd0, coefficients[0]} + {2'd0, coefficients[0], 1'b0};
       for (int k = 1; k <= TAPS; k++) begin
-        tap_single[k] <= {{6{coefficients[k][9]}}, coefficients[k]};
-        tap_triple[k] <= {{6{coefficients[k][9]}}, coefficients[k]} + {{5{coefficients[k][9]}}, coefficients[k], 1'b0};
+        tap_single[k] <= {{2{coefficients[k][9]}}, coefficients[k]};
+        tap_triple[k] <= {{2{coefficients[k][9]}}, coefficients[k]} + {coefficients[k][9], coefficients[k], 1'b0};
       end
     end
   end
 
-  // error terms and partial sums
+  // error terms with their sign bits inverted, so that every operand is unsigned; the offset restores the sum
+  localparam logic [15:0] OFFSET = 16'(-(512 + 4096 + TAPS * 2048));
+
   always_comb begin
     for (int i = 0; i < 6; i++) begin
-      terms[i][0] = {{6{samples[i][7]}}, samples[i], 2'b00};
-      carries[i][0] = 1'b0;
-      {carries[i][1], terms[i][1]} = negated_product(window[5-i], main_single, main_triple);
+      {carries[i][0], main_term[i]} = main_product(window[5-i], main_single, main_triple);
       for (int k = 1; k <= TAPS; k++) begin
-        {carries[i][k+1], terms[i][k+1]} = negated_product(window[5-i+k], tap_single[k], tap_triple[k]);
+        {carries[i][k], tap_terms[i][k]} = tap_product(window[5-i+k], tap_single[k], tap_triple[k]);
       end
-      for (int g = 0; g < 3; g++) begin
-        partial_next[i][g] = '0;
-        for (int j = g * GROUP; j < (g + 1) * GROUP; j++) begin
-          if (j < TERMS) begin
-            partial_next[i][g] = partial_next[i][g] + terms[i][j] + {15'd0, carries[i][j]};
-          end
-        end
+      operands[i][0] = {6'd0, !samples[i][7], samples[i][6:0], 2'b00};
+      operands[i][1] = {3'd0, !main_term[i][12], main_term[i][11:0]};
+      for (int k = 1; k <= TAPS; k++) begin
+        operands[i][1+k] = {4'd0, !tap_terms[i][k][11], tap_terms[i][k][10:0]};
       end
+      for (int k = 0; k <= TAPS; k++) begin
+        operands[i][TAPS+2+k] = {15'd0, carries[i][k]};
+      end
+      operands[i][2*TAPS+3] = OFFSET;
     end
+  end
+
+  for (genvar i = 0; i < 6; i++) begin : lane
+    rsse_carry_save_tree #(
+      .COUNT(OPERANDS),
+      .WIDTH(16)
+    ) u_tree (
+      .operands(operands[i]),
+      .sum(sum_next[i]),
+      .carry(carry_next[i])
+    );
   end
 
   always_ff @(posedge datapath_clk) begin
-    partial <= partial_next;
+    error_sum <= sum_next;
+    error_carry <= carry_next;
   end
 
   // error and clamp
   always_comb begin
     for (int i = 0; i < 6; i++) begin
-      error_next[i] = partial[i][0] + partial[i][1] + partial[i][2];
+      error_next[i] = error_sum[i] + error_carry[i];
       if ($signed(error_next[i]) > 16'sd2047) begin
         clamped_next[i] = 12'h7ff;
       end else if ($signed(error_next[i]) < -16'sd2048) begin
@@ -172,9 +201,7 @@ module rsse_error_path
   // weighted error and echo error
   always_comb begin
     for (int i = 0; i < 6; i++) begin
-      reliability_triple[i] = {2'd0, reliability[2][i]} + {1'b0, reliability[2][i], 1'b0};
       weighted_next[i] = $signed({12'd0, reliability[2][i]}) * $signed({{4{clamped[i][11]}}, clamped[i]});
-      weighted_triple_next[i] = $signed({12'd0, reliability_triple[i]}) * $signed({{6{clamped[i][11]}}, clamped[i]});
       if ($signed(weighted_next[i][15:6]) > 10'sd127) begin
         echo_next[i] = 8'h7f;
       end else if ($signed(weighted_next[i][15:6]) < -10'sd128) begin
@@ -187,7 +214,6 @@ module rsse_error_path
 
   always_ff @(posedge datapath_clk) begin
     weighted_error <= weighted_next;
-    weighted_error_triple <= weighted_triple_next;
   end
 
   // the port register runs on the free clock so that it is zero in every frozen cycle

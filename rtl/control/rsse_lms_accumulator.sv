@@ -2,7 +2,7 @@ module rsse_lms_accumulator
   import rsse_pkg::*;
 #(
   localparam int HISTORY_BEATS = (TAPS + 5) / 6,
-  localparam int WINDOW = 6 * (HISTORY_BEATS + 4)
+  localparam int WINDOW = 6 * (HISTORY_BEATS + 5)
 )
 (
   input  logic                   datapath_clk,
@@ -11,97 +11,116 @@ module rsse_lms_accumulator
   input  logic [3:0]             step_shift,
   input  logic [WINDOW-1:0][2:0] symbol_window,
   input  logic [5:0][15:0]       weighted_error,
-  input  logic [5:0][17:0]       weighted_error_triple,
-  output logic [TAPS:1][18:0]    increments
+  input  logic [TAPS:1][17:0]    working_taps,
+  output logic [TAPS:1][17:0]    adapted_taps
 );
 
-  // the weighted errors belong to the beat three slots behind the newest in the window
-  localparam int POSITION = 18;
+  // the beat of the term stage is four slots behind the newest in the window
+  localparam int POSITION = 24;
   localparam int OPERANDS = 13;
-  localparam logic [20:0] OFFSET = 21'(-(6 * 131072));
+  localparam logic [24:0] OFFSET = 25'(-(6 * 131072));
 
   logic [5:0][17:0]                  single;
+  logic [5:0][17:0]                  triple;
   logic [TAPS:1][5:0][17:0]          terms;
   logic [TAPS:1][5:0]                carries;
-  logic [TAPS:1][OPERANDS-1:0][20:0] operands;
-  logic [TAPS:1][20:0]               beat_sum_next;
-  logic [TAPS:1][20:0]               beat_sum;
+  logic [TAPS:1][OPERANDS-1:0][24:0] operands;
+  logic [TAPS:1][24:0]               sum_next;
+  logic [TAPS:1][24:0]               carry_next;
+  logic [TAPS:1][24:0]               beat_sum;
+  logic [TAPS:1][24:0]               beat_carry;
   logic [TAPS:1][24:0]               accumulator;
-  logic [TAPS:1][24:0]               shifted;
-  logic [TAPS:1][18:0]               increment_next;
+  logic [TAPS:1][24:0]               increments;
+  logic [TAPS:1][24:0]               coarse;
+  logic [TAPS:1][24:0]               fine;
+  logic [TAPS:1][18:0]               limited;
+  logic [TAPS:1][19:0]               updated;
   logic                              restart;
+  logic                              refine;
 
-  // W(n) * a(n - k) is the returned term plus its carry; a negative symbol inverts the magnitude
+  // W(n) * a(n - k) is the returned term plus its carry, so a negative symbol inverts the magnitude
   function automatic logic [18:0] product(input logic [2:0] symbol,
                                           input logic [17:0] single_value,
                                           input logic [17:0] triple_value);
     logic [17:0] magnitude;
-    magnitude = (symbol[1] == symbol[0]) ? triple_value : single_value;
+    magnitude = symbol[0] ? triple_value : single_value;
     if (!symbol[2]) begin
       product = '0;
     end else if (symbol[1]) begin
-      product = {1'b0, magnitude};
-    end else begin
       product = {1'b1, ~magnitude};
+    end else begin
+      product = {1'b0, magnitude};
     end
   endfunction
 
-  // the first beat of a block reaches the accumulators in phase 5
+  // single and triple weighted errors
   always_ff @(posedge datapath_clk) begin
-    if (core_reset) begin
-      restart <= 1'b0;
-    end else begin
-      restart <= phase == 4'd4;
+    for (int i = 0; i < 6; i++) begin
+      single[i] <= {{2{weighted_error[i][15]}}, weighted_error[i]};
+      triple[i] <= {{2{weighted_error[i][15]}}, weighted_error[i]} + {weighted_error[i][15], weighted_error[i], 1'b0};
     end
   end
 
-  // beat sums, every term with its sign bit inverted and the offset restoring the sum
+  // beat sums in carry-save form at the accumulator's width, every term with its sign bit inverted and the offset
+  // restoring the sum
   always_comb begin
-    for (int i = 0; i < 6; i++) begin
-      single[i] = {{2{weighted_error[i][15]}}, weighted_error[i]};
-    end
     for (int k = 1; k <= TAPS; k++) begin
       for (int i = 0; i < 6; i++) begin
-        {carries[k][i], terms[k][i]} = product(symbol_window[POSITION+5-i+k], single[i], weighted_error_triple[i]);
-        operands[k][i] = {3'd0, !terms[k][i][17], terms[k][i][16:0]};
-        operands[k][6+i] = {20'd0, carries[k][i]};
+        {carries[k][i], terms[k][i]} = product(symbol_window[POSITION+5-i+k], single[i], triple[i]);
+        operands[k][i] = {7'd0, !terms[k][i][17], terms[k][i][16:0]};
+        operands[k][6+i] = {24'd0, carries[k][i]};
       end
       operands[k][12] = OFFSET;
-      beat_sum_next[k] = '0;
-      for (int j = 0; j < OPERANDS; j++) begin
-        beat_sum_next[k] = beat_sum_next[k] + operands[k][j];
-      end
     end
   end
 
-  // block sums
+  for (genvar k = 1; k <= TAPS; k++) begin : tap
+    rsse_carry_save_tree #(
+      .COUNT(OPERANDS),
+      .WIDTH(25)
+    ) u_tree (
+      .operands(operands[k]),
+      .sum(sum_next[k]),
+      .carry(carry_next[k])
+    );
+  end
+
   always_ff @(posedge datapath_clk) begin
     if (core_reset) begin
       beat_sum <= '0;
+      beat_carry <= '0;
+    end else begin
+      beat_sum <= sum_next;
+      beat_carry <= carry_next;
+    end
+  end
+
+  // block sums; the first beat of a block reaches the accumulators in phase 6
+  always_ff @(posedge datapath_clk) begin
+    if (core_reset) begin
+      restart <= 1'b0;
+      refine <= 1'b0;
+    end else begin
+      restart <= phase == 4'd5;
+      refine <= phase == 4'd6;
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (core_reset) begin
       accumulator <= '0;
     end else begin
-      beat_sum <= beat_sum_next;
       for (int k = 1; k <= TAPS; k++) begin
-        if (restart) begin
-          accumulator[k] <= {{4{beat_sum[k][20]}}, beat_sum[k]};
-        end else begin
-          accumulator[k] <= accumulator[k] + {{4{beat_sum[k][20]}}, beat_sum[k]};
-        end
+        accumulator[k] <= (restart ? 25'd0 : accumulator[k]) + beat_sum[k] + beat_carry[k];
       end
     end
   end
 
-  // step shift and clamp of a finished block; beyond 2^18 the tap saturates either way
+  // step shift of a finished block in two steps, by four times the upper bits and then by the lower bits
   always_comb begin
     for (int k = 1; k <= TAPS; k++) begin
-      shifted[k] = $signed(accumulator[k]) >>> step_shift;
-      if ($signed(shifted[k]) > 25'sd262143) begin
-        increment_next[k] = 19'h3ffff;
-      end else if ($signed(shifted[k]) < -25'sd262144) begin
-        increment_next[k] = 19'h40000;
-      end else begin
-        increment_next[k] = shifted[k][18:0];
-      end
+      coarse[k] = $signed(accumulator[k]) >>> {step_shift[3:2], 2'b00};
+      fine[k] = $signed(increments[k]) >>> step_shift[1:0];
     end
   end
 
@@ -109,7 +128,35 @@ module rsse_lms_accumulator
     if (core_reset) begin
       increments <= '0;
     end else if (restart) begin
-      increments <= increment_next;
+      increments <= coarse;
+    end else if (refine) begin
+      increments <= fine;
+    end
+  end
+
+  // updated taps, ready before the boundary; beyond 2^18 an increment saturates the tap either way
+  always_comb begin
+    for (int k = 1; k <= TAPS; k++) begin
+      if ($signed(increments[k]) > 25'sd262143) begin
+        limited[k] = 19'h3ffff;
+      end else if ($signed(increments[k]) < -25'sd262144) begin
+        limited[k] = 19'h40000;
+      end else begin
+        limited[k] = increments[k][18:0];
+      end
+      updated[k] = {{2{working_taps[k][17]}}, working_taps[k]} + {limited[k][18], limited[k]};
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    for (int k = 1; k <= TAPS; k++) begin
+      if ($signed(updated[k]) > 20'sd131071) begin
+        adapted_taps[k] <= 18'h1ffff;
+      end else if ($signed(updated[k]) < -20'sd131072) begin
+        adapted_taps[k] <= 18'h20000;
+      end else begin
+        adapted_taps[k] <= updated[k][17:0];
+      end
     end
   end
 

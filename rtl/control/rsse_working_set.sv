@@ -12,28 +12,11 @@ module rsse_working_set
   input  logic [9:0]              shadow_main,
   input  logic [3:0]              shadow_step,
   input  logic [TAPS:1][9:0]      shadow_taps,
-  input  logic [TAPS:1][18:0]     increments,
+  input  logic [TAPS:1][17:0]     adapted_taps,
   output logic [9:0]              main_level,
   output logic [3:0]              step_shift,
   output logic [TAPS:1][17:0]     working_taps
 );
-
-  logic [TAPS:1][19:0] updated;
-  logic [TAPS:1][17:0] adapted;
-
-  // lms update with saturation
-  always_comb begin
-    for (int k = 1; k <= TAPS; k++) begin
-      updated[k] = {{2{working_taps[k][17]}}, working_taps[k]} + {increments[k][18], increments[k]};
-      if ($signed(updated[k]) > 20'sd131071) begin
-        adapted[k] = 18'h1ffff;
-      end else if ($signed(updated[k]) < -20'sd131072) begin
-        adapted[k] = 18'h20000;
-      end else begin
-        adapted[k] = updated[k][17:0];
-      end
-    end
-  end
 
   // the update comes first, so a flagged shadow replaces it
   always_ff @(posedge core_clk) begin
@@ -52,7 +35,7 @@ module rsse_working_set
         if (apply_now && tap_flags[k]) begin
           working_taps[k] <= {shadow_taps[k], 8'd0};
         end else if (boundary && !adaptation_hold) begin
-          working_taps[k] <= adapted[k];
+          working_taps[k] <= adapted_taps[k];
         end
       end
     end
