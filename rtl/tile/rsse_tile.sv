@@ -15,9 +15,12 @@ module rsse_tile
   output logic                        decision_bank_out,
   output logic [2:0]                  best_state_out,
   output logic                        best_valid_out,
+  // scan_en and scan_in are connected when the flow stitches the chains
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                        scan_en,
   input  logic                        scan_mode,
   input  logic [TILE_SCAN_CHAINS-1:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [TILE_SCAN_CHAINS-1:0] scan_out
 );
 
@@ -97,7 +100,7 @@ module rsse_tile
       step_q <= '0;
     end else begin
       first_q <= start_q;
-      final_q <= start_q & active_q;
+      final_q <= active_q && step_q == 7'd127;
       if (start_q) begin
         active_q <= 1'b1;
         bank_q <= !bank_q;
@@ -117,8 +120,8 @@ module rsse_tile
     end
   end
 
-  // the residuals of step 0 are the bare sample
-  assign tap_enable = {tap_mask_q & {(TAPS-1){!start_q}}, !start_q};
+  // tap 1 is dropped only for the first residual of a window
+  assign tap_enable = {tap_mask_q, !start_q};
 
   // coefficients
   logic [9:0]                level;
@@ -139,6 +142,7 @@ module rsse_tile
 
   // survivors
   logic [15:0]                     scaled_sample;
+  logic [3:0][15:0]                offset;
   logic [STATES-1:0][15:0]         residual;
   logic [STATES-1:0][11:0]         metric;
   logic [STATES-1:0][TAPS-2:0]     points;
@@ -149,6 +153,10 @@ module rsse_tile
   logic [STATES-1:0][7:0]          decision;
 
   assign scaled_sample = {{6{sample_q[7]}}, sample_q, 2'b00};
+
+  for (genvar c = 0; c < 4; c++) begin : g_offset
+    assign offset[c] = scaled_sample + tap_term[1][c];
+  end
 
   for (genvar w = 0; w < STATES; w++) begin : g_survivor
     logic [TAPS-2:0][1:0] history;
@@ -171,8 +179,9 @@ module rsse_tile
     );
 
     rsse_tile_fold u_fold (
-      .scaled_sample(scaled_sample),
-      .tap_term(tap_term),
+      .restart(start_q),
+      .offset(offset),
+      .tap_term(tap_term[TAPS:2]),
       .history(history),
       .next_residual(next_residual[w])
     );

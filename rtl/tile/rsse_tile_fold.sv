@@ -1,13 +1,14 @@
 module rsse_tile_fold
   import rsse_pkg::*;
 (
-  input  logic [15:0]               scaled_sample,
-  input  logic [TAPS:1][3:0][15:0]  tap_term,
+  input  logic                      restart,
+  input  logic [3:0][15:0]          offset,
+  input  logic [TAPS:2][3:0][15:0]  tap_term,
   input  logic [TAPS-2:0][1:0]      history,
   output logic [3:0][15:0]          next_residual
 );
 
-  localparam int OPERANDS = TAPS;
+  localparam int OPERANDS = TAPS - 1;
 
   // words left after each level of 3:2 compressors
   function automatic int level_width(input int level);
@@ -39,11 +40,9 @@ module rsse_tile_fold
     logic [level_width(l)-1:0][15:0] word;
 
     if (l == 0) begin : g_leaf
-      // sample and the older postcursor terms
-      assign word[0] = scaled_sample;
-
+      // older postcursor terms
       for (genvar k = 2; k <= TAPS; k++) begin : g_term
-        assign word[k-1] = select_term(history[k-2], tap_term[k]);
+        assign word[k-2] = select_term(history[k-2], tap_term[k]);
       end
     end else begin : g_reduce
       localparam int PREVIOUS = level_width(l - 1);
@@ -68,9 +67,17 @@ module rsse_tile_fold
     end
   end
 
-  // newest term, one per symbol code
+  // the first residual of a window is the bare sample, so the sum is dropped late
+  // in the path rather than masking every tap with the start mark
+  logic [15:0] sum;
+  logic [15:0] carry;
+
+  assign sum = restart ? 16'd0 : g_level[LEVELS].word[0];
+  assign carry = restart ? 16'd0 : g_level[LEVELS].word[1];
+
+  // sample and newest term, one per symbol code
   for (genvar c = 0; c < 4; c++) begin : g_code
-    assign next_residual[c] = g_level[LEVELS].word[0] + g_level[LEVELS].word[1] + tap_term[1][c];
+    assign next_residual[c] = sum + carry + offset[c];
   end
 
 endmodule
