@@ -44,6 +44,7 @@ module rsse_config_registers
   logic [31:0] beat_count;
   logic        started;
   logic        last_phase;
+  logic        low_full;
   logic        pending;
   logic [15:0] apply_beat;
   logic [15:0] beat_high;
@@ -143,6 +144,7 @@ module rsse_config_registers
     if (core_reset) begin
       started <= 1'b0;
       last_phase <= 1'b0;
+      low_full <= 1'b0;
       pending <= 1'b0;
       apply_beat <= '0;
       beat_count <= '0;
@@ -151,7 +153,11 @@ module rsse_config_registers
       if (advance) begin
         started <= 1'b1;
         last_phase <= beat_count[3:0] == 4'd14;
-        beat_count <= beat_count + 32'd1;
+        low_full <= beat_count[15:0] == 16'hfffe;
+        beat_count[15:0] <= beat_count[15:0] + 16'd1;
+        if (low_full) begin
+          beat_count[31:16] <= beat_count[31:16] + 16'd1;
+        end
       end
       if (access && write_apply && !apply_immediate) begin
         pending <= 1'b1;
@@ -213,6 +219,7 @@ module rsse_config_registers
     if (!core_reset) begin
       assert (!pending || started);
       assert (last_phase == (beat_count[3:0] == 4'd15));
+      assert (low_full == (beat_count[15:0] == 16'hffff));
       assert (adaptation_hold || !tap_waiting);
       assert (!(access && (write_tap != '0) && !adaptation_hold));
       assert (!(access && write_ctrl && adaptation_hold && !access_data[1] && tap_waiting));

@@ -17,7 +17,7 @@ module rsse_lms_accumulator
 
   // the beat of the term stage is four slots behind the newest in the window
   localparam int POSITION = 24;
-  localparam int OPERANDS = 13;
+  localparam int OPERANDS = 10;
   localparam logic [24:0] OFFSET = 25'(-(6 * 131072));
 
   logic [5:0][17:0]                  single;
@@ -25,10 +25,11 @@ module rsse_lms_accumulator
   logic [TAPS:1][5:0][17:0]          terms;
   logic [TAPS:1][5:0]                carries;
   logic [TAPS:1][OPERANDS-1:0][24:0] operands;
+  logic [TAPS:1][2:0]                negatives;
   logic [TAPS:1][24:0]               sum_next;
   logic [TAPS:1][24:0]               carry_next;
-  logic [TAPS:1][24:0]               beat_sum;
-  logic [TAPS:1][24:0]               beat_carry;
+  logic [TAPS:1][24:0]               block_sum;
+  logic [TAPS:1][24:0]               block_carry;
   logic [TAPS:1][24:0]               accumulator;
   logic [TAPS:1][24:0]               increments;
   logic [TAPS:1][24:0]               coarse;
@@ -61,16 +62,31 @@ module rsse_lms_accumulator
     end
   end
 
-  // beat sums in carry-save form at the accumulator's width, every term with its sign bit inverted and the offset
-  // restoring the sum
+  // the first beat of a block reaches the sums in phase 5
+  always_ff @(posedge datapath_clk) begin
+    if (core_reset) begin
+      restart <= 1'b0;
+      refine <= 1'b0;
+    end else begin
+      restart <= phase == 4'd4;
+      refine <= phase == 4'd5;
+    end
+  end
+
+  // block sums kept in carry-save form at the sums' full width; every term has its sign bit inverted, the offset
+  // restores the sum, and the carries of the inverted terms enter as one count
   always_comb begin
     for (int k = 1; k <= TAPS; k++) begin
+      negatives[k] = '0;
       for (int i = 0; i < 6; i++) begin
         {carries[k][i], terms[k][i]} = product(symbol_window[POSITION+5-i+k], single[i], triple[i]);
         operands[k][i] = {7'd0, !terms[k][i][17], terms[k][i][16:0]};
-        operands[k][6+i] = {24'd0, carries[k][i]};
+        negatives[k] = negatives[k] + {2'd0, carries[k][i]};
       end
-      operands[k][12] = OFFSET;
+      operands[k][6] = {22'd0, negatives[k]};
+      operands[k][7] = OFFSET;
+      operands[k][8] = restart ? '0 : block_sum[k];
+      operands[k][9] = restart ? '0 : block_carry[k];
     end
   end
 
@@ -87,32 +103,17 @@ module rsse_lms_accumulator
 
   always_ff @(posedge datapath_clk) begin
     if (core_reset) begin
-      beat_sum <= '0;
-      beat_carry <= '0;
+      block_sum <= '0;
+      block_carry <= '0;
     end else begin
-      beat_sum <= sum_next;
-      beat_carry <= carry_next;
+      block_sum <= sum_next;
+      block_carry <= carry_next;
     end
   end
 
-  // block sums; the first beat of a block reaches the accumulators in phase 6
-  always_ff @(posedge datapath_clk) begin
-    if (core_reset) begin
-      restart <= 1'b0;
-      refine <= 1'b0;
-    end else begin
-      restart <= phase == 4'd5;
-      refine <= phase == 4'd6;
-    end
-  end
-
-  always_ff @(posedge datapath_clk) begin
-    if (core_reset) begin
-      accumulator <= '0;
-    end else begin
-      for (int k = 1; k <= TAPS; k++) begin
-        accumulator[k] <= (restart ? 25'd0 : accumulator[k]) + beat_sum[k] + beat_carry[k];
-      end
+  always_comb begin
+    for (int k = 1; k <= TAPS; k++) begin
+      accumulator[k] = block_sum[k] + block_carry[k];
     end
   end
 
