@@ -3,7 +3,7 @@ module rsse_error_path
 #(
   localparam int HISTORY_BEATS = (TAPS + 5) / 6,
   localparam int WINDOW = 6 * (HISTORY_BEATS + 5),
-  localparam int OPERANDS = TAPS + 4
+  localparam int OPERANDS = TAPS + 3
 )
 (
   input  logic                   datapath_clk,
@@ -38,7 +38,6 @@ module rsse_error_path
   logic [5:0][12:0]               main_term;
   logic [5:0][TAPS:1][11:0]       tap_terms;
   logic [5:0][TAPS:0]             carries;
-  logic [5:0][4:0]                negatives;
   logic [5:0][OPERANDS-1:0][15:0] operands;
   logic [5:0][15:0]               sum_next;
   logic [5:0][15:0]               carry_next;
@@ -135,7 +134,7 @@ module rsse_error_path
   end
 
   // error terms with their sign bits inverted, so that every operand is unsigned; the offset restores the sum and
-  // the carries of the inverted terms enter as one count
+  // the carries of the inverted terms fill the free carry bits of the tree, which has exactly one per carry
   localparam logic [15:0] OFFSET = 16'(-(512 + 4096 + TAPS * 2048));
 
   always_comb begin
@@ -149,21 +148,18 @@ module rsse_error_path
       for (int k = 1; k <= TAPS; k++) begin
         operands[i][1+k] = {4'd0, !tap_terms[i][k][11], tap_terms[i][k][10:0]};
       end
-      negatives[i] = '0;
-      for (int k = 0; k <= TAPS; k++) begin
-        negatives[i] = negatives[i] + {4'd0, carries[i][k]};
-      end
-      operands[i][TAPS+2] = {11'd0, negatives[i]};
-      operands[i][TAPS+3] = OFFSET;
+      operands[i][TAPS+2] = OFFSET;
     end
   end
 
   for (genvar i = 0; i < 6; i++) begin : lane
     rsse_carry_save_tree #(
       .COUNT(OPERANDS),
-      .WIDTH(16)
+      .WIDTH(16),
+      .INJECTS(TAPS + 1)
     ) u_tree (
       .operands(operands[i]),
+      .injections(carries[i]),
       .sum(sum_next[i]),
       .carry(carry_next[i])
     );

@@ -17,7 +17,7 @@ module rsse_lms_accumulator
 
   // the beat of the term stage is four slots behind the newest in the window
   localparam int POSITION = 24;
-  localparam int OPERANDS = 10;
+  localparam int OPERANDS = 9;
   localparam logic [24:0] OFFSET = 25'(-(6 * 131072));
 
   logic [5:0][17:0]                  single;
@@ -25,7 +25,6 @@ module rsse_lms_accumulator
   logic [TAPS:1][5:0][17:0]          terms;
   logic [TAPS:1][5:0]                carries;
   logic [TAPS:1][OPERANDS-1:0][24:0] operands;
-  logic [TAPS:1][2:0]                negatives;
   logic [TAPS:1][24:0]               sum_next;
   logic [TAPS:1][24:0]               carry_next;
   logic [TAPS:1][24:0]               block_sum;
@@ -74,28 +73,27 @@ module rsse_lms_accumulator
   end
 
   // block sums kept in carry-save form at the sums' full width; every term has its sign bit inverted, the offset
-  // restores the sum, and the carries of the inverted terms enter as one count
+  // restores the sum, and the carries of the inverted terms fill free carry bits of the tree
   always_comb begin
     for (int k = 1; k <= TAPS; k++) begin
-      negatives[k] = '0;
       for (int i = 0; i < 6; i++) begin
         {carries[k][i], terms[k][i]} = product(symbol_window[POSITION+5-i+k], single[i], triple[i]);
         operands[k][i] = {7'd0, !terms[k][i][17], terms[k][i][16:0]};
-        negatives[k] = negatives[k] + {2'd0, carries[k][i]};
       end
-      operands[k][6] = {22'd0, negatives[k]};
-      operands[k][7] = OFFSET;
-      operands[k][8] = restart ? '0 : block_sum[k];
-      operands[k][9] = restart ? '0 : block_carry[k];
+      operands[k][6] = OFFSET;
+      operands[k][7] = restart ? '0 : block_sum[k];
+      operands[k][8] = restart ? '0 : block_carry[k];
     end
   end
 
   for (genvar k = 1; k <= TAPS; k++) begin : tap
     rsse_carry_save_tree #(
       .COUNT(OPERANDS),
-      .WIDTH(25)
+      .WIDTH(25),
+      .INJECTS(6)
     ) u_tree (
       .operands(operands[k]),
+      .injections(carries[k]),
       .sum(sum_next[k]),
       .carry(carry_next[k])
     );
