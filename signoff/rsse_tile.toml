@@ -2,9 +2,9 @@ include = "signoff/rsse_tile.limits.toml"
 design = "designs/rsse_tile.json"
 
 [files]
-synth = "build/rsse_tile/synth/rsse_tile.v"
-odb = "build/rsse_tile/final/rsse_tile.odb"
-gds = "build/rsse_tile/final/rsse_tile.gds"
+synth = "build/rsse_tile/1_synth.v"
+odb = "build/rsse_tile/6_final.odb"
+gds = "build/rsse_tile/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -2,9 +2,9 @@ include = "signoff/rsse_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/rsse_top/synth/rsse_top.v"
-odb = "build/rsse_top/final/rsse_top.odb"
-gds = "build/rsse_top/final/rsse_top.gds"
+synth = "build/rsse_top/1_synth.v"
+odb = "build/rsse_top/6_final.odb"
+gds = "build/rsse_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -23,8 +23,8 @@ model = ["sim/fakeregfile_128x64.sv"]
 [[macro]]
 name = "rsse_tile"
 lef = "build/rsse_tile/views/rsse_tile.lef"
-gds = "build/rsse_tile/final/rsse_tile.gds"
-lib = { slow = "build/rsse_tile/views/rsse_tile_SS.lib", typical = "build/rsse_tile/views/rsse_tile_TT.lib", fast = "build/rsse_tile/views/rsse_tile_FF.lib" }
+gds = "build/rsse_tile/6_final.gds"
+lib = { slow = "build/rsse_tile/views/rsse_tile_ss.lib", typical = "build/rsse_tile/views/rsse_tile_tt.lib", fast = "build/rsse_tile/views/rsse_tile_ff.lib" }
 
 [[crossing]]
 scheme = "reset"

@@ -67,6 +67,11 @@ set die_height [expr {sqrt(($tile_area + $top_area) / 2.0)}]
 set die_width [expr {2.0 * $die_height}]
 set channel [expr {($die_width - 4 * $tile_width - 2 * $margin - $middle_channel) / 2.0}]
 if {$channel < 4.0 || $channel > 12.0} {
+  # The channels hold the die to its ratio. Past their limits the utilization moves off its target instead,
+  # and the tile width that would keep both is reported.
+  set wanted_tile_width [expr {($die_width - 2 * $margin - $middle_channel - 8.0) / 4.0}]
+  puts [format "floorplan: channels of %.2f um are outside 4 to 12 um; a tile %.3f um wide and %.3f um tall would keep the top at its utilization" \
+    $channel $wanted_tile_width [expr {$tile_width * $tile_height / $wanted_tile_width}]]
   set channel [expr {min(12.0, max(4.0, $channel))}]
   set die_width [expr {4 * $tile_width + 2 * $margin + 2 * $channel + $middle_channel}]
   set die_height [expr {$die_width / 2.0}]
