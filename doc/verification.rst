@@ -1,0 +1,225 @@
+============================
+RSSE detector verification
+============================
+
+The top-level testbench ``rsse_tb`` checks ``rsse_top`` from its ports alone. It was written from the specification
+and the interface specification, without reference to the RTL. The design stands once, as ``dut``, with its
+parameters as built. The bench makes no hierarchical reference into it, uses no DPI and writes no file. Expected data
+comes from the test cases of the reference model, or, in the directed reset runs, from the design's own output for
+a reference stream recorded after a clean reset.
+
+Testbench
+=========
+
+The bench consists of three modules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``rsse_tb``
+     - clocks, resets, input driver, ring master, the runs, the watchdog and the verdict
+   * - ``rsse_core_checker``
+     - the rules of the core outputs in every cycle, and the comparison of ``sym_out_data`` and
+       ``echo_err_data`` with the expected lines or with a recorded stream
+   * - ``rsse_ring_checker``
+     - the ring protocol in every ``ring_clk`` cycle
+
+``core_clk`` runs at the period given by ``+period_ns`` (1.0667 ns by default) and ``ring_clk`` at 10 ns. The first
+rising edge of ``ring_clk`` is placed between 1 ns and 9 ns, set by ``+seed``, so that the phase between the two
+clocks differs from one reset run to the next. ``scan_en``, ``scan_mode`` and ``scan_in`` are held low.
+
+Inputs change half a ``core_clk`` cycle before the rising edge that samples them, and outputs are sampled half a
+cycle after the rising edge that launches them. Ring words are driven at the falling edge of ``ring_clk``. Every
+reset edge and every word sent outside a falling edge is moved at least 60 ps away from every rising edge of both
+clocks, so that no simulation race decides which edge sees it.
+
+At power-on the ring reset is held for 50 ns and the core reset for 100 ns, so that the ring accepts words from the
+first cycle of a case on. Cycle 0 of a case, the first line of its input file, is sampled at the 8th rising edge of
+``core_clk`` after the release of ``core_rst_n``.
+
+Build and run
+=============
+
+The bench is built with Verilator from the project's root::
+
+    verilator --binary --timing -j 4 --timescale 1ns/1ps --top-module rsse_tb -Mdir build/tb/obj \
+        rtl/rsse_pkg.sv rtl/common/*.sv rtl/tile/*.sv rtl/control/*.sv rtl/top/*.sv sim/*.sv tb/*.sv
+
+and run from the project's root once for each run, for example ``build/tb/obj/Vrsse_tb +test=workload
++period_ns=1.0667``. A run passes when its last line is ``BENCH PASS``. Each failed check prints a line that starts
+with ``check failed`` and gives the cycle, the beat and the expected and actual values. The first twelve failures of
+each check are printed and the rest are counted. The run then ends with ``BENCH FAIL`` and the number of failures.
+
+A watchdog ends a run with ``BENCH FAIL`` when its simulated time passes a limit: 200 us for the directed runs and,
+for a vector run, one and a half times the length of its input plus 2 us per event plus 20 us.
+
+Vector runs
+===========
+
+A vector run reads the case named by ``+test`` from ``tests/cases/``, where the reference model's generator writes
+its input lines, expected output beats, expected echo beats and events. It drives one input line per cycle and performs the ring frames and resets of the event
+file at the cycle given. A ring frame is sent at once, so that its header is sampled at the first rising edge of
+``ring_clk`` after the start of its cycle, and its reply is compared with the expected header (all 16 bits, bit 8
+masked) and data (unless bit 8 of the expected header is set). A reset event asserts its reset at the start of its
+cycle, which is the falling edge of ``core_clk`` at which that cycle's line is driven, and holds it for the given
+time. A second frame that starts while the previous one is outstanding, a reset shorter than the minimum and a beat
+in a cycle where no beat is accepted are failures of the case. At the end the numbers of output beats and echo beats
+that the schedule gave must equal the line counts of the case.
+
+Directed runs
+=============
+
+The directed runs need no case files. The ``registers`` run has each expected value from the interface
+specification. The reset runs first drive a reference stream of 700 beats after the power-on reset and record its
+outputs (413 output beats and 409 echo beats). The stream is PAM4 through a short fixed tail with a little noise,
+and it contains pauses of 1, 2 and 17 cycles. After a later reset, the same stream is driven again from the first
+accepted cycle and its outputs must equal the record bit for bit. A reset that leaves any state behind, or a ring
+reset that disturbs the core, therefore shows as a difference.
+
+Before a reset from an arbitrary state, the runs write random values to ``MAIN``, ``STEP`` and every tap, apply
+them, start the adaptation with a random ``CTRL.ENABLE`` and drive random beats with random pauses, with samples
+over the full 8-bit range, for a random number of beats. The choices follow ``+seed``.
+
+In a reset loop, a write of ``CTRL`` is sent and the reset is asserted in one ``ring_clk`` cycle of the transfer,
+from the cycle before its header to two cycles after its reply, with a different phase in each cycle. Each reset has
+the minimum length of the interface specification (40 ns). After each release, ``CTRL`` is read at the first edge
+at which an access is accepted.
+
+Runs
+====
+
+The design review's findings are named R1 to R17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - run
+     - what it checks
+     - findings
+   * - ``+test=workload``
+     - Continuous beats through a realistic channel, with the initial taps applied before beat 0 and the adaptation
+       running, bit-exact against the model. Prints ``FIGURE symbols_per_cycle``, the symbols delivered divided by
+       the cycles from the first output beat to the last, both included, which must be 6.
+     - R14, R5
+   * - ``+test=pauses``
+     - Pauses of 1, 2 and 17 cycles at several places and a pause of at least 400 cycles with ring reads of
+       ``CTRL`` and ``BEAT_LOW`` inside it, bit-exact against the model.
+     - R2, R3
+   * - ``+test=config``
+     - Taps and ``MAIN`` written and applied in a pause in mid-stream, ``HOLD`` cleared later, ``STEP`` changed
+       while adapting, a tap write refused during traffic, a ``CTRL`` write refused with a tap apply pending, the
+       read-back registers and an unused address, bit-exact against the model.
+     - R4
+   * - ``+test=adapt``
+     - A long stream with a wrong initial tail, so that the adaptation moves the taps, and the taps read back at
+       the end, bit-exact against the model.
+     - R5
+   * - ``+test=resets``
+     - A core reset of minimum length in mid-traffic, a ring reset alone during traffic, both resets together, a
+       request during a long core reset (status 1), and a ring access soon after each release, bit-exact against
+       the model across every reset.
+     - R1, R13
+   * - ``+test=extremes``
+     - The largest samples and taps, which saturate the branch metrics, the errors and the echo errors, bit-exact
+       against the model.
+     - R11
+   * - ``+test=registers``
+     - Reset value of every register, status 3 for unused addresses and for writes to read-only registers,
+       forwarding of requests with ``HOP`` not zero and of replies, shadows applied at once before beat 0,
+       ``STATUS`` bits, an apply made in a pause at beat 40 that takes effect at boundary 48 (``APPLY_BEAT``), a
+       ``CTRL`` write that would clear ``HOLD`` refused while a tap waits, a tap write refused while adapting,
+       ``BEAT_LOW`` and ``BEAT_HIGH`` in a long pause, and ``echo_err_data`` zero in every cycle while
+       ``CTRL.ENABLE`` is clear.
+     - R3, R4
+   * - ``+test=core_reset +seed=1``
+     - Reference stream recorded. From an arbitrary state, a core reset of minimum length in mid-traffic with
+       beats driven during it, a write at the first ``ring_clk`` edge after the release (status 0 or 1, see
+       below) and the reference stream from the first accepted beat, equal to the record. Then, from another
+       arbitrary state, a core reset of 800 ns with the input idle throughout, a write, a read and a frame for
+       another node inside it (status 1, status 1, forwarded), every register at its reset value afterwards and
+       the reference stream equal to the record. Then the core reset loop over a transfer, with ``CTRL`` at its
+       reset value after each release.
+     - R1, R3, R13
+   * - ``+test=ring_reset +seed=2``
+     - Reference stream recorded. The stream again after a core reset, with a ring reset of minimum length during
+       traffic while a read is in flight: the read is lost, ``CTRL`` is read at the 4th ``ring_clk`` edge after
+       the release, ``BEAT_LOW`` counts all 700 beats and the outputs equal the record. Then the ring reset loop
+       over a transfer: ``CTRL`` must hold its old value when the reset met the data word, the written value when
+       the reply had arrived, and one of the two in between, and no reply may follow the reset.
+     - R13
+   * - ``+test=both_resets +seed=3``
+     - Reference stream recorded. From an arbitrary state, both resets together, of minimum length, in
+       mid-traffic, a write at the 4th ``ring_clk`` edge after the release (status 0) and the reference stream from
+       the 8th ``core_clk`` edge, equal to the record. Then the loop of both resets over a transfer, with ``CTRL``
+       at its reset value after each release.
+     - R1, R13
+
+R12 (reorder and sample buffer port conflicts) is covered by bit-exactness in every run and by the unknown-output
+check. A conflict reads unknown data from the memory model, which a four-state simulator carries to the outputs and
+Verilator turns into a wrong value. R11's bound on every candidate difference is asserted inside the tile, because
+the bench does not see the compare. R15 is covered by the gate-level runs of these same runs at sign-off.
+
+Checks
+======
+
+Every check runs in every cycle of every run, from the first rising edge at which a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - check
+     - rule
+   * - C1
+     - ``sym_out_valid`` is high in the cycle after the advance cycle of every accepted beat ``t >= 287`` and low in
+       every other cycle, frozen cycles included. A beat is accepted when ``sample_in_valid`` is high at a rising
+       edge of ``core_clk`` at which ``core_rst_n`` is high, from the 8th rising edge after its release on. A cycle
+       whose launching edge sees ``core_rst_n`` low carries no output.
+   * - C2
+     - ``echo_err_data`` is zero in every cycle that does not follow the advance cycle of a beat ``t >= 291``, and
+       in every cycle while ``CTRL.ENABLE`` is known to be clear.
+   * - C3
+     - ``sym_out_data`` does not change in a cycle in which ``sym_out_valid`` is low, except while the core reset
+       acts (from the first edge that sees it to the 7th edge after its release).
+   * - C4
+     - Each output beat equals the next line of the expected symbols, and each echo beat the next line of the
+       expected echo errors, or the recorded stream in a replay. The numbers of beats must match at the end.
+   * - C5
+     - ``sym_out_valid`` and ``echo_err_data``, and ``sym_out_data`` with ``sym_out_valid``, are never unknown.
+   * - C6
+     - ``ring_out_valid`` is low in every ``ring_clk`` cycle whose launching edge sees ``ring_rst_n`` low.
+   * - C7
+     - A request with ``HOP`` not zero leaves on ``ring_out`` one cycle after it entered, with ``HOP`` decreased by
+       one, and a reply leaves unchanged one cycle after it entered.
+   * - C8
+     - A request with ``HOP`` zero gets one reply frame of two words on consecutive cycles, whose header is the
+       request's header with ``REPLY`` set, ``STATUS`` filled in and bit 8 zero, and whose header arrives at most
+       40 ``ring_clk`` cycles after the request's data word. The reply to a write with status 0 carries the data
+       written.
+   * - C9
+     - No word appears on ``ring_out`` without an outstanding request or a word to forward, so a frame lost in a
+       ring reset is never answered later.
+   * - C10
+     - The bench itself sends frames of two words, keeps at most one frame outstanding, and sends no ring word and
+       no beat before the first accepted edge after a reset.
+   * - C11
+     - The workload delivers 6 symbols per cycle between its first and last output beats.
+   * - C12
+     - Each register access of a directed run returns the expected status and value.
+
+Behaviour the bench assumes
+===========================
+
+Where the interface specification leaves a detail open, the bench takes the reading below.
+
+* A ring access at the first ``ring_clk`` edge after the release of the core reset may be answered with status 0
+  or 1. With status 1 it must not be performed. An access from the 4th ``ring_clk`` edge and the 8th
+  ``core_clk`` edge after the release must be answered with status 0.
+* Beats offered between the release of the core reset and the 8th rising edge after it are never driven, because
+  their fate is not specified.
+* ``sym_out_data`` may change while the core reset acts. Elsewhere it holds its value whenever ``sym_out_valid``
+  is low, including the advance cycles of beats 0 to 286.
+* The data word of a reply with status 1, 2 or 3 is not checked.
