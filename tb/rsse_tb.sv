@@ -641,6 +641,7 @@ module rsse_tb;
     logic [15:0] reply_header;
     logic [15:0] reply_data;
     bit replied;
+    string note;
     header = event_lines[index][63:48];
     data = event_lines[index][47:32];
     expected_header = event_lines[index][31:16];
@@ -657,9 +658,10 @@ module rsse_tb;
                      header, data));
     end else if ((reply_header & 16'hfeff) !== (expected_header & 16'hfeff) ||
                  (!expected_header[8] && reply_data !== expected_data)) begin
+      note = expected_header[8] ? " (data not checked)" : "";
       fail($sformatf("event %0d (cycle %0d, frame %h %h): reply %h %h, expected %h %h%s", index,
                      event_lines[index][103:72], header, data, reply_header, reply_data, expected_header & 16'hfeff,
-                     expected_data, expected_header[8] ? " (data not checked)" : ""));
+                     expected_data, note));
     end
     events_done++;
   endtask
