@@ -56,10 +56,10 @@
       "+test=adapt",
       "+test=resets",
       "+test=extremes",
-      "+test=registers +seed=1",
-      "+test=core_reset +seed=2",
-      "+test=ring_reset +seed=3",
-      "+test=both_resets +seed=4"
+      "+test=registers",
+      "+test=core_reset +seed=1",
+      "+test=ring_reset +seed=2",
+      "+test=both_resets +seed=3"
     ],
     "timescale": "1ns/1ps"
   },
