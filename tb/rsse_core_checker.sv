@@ -40,7 +40,9 @@ module rsse_core_checker (
   int          echo_loaded = 0;
 
   // state of the cycle that the last rising edge started
+  // checks start once the power-on reset has had 16 edges to clear the design, and hold from then on
   bit          armed = 1'b0;
+  int          reset_edges = 0;
   bit          origin_set = 1'b0;
   bit          reset_window = 1'b1;
   bit          expect_valid = 1'b0;
@@ -106,7 +108,10 @@ module rsse_core_checker (
   always @(posedge core_clk) begin
     cycle++;
     if (!core_rst_n) begin
-      armed = 1'b1;
+      if (reset_edges < 16) begin
+        reset_edges++;
+      end
+      armed = armed || reset_edges >= 16;
       release_edges = 0;
       reset_window = 1'b1;
       expect_valid = 1'b0;

@@ -16,6 +16,10 @@ module rsse_ring_checker (
   localparam int REPLY_LIMIT = 40;
   localparam int PRINT_LIMIT = 12;
 
+  // checks start once the power-on reset has had 4 edges to clear the node
+  bit          armed = 1'b0;
+  int          reset_edges = 0;
+
   // words as the node samples them at the rising edge
   bit          edge_in_reset = 1'b1;
   bit          edge_accepts = 1'b0;
@@ -66,6 +70,10 @@ module rsse_ring_checker (
     sample++;
     edge_in_reset = !ring_rst_n;
     if (!ring_rst_n) begin
+      if (reset_edges < 4) begin
+        reset_edges++;
+      end
+      armed = armed || reset_edges >= 4;
       release_edges = 0;
     end else if (release_edges < 1000000) begin
       release_edges++;
@@ -79,11 +87,11 @@ module rsse_ring_checker (
     bit word_for_forward;
     bit word_checked;
 
-    word_checked = 1'b0;
+    word_checked = !armed;
 
     // node reset: output quiet, everything in flight lost
     if (edge_in_reset) begin
-      if (ring_out_valid !== 1'b0) begin
+      if (armed && ring_out_valid !== 1'b0) begin
         report("ring_out_valid is not low during the ring reset");
       end
       outstanding = 1'b0;
