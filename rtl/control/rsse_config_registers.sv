@@ -59,11 +59,16 @@ module rsse_config_registers
   logic        apply_immediate;
   logic        apply_boundary;
   logic [7:0]  tap_offset;
+  logic [TAPS:1][15:0] tap_read;
 
   assign beat_position = beat_count[8:0];
   assign tap_waiting = tap_flags != '0;
   assign boundary = advance && last_phase;
   assign tap_offset = access_address - ADDRESS_TAP;
+
+  for (genvar k = 1; k <= TAPS; k++) begin : tap
+    assign tap_read[k] = {{6{working_taps[k][17]}}, working_taps[k][17:8]};
+  end
 
   // decode
   always_comb begin
@@ -115,7 +120,7 @@ module rsse_config_registers
         if (access_address >= ADDRESS_TAP && tap_offset < 8'(TAPS)) begin
           for (int k = 1; k <= TAPS; k++) begin
             if (tap_offset == 8'(k - 1)) begin
-              access_read_data = {{6{working_taps[k][17]}}, working_taps[k][17:8]};
+              access_read_data = tap_read[k];
               write_tap[k] = access_write && adaptation_hold;
             end
           end

@@ -142,11 +142,10 @@ module rsse_control
   );
 
   // broadcast values, G then h(k) = H(k) >> 8
-  always_comb begin
-    coefficients[0] = main_level;
-    for (int k = 1; k <= TAPS; k++) begin
-      coefficients[k] = working_taps[k][17:8];
-    end
+  assign coefficients[0] = main_level;
+
+  for (genvar k = 1; k <= TAPS; k++) begin : coefficient
+    assign coefficients[k] = working_taps[k][17:8];
   end
 
   rsse_coefficient_broadcast u_coefficient_broadcast (

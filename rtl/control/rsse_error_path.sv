@@ -48,6 +48,12 @@ module rsse_error_path
   logic [5:0][11:0]               clamped;
   logic [5:0][15:0]               weighted_next;
   logic [5:0][7:0]                echo_next;
+  logic [5:0][2:0]                newest;
+  logic [5:0][3:0]                newest_reliability;
+  logic [5:0][7:0]                newest_samples;
+  logic [12:0]                    main_triple_next;
+  logic [TAPS:1][11:0]            tap_single_next;
+  logic [TAPS:1][11:0]            tap_triple_next;
 
   // -value * a(n) is the returned term plus its carry, so a positive symbol inverts the magnitude
   function automatic logic [13:0] main_product(input logic [2:0] symbol,
@@ -88,6 +94,12 @@ module rsse_error_path
   end
 
   // line capture
+  for (genvar i = 0; i < 6; i++) begin : capture
+    assign newest[5-i] = {live, live && !line_symbols[6*i+1], live && (line_symbols[6*i+1] == line_symbols[6*i])};
+    assign newest_reliability[i] = live ? line_symbols[6*i+2 +: 4] : 4'd0;
+    assign newest_samples[i] = live ? line_samples[8*i +: 8] : 8'd0;
+  end
+
   always_ff @(posedge datapath_clk) begin
     if (core_reset) begin
       window <= '0;
@@ -95,18 +107,9 @@ module rsse_error_path
       samples <= '0;
       valid_captured <= 1'b0;
     end else begin
-      for (int q = 6; q < WINDOW; q++) begin
-        window[q] <= window[q-6];
-      end
-      for (int i = 0; i < 6; i++) begin
-        window[5-i][2] <= live;
-        window[5-i][1] <= live && !line_symbols[6*i+1];
-        window[5-i][0] <= live && (line_symbols[6*i+1] == line_symbols[6*i]);
-        reliability[0][i] <= live ? line_symbols[6*i+2 +: 4] : 4'd0;
-        samples[i] <= live ? line_samples[8*i +: 8] : 8'd0;
-      end
-      reliability[1] <= reliability[0];
-      reliability[2] <= reliability[1];
+      window <= {window[WINDOW-7:0], newest};
+      reliability <= {reliability[1:0], newest_reliability};
+      samples <= newest_samples;
       valid_captured <= live;
     end
   end
@@ -122,14 +125,19 @@ module rsse_error_path
     end
   end
 
+  assign main_triple_next = {3'd0, coefficients[0]} + {2'd0, coefficients[0], 1'b0};
+
+  for (genvar k = 1; k <= TAPS; k++) begin : coefficient
+    assign tap_single_next[k] = {{2{coefficients[k][9]}}, coefficients[k]};
+    assign tap_triple_next[k] = {{2{coefficients[k][9]}}, coefficients[k]} + {coefficients[k][9], coefficients[k], 1'b0};
+  end
+
   always_ff @(posedge datapath_clk) begin
     if (load_coefficients) begin
       main_single <= {3'd0, coefficients[0]};
-      main_triple <= {3'd0, coefficients[0]} + {2'd0, coefficients[0], 1'b0};
-      for (int k = 1; k <= TAPS; k++) begin
-        tap_single[k] <= {{2{coefficients[k][9]}}, coefficients[k]};
-        tap_triple[k] <= {{2{coefficients[k][9]}}, coefficients[k]} + {coefficients[k][9], coefficients[k], 1'b0};
-      end
+      main_triple <= main_triple_next;
+      tap_single <= tap_single_next;
+      tap_triple <= tap_triple_next;
     end
   end
 
@@ -137,22 +145,17 @@ module rsse_error_path
   // the carries of the inverted terms fill the free carry bits of the tree, which has exactly one per carry
   localparam logic [15:0] OFFSET = 16'(-(512 + 4096 + TAPS * 2048));
 
-  always_comb begin
-    for (int i = 0; i < 6; i++) begin
-      {carries[i][0], main_term[i]} = main_product(window[5-i], main_single, main_triple);
-      for (int k = 1; k <= TAPS; k++) begin
-        {carries[i][k], tap_terms[i][k]} = tap_product(window[5-i+k], tap_single[k], tap_triple[k]);
-      end
-      operands[i][0] = {6'd0, !samples[i][7], samples[i][6:0], 2'b00};
-      operands[i][1] = {3'd0, !main_term[i][12], main_term[i][11:0]};
-      for (int k = 1; k <= TAPS; k++) begin
-        operands[i][1+k] = {4'd0, !tap_terms[i][k][11], tap_terms[i][k][10:0]};
-      end
-      operands[i][TAPS+2] = OFFSET;
-    end
-  end
-
   for (genvar i = 0; i < 6; i++) begin : lane
+    assign {carries[i][0], main_term[i]} = main_product(window[5-i], main_single, main_triple);
+    assign operands[i][0] = {6'd0, !samples[i][7], samples[i][6:0], 2'b00};
+    assign operands[i][1] = {3'd0, !main_term[i][12], main_term[i][11:0]};
+    assign operands[i][TAPS+2] = OFFSET;
+
+    for (genvar k = 1; k <= TAPS; k++) begin : tap
+      assign {carries[i][k], tap_terms[i][k]} = tap_product(window[5-i+k], tap_single[k], tap_triple[k]);
+      assign operands[i][1+k] = {4'd0, !tap_terms[i][k][11], tap_terms[i][k][10:0]};
+    end
+
     rsse_carry_save_tree #(
       .COUNT(OPERANDS),
       .WIDTH(16),
@@ -163,25 +166,23 @@ module rsse_error_path
       .sum(sum_next[i]),
       .carry(carry_next[i])
     );
+
+    // error and clamp
+    assign error_next[i] = error_sum[i] + error_carry[i];
+    assign clamped_next[i] = ($signed(error_next[i]) > 16'sd2047) ? 12'h7ff
+                           : ($signed(error_next[i]) < -16'sd2048) ? 12'h800
+                           : error_next[i][11:0];
+
+    // weighted error and echo error
+    assign weighted_next[i] = $signed({12'd0, reliability[2][i]}) * $signed({{4{clamped[i][11]}}, clamped[i]});
+    assign echo_next[i] = ($signed(weighted_next[i][15:6]) > 10'sd127) ? 8'h7f
+                        : ($signed(weighted_next[i][15:6]) < -10'sd128) ? 8'h80
+                        : weighted_next[i][13:6];
   end
 
   always_ff @(posedge datapath_clk) begin
     error_sum <= sum_next;
     error_carry <= carry_next;
-  end
-
-  // error and clamp
-  always_comb begin
-    for (int i = 0; i < 6; i++) begin
-      error_next[i] = error_sum[i] + error_carry[i];
-      if ($signed(error_next[i]) > 16'sd2047) begin
-        clamped_next[i] = 12'h7ff;
-      end else if ($signed(error_next[i]) < -16'sd2048) begin
-        clamped_next[i] = 12'h800;
-      end else begin
-        clamped_next[i] = error_next[i][11:0];
-      end
-    end
   end
 
   always_ff @(posedge datapath_clk) begin
@@ -195,20 +196,6 @@ module rsse_error_path
     end else begin
       valid_partial <= valid_captured;
       valid_error <= valid_partial;
-    end
-  end
-
-  // weighted error and echo error
-  always_comb begin
-    for (int i = 0; i < 6; i++) begin
-      weighted_next[i] = $signed({12'd0, reliability[2][i]}) * $signed({{4{clamped[i][11]}}, clamped[i]});
-      if ($signed(weighted_next[i][15:6]) > 10'sd127) begin
-        echo_next[i] = 8'h7f;
-      end else if ($signed(weighted_next[i][15:6]) < -10'sd128) begin
-        echo_next[i] = 8'h80;
-      end else begin
-        echo_next[i] = weighted_next[i][13:6];
-      end
     end
   end
 

@@ -20,6 +20,8 @@ module rsse_lms_accumulator
   localparam int OPERANDS = 9;
   localparam logic [24:0] OFFSET = 25'(-(6 * 131072));
 
+  logic [5:0][17:0]                  single_next;
+  logic [5:0][17:0]                  triple_next;
   logic [5:0][17:0]                  single;
   logic [5:0][17:0]                  triple;
   logic [TAPS:1][5:0][17:0]          terms;
@@ -35,6 +37,7 @@ module rsse_lms_accumulator
   logic [TAPS:1][24:0]               fine;
   logic [TAPS:1][18:0]               limited;
   logic [TAPS:1][19:0]               updated;
+  logic [TAPS:1][17:0]               adapted_next;
   logic                              restart;
   logic                              refine;
 
@@ -54,11 +57,14 @@ module rsse_lms_accumulator
   endfunction
 
   // single and triple weighted errors
+  for (genvar i = 0; i < 6; i++) begin : lane
+    assign single_next[i] = {{2{weighted_error[i][15]}}, weighted_error[i]};
+    assign triple_next[i] = {{2{weighted_error[i][15]}}, weighted_error[i]} + {weighted_error[i][15], weighted_error[i], 1'b0};
+  end
+
   always_ff @(posedge datapath_clk) begin
-    for (int i = 0; i < 6; i++) begin
-      single[i] <= {{2{weighted_error[i][15]}}, weighted_error[i]};
-      triple[i] <= {{2{weighted_error[i][15]}}, weighted_error[i]} + {weighted_error[i][15], weighted_error[i], 1'b0};
-    end
+    single <= single_next;
+    triple <= triple_next;
   end
 
   // the first beat of a block reaches the sums in phase 5
@@ -74,19 +80,16 @@ module rsse_lms_accumulator
 
   // block sums kept in carry-save form at the sums' full width; every term has its sign bit inverted, the offset
   // restores the sum, and the carries of the inverted terms fill free carry bits of the tree
-  always_comb begin
-    for (int k = 1; k <= TAPS; k++) begin
-      for (int i = 0; i < 6; i++) begin
-        {carries[k][i], terms[k][i]} = product(symbol_window[POSITION+5-i+k], single[i], triple[i]);
-        operands[k][i] = {7'd0, !terms[k][i][17], terms[k][i][16:0]};
-      end
-      operands[k][6] = OFFSET;
-      operands[k][7] = restart ? '0 : block_sum[k];
-      operands[k][8] = restart ? '0 : block_carry[k];
-    end
-  end
-
   for (genvar k = 1; k <= TAPS; k++) begin : tap
+    for (genvar i = 0; i < 6; i++) begin : lane
+      assign {carries[k][i], terms[k][i]} = product(symbol_window[POSITION+5-i+k], single[i], triple[i]);
+      assign operands[k][i] = {7'd0, !terms[k][i][17], terms[k][i][16:0]};
+    end
+
+    assign operands[k][6] = OFFSET;
+    assign operands[k][7] = restart ? '0 : block_sum[k];
+    assign operands[k][8] = restart ? '0 : block_carry[k];
+
     rsse_carry_save_tree #(
       .COUNT(OPERANDS),
       .WIDTH(25),
@@ -97,6 +100,20 @@ module rsse_lms_accumulator
       .sum(sum_next[k]),
       .carry(carry_next[k])
     );
+
+    // step shift of a finished block in two steps, by four times the upper bits and then by the lower bits
+    assign accumulator[k] = block_sum[k] + block_carry[k];
+    assign coarse[k] = $signed(accumulator[k]) >>> {step_shift[3:2], 2'b00};
+    assign fine[k] = $signed(increments[k]) >>> step_shift[1:0];
+
+    // updated tap, ready before the boundary; beyond 2^18 an increment saturates the tap either way
+    assign limited[k] = ($signed(increments[k]) > 25'sd262143) ? 19'h3ffff
+                      : ($signed(increments[k]) < -25'sd262144) ? 19'h40000
+                      : increments[k][18:0];
+    assign updated[k] = {{2{working_taps[k][17]}}, working_taps[k]} + {limited[k][18], limited[k]};
+    assign adapted_next[k] = ($signed(updated[k]) > 20'sd131071) ? 18'h1ffff
+                           : ($signed(updated[k]) < -20'sd131072) ? 18'h20000
+                           : updated[k][17:0];
   end
 
   always_ff @(posedge datapath_clk) begin
@@ -106,20 +123,6 @@ module rsse_lms_accumulator
     end else begin
       block_sum <= sum_next;
       block_carry <= carry_next;
-    end
-  end
-
-  always_comb begin
-    for (int k = 1; k <= TAPS; k++) begin
-      accumulator[k] = block_sum[k] + block_carry[k];
-    end
-  end
-
-  // step shift of a finished block in two steps, by four times the upper bits and then by the lower bits
-  always_comb begin
-    for (int k = 1; k <= TAPS; k++) begin
-      coarse[k] = $signed(accumulator[k]) >>> {step_shift[3:2], 2'b00};
-      fine[k] = $signed(increments[k]) >>> step_shift[1:0];
     end
   end
 
@@ -133,30 +136,8 @@ module rsse_lms_accumulator
     end
   end
 
-  // updated taps, ready before the boundary; beyond 2^18 an increment saturates the tap either way
-  always_comb begin
-    for (int k = 1; k <= TAPS; k++) begin
-      if ($signed(increments[k]) > 25'sd262143) begin
-        limited[k] = 19'h3ffff;
-      end else if ($signed(increments[k]) < -25'sd262144) begin
-        limited[k] = 19'h40000;
-      end else begin
-        limited[k] = increments[k][18:0];
-      end
-      updated[k] = {{2{working_taps[k][17]}}, working_taps[k]} + {limited[k][18], limited[k]};
-    end
-  end
-
   always_ff @(posedge datapath_clk) begin
-    for (int k = 1; k <= TAPS; k++) begin
-      if ($signed(updated[k]) > 20'sd131071) begin
-        adapted_taps[k] <= 18'h1ffff;
-      end else if ($signed(updated[k]) < -20'sd131072) begin
-        adapted_taps[k] <= 18'h20000;
-      end else begin
-        adapted_taps[k] <= updated[k][17:0];
-      end
-    end
+    adapted_taps <= adapted_next;
   end
 
 endmodule
