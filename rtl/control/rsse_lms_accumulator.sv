@@ -39,7 +39,8 @@ module rsse_lms_accumulator
   logic [TAPS:1][19:0]               updated;
   logic [TAPS:1][17:0]               adapted_next;
   logic                              restart;
-  logic                              refine;
+  logic                              shift_coarse;
+  logic                              shift_fine;
 
   // W(n) * a(n - k) is the returned term plus its carry, so a negative symbol inverts the magnitude
   function automatic logic [18:0] product(input logic [2:0] symbol,
@@ -71,10 +72,12 @@ module rsse_lms_accumulator
   always_ff @(posedge datapath_clk) begin
     if (core_reset) begin
       restart <= 1'b0;
-      refine <= 1'b0;
+      shift_coarse <= 1'b0;
+      shift_fine <= 1'b0;
     end else begin
       restart <= phase == 4'd4;
-      refine <= phase == 4'd5;
+      shift_coarse <= phase == 4'd5;
+      shift_fine <= phase == 4'd6;
     end
   end
 
@@ -101,9 +104,10 @@ module rsse_lms_accumulator
       .carry(carry_next[k])
     );
 
-    // step shift of a finished block in two steps, by four times the upper bits and then by the lower bits
+    // step shift of a finished block, in two steps after its sum, by four times the upper bits and then by the
+    // lower bits
     assign accumulator[k] = block_sum[k] + block_carry[k];
-    assign coarse[k] = $signed(accumulator[k]) >>> {step_shift[3:2], 2'b00};
+    assign coarse[k] = $signed(increments[k]) >>> {step_shift[3:2], 2'b00};
     assign fine[k] = $signed(increments[k]) >>> step_shift[1:0];
 
     // updated tap, ready before the boundary; beyond 2^18 an increment saturates the tap either way
@@ -130,8 +134,10 @@ module rsse_lms_accumulator
     if (core_reset) begin
       increments <= '0;
     end else if (restart) begin
+      increments <= accumulator;
+    end else if (shift_coarse) begin
       increments <= coarse;
-    end else if (refine) begin
+    end else if (shift_fine) begin
       increments <= fine;
     end
   end
