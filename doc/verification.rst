@@ -136,8 +136,9 @@ The design review's findings are named R1 to R17.
      - R3, R4
    * - ``+test=core_reset +seed=1``
      - Reference stream recorded. From an arbitrary state, a core reset of minimum length in mid-traffic with
-       beats driven during it, a write at the first ``ring_clk`` edge after the release (status 0 or 1, see
-       below) and the reference stream from the first accepted beat, equal to the record. Then, from another
+       beats driven during it, a tap write at the first ``ring_clk`` edge after the release (status 0 or 1, see
+       below, and ``STATUS`` shows the tap flag only after status 0) and the reference stream from the first
+       accepted beat, equal to the record. Then, from another
        arbitrary state, a core reset of 800 ns with the input idle throughout, a write, a read and a frame for
        another node inside it (status 1, status 1, forwarded), every register at its reset value afterwards and
        the reference stream equal to the record. Then the core reset loop over a transfer, with ``CTRL`` at its
@@ -152,8 +153,8 @@ The design review's findings are named R1 to R17.
      - R13
    * - ``+test=both_resets +seed=3``
      - Reference stream recorded. From an arbitrary state, both resets together, of minimum length, in
-       mid-traffic, a write at the 4th ``ring_clk`` edge after the release (status 0) and the reference stream from
-       the 8th ``core_clk`` edge, equal to the record. Then the loop of both resets over a transfer, with ``CTRL``
+       mid-traffic, a tap write at the 4th ``ring_clk`` edge after the release (status 0) and the reference stream
+       from the 8th ``core_clk`` edge, equal to the record. Then the loop of both resets over a transfer, with ``CTRL``
        at its reset value after each release.
      - R1, R13
 

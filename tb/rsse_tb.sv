@@ -822,20 +822,25 @@ module rsse_tb;
     reset_for_replay(core, ring);
     $display("%s: reset of %0.1f ns released at %0.3f ns after beat %0d", what, RESET_MINIMUM_NS, $realtime, target);
 
-    // first ring access after the release
+    // first ring access after the release: a tap write, seen in STATUS only if it was performed
     if (ring) begin
       wait_ring_ready();
-      ring_access(1'b1, ADDRESS_CTRL, 16'h0003, status, value, replied, 1'b1);
+      ring_access(1'b1, tap_address(1), 16'h0005, status, value, replied, 1'b1);
       if (replied && status != STATUS_DONE) begin
         fail($sformatf("%s: write at the first accepted ring edge gave status %0d", what, status));
       end
     end else begin
-      ring_transfer(request_header(3'd0, 1'b1, ADDRESS_CTRL), 16'h0003, 1'b1, reply_header, value, replied);
+      ring_transfer(request_header(3'd0, 1'b1, tap_address(1)), 16'h0005, 1'b1, reply_header, value, replied);
       status = reply_header[10:9];
       if (!replied) begin
         fail($sformatf("%s: no reply to the write at the first ring edge after the release", what));
+      end else if (status != STATUS_DONE && status != STATUS_IN_RESET) begin
+        fail($sformatf("%s: write at the first ring edge after the release gave status %0d", what, status));
       end
     end
+    wait_core_ready();
+    expect_read(ADDRESS_STATUS, status == STATUS_DONE ? 16'h0002 : 16'h0000,
+                $sformatf("%s, STATUS after a tap write answered with status %0d", what, status));
     expect_read(ADDRESS_CTRL, 16'h0003, {what, ", CTRL after the release"});
     finish_replay(what);
     junk_during_reset = 1'b0;
