@@ -140,7 +140,7 @@ module rsse_config_registers
     end
   end
 
-  // apply: at once before beat 0, else at the next boundary
+  // apply at once before beat 0, else at the next boundary
   assign apply_immediate = access && write_apply && !started && !advance;
   assign apply_boundary = boundary && pending;
   assign apply_now = apply_immediate || apply_boundary;

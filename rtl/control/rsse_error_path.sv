@@ -20,7 +20,7 @@ module rsse_error_path
   output logic [47:0]            echo_err_data
 );
 
-  // a window entry is {valid, negative, magnitude three}; entry q holds symbol 6 * newest + 5 - q
+  // window entry q holds {valid, negative, magnitude three} of symbol 6 * newest + 5 - q
   logic                   live;
   logic                   load_coefficients;
   logic [WINDOW-1:0][2:0] window;
@@ -129,7 +129,8 @@ module rsse_error_path
 
   for (genvar k = 1; k <= TAPS; k++) begin : coefficient
     assign tap_single_next[k] = {{2{coefficients[k][9]}}, coefficients[k]};
-    assign tap_triple_next[k] = {{2{coefficients[k][9]}}, coefficients[k]} + {coefficients[k][9], coefficients[k], 1'b0};
+    assign tap_triple_next[k] = {{2{coefficients[k][9]}}, coefficients[k]}
+                              + {coefficients[k][9], coefficients[k], 1'b0};
   end
 
   always_ff @(posedge datapath_clk) begin
@@ -141,8 +142,8 @@ module rsse_error_path
     end
   end
 
-  // error terms with their sign bits inverted, so that every operand is unsigned; the offset restores the sum and
-  // the carries of the inverted terms fill the free carry bits of the tree, which has exactly one per carry
+  // every term's sign bit is inverted so that all operands are unsigned, and the offset restores the sum. The carries
+  // of the negated terms fill the free carry bits of the tree, which has exactly one per carry.
   localparam logic [15:0] OFFSET = 16'(-(512 + 4096 + TAPS * 2048));
 
   for (genvar i = 0; i < 6; i++) begin : lane

@@ -48,7 +48,7 @@ module rsse_handshake_core (
     end
   end
 
-  // invariants: a request rises only while the acknowledge is low
+  // a request rises only while the acknowledge is low
   always_ff @(posedge core_clk) begin
     request_seen_before <= request_seen;
     if (!core_reset) begin

@@ -60,7 +60,8 @@ module rsse_lms_accumulator
   // single and triple weighted errors
   for (genvar i = 0; i < 6; i++) begin : lane
     assign single_next[i] = {{2{weighted_error[i][15]}}, weighted_error[i]};
-    assign triple_next[i] = {{2{weighted_error[i][15]}}, weighted_error[i]} + {weighted_error[i][15], weighted_error[i], 1'b0};
+    assign triple_next[i] = {{2{weighted_error[i][15]}}, weighted_error[i]}
+                          + {weighted_error[i][15], weighted_error[i], 1'b0};
   end
 
   always_ff @(posedge datapath_clk) begin
@@ -81,8 +82,8 @@ module rsse_lms_accumulator
     end
   end
 
-  // block sums kept in carry-save form at the sums' full width; every term has its sign bit inverted, the offset
-  // restores the sum, and the carries of the inverted terms fill free carry bits of the tree
+  // block sums are kept in carry-save form at their full width. Every term's sign bit is inverted and the offset
+  // restores the sum, while the carries of the negated terms fill free carry bits of the tree.
   for (genvar k = 1; k <= TAPS; k++) begin : tap
     for (genvar i = 0; i < 6; i++) begin : lane
       assign {carries[k][i], terms[k][i]} = product(symbol_window[POSITION+5-i+k], single[i], triple[i]);
@@ -104,13 +105,13 @@ module rsse_lms_accumulator
       .carry(carry_next[k])
     );
 
-    // step shift of a finished block, in two steps after its sum, by four times the upper bits and then by the
-    // lower bits
+    // step shift after the block sum, first by four times the upper bits and then by the lower bits
     assign accumulator[k] = block_sum[k] + block_carry[k];
     assign coarse[k] = $signed(increments[k]) >>> {step_shift[3:2], 2'b00};
     assign fine[k] = $signed(increments[k]) >>> step_shift[1:0];
 
-    // updated tap, ready before the boundary; beyond 2^18 an increment saturates the tap either way
+    // updated taps, formed ahead of the boundary
+    // an increment beyond 2^18 saturates any tap, so it is clamped to 19 bits first
     assign limited[k] = ($signed(increments[k]) > 25'sd262143) ? 19'h3ffff
                       : ($signed(increments[k]) < -25'sd262144) ? 19'h40000
                       : increments[k][18:0];
