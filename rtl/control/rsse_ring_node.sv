@@ -151,9 +151,6 @@ module rsse_ring_node (
           out_valid <= 1'b1;
           state <= IDLE;
         end
-        default: begin
-          state <= IDLE;
-        end
       endcase
     end
   end
