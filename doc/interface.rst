@@ -158,8 +158,8 @@ or its reply, has come back to it. A frame that arrives while the node is servin
 its fate is not specified.
 
 An access to a core register crosses into the core domain by a four-phase request and acknowledge handshake through
-two-flop synchronizers. The reply leaves about 8 ``ring_clk`` cycles after the request's data word, and a master
-should allow 20 cycles.
+two-flop synchronizers. The reply header leaves 4 or 5 ``ring_clk`` cycles after the request's data word entered,
+depending on the phase of the two clocks, and a master should allow 20 cycles.
 
 Registers
 =========
@@ -227,9 +227,11 @@ All registers are in the core domain and 16 bits wide. Unused bits read as zero 
        ``CTRL.HOLD`` is set; reads return the broadcast value ``H(k) >> 8``, sign-extended
 
 A write that sets a shadow register also sets its written flag. A write to ``CTRL`` that would clear ``HOLD`` while
-``STATUS`` bit 1 is set is refused as a whole. A refused write changes nothing and replies with status 2. An access to
+``STATUS`` bit 1 is set is refused as a whole, so a tap that has been written can only be applied with the
+adaptation held. A refused write changes nothing and replies with status 2. An access to
 an address that is not listed, or a write to a read-only register, replies with status 3. ``CTRL`` takes effect in
-the core cycle in which the write is performed. To make the beat of a change of ``HOLD`` or ``ENABLE`` predictable,
+the core cycle after the one in which the write is performed. During a core reset every address replies with status
+1. To make the beat of a change of ``HOLD`` or ``ENABLE`` predictable,
 change them while the input is paused.
 
 Resets

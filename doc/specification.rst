@@ -193,15 +193,16 @@ Configuration apply
 -------------------
 
 ``MAIN``, ``STEP`` and the taps are written into shadow registers, each with a written flag. An apply command is
-pending until the next boundary ``16c`` with ``c >= 1`` and takes effect there. Before beat 0 has been accepted, an
-apply takes effect at once and is in place at boundary 0. At the boundary every flagged shadow is copied to its
+pending until the next boundary ``16c`` with ``c >= 1`` and takes effect there. An apply written while no advance
+cycle has yet occurred since reset takes effect at once and is in place at boundary 0. At the boundary every flagged shadow is copied to its
 working register and its flag is cleared: ``G`` from ``MAIN``, ``STEP`` from ``STEP`` and ``H(k) = TAP(k) << 8``.
 Registers without a flag keep their working values, so an apply of a new step size leaves the adapted taps alone.
 The LMS update of the same boundary, if any, is made first, and an applied value replaces it. The boundary index
 ``16c`` is kept in ``APPLY_BEAT``.
 
-Tap writes are refused unless ``CTRL.HOLD`` is set, and clearing ``CTRL.HOLD`` is refused while an apply with a
-flagged tap is pending. An LMS update and a tap load therefore never meet on one tap.
+Tap writes are refused unless ``CTRL.HOLD`` is set, and clearing ``CTRL.HOLD`` is refused while the written flag
+of any tap is set, whether or not the apply has been issued yet. An LMS update and a tap load therefore never meet on
+one tap.
 
 Reset values: ``G = 128`` (32 sample steps), ``STEP = 10``, every ``H(k) = 0``, ``CTRL.HOLD = 1``,
 ``CTRL.ENABLE = 1``, every shadow equal to its working value and no flag set.
