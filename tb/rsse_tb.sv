@@ -587,7 +587,6 @@ module rsse_tb;
   int           echo_count = 0;
   int           event_count = 0;
   int           events_done = 0;
-  int           resets_running = 0;
 
   function automatic bit file_exists(input string path);
     int descriptor;
@@ -675,9 +674,7 @@ module rsse_tb;
       fail($sformatf("event %0d asks for a reset of %0.1f ns, below the minimum of %0.1f ns", index, length,
                      RESET_MINIMUM_NS));
     end
-    resets_running++;
     pulse_reset(kind == 2 || kind == 4, kind == 3 || kind == 4, length);
-    resets_running--;
     events_done++;
   endtask
 
@@ -689,7 +686,8 @@ module rsse_tb;
     if (!loaded) begin
       return;
     end
-    watchdog_ns = real'(now_ps()) / 1000.0 + real'(input_count) * period_ns * 1.5 + real'(event_count) * 2000.0 + 20000.0;
+    watchdog_ns = real'(now_ps()) / 1000.0 + real'(input_count) * period_ns * 1.5 + real'(event_count) * 2000.0 +
+                  20000.0;
     expect_mode = MODE_VECTORS;
     strict_beats = 1'b1;
     drive_mode = DRIVE_VECTORS;
@@ -734,7 +732,7 @@ module rsse_tb;
     end
     @(negedge core_clk);
     sample_in_valid = 1'b0;
-    while (ring_busy || resets_running > 0 || events_done < event_count) begin
+    while (ring_busy || resets_active > 0 || events_done < event_count) begin
       @(negedge core_clk);
     end
     core_cycles(4);
