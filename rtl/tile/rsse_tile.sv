@@ -124,8 +124,8 @@ module rsse_tile
   assign tap_enable = {tap_mask_q, !start_q};
 
   // coefficients
-  logic [9:0]                level;
-  logic [11:0]               level_triple;
+  logic [9:0]                next_level;
+  logic [11:0]               next_level_triple;
   logic [TAPS:1][3:0][15:0]  tap_term;
 
   rsse_tile_coefficients u_coefficients (
@@ -135,8 +135,8 @@ module rsse_tile
     .coef_data(coef_data_q),
     .load(start_q),
     .tap_enable(tap_enable),
-    .level(level),
-    .level_triple(level_triple),
+    .next_level(next_level),
+    .next_level_triple(next_level_triple),
     .tap_term(tap_term)
   );
 
@@ -149,7 +149,7 @@ module rsse_tile
   logic [STATES-1:0][TAPS-2:3]     subsets;
   logic [STATES-1:0][1:0][8:0]     branch_metric;
   logic [STATES-1:0][1:0]          branch_point;
-  logic [STATES-1:0][3:0][15:0]    next_residual;
+  logic [STATES-1:0][1:0][15:0]    next_residual;
   logic [STATES-1:0][7:0]          decision;
 
   assign scaled_sample = {{6{sample_q[7]}}, sample_q, 2'b00};
@@ -171,9 +171,11 @@ module rsse_tile
     end
 
     rsse_tile_branch u_branch (
+      .clk(state_clk[w]),
+      .load(start_q),
+      .next_level(next_level),
+      .next_level_triple(next_level_triple),
       .residual(residual[w]),
-      .level(level),
-      .level_triple(level_triple),
       .metric(branch_metric[w]),
       .point(branch_point[w])
     );
@@ -181,6 +183,7 @@ module rsse_tile
     rsse_tile_fold u_fold (
       .restart(start_q),
       .offset(offset),
+      .point(branch_point[w]),
       .tap_term(tap_term[TAPS:2]),
       .history(history),
       .next_residual(next_residual[w])
@@ -200,8 +203,7 @@ module rsse_tile
       .branch_metric({branch_metric[ONE][SUBSET], branch_metric[ZERO][SUBSET]}),
       .branch_point({branch_point[ONE][SUBSET], branch_point[ZERO][SUBSET]}),
       .predecessor_metric({metric[ONE], metric[ZERO]}),
-      .predecessor_residual({next_residual[ONE][SUBSET+2], next_residual[ONE][SUBSET],
-                             next_residual[ZERO][SUBSET+2], next_residual[ZERO][SUBSET]}),
+      .predecessor_residual({next_residual[ONE][SUBSET], next_residual[ZERO][SUBSET]}),
       .predecessor_points({points[ONE], points[ZERO]}),
       .predecessor_subsets({subsets[ONE], subsets[ZERO]}),
       .residual(residual[s]),

@@ -7,7 +7,7 @@ module rsse_tile_acs
   input  logic [1:0][8:0]             branch_metric,
   input  logic [1:0]                  branch_point,
   input  logic [1:0][11:0]            predecessor_metric,
-  input  logic [1:0][1:0][15:0]       predecessor_residual,
+  input  logic [1:0][15:0]            predecessor_residual,
   input  logic [1:0][TAPS-2:0]        predecessor_points,
   input  logic [1:0][TAPS-2:3]        predecessor_subsets,
   output logic [15:0]                 residual,
@@ -26,8 +26,6 @@ module rsse_tile_acs
   logic [11:0] candidate_one;
   logic        select;
   logic [5:0]  margin;
-  logic [15:0] residual_zero;
-  logic [15:0] residual_one;
 
   // every path metric starts a window at zero
   assign metric_zero = first_step ? 12'd0 : predecessor_metric[0];
@@ -51,14 +49,10 @@ module rsse_tile_acs
 
   assign margin = select ? clamp_margin(difference_negated) : clamp_margin(difference);
 
-  // next residual of each predecessor by its slice
-  assign residual_zero = branch_point[0] ? predecessor_residual[0][1] : predecessor_residual[0][0];
-  assign residual_one = branch_point[1] ? predecessor_residual[1][1] : predecessor_residual[1][0];
-
   // select
   always_ff @(posedge clk) begin
     metric <= select ? candidate_one : candidate_zero;
-    residual <= select ? residual_one : residual_zero;
+    residual <= predecessor_residual[select];
     points <= {predecessor_points[select][TAPS-3:0], branch_point[select]};
     subsets <= {predecessor_subsets[select][TAPS-3:3], select};
   end

@@ -1,10 +1,24 @@
 module rsse_tile_branch (
+  input  logic             clk,
+  input  logic             load,
+  input  logic [9:0]       next_level,
+  input  logic [11:0]      next_level_triple,
   input  logic [15:0]      residual,
-  input  logic [9:0]       level,
-  input  logic [11:0]      level_triple,
   output logic [1:0][8:0]  metric,
   output logic [1:0]       point
 );
+
+  // each state keeps its own copy of G and 3 G for the window, which spares the
+  // loop a buffer tree across the tile
+  logic [9:0]  level;
+  logic [11:0] level_triple;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      level <= next_level;
+      level_triple <= next_level_triple;
+    end
+  end
 
   logic [13:0] plus_triple;
   logic [13:0] plus_single;

@@ -3,9 +3,10 @@ module rsse_tile_fold
 (
   input  logic                      restart,
   input  logic [3:0][15:0]          offset,
+  input  logic [1:0]                point,
   input  logic [TAPS:2][3:0][15:0]  tap_term,
   input  logic [TAPS-2:0][1:0]      history,
-  output logic [3:0][15:0]          next_residual
+  output logic [1:0][15:0]          next_residual
 );
 
   localparam int OPERANDS = TAPS - 1;
@@ -75,9 +76,17 @@ module rsse_tile_fold
   assign sum = restart ? 16'd0 : g_level[LEVELS].word[0];
   assign carry = restart ? 16'd0 : g_level[LEVELS].word[1];
 
-  // sample and newest term, one per symbol code
-  for (genvar c = 0; c < 4; c++) begin : g_code
-    assign next_residual[c] = sum + carry + offset[c];
+  // sample and newest term for the point sliced toward each subset, the point
+  // arriving well before the tree is summed
+  for (genvar b = 0; b < 2; b++) begin : g_subset
+    logic [15:0] newest;
+    logic [15:0] total;
+    logic [14:0] majority;
+
+    assign newest = point[b] ? offset[b+2] : offset[b];
+    assign total = sum ^ carry ^ newest;
+    assign majority = (sum[14:0] & carry[14:0]) | (sum[14:0] & newest[14:0]) | (carry[14:0] & newest[14:0]);
+    assign next_residual[b] = total + {majority, 1'b0};
   end
 
 endmodule
