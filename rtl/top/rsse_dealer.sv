@@ -68,13 +68,9 @@ module rsse_dealer
   logic        write_now;
   logic [63:0] packed_word;
 
-  always_comb begin
-    case (beat_phase)
-      2'd1: packed_word = {beat[15:0], hold[47:0]};
-      2'd2: packed_word = {beat[31:0], hold[31:0]};
-      default: packed_word = {beat[47:0], hold[15:0]};
-    endcase
-  end
+  assign packed_word = beat_phase == 2'd1 ? {beat[15:0], hold[47:0]}
+                     : beat_phase == 2'd2 ? {beat[31:0], hold[31:0]}
+                     : {beat[47:0], hold[15:0]};
 
   assign write_now = advance & ~core_reset & (beat_phase != 2'd0);
   assign write_enable0 = write_now & ~write_word[0];
