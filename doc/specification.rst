@@ -265,3 +265,170 @@ These are fixed so that the tile and the band can be built and timed apart.
 
 The remaining internal schedules (sample buffer writes and reads, traceback start, reorder write slots and reads) are
 given in the sections below, written with the RTL.
+
+Advance and reset
+-----------------
+
+``core_rst_n`` passes through a two-flop reset synchronizer, which scan mode bypasses, and a five-stage release
+pipeline. The advance registers take ``sample_in_valid`` only once the last pipeline stage is set, so the first beat
+taken is the one at the 8th rising edge of ``core_clk`` after ``core_rst_n`` rises. Counted in edges after the rise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - 2
+     - synchronizer output high
+   * - 3 to 7
+     - release pipeline stages set, one per edge
+   * - 6
+     - synchronized core reset low in the band
+   * - 7
+     - core reset low inside the tiles, which register it
+   * - 8
+     - first beat taken; the next cycle is advance cycle 0
+
+The synchronized core reset rises, and every advance register is cleared, at the first edge after ``core_rst_n``
+falls. The advance and the core reset are each registered in 19 copies, loaded from the same inputs at the same edge:
+one for each tile, one for each traceback unit with its tile's decision memories, and one each for the dealer, the
+reorder stage and the adaptation unit. The copies carry a keep attribute, because synthesis would otherwise merge them.
+
+The 48-bit input register at the west edge is loaded at every edge without a clock gate, at the same edge as the
+advance, and is read only in advance cycles.
+
+Sample buffer
+-------------
+
+Word ``w`` of the sample buffer holds line samples ``8w`` to ``8w + 7``, sample ``8w + i`` in bits ``8i + 7`` to
+``8i``. It is stored in ``u_sample_mem0`` for even ``w`` and ``u_sample_mem1`` for odd ``w``, at address
+``(w >> 1) mod 128``, so the buffer is a ring of 256 words. Four beats complete three words, and each word is written
+in the advance cycle of the beat that completes it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat ``m``
+     - samples taken
+     - word written in advance cycle ``m``
+   * - ``4q``
+     - all six held
+     - none
+   * - ``4q + 1``
+     - two complete the word, four held
+     - ``3q``
+   * - ``4q + 2``
+     - four complete the word, two held
+     - ``3q + 1``
+   * - ``4q + 3``
+     - all six complete the word
+     - ``3q + 2``
+
+Word ``w`` is therefore written in advance cycle ``floor((8w + 7) / 6)``.
+
+Reads are planned in frames of eight advance cycles. Frame ``f`` is advance cycles ``8f + 4`` to ``8f + 11``, and
+slot ``s`` of the frame is cycle ``8f + 4 + s``. In frame ``f`` the tiles read the memory ``f mod 2`` and the
+adaptation stream reads the other one. Each memory serves at most one read per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reader
+     - frame
+     - slot
+     - word
+   * - tile ``t``, window ``k`` (``k mod 8 = t``)
+     - ``f = 2k + i``, ``i`` = 0 to 15
+     - ``t``
+     - ``12k - 2 + i``
+   * - adaptation, even words
+     - ``f = 2p + 35``
+     - ``s`` = 0 to 5
+     - ``12p + 2s``
+   * - adaptation, odd words
+     - ``f = 2p + 36``
+     - ``s`` = 1 to 6
+     - ``12p + 5 + 2s``
+
+Read data is registered at the memory output and is used two advance cycles after the read. Tile ``t`` loads its word
+at the end of advance cycle ``8f + 6 + t`` into a byte shift register, ``7 - t`` bytes behind the byte in use, so
+the shift register of tile ``t`` is ``15 - t`` bytes long and its first byte is the dealer's register for the tile.
+Sample ``j`` of window ``k`` is then in that register during advance cycle ``16k + 14 + j``. The two lead-in words of
+window 0 (words -2 and -1) are not read, and zero is loaded in their place. A tile reads nothing before its first
+window, which starts in frame ``2t``.
+
+The adaptation stream loads each word into a ring of eight word registers, word ``w`` into register ``w mod 8``, at
+the end of the advance cycle two after the read. Words with a negative index are not read, so frame 34 reads only
+slots 4 to 6. The delayed sample register takes samples ``6m`` to ``6m + 5`` from these registers at the end of
+advance cycle ``m + 287``. With the slots above, every word is in its register before the first beat that needs it
+and after the last beat that needed the previous word of that register.
+
+Word ``w`` is read last by the adaptation stream, between 275 and 283 advance cycles after it was written. Word
+``w + 256``, which replaces it at the same address, is written 341 or 342 advance cycles after word ``w``. At least
+58 advance cycles (348 samples) therefore separate the last read of any word from the write that replaces it, and at
+most 212 words (1,696 of the 2,048 samples) are written and still to be read. Every read comes after the cycle of its
+word's write, so a read and a write never meet on one address. These figures follow from the schedule above,
+evaluated for the first 500 words.
+
+Traceback
+---------
+
+The traceback unit of tile ``t`` takes the reported state of window ``k`` at the end of advance cycle ``16k + 145``
+and reads address ``a`` of bank ``(k >> 3) mod 2`` in advance cycle ``16k + 146 + t + (127 - a)``, for ``a`` from 127
+down to 16. The read word is registered after the bank select, and address ``a`` is traced two advance cycles after
+its read. Symbol word ``12k + q`` (``q`` = 0 to 11, symbols ``96k + 8q`` to ``96k + 8q + 7``) is complete in the
+unit's collection register during advance cycle ``16k + 260 + t - 8q``, which is slot ``t`` of a reorder frame. The
+start offset of ``t`` cycles is what places each unit's words in its own slot, so no unit needs a hold register.
+
+The reads of window ``k`` end in advance cycle ``16k + 257 + t``. Meanwhile the tile writes window ``k + 8`` into
+the other bank, and it writes this bank again only from advance cycle ``16k + 273`` (window ``k + 16``). A decision
+memory therefore never has a read and a write in the same cycle.
+
+Reorder
+-------
+
+Word ``w`` of the reorder buffer holds symbols ``8w`` to ``8w + 7`` in 6-bit lanes, symbol ``8w + i`` in bits
+``6i + 5`` to ``6i`` with the same lane format as ``sym_out_data``. Bits 63 to 48 are zero. The word is stored in
+``u_reorder_mem0`` for even ``w`` and ``u_reorder_mem1`` for odd ``w``, at address ``(w >> 1) mod 128``.
+
+Writes use the frames of the sample buffer. Traceback unit ``t`` offers a finished word only in slot ``t``, the
+reorder stage registers it at the end of that cycle, and the memory is written in the next advance cycle. Word
+``12k + q`` is therefore written in advance cycle ``16k + 261 + t - 8q``, and the two memories together take at most
+one write per cycle.
+
+Reads start in advance cycle 285 and fetch three words in every four advance cycles, in line order. Each memory's read
+data is registered, and ``sym_out_data`` takes six lanes from the two registered words at the end of advance cycle
+``m + 287``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - advance cycle
+     - word read
+     - beat ``m`` for ``sym_out_data``
+     - lanes taken
+   * - ``285 + 4q``
+     - ``3q``
+     - ``4q - 2``
+     - lanes 4 to 7 of word ``3q - 2``, lanes 0 and 1 of word ``3q - 1``
+   * - ``286 + 4q``
+     - ``3q + 1``
+     - ``4q - 1``
+     - lanes 2 to 7 of word ``3q - 1``
+   * - ``287 + 4q``
+     - ``3q + 2``
+     - ``4q``
+     - lanes 0 to 5 of word ``3q``
+   * - ``288 + 4q``
+     - none
+     - ``4q + 1``
+     - lanes 6 and 7 of word ``3q``, lanes 0 to 3 of word ``3q + 1``
+
+Every word is read at least 17 advance cycles after it was written and is replaced at least 215 advance cycles after
+it was read, so a read and a write never meet on one address. The 17 cycles are the slack left in ``L_S``.
+
+``sym_out_valid`` is an ungated register. It is set at the end of every advance cycle ``t >= 287`` and cleared at
+every other edge, including the first edge after ``core_rst_n`` falls, because the reset synchronizer's output is
+one of its inputs. The RTL asserts that ``sym_out_valid`` is high only in a cycle that follows an advance cycle, that
+at most one traceback unit offers a word in a cycle and only in its own slot, and that every sample buffer read uses
+the memory of its frame.
