@@ -104,8 +104,12 @@ module rsse_core_checker (
     return text;
   endfunction
 
-  // beats and the expected schedule
+  // outputs are sampled at the rising edge that ends their cycle, as the next stage takes them, and then the
+  // schedule moves on to the cycle that the edge starts
   always @(posedge core_clk) begin
+    if (armed) begin
+      check_outputs(!core_rst_n);
+    end
     cycle++;
     if (!core_rst_n) begin
       if (reset_edges < 16) begin
@@ -168,15 +172,19 @@ module rsse_core_checker (
     end
   endtask
 
-  // outputs, sampled in the middle of each cycle
-  always @(negedge core_clk) begin
-    if (armed) begin
+  // a reset asserted during the cycle may clear the outputs before the edge
+  task automatic check_outputs(input bit reset_asserted);
+    bit symbols_dropped;
+    bit echo_dropped;
+    symbols_dropped = reset_asserted && sym_out_valid === 1'b0;
+    echo_dropped = reset_asserted && echo_err_data === '0;
+    begin
       if ($isunknown(sym_out_valid) || $isunknown(echo_err_data) || (sym_out_valid === 1'b1 && $isunknown(sym_out_data))) begin
         report("unknown output", unknown_failures,
                $sformatf("sym_out_valid %b sym_out_data %h echo_err_data %h", sym_out_valid, sym_out_data, echo_err_data));
       end
 
-      if (sym_out_valid !== expect_valid) begin
+      if (sym_out_valid !== expect_valid && !symbols_dropped) begin
         if (expect_valid) begin
           report("sym_out_valid", valid_failures,
                  $sformatf("low, but the cycle follows the advance cycle of beat t = %0d (symbols of beat %0d)",
@@ -201,7 +209,9 @@ module rsse_core_checker (
                              lanes_differing(symbols_expected[symbol_pointer], sym_out_data)));
           end
         end else if (expect_mode == MODE_RECORD) begin
-          if (symbol_pointer < LINES_MAX) begin
+          if (symbols_dropped) begin
+            report("sym_out_data", symbol_failures, "a reset came during the record of the reference stream");
+          end else if (symbol_pointer < LINES_MAX) begin
             symbols_expected[symbol_pointer] = sym_out_data;
           end
         end else if (expect_mode == MODE_REPLAY) begin
@@ -218,7 +228,7 @@ module rsse_core_checker (
         symbol_pointer++;
       end
 
-      if (expect_echo) begin
+      if (expect_echo && !echo_dropped) begin
         if (echo_disabled && echo_err_data !== '0) begin
           report("echo_err_data", zero_failures,
                  $sformatf("%h for beat %0d while CTRL.ENABLE is clear", echo_err_data, expect_echo_beat));
@@ -247,6 +257,8 @@ module rsse_core_checker (
           end
         end
         echo_pointer++;
+      end else if (expect_echo) begin
+        echo_pointer++;
       end else if (echo_err_data !== '0) begin
         report("echo_err_data", zero_failures,
                $sformatf("%h in a cycle that does not follow the advance cycle of a beat t >= 291", echo_err_data));
@@ -258,12 +270,13 @@ module rsse_core_checker (
       end
 
       // sym_out_data may change only with sym_out_valid, outside the core reset
-      if (sym_out_valid !== 1'b1 && !reset_window && last_symbols_known && sym_out_data !== last_symbols) begin
+      if (sym_out_valid !== 1'b1 && !reset_window && !reset_asserted && last_symbols_known &&
+          sym_out_data !== last_symbols) begin
         report("sym_out_data", hold_failures,
                $sformatf("changed from %h to %h while sym_out_valid is low", last_symbols, sym_out_data));
       end
       last_symbols = sym_out_data;
-      last_symbols_known = !reset_window;
+      last_symbols_known = !reset_window && !reset_asserted;
 
       if (sym_out_valid === 1'b1) begin
         if (first_output_cycle < 0) begin
@@ -273,6 +286,6 @@ module rsse_core_checker (
         output_beats++;
       end
     end
-  end
+  endtask
 
 endmodule

@@ -251,6 +251,12 @@ module rsse_tb;
     resets_active--;
   endtask
 
+  // the checker reads the mode at rising edges of core_clk, so it changes at a falling edge
+  task automatic set_expect_mode(input logic [1:0] mode);
+    @(negedge core_clk);
+    expect_mode = mode;
+  endtask
+
   // the replay mode starts after the first rising edge inside the reset, so that outputs of the old stream in
   // the cycle of the assertion are not compared
   task automatic reset_for_replay(input bit core, input bit ring);
@@ -260,7 +266,7 @@ module rsse_tb;
       pulse_reset(core, ring, RESET_MINIMUM_NS);
     join_none
     @(posedge core_clk);
-    expect_mode = MODE_REPLAY;
+    set_expect_mode(MODE_REPLAY);
     while (resets_active > 0) begin
       @(negedge core_clk);
     end
@@ -688,7 +694,7 @@ module rsse_tb;
     end
     watchdog_ns = real'(now_ps()) / 1000.0 + real'(input_count) * period_ns * 1.5 + real'(event_count) * 2000.0 +
                   20000.0;
-    expect_mode = MODE_VECTORS;
+    set_expect_mode(MODE_VECTORS);
     strict_beats = 1'b1;
     drive_mode = DRIVE_VECTORS;
     do begin
@@ -764,10 +770,10 @@ module rsse_tb;
 
   // record and replay of the reference stream
   task automatic record_stream();
-    expect_mode = MODE_RECORD;
+    set_expect_mode(MODE_RECORD);
     start_stream(STREAM_BEATS);
     wait_stream_done();
-    expect_mode = MODE_RULES;
+    set_expect_mode(MODE_RULES);
     $display("recorded %0d output beats and %0d echo beats of the reference stream", recorded_symbols, recorded_echo);
     if (recorded_symbols != STREAM_BEATS - LATENCY_SYMBOLS || recorded_echo != STREAM_BEATS - LATENCY_ECHO) begin
       fail($sformatf("the reference stream of %0d beats gave %0d output and %0d echo beats", STREAM_BEATS,
@@ -777,7 +783,7 @@ module rsse_tb;
 
   task automatic finish_replay(input string what);
     wait_stream_done();
-    expect_mode = MODE_RULES;
+    set_expect_mode(MODE_RULES);
     if (symbol_pointer != recorded_symbols || echo_pointer != recorded_echo) begin
       fail($sformatf("%s: the replay gave %0d output and %0d echo beats, the record %0d and %0d", what,
                      symbol_pointer, echo_pointer, recorded_symbols, recorded_echo));
@@ -1063,7 +1069,7 @@ module rsse_tb;
     start_random(200 + random_below(200));
     wait_random_done();
     core_cycles(3);
-    expect_mode = MODE_REPLAY;
+    set_expect_mode(MODE_REPLAY);
     fork
       pulse_reset(1'b1, 1'b0, 800.0);
       begin
