@@ -292,7 +292,8 @@ taken is the one at the 8th rising edge of ``core_clk`` after ``core_rst_n`` ris
 The synchronized core reset rises, and every advance register is cleared, at the first edge after ``core_rst_n``
 falls. The advance and the core reset are each registered in 19 copies, loaded from the same inputs at the same edge:
 one for each tile, one for each traceback unit with its tile's decision memories, and one each for the dealer, the
-reorder stage and the adaptation unit. The copies carry a keep attribute, because synthesis would otherwise merge them.
+reorder stage and the adaptation unit. Because the copies have the same inputs, synthesis must be told to keep
+every copy as a separate register.
 
 The 48-bit input register at the west edge is loaded at every edge without a clock gate, at the same edge as the
 advance, and is read only in advance cycles.

@@ -44,7 +44,7 @@ module rsse_advance
   assign next_advance = sample_in_valid & accept & reset_sync_n;
   assign next_reset = ~(reset_sync_n & reset_pipe[2]);
 
-  // one copy per destination; keep stops synthesis from merging the copies
+  // one copy per destination; synthesis merges registers with equal inputs, so the flow must keep these cells
   (* keep *) logic [TILES-1:0] advance_tile_q;
   (* keep *) logic [TILES-1:0] reset_tile_q;
   (* keep *) logic [TILES-1:0] advance_unit_q;
