@@ -30,8 +30,10 @@ The bench consists of three modules.
 rising edge of ``ring_clk`` is placed between 1 ns and 9 ns, set by ``+seed``, so that the phase between the two
 clocks differs from one reset run to the next. ``scan_en``, ``scan_mode`` and ``scan_in`` are held low.
 
-Inputs change half a ``core_clk`` cycle before the rising edge that samples them, and outputs are sampled half a
-cycle after the rising edge that launches them. Ring words are driven at the falling edge of ``ring_clk``. Every
+Inputs change half a ``core_clk`` cycle before the rising edge that samples them. Outputs are sampled at the
+rising edge that ends their cycle, as the next stage takes them, so an output that a reset clears within its cycle
+counts as cleared. Ring words are driven at the falling edge of ``ring_clk`` and ``ring_out`` is sampled at the
+rising edge, in the same way. Every
 reset edge and every word sent outside a falling edge is moved at least 60 ps away from every rising edge of both
 clocks, so that no simulation race decides which edge sees it.
 
@@ -83,7 +85,7 @@ them, start the adaptation with a random ``CTRL.ENABLE`` and drive random beats 
 over the full 8-bit range, for a random number of beats. The choices follow ``+seed``.
 
 In a reset loop, a write of ``CTRL`` is sent and the reset is asserted in one ``ring_clk`` cycle of the transfer,
-from the cycle before its header to two cycles after its reply, with a different phase in each cycle. Each reset has
+from the cycle before its header to two cycles after its reply, at three phases within each cycle. Each reset has
 the minimum length of the interface specification (40 ns). After each release, ``CTRL`` is read at the first edge
 at which an access is accepted.
 
@@ -178,7 +180,8 @@ Every check runs in every cycle of every run, from the first rising edge at whic
      - ``sym_out_valid`` is high in the cycle after the advance cycle of every accepted beat ``t >= 287`` and low in
        every other cycle, frozen cycles included. A beat is accepted when ``sample_in_valid`` is high at a rising
        edge of ``core_clk`` at which ``core_rst_n`` is high, from the 8th rising edge after its release on. A cycle
-       whose launching edge sees ``core_rst_n`` low carries no output.
+       whose launching edge sees ``core_rst_n`` low carries no output, and a reset asserted within a cycle may
+       clear its output.
    * - C2
      - ``echo_err_data`` is zero in every cycle that does not follow the advance cycle of a beat ``t >= 291``, and
        in every cycle while ``CTRL.ENABLE`` is known to be clear.
@@ -191,7 +194,8 @@ Every check runs in every cycle of every run, from the first rising edge at whic
    * - C5
      - ``sym_out_valid`` and ``echo_err_data``, and ``sym_out_data`` with ``sym_out_valid``, are never unknown.
    * - C6
-     - ``ring_out_valid`` is low in every ``ring_clk`` cycle whose launching edge sees ``ring_rst_n`` low.
+     - ``ring_out_valid`` is low in every ``ring_clk`` cycle whose launching edge sees ``ring_rst_n`` low. A ring
+       reset asserted within a cycle may clear the word of that cycle.
    * - C7
      - A request with ``HOP`` not zero leaves on ``ring_out`` one cycle after it entered, with ``HOP`` decreased by
        one, and a reply leaves unchanged one cycle after it entered.

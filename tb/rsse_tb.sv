@@ -859,6 +859,7 @@ module rsse_tb;
     logic [15:0] reply_data;
     bit replied;
     int span;
+    int offset;
     longint assert_ps;
     longint data_edge_ps;
     longint reply_edge_ps;
@@ -867,12 +868,13 @@ module rsse_tb;
     read_register(ADDRESS_CTRL, old_control);
     span = ring_latency + 3;
     $display("%s: the reply of a clean read came %0d ring cycles after the data word", what, ring_latency);
-    for (int offset = -1; offset <= span; offset++) begin
+    for (int step = 0; step < 3 * (span + 2); step++) begin
+      offset = step / 3 - 1;
       new_control = ring ? old_control ^ 16'h0001 : 16'h0001;
       if (core) begin
         new_control = 16'h0001;
       end
-      phase_ps = 300 + longint'((seed * 7 + offset * 3 + 5) % 10) * 940;
+      phase_ps = 300 + longint'((seed * 977 + offset * 331 + (step % 3) * 3100) % 9400);
       @(negedge ring_clk);
       fork
         ring_transfer(request_header(3'd0, 1'b1, ADDRESS_CTRL), new_control, 1'b0, reply_header, reply_data,
