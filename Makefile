@@ -4,6 +4,7 @@
 #   make tile-floorplan   scan flops, outline, taps, power grid and pins (2_floorplan.odb)
 #   make tile-gp          global placement, scan chains and the setup checks that CI runs (3_1_place_gp.odb)
 #   make tile-place       port buffers, repair and legal placement with timing reports (3_place.odb)
+#   make tile-ir          static drop of the placed tile against its share of the budget
 #   make tile-views       abstract LEF and Liberty models at SS and FF for the top (views/)
 #   make tile-clean       remove the tile's build folder
 #
@@ -48,12 +49,14 @@ TILE := build/rsse_tile
 TILE_RTL := rtl/rsse_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
 TILE_ABC_DELAY ?= 1067
 TILE_UTILIZATION ?= 0.58
-TILE_STRAP_PITCH ?= 2.7
+TILE_M5_PITCH ?= 1.728
+TILE_M6_PITCH ?= 2.7
+TILE_IR_LIMIT_PCT ?= 0.5
 TILE_PLACE_DENSITY ?= 0.70
 TILE_LOOP_REGISTERS ?= g_acs*u_acs.*
 TILE_ENV := BUILD_DIR=$(TILE)
 
-.PHONY: tile-synth tile-floorplan tile-gp tile-place tile-views tile-clean
+.PHONY: tile-synth tile-floorplan tile-gp tile-place tile-ir tile-views tile-clean
 tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-gp: $(TILE)/3_1_place_gp.odb
@@ -70,11 +73,11 @@ $(TILE)/1_synth.v: $(TILE)/stamps/synth $(KIT_LIB_DIR)/unpacked
 	cat $(TILE)/reports/1_synth_summary.txt
 
 $(TILE)/stamps/floorplan: $(TILE)/1_synth.v FORCE
-	$(STAMP) $@ "$(TOOLS) $(TILE_UTILIZATION) $(TILE_STRAP_PITCH)" $< $(OPENROAD_COMMON) \
+	$(STAMP) $@ "$(TOOLS) $(TILE_UTILIZATION) $(TILE_M5_PITCH) $(TILE_M6_PITCH)" $< $(OPENROAD_COMMON) \
 	  flow/common/scan.tcl flow/tile/floorplan.tcl
 
 $(TILE)/2_floorplan.odb: $(TILE)/stamps/floorplan
-	$(TILE_ENV) UTILIZATION=$(TILE_UTILIZATION) STRAP_PITCH=$(TILE_STRAP_PITCH) \
+	$(TILE_ENV) UTILIZATION=$(TILE_UTILIZATION) M5_PITCH=$(TILE_M5_PITCH) M6_PITCH=$(TILE_M6_PITCH) \
 	  $(NICE) $(OPENROAD) -no_init -exit flow/tile/floorplan.tcl 2>&1 | tee $(TILE)/logs/2_floorplan.log | grep -E '^floorplan|^scan|Error'
 
 $(TILE)/stamps/gp: $(TILE)/2_floorplan.odb FORCE
@@ -87,18 +90,24 @@ $(TILE)/3_1_place_gp.odb: $(TILE)/stamps/gp
 
 $(TILE)/stamps/place: $(TILE)/3_1_place_gp.odb FORCE
 	$(STAMP) $@ "$(TOOLS) $(TILE_LOOP_REGISTERS)" $< $(OPENROAD_COMMON) flow/tile/detail_place.tcl \
-	  constraints/rsse_tile.sdc
+	  flow/tile/report.tcl constraints/rsse_tile.sdc
 
 $(TILE)/3_place.odb: $(TILE)/stamps/place
-	$(TILE_ENV) LOOP_REGISTERS='$(TILE_LOOP_REGISTERS)' \
-	  $(NICE) $(OPENROAD) -no_init -exit flow/tile/detail_place.tcl 2>&1 | tee $(TILE)/logs/3_2_place.log | grep -E -A12 '^outline|Error'
+	$(TILE_ENV) $(NICE) $(OPENROAD) -no_init -exit flow/tile/detail_place.tcl 2>&1 \
+	  | tee $(TILE)/logs/3_2_place.log | grep -E '^place|Error'
+	$(TILE_ENV) STAGE=3_place SIGNOFF_MODE=func LOOP_REGISTERS='$(TILE_LOOP_REGISTERS)' \
+	  $(NICE) $(OPENROAD) -no_init -exit flow/tile/report.tcl 2>&1 | tee $(TILE)/logs/3_3_report.log | grep -E -A12 '^outline|Error'
 
 $(TILE)/stamps/views: $(TILE)/3_place.odb FORCE
 	$(STAMP) $@ "$(TOOLS)" $< $(OPENROAD_COMMON) flow/tile/views.tcl constraints/rsse_tile.sdc
 
 $(TILE)/views/rsse_tile_%.lib: $(TILE)/stamps/views
-	$(TILE_ENV) CORNER=$(shell echo $* | tr a-z A-Z) \
+	$(TILE_ENV) CORNER=$(shell echo $* | tr a-z A-Z) SIGNOFF_MODE=func \
 	  $(NICE) $(OPENROAD) -no_init -exit flow/tile/views.tcl > $(TILE)/logs/4_views_$*.log 2>&1
+
+tile-ir: $(TILE)/3_place.odb
+	$(TILE_ENV) SIGNOFF_MODE=func IR_LIMIT_PCT=$(TILE_IR_LIMIT_PCT) \
+	  $(NICE) $(OPENROAD) -no_init -exit flow/tile/ir.tcl 2>&1 | tee $(TILE)/logs/3_4_ir.log | grep -E '^ir|Error'
 
 tile-clean:
 	rm -rf $(TILE)

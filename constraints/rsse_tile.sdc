@@ -1,4 +1,4 @@
-set mode func
+set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 
 # core clock
@@ -16,11 +16,12 @@ if {$mode eq "shift"} {
   # scan shift holds every clock gate open and selects the scan input of every flop
   set_case_analysis 1 [get_ports scan_mode]
   set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {$mode eq "func"} {
   # functional operation keeps both test controls low
   set_case_analysis 0 [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_en]
 }
+# The implementation flow leaves both free, so that their nets get buffered and the shift paths get hold repair.
 
 # on-chip variation and port drivers
 # The tile's timing views are written without both, because the top derates the view's arcs itself and
@@ -42,9 +43,9 @@ set_load 5.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set registered_inputs [get_ports {reset_in sample_* coef_* scan_en scan_mode scan_in*}]
-set_input_delay {*}$outside -max [expr {0.60 * $period}] $registered_inputs
+set_input_delay {*}$outside -max [expr {ceil(0.60 * $period)}] $registered_inputs
 set_input_delay {*}$outside -min 30 $registered_inputs
-set_input_delay {*}$outside -max [expr {0.33 * $period}] [get_ports advance_in]
+set_input_delay {*}$outside -max [expr {ceil(0.33 * $period)}] [get_ports advance_in]
 set_input_delay {*}$outside -min 30 [get_ports advance_in]
-set_output_delay {*}$outside -max [expr {0.60 * $period}] [all_outputs]
+set_output_delay {*}$outside -max [expr {ceil(0.60 * $period)}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

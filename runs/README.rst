@@ -1,0 +1,44 @@
+====
+Runs
+====
+
+Each row is one run of the flow, named after its record in this folder. Unless a record says otherwise, timing
+is at SS with 5% OCV, with ideal clocks before the clock tree and parasitics estimated from placement. WNS and
+TNS are setup figures, and hold is the worst hold slack. Overflow and DRC count are filled in once a run
+reaches routing. Area is the standard-cell area without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC count
+     - area (um2)
+   * - tile_01_scan_enable
+     - tile, legal placement
+     - -115.9
+     - -9,619.8
+     - 40.2
+     -
+     -
+     - 3,154.8
+   * - tile_02_timing_repair
+     - tile, legal placement
+     - -6.4
+     - -75.9
+     - 38.2
+     -
+     -
+     - 3,121.3
+   * - tile_03_power_grid
+     - tile, legal placement
+     - -128.4
+     - -29,321.2
+     - 37.9
+     -
+     -
+     - 3,561.5
