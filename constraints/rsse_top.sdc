@@ -64,23 +64,26 @@ set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_data[*] ring_ou
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
 
 # scan chains, south edge
-# chains 0 to 35 shift on core_clk and chain 36 on ring_clk; the tester gets 40% of the period at each end
-set core_chains {}
-for {set chain 0} {$chain < 36} {incr chain} {
-  lappend core_chains $chain
+# The last chain shifts on ring_clk and every other chain on core_clk. The tester gets 40% of the period at
+# each end.
+set chain_count [llength [get_ports scan_in*]]
+set ring_chain [expr {$chain_count - 1}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set core_scan_in [get_ports [lmap chain $core_chains {format "scan_in\[%d\]" $chain}]]
-set core_scan_out [get_ports [lmap chain $core_chains {format "scan_out\[%d\]" $chain}]]
 set core_scan_budget [expr {0.4 * $core_period}]
 set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 set ring_scan_budget [expr {0.4 * $ring_period}]
-set_input_delay {*}$ring_outside -max $ring_scan_budget [get_ports {scan_in[36]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[36]}]
-set_output_delay {*}$ring_outside -max $ring_scan_budget [get_ports {scan_out[36]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[36]}]
+set_input_delay {*}$ring_outside -max $ring_scan_budget [get_ports "scan_in\[$ring_chain\]"]
+set_input_delay {*}$ring_outside -min 0 [get_ports "scan_in\[$ring_chain\]"]
+set_output_delay {*}$ring_outside -max $ring_scan_budget [get_ports "scan_out\[$ring_chain\]"]
+set_output_delay {*}$ring_outside -min 0 [get_ports "scan_out\[$ring_chain\]"]
 
 # ring handshake between core_clk and ring_clk
 # every path between the clocks ends in a two-flop synchronizer or carries data held steady until a synchronized

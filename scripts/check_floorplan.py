@@ -324,8 +324,11 @@ def check_top(design):
     used_area = sum(design.area(inst) for inst in design.cells) + sum(design.area(inst) for inst in memories)
     check_utilization(design, "rsse_top", free_area, used_area)
 
-    chains = {chain: "core_clk" for chain in range(24, 36)}
-    chains[36] = "ring_clk"
+    tile_master = tiles[0].getMaster()
+    tile_chains = sum(1 for mterm in tile_master.getMTerms() if mterm.getName().startswith("scan_in"))
+    chain_count = sum(1 for bterm in design.block.getBTerms() if bterm.getName().startswith("scan_in"))
+    chains = {chain: "core_clk" for chain in range(8 * tile_chains, chain_count - 1)}
+    chains[chain_count - 1] = "ring_clk"
     check_chains(design, chains)
 
 
@@ -340,7 +343,8 @@ def check_tile(design):
     core_area = design.um(core.dx()) * design.um(core.dy())
     used_area = sum(design.area(inst) for inst in design.cells)
     check_utilization(design, "rsse_tile", core_area, used_area)
-    check_chains(design, {chain: "core_clk" for chain in range(3)})
+    chain_count = sum(1 for bterm in design.block.getBTerms() if bterm.getName().startswith("scan_in"))
+    check_chains(design, {chain: "core_clk" for chain in range(chain_count)})
 
 
 def main():

@@ -18,13 +18,21 @@ set_kit_dont_use
 global_placement -timing_driven -skip_io -density $::env(PLACE_DENSITY)
 
 # scan chains
-# Chains 24 to 35 take the top's core-domain flops and chain 36 the ring node's.
+# The tiles' chains come first and the ring node's is the last. The top's core-domain flops take the rest.
+set block [ord::get_db_block]
+set tile_chains 0
+foreach mterm [[[ord::get_db] findMaster rsse_tile] getMTerms] {
+  if {[string match {scan_in*} [$mterm getName]]} { incr tile_chains }
+}
+set chain_count 0
+while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} { incr chain_count }
+set ring_chain [expr {$chain_count - 1}]
 set core_ports {}
-for {set chain 24} {$chain < 36} {incr chain} {
+for {set chain [expr {8 * $tile_chains}]} {$chain < $ring_chain} {incr chain} {
   lappend core_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
 }
 stitch_scan_chains core_clk $core_ports
-stitch_scan_chains ring_clk {{scan_in[36] scan_out[36]}}
+stitch_scan_chains ring_clk [list [list "scan_in\[$ring_chain\]" "scan_out\[$ring_chain\]"]]
 
 global_connect
 check_flow_setup -floorplanning
