@@ -51,8 +51,8 @@ The bench is built with Verilator from the project's root::
 
 and run from the project's root once for each run, for example ``build/tb/obj/Vrsse_tb +test=workload
 +period_ns=1.0667``. A run passes when its last line is ``BENCH PASS``. Each failed check prints a line that starts
-with ``check failed`` and gives the cycle, the beat and the expected and actual values. The first twelve failures of
-each check are printed and the rest are counted. The run then ends with ``BENCH FAIL`` and the number of failures.
+with ``check failed`` and gives the cycle, the beat and the expected and actual values. The first failures of each
+check are printed and the rest are counted. The run then ends with ``BENCH FAIL`` and the number of failures.
 
 A watchdog ends a run with ``BENCH FAIL`` when its simulated time passes a limit: 200 us for the directed runs and,
 for a vector run, one and a half times the length of its input plus 2 us per event plus 20 us.

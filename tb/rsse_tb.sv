@@ -347,12 +347,12 @@ module rsse_tb;
 
   task automatic drive_pause();
     sample_in_valid = 1'b0;
-    sample_in_data = {random_step(driver_random), random_step(driver_random)} >> 16;
+    sample_in_data = 48'({random_step(driver_random), random_step(driver_random)} >> 16);
   endtask
 
   task automatic drive_random_beat();
     sample_in_valid = 1'b1;
-    sample_in_data = {random_step(driver_random), random_step(driver_random)} >> 16;
+    sample_in_data = 48'({random_step(driver_random), random_step(driver_random)} >> 16);
   endtask
 
   always @(negedge core_clk) begin
@@ -842,6 +842,7 @@ module rsse_tb;
         fail($sformatf("%s: write at the first ring edge after the release gave status %0d", what, status));
       end
     end
+    $display("%s: the tap write at the first accepted ring edge was answered with status %0d", what, status);
     wait_core_ready();
     expect_read(ADDRESS_STATUS, status == STATUS_DONE ? 16'h0002 : 16'h0000,
                 $sformatf("%s, STATUS after a tap write answered with status %0d", what, status));
@@ -860,6 +861,11 @@ module rsse_tb;
     bit replied;
     int span;
     int offset;
+    int phase;
+    int done = 0;
+    int refused = 0;
+    int lost = 0;
+    int performed = 0;
     longint assert_ps;
     longint data_edge_ps;
     longint reply_edge_ps;
@@ -874,7 +880,8 @@ module rsse_tb;
       if (core) begin
         new_control = 16'h0001;
       end
-      phase_ps = 300 + longint'((seed * 977 + offset * 331 + (step % 3) * 3100) % 9400);
+      phase = (seed * 977 + offset * 331 + (step % 3) * 3100) % 9400;
+      phase_ps = 300 + longint'(phase);
       @(negedge ring_clk);
       fork
         ring_transfer(request_header(3'd0, 1'b1, ADDRESS_CTRL), new_control, 1'b0, reply_header, reply_data,
@@ -928,8 +935,20 @@ module rsse_tb;
         fail($sformatf("%s, offset %0d: CTRL reads %h, neither the old %h nor the written %h", what, offset, value,
                        old_control, new_control));
       end
+      if (!replied) begin
+        lost++;
+      end else if (reply_header[10:9] == STATUS_DONE) begin
+        done++;
+      end else begin
+        refused++;
+      end
+      if (value === new_control && new_control !== old_control) begin
+        performed++;
+      end
       old_control = value;
     end
+    $display("%s: %0d resets, replies with status 0 %0d, with status 1 %0d, lost %0d, writes that took effect %0d",
+             what, 3 * (span + 2), done, refused, lost, performed);
   endtask
 
   // runs
