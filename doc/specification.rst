@@ -56,7 +56,10 @@ arithmetic, so every truncation rounds toward minus infinity. Every saturation i
      - 18 bits
      - 1/1024 of a sample step (8 fraction bits below ``h(k)``)
 
-``TAPS`` is a package constant (``rsse_pkg``), 12 in the current build. It may be set from 8 to 16.
+``TAPS`` is a package constant (``rsse_pkg``), 8 in the current build. It may be set from 8 to 16. It was set
+from the tile's trial synthesis and placement, which gave 25,880 synthesized and 32,088 placed cells at ``TAPS`` = 12
+and 20,071 synthesized cells at ``TAPS`` = 8. With the top, even 8 leaves the design above the planned 190,000 placed
+cells, so the smallest value was taken.
 
 A PAM4 symbol ``a`` takes the values -3, -1, +1 and +3 and is coded in two bits as ``c = (a + 3) / 2``. The subset
 bit is ``c[0]``, which splits the points into subset 0 (-3, +1) and subset 1 (-1, +3). The point bit is ``c[1]``, and

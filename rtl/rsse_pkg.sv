@@ -1,6 +1,6 @@
 package rsse_pkg;
 
-  localparam int TAPS = 12;
+  localparam int TAPS = 8;
 
   localparam int TILES = 8;
   localparam int WINDOW_STEPS = 128;
