@@ -9,12 +9,12 @@ set all_libs [kit_liberty SS]
 # cell views
 # Every kit cell is read as a black box first, so that the clock gates and macros in the rtl bind to them.
 foreach lib $all_libs { read_liberty -lib -ignore_miss_func $lib }
-foreach lib [split $::env(BLACKBOX_LIBS)] {
+foreach lib $::env(BLACKBOX_LIBS) {
   if {$lib ne ""} { read_liberty -lib -ignore_miss_func $lib }
 }
 
 # rtl
-read_slang --top $design --ignore-assertions {*}[split $::env(RTL_FILES)]
+read_slang --top $design --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 chformal -remove
 
@@ -52,7 +52,7 @@ insbuf -buf BUFx2_ASAP7_75t_L A Y
 
 # reports
 set stat_args {}
-foreach lib [concat $all_libs [split $::env(BLACKBOX_LIBS)]] {
+foreach lib [concat $all_libs $::env(BLACKBOX_LIBS)] {
   if {$lib ne ""} { lappend stat_args -liberty $lib }
 }
 tee -o $out_dir/reports/1_synth_check.txt check -assert -mapped
