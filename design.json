@@ -12,6 +12,7 @@
     "rtl/tile/rsse_tile_branch.sv",
     "rtl/tile/rsse_tile_coefficients.sv",
     "rtl/tile/rsse_tile_fold.sv",
+    "rtl/control/rsse_carry_save_tree.sv",
     "rtl/control/rsse_coefficient_broadcast.sv",
     "rtl/control/rsse_config_registers.sv",
     "rtl/control/rsse_control.sv",
@@ -19,7 +20,12 @@
     "rtl/control/rsse_handshake_core.sv",
     "rtl/control/rsse_lms_accumulator.sv",
     "rtl/control/rsse_ring_node.sv",
-    "rtl/control/rsse_working_set.sv"
+    "rtl/control/rsse_working_set.sv",
+    "rtl/top/rsse_advance.sv",
+    "rtl/top/rsse_dealer.sv",
+    "rtl/top/rsse_reorder.sv",
+    "rtl/top/rsse_top.sv",
+    "rtl/top/rsse_traceback.sv"
   ],
   "inc": [],
   "clocks": [

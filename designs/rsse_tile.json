@@ -30,6 +30,7 @@
     "top": "rsse_tb",
     "instance": "dut.u_tile0",
     "files": [
+      "rtl/control/rsse_carry_save_tree.sv",
       "rtl/control/rsse_coefficient_broadcast.sv",
       "rtl/control/rsse_config_registers.sv",
       "rtl/control/rsse_control.sv",
@@ -38,6 +39,11 @@
       "rtl/control/rsse_lms_accumulator.sv",
       "rtl/control/rsse_ring_node.sv",
       "rtl/control/rsse_working_set.sv",
+      "rtl/top/rsse_advance.sv",
+      "rtl/top/rsse_dealer.sv",
+      "rtl/top/rsse_reorder.sv",
+      "rtl/top/rsse_top.sv",
+      "rtl/top/rsse_traceback.sv",
       "sim/ICGx1_ASAP7_75t_R.sv",
       "sim/fakeregfile_128x64.sv",
       "tb/rsse_core_checker.sv",
