@@ -64,8 +64,8 @@ set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_data[*] ring_ou
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
 
 # scan chains, south edge
-# The last chain shifts on ring_clk and every other chain on core_clk. The tester gets 40% of the period at
-# each end.
+# the last chain shifts on ring_clk and every other chain on core_clk, and the tester takes 40% of the period
+# at each end
 set chain_count [llength [get_ports scan_in*]]
 set ring_chain [expr {$chain_count - 1}]
 set core_scan_in {}
@@ -91,7 +91,7 @@ set_output_delay {*}$ring_outside -min 0 [get_ports "scan_out\[$ring_chain\]"]
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 1066.7
 # the same bound from the ring side, for the request and the held address and write data
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 1066.7
-# no hold check between unrelated edges; the synchronizers and the held data make it meaningless
+# no hold check between unrelated edges, which the synchronizers and the held data make meaningless
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # the same for the other direction
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
