@@ -103,7 +103,7 @@ the cells swapped to SLVT. With the final RTL:
 .. list-table::
    :header-rows: 1
 
-   * - tile run (final RTL, same conditions as the slice)
+   * - tile run (final RTL, ``TAPS`` = 12, same conditions as the slice)
      - after ``repair_timing`` (ps)
      - SLVT cells
    * - LVT, repair to zero slack
@@ -119,7 +119,9 @@ the cells swapped to SLVT. With the final RTL:
      - +8.6
      - 2,035 of 22,888 (8.9%)
 
-Synthesis gave 21,974 cells with 1,312 flops and 2,631 um2. In LVT alone the worst path runs from
+These figures are for ``TAPS`` = 12, where synthesis gave 21,974 cells with 1,312 flops and 2,631 um2. With
+``TAPS`` = 8 the same runs gave 17,409 cells, 1,036 flops and 2,103 um2 at synthesis, -81.0 ps in LVT and
+-0.8 ps with 721 of 18,082 cells (4.0%) in SLVT. In LVT alone the worst path runs from
 ``g_acs[0].u_acs.residual[0]`` through the slicer adder, the clamp, the compare and the select's buffer tree
 into ``g_acs[0].u_acs.points[3]``; the select spends about 175 ps from the compare's sign to the register, of
 which 85 ps is one gate driving the spread-out multiplexers. The loop in the tile therefore needs SLVT on a few
