@@ -25,10 +25,11 @@ adders came out as ripple chains of ``MAJx2`` cells and the slice was far from t
    after repair_design
    worst slack max -528.04
 
-Mapping the carry chains as Sklansky prefix adders, with no area pass before the delay-driven mapping, brought
-the same slice to -120.8 ps and then to -6.4 ps after ``repair_timing``. At that point the path ran through the
-16-bit slicer adder (330 ps), the clamp and point select (140 ps), the carry-save level and 12-bit compare
-(410 ps) and the select's buffer tree and multiplexer (140 ps).
+Mapping the carry chains as Sklansky prefix adders, with no area pass before the delay-driven mapping and the
+ORFS speed script in ABC, brought the same slice to -120.8 ps and then to -6.4 ps after ``repair_timing``. The
+shorter delay script above gave -80.2 ps and +0.5 ps. The path then ran through the 16-bit slicer adder
+(330 ps), the clamp and point select (140 ps), the carry-save level and 12-bit compare (410 ps) and the select's
+buffer tree and multiplexer (140 ps).
 
 Changes
 =======
