@@ -158,7 +158,7 @@ module rsse_core_checker (
     beat_failures++;
     errors++;
     if (beat_failures <= PRINT_LIMIT) begin
-      $display("check failed: cycle %0d: %s", cycle, text);
+      $display("check failed: cycle %0d (%0.3f ns): %s", cycle, $realtime, text);
     end
   endtask
 
@@ -166,7 +166,7 @@ module rsse_core_checker (
     count++;
     errors++;
     if (count <= PRINT_LIMIT) begin
-      $display("check failed: cycle %0d: %s: %s", cycle, kind, text);
+      $display("check failed: cycle %0d (%0.3f ns): %s: %s", cycle, $realtime, kind, text);
     end else if (count == PRINT_LIMIT + 1) begin
       $display("check failed: cycle %0d: %s: further failures of this check are counted, not printed", cycle, kind);
     end
