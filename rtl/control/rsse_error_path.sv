@@ -9,6 +9,7 @@ module rsse_error_path
   input  logic                   datapath_clk,
   input  logic                   core_clk,
   input  logic                   core_reset,
+  input  logic                   reset_sync_n,
   input  logic                   advance,
   input  logic [8:0]             beat_position,
   input  logic [TAPS:0][9:0]     coefficients,
@@ -204,9 +205,10 @@ module rsse_error_path
     weighted_error <= weighted_next;
   end
 
-  // the port register runs on the free clock so that it is zero in every frozen cycle
+  // the port register runs on the free clock so that it is zero in every frozen cycle, and it takes the
+  // synchronizer's reset, which falls at once, because the registered core reset is one edge late
   always_ff @(posedge core_clk) begin
-    if (!core_reset && advance && valid_error && echo_enable) begin
+    if (reset_sync_n && !core_reset && advance && valid_error && echo_enable) begin
       echo_err_data <= echo_next;
     end else begin
       echo_err_data <= '0;

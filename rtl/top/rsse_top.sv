@@ -123,6 +123,7 @@ module rsse_top
     .core_rst_n(core_rst_n),
     .ring_rst_n(ring_rst_n),
     .core_reset(reset_control),
+    .reset_sync_n(reset_sync_n),
     .advance(advance_control),
     .scan_mode(scan_mode),
     .line_symbols(sym_out_data),
