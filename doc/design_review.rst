@@ -90,7 +90,8 @@ Findings
    * - R12
      - Traceback starts 16 cycles apart make six units finish a reorder word in the same cycle.
      - minor
-     - A fixed write slot for each unit in an 8-cycle frame, with a hold register.
+     - A fixed write slot for each unit in an 8-cycle frame. The traceback start of tile ``t`` is delayed by
+       ``t`` cycles, so each unit finishes its word in its own slot and needs no hold register.
      - RTL assertions on SRAM port conflicts, all bench runs
    * - R13
      - Reset lengths and the first accepted cycle were not defined in both clocks. Toggle handshakes create a
