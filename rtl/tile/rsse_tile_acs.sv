@@ -49,13 +49,27 @@ module rsse_tile_acs
 
   assign margin = select ? clamp_margin(difference_negated) : clamp_margin(difference);
 
-  // select
+  // select; only the residual and the decision byte are chosen in this cycle, the
+  // metric and history keep both candidates and the registered choice, which
+  // takes most of the load off the compare's sign
+  logic              chosen;
+  logic [1:0][11:0]  metric_candidate;
+  logic [1:0][TAPS-2:0] points_candidate;
+  logic [1:0][TAPS-2:3] subsets_candidate;
+
   always_ff @(posedge clk) begin
-    metric <= select ? candidate_one : candidate_zero;
     residual <= predecessor_residual[select];
-    points <= {predecessor_points[select][TAPS-3:0], branch_point[select]};
-    subsets <= {predecessor_subsets[select][TAPS-3:3], select};
+    chosen <= select;
+    metric_candidate <= {candidate_one, candidate_zero};
+    for (int w = 0; w < 2; w++) begin
+      points_candidate[w] <= {predecessor_points[w][TAPS-3:0], branch_point[w]};
+      subsets_candidate[w] <= {predecessor_subsets[w][TAPS-3:3], 1'(w)};
+    end
   end
+
+  assign metric = metric_candidate[chosen];
+  assign points = points_candidate[chosen];
+  assign subsets = subsets_candidate[chosen];
 
   assign decision = {margin, branch_point[select], select};
 
