@@ -42,3 +42,11 @@ reaches routing. Area is the standard-cell area without taps.
      -
      -
      - 3,561.5
+   * - tile_04_chain_length
+     - tile, legal placement (scratch package with four chains)
+     - -5.4
+     - -65.2
+     - 38.4
+     -
+     -
+     - 3,103.4
