@@ -18,6 +18,14 @@ read_slang --top $design --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 chformal -remove
 
+# kept registers
+# Registers that drive a signal marked keep become single-bit cells marked keep before synthesis, because
+# wreduce and opt would otherwise merge copies that share their inputs (the advance copies of the top).
+yosys proc
+select -set kept a:keep %ci1 t:\$dff t:\$adff %u %i
+simplemap @kept
+setattr -set keep 1 a:keep %ci1 t:\$_*DFF* %i
+
 # generic synthesis
 # Modules are mapped to gates apart and each register cell is named after the signal that it drives in its
 # own module, before flattening gives that signal other names. Scan, timing reports and equivalence then find
