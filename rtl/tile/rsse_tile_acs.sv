@@ -58,20 +58,21 @@ module rsse_tile_acs
   logic [1:0][TAPS-2:3] subsets_candidate;
 
   always_ff @(posedge clk) begin
-    residual <= predecessor_residual[select];
+    residual <= select ? predecessor_residual[1] : predecessor_residual[0];
     chosen <= select;
     metric_candidate <= {candidate_one, candidate_zero};
-    for (int w = 0; w < 2; w++) begin
-      points_candidate[w] <= {predecessor_points[w][TAPS-3:0], branch_point[w]};
-      subsets_candidate[w] <= {predecessor_subsets[w][TAPS-3:3], 1'(w)};
-    end
+    points_candidate[0] <= {predecessor_points[0][TAPS-3:0], branch_point[0]};
+    points_candidate[1] <= {predecessor_points[1][TAPS-3:0], branch_point[1]};
+    subsets_candidate[0] <= {predecessor_subsets[0][TAPS-3:3], 1'b0};
+    subsets_candidate[1] <= {predecessor_subsets[1][TAPS-3:3], 1'b1};
   end
 
-  assign metric = metric_candidate[chosen];
-  assign points = points_candidate[chosen];
-  assign subsets = subsets_candidate[chosen];
+  // written as ternaries so that equal candidates give a known value
+  assign metric = chosen ? metric_candidate[1] : metric_candidate[0];
+  assign points = chosen ? points_candidate[1] : points_candidate[0];
+  assign subsets = chosen ? subsets_candidate[1] : subsets_candidate[0];
 
-  assign decision = {margin, branch_point[select], select};
+  assign decision = {margin, select ? branch_point[1] : branch_point[0], select};
 
   // modulo metric bound
   always_ff @(posedge clk) begin

@@ -30,24 +30,23 @@ module rsse_tile_coefficients
 
   // working set for the window, -h(k) a for a = -3, -1, +1, +3, so that the
   // postcursor trees start without a negation
-  always_ff @(posedge clk) begin
-    if (load) begin
-      for (int k = 1; k <= TAPS; k++) begin
-        logic [11:0] single;
-        logic [11:0] triple;
+  for (genvar k = 1; k <= TAPS; k++) begin : g_term
+    logic [11:0] single;
+    logic [11:0] triple;
 
-        single = {{2{shadow[k][9]}}, shadow[k]};
-        triple = single + {shadow[k][9], shadow[k], 1'b0};
+    assign single = {{2{shadow[k][9]}}, shadow[k]};
+    assign triple = single + {shadow[k][9], shadow[k], 1'b0};
+
+    always_ff @(posedge clk) begin
+      if (load) begin
         term[k][0] <= triple;
         term[k][1] <= single;
         term[k][2] <= -single;
         term[k][3] <= -triple;
       end
     end
-  end
 
-  // zero for a masked tap
-  for (genvar k = 1; k <= TAPS; k++) begin : g_term
+    // zero for a masked tap
     for (genvar c = 0; c < 4; c++) begin : g_code
       assign tap_term[k][c] = tap_enable[k] ? {{4{term[k][c][11]}}, term[k][c]} : 16'd0;
     end
