@@ -49,6 +49,9 @@ that followed moved work out of the cycle or gave the tools less to undo:
   needed a buffer tree of about 100 ps across the tile.
 - The negated tap terms are registered when the working set is loaded, which takes a 12-bit negation off the
   start of the postcursor path.
+- The compare's sign selects only the next residual and the decision byte. The metric and the history keep both
+  candidates and the registered choice, which is applied where they are read in the next step. This takes 31 of
+  54 selects off the sign, whose buffer tree in the tile had taken about 175 ps to the registers.
 
 Results
 =======
@@ -56,40 +59,43 @@ Results
 .. list-table::
    :header-rows: 1
 
-   * - run (SS, 5% OCV, placement parasitics, ideal clocks)
+   * - slice run (SS, 5% OCV, placement parasitics, ideal clocks)
      - after ``repair_design`` (ps)
      - after ``repair_timing`` (ps)
      - SLVT cells
-   * - Yosys' own script, first slice (no trees), LVT
+   * - Yosys' own script, first slice (no trees), ``TAPS`` = 12, LVT
      - -528.0
      - -103.6
      - 0
-   * - Sklansky adders, first slice (no trees), LVT
+   * - Sklansky adders, first slice (no trees), ``TAPS`` = 12, LVT
      - -120.8
      - -6.4
      - 0
-   * - final RTL, LVT, repair to zero slack
-     - -120.2
-     - -0.8
-     - 0
-   * - final RTL, LVT, repair with an 80 ps margin
+   * - trees added, ``TAPS`` = 12, LVT, repair with an 80 ps margin
      - -120.2
      - +20.6
      - 0
-   * - final RTL, SLVT allowed in repair, 80 ps margin
+   * - the same, SLVT allowed in repair
      - -120.2
      - +80.1
      - 244 of 6,878 (3.5%)
+   * - final RTL, ``TAPS`` = 8, LVT, repair with an 80 ps margin
+     - -89.9
+     - +45.2
+     - 0
+   * - the same, SLVT allowed in repair
+     - -89.9
+     - +80.6
+     - 123 of 5,117 (2.4%)
 
-The final slice has 6,462 cells after synthesis, 1,015 of them flops, most of which are launch registers. The
-last repair reported::
+The final slice has 4,769 cells after synthesis, 740 of them flops, most of which are launch registers. Its last
+repair reported::
 
-   [INFO RSZ-0051] Resized 427 instances: 132 up, 0 up match, 0 down, 295 VT
    after repair_timing
-   worst slack max 80.11
+   worst slack max 80.55
 
-The slice meets the period in LVT alone with 20.6 ps to spare, and with 3.5% of its cells in SLVT it keeps the
-80 ps margin that the repair was asked for. The figures before ``repair_timing`` show that the slice does not
+The slice meets the period in LVT alone with 45 ps to spare, and with 2.4% of its cells in SLVT it keeps the
+80 ps margin that the repair was asked for. The figures before ``repair_timing`` show that the loop does not
 close on synthesis and placement alone, so the flow must run the repair after placement.
 
 Tile trial
@@ -97,36 +103,37 @@ Tile trial
 
 The full tile went through the same synthesis and a quick placement at 58% utilization, with the inputs given
 600 ps of input delay (700 ps for ``advance_in``), the outputs 600 ps of output delay and pins placed by the
-tool. The first named run of the committed RTL, before the last three changes above, ended at -163.1 ps in LVT
-on the postcursor path (tap register, negation, tree, two adders, survivor select) and at -0.5 ps with 15.5% of
-the cells swapped to SLVT. With the final RTL:
+tool. The first named run of the committed RTL, before the last four changes above, ended at -163.1 ps in LVT
+on the postcursor path (tap register, negation, tree, two adders, survivor select) at ``TAPS`` = 12.
 
 .. list-table::
    :header-rows: 1
 
-   * - tile run (final RTL, ``TAPS`` = 12, same conditions as the slice)
+   * - tile run (``TAPS`` = 8)
      - after ``repair_timing`` (ps)
      - SLVT cells
-   * - LVT, repair to zero slack
-     - -68.4
+   * - before the deferred selects, LVT
+     - -81.0
      - 0
-   * - LVT, repair with a 60 ps margin
-     - -68.3
+   * - before the deferred selects, SLVT allowed
+     - -0.8
+     - 721 of 18,082 (4.0%)
+   * - final RTL, LVT
+     - -47.5
      - 0
-   * - SLVT allowed in repair, zero slack
-     - -0.3
-     - 911 of 22,873 (4.0%)
-   * - SLVT allowed in repair, 60 ps margin
-     - +8.6
-     - 2,035 of 22,888 (8.9%)
+   * - final RTL, SLVT allowed
+     - -0.4
+     - 792 of 18,761 (4.2%)
+   * - final RTL, SLVT allowed, repair with a 60 ps margin
+     - +15.6
+     - 1,929 of 18,786 (10.3%)
 
-These figures are for ``TAPS`` = 12, where synthesis gave 21,974 cells with 1,312 flops and 2,631 um2. With
-``TAPS`` = 8 the same runs gave 17,409 cells, 1,036 flops and 2,103 um2 at synthesis, -81.0 ps in LVT and
--0.8 ps with 721 of 18,082 cells (4.0%) in SLVT. In LVT alone the worst path runs from
-``g_acs[0].u_acs.residual[0]`` through the slicer adder, the clamp, the compare and the select's buffer tree
-into ``g_acs[0].u_acs.points[3]``; the select spends about 175 ps from the compare's sign to the register, of
-which 85 ps is one gate driving the spread-out multiplexers. The loop in the tile therefore needs SLVT on a few
-percent of the cells, well inside the specification's 32%, while the slice alone closes in LVT.
+With the final RTL synthesis gave 18,067 cells with 1,212 flops and 2,206 um2 at ``TAPS`` = 8. At
+``TAPS`` = 12, before the deferred selects, it gave 21,974 cells with 1,312 flops and 2,631 um2, and the
+placed tile reached -68.4 ps in LVT and -0.3 ps with 4.0% SLVT. In LVT alone the worst path of the final
+tile runs from ``g_acs[0].u_acs.residual[4]`` through the slicer adder, the clamp, the compare and the select
+into ``g_acs[0].u_acs.residual[13]``. The loop in the tile needs SLVT on a few percent of the cells, well
+inside the specification's 32%.
 
 Not checked
 ===========
