@@ -49,9 +49,10 @@ top-place: $(TOP)/3_place.odb
 $(TOP)/stamps/abstract: FORCE
 	$(STAMP) $@ "$(TOOLS) $(TOP_TILE_WIDTH) $(TOP_TILE_HEIGHT)" $(TILE_RTL) flow/top/tile_abstract.py
 
-$(TOP)/abstract/rsse_tile.lef $(TOP)/abstract/rsse_tile.lib &: $(TOP)/stamps/abstract
+$(TOP)/abstract/rsse_tile.lef $(TOP)/abstract/rsse_tile.lib &: $(TOP)/stamps/abstract $(KIT_LIB_DIR)/unpacked
 	mkdir -p $(TOP)/abstract
-	$(YOSYS) -q -p "read_slang --top rsse_tile $(TILE_RTL); write_json $(TOP)/abstract/rsse_tile_ports.json" > /dev/null
+	$(YOSYS) -q -p "read_liberty -lib $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib; \
+	  read_slang --top rsse_tile $(TILE_RTL); write_json $(TOP)/abstract/rsse_tile_ports.json" > /dev/null
 	python3 flow/top/tile_abstract.py --json $(TOP)/abstract/rsse_tile_ports.json \
 	  --width $(TOP_TILE_WIDTH) --height $(TOP_TILE_HEIGHT) \
 	  --lef $(TOP)/abstract/rsse_tile.lef --lib $(TOP)/abstract/rsse_tile.lib
