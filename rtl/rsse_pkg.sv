@@ -13,8 +13,8 @@ package rsse_pkg;
   localparam int LATENCY_SYMBOLS = 287;
   localparam int LATENCY_ECHO = 291;
 
-  localparam int TILE_SCAN_CHAINS = 3;
-  localparam int CORE_SCAN_CHAINS = 12;
+  localparam int TILE_SCAN_CHAINS = 4;
+  localparam int CORE_SCAN_CHAINS = 16;
   localparam int RING_SCAN_CHAINS = 1;
   localparam int SCAN_CHAINS = TILES * TILE_SCAN_CHAINS + CORE_SCAN_CHAINS + RING_SCAN_CHAINS;
 

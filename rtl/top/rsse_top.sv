@@ -176,8 +176,8 @@ module rsse_top
     .best_valid_out(best_valid[0]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[2:0]),
-    .scan_out(scan_out[2:0])
+    .scan_in(scan_in[0 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
+    .scan_out(scan_out[0 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS])
   );
 
   rsse_sram_128x64 u_decision_mem0_0 (
@@ -238,8 +238,8 @@ module rsse_top
     .best_valid_out(best_valid[1]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[5:3]),
-    .scan_out(scan_out[5:3])
+    .scan_in(scan_in[1 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
+    .scan_out(scan_out[1 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS])
   );
 
   rsse_sram_128x64 u_decision_mem1_0 (
@@ -300,8 +300,8 @@ module rsse_top
     .best_valid_out(best_valid[2]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[8:6]),
-    .scan_out(scan_out[8:6])
+    .scan_in(scan_in[2 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
+    .scan_out(scan_out[2 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS])
   );
 
   rsse_sram_128x64 u_decision_mem2_0 (
@@ -362,8 +362,8 @@ module rsse_top
     .best_valid_out(best_valid[3]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[11:9]),
-    .scan_out(scan_out[11:9])
+    .scan_in(scan_in[3 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
+    .scan_out(scan_out[3 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS])
   );
 
   rsse_sram_128x64 u_decision_mem3_0 (
@@ -424,8 +424,8 @@ module rsse_top
     .best_valid_out(best_valid[4]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[14:12]),
-    .scan_out(scan_out[14:12])
+    .scan_in(scan_in[4 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
+    .scan_out(scan_out[4 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS])
   );
 
   rsse_sram_128x64 u_decision_mem4_0 (
@@ -486,8 +486,8 @@ module rsse_top
     .best_valid_out(best_valid[5]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[17:15]),
-    .scan_out(scan_out[17:15])
+    .scan_in(scan_in[5 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
+    .scan_out(scan_out[5 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS])
   );
 
   rsse_sram_128x64 u_decision_mem5_0 (
@@ -548,8 +548,8 @@ module rsse_top
     .best_valid_out(best_valid[6]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[20:18]),
-    .scan_out(scan_out[20:18])
+    .scan_in(scan_in[6 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
+    .scan_out(scan_out[6 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS])
   );
 
   rsse_sram_128x64 u_decision_mem6_0 (
@@ -610,8 +610,8 @@ module rsse_top
     .best_valid_out(best_valid[7]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[23:21]),
-    .scan_out(scan_out[23:21])
+    .scan_in(scan_in[7 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
+    .scan_out(scan_out[7 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS])
   );
 
   rsse_sram_128x64 u_decision_mem7_0 (
