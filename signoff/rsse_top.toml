@@ -59,24 +59,24 @@ modes = ["shift"]
 reason = "scan_mode routes both resets around their synchronizers, and the tester holds them released while it shifts"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_control.u_ring_node.request"]
-reason = "four-phase ring request, taken into the core domain by a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_control.u_handshake_core.acknowledge"]
-reason = "four-phase core acknowledge, taken into the ring domain by a two-flop synchronizer"
-
-[[crossing]]
 scheme = "qualified"
-from = ["u_control.u_ring_node.request_write", "u_control.u_ring_node.request_address", "u_control.u_ring_node.request_data"]
+from = ["u_control.u_ring_node.request_write*", "u_control.u_ring_node.request_address*", "u_control.u_ring_node.request_data*"]
 reason = "held from before the request rises until the acknowledge is seen, and read in the core only once the synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.u_handshake_core.reply_status", "u_control.u_handshake_core.reply_data"]
+from = ["u_control.u_handshake_core.reply_status*", "u_control.u_handshake_core.reply_data*"]
 reason = "held from before the acknowledge rises until the next request, and read on the ring side only once the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_ring_node.request*"]
+reason = "four-phase ring request, taken into the core domain by a two-flop synchronizer; the held fields above take their own entry first"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_handshake_core.acknowledge*"]
+reason = "four-phase core acknowledge, taken into the ring domain by a two-flop synchronizer"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
