@@ -17,8 +17,8 @@ MACROS = {"rsse_top": ["rsse_tile"]}
 MEMORY_MODELS = [REPOSITORY / "sim/fakeregfile_128x64.sv"]
 PATTERN_BITS = 64
 
-# Chains are followed from each scan_in port through buffers, inverters and the scan ports of hardened blocks
-# whose chains are given, and each stage must reach exactly one SI pin or one scan_out port.
+# chains are followed from each scan_in port through buffers, inverters and the scan ports of hardened blocks
+# whose chains are known, and each stage must reach exactly one SI pin or one scan_out port
 TRACE_TCL = r"""
 read_db @ODB@
 write_verilog @NETLIST@
@@ -265,8 +265,8 @@ def tcl_words(text):
     return words
 
 
-# kit models for every flavour in the netlists: the platform gives RVT models only, so the other
-# flavours are the same modules renamed
+# The platform has Verilog models for RVT cells only, so each other flavour that the netlists use gets
+# the same modules under its own names.
 def cell_models(netlists, build):
     used = set()
     for netlist in netlists:
