@@ -53,12 +53,6 @@ modes = ["func"]
 reason = "asynchronous pin, released through the ring node's reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan_mode routes both resets around their synchronizers, and the tester holds them released while it shifts"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_control.u_ring_node.request_write*", "u_control.u_ring_node.request_address*", "u_control.u_ring_node.request_data*"]
 reason = "held from before the request rises until the acknowledge is seen, and read in the core only once the synchronized request is high"
