@@ -50,3 +50,11 @@ reaches routing. Area is the standard-cell area without taps.
      -
      -
      - 3,103.4
+   * - tile_05_taps8
+     - tile, legal placement
+     - -2.0
+     - -2.0
+     - 38.3
+     -
+     -
+     - 2,458.2
