@@ -84,3 +84,19 @@ gave SIGNOFF PARTIAL with lock, placement (taps), sdc, constrained and exception
 left out there (``-D tile_views``), because the tile flow writes no typical view yet and sign-off wants one for
 each corner. Paths through the tiles are timed only by the trial views of the tile, and the clock tree is not
 built, so these figures are estimates.
+
+Sign-off checks on the placed database
+======================================
+
+The scratch checkout's configuration was pointed at the placed database in place of the final one, with the
+tile's SS view standing in for all three corners, to try the top's crossings and structure before routing.
+``signoff run signoff/rsse_top.toml --only crossings,structure`` found both clean: the two resets in mode
+``func``, the ring request and acknowledge synchronizers, and the held request and reply fields as qualified
+data. Only their pending rows failed, because nothing failed under them. A first version with a separate
+reset entry for mode ``shift`` failed, since sign-off searches no crossing in a mode that only shifts::
+
+   fail other/core_rst_n: core_rst_n, ring_rst_n: matches no crossing that an earlier entry has not taken
+
+and that entry was dropped. The early run with the tile's Liberty found every path into and out of the tiles
+constrained (19 of 19 items), and failed only on the derate of a tile with a single view, which the real
+views at SS, TT and FF do not have.
