@@ -58,3 +58,11 @@ reaches routing. Area is the standard-cell area without taps.
      -
      -
      - 2,458.2
+   * - tile_06_repair_margin
+     - tile, legal placement
+     - +9.7
+     - 0.0
+     - 38.3
+     -
+     -
+     - 2,458.8

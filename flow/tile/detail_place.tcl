@@ -21,7 +21,9 @@ foreach port {scan_en scan_mode} {
 estimate_parasitics -placement
 repair_design
 puts [format "place: worst setup slack %.1f ps before timing repair" [worst_slack -max]]
-repair_timing -setup
+# The repair reads the flow's mode, where the test controls are free, and func differs from it by a few ps, so
+# it aims 10 ps past the period.
+repair_timing -setup -setup_margin 10
 global_connect
 
 # legalization
