@@ -324,11 +324,15 @@ def check_top(design):
     used_area = sum(design.area(inst) for inst in design.cells) + sum(design.area(inst) for inst in memories)
     check_utilization(design, "rsse_top", free_area, used_area)
 
-    tile_master = tiles[0].getMaster()
-    tile_chains = sum(1 for mterm in tile_master.getMTerms() if mterm.getName().startswith("scan_in"))
-    chain_count = sum(1 for bterm in design.block.getBTerms() if bterm.getName().startswith("scan_in"))
-    chains = {chain: "core_clk" for chain in range(8 * tile_chains, chain_count - 1)}
-    chains[chain_count - 1] = "ring_clk"
+    own = []
+    chain_count = sum(1 for bterm in design.block.getBTerms() if bterm.getName().startswith("scan_out"))
+    for chain in range(chain_count):
+        driver = driver_of(design.block.findBTerm(f"scan_out[{chain}]").getNet())
+        if driver is None or not driver.getInst().getMaster().isBlock():
+            own.append(chain)
+    chains = {chain: "core_clk" for chain in own[:-1]}
+    chains[own[-1]] = "ring_clk"
+    print(f"check_floorplan: {chain_count - len(own)} chains end at tiles, {len(own)} are the top's own")
     check_chains(design, chains)
 
 

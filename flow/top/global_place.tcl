@@ -18,17 +18,23 @@ set_kit_dont_use
 global_placement -timing_driven -skip_io -density $::env(PLACE_DENSITY)
 
 # scan chains
-# The tiles' chains come first and the ring node's is the last. The top's core-domain flops take the rest.
+# A chain whose output a tile drives is the tile's own. Of the others, which the rtl ties low, the last takes
+# the ring node's flops and the rest the top's core-domain flops.
 set block [ord::get_db_block]
-set tile_chains 0
-foreach mterm [[[ord::get_db] findMaster rsse_tile] getMTerms] {
-  if {[string match {scan_in*} [$mterm getName]]} { incr tile_chains }
+set own_chains {}
+for {set chain 0} {[$block findBTerm "scan_out\[$chain\]"] ne "NULL"} {incr chain} {
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set from_tile 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} { set from_tile 1 }
+    }
+  }
+  if {!$from_tile} { lappend own_chains $chain }
 }
-set chain_count 0
-while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} { incr chain_count }
-set ring_chain [expr {$chain_count - 1}]
+set ring_chain [lindex $own_chains end]
 set core_ports {}
-for {set chain [expr {8 * $tile_chains}]} {$chain < $ring_chain} {incr chain} {
+foreach chain [lrange $own_chains 0 end-1] {
   lappend core_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
 }
 stitch_scan_chains core_clk $core_ports
