@@ -123,24 +123,29 @@ Findings
      - A change of step size after the taps have adapted, followed by an apply, reloads the stale shadow taps.
      - serious
      - Each shadow register has a written flag, and an apply loads only flagged registers.
-     - ``+test=config``
+     - ``+test=config`` (``STEP`` applied at boundary 816 with stale tap shadows, bit-exact), run record
+       ``runs/review_cases.rst``
    * - S2
      - The ring has no ready signal, so a reply and a passing frame can meet on ``ring_out``.
      - serious
      - Only one frame may be outstanding on the whole ring. The interface states the rule and the bench checks it.
-     - bench ring checks, all runs
+     - bench check C10 in the ring checker and the event check of the vector runs, in every run, shown failing
+       in ``runs/review_cases.rst``
    * - S3
      - A request answered with status 1 during a short core reset is still high when the reset ends, and is then
        performed.
      - serious
      - After its reset the core side accepts a request only after it has seen the request low.
-     - ``+test=resets`` (core reset in each cycle of a ring transfer, register read back)
+     - ``+test=core_reset +seed=1`` (core reset in each cycle of a ring transfer, no write answered with status 1
+       performed). The run also passes without the wait, because the ring side lowers its request at the first
+       ``ring_clk`` edge of the reset, and no reset of legal length can show it (``runs/review_cases.rst``).
    * - S4
      - The hold is released during a pause while an apply with taps is pending, so the tap load and an LMS update
        meet at the next boundary.
      - serious
      - Clearing ``HOLD`` is refused while an apply with a flagged tap is pending.
-     - ``+test=config`` (sequence with the input paused)
+     - ``+test=config`` (sequence with the input paused) and ``+test=registers``, with the RTL assertion on a tap
+       load at a boundary with an LMS update (``runs/review_cases.rst``)
 
 Raised and not changed
 ======================
