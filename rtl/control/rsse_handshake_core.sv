@@ -13,6 +13,7 @@ module rsse_handshake_core (
   logic request_seen;
   logic armed;
   logic request_seen_before;
+  logic reset_before;
 
   // the synchronizer is kept out of the core reset, which would show a request as low that is still high
   rsse_sync u_request_sync (
@@ -24,10 +25,14 @@ module rsse_handshake_core (
 
   assign access = armed && request_seen && !acknowledge;
 
-  // after a reset a request is served only once it has been seen low
+  // after a reset a request is served only once it has been seen low. the low may come during the reset,
+  // because the ring side can raise its next request before a slow core clock has left the reset.
   always_ff @(posedge core_clk) begin
+    reset_before <= core_reset;
     if (core_reset) begin
-      armed <= 1'b0;
+      if (!reset_before || !request_seen) begin
+        armed <= !request_seen;
+      end
       acknowledge <= 1'b0;
     end else begin
       if (!request_seen) begin
