@@ -21,11 +21,11 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_en]
 }
-# The implementation flow leaves both free, so that their nets get buffered and the shift paths get hold repair.
+# the implementation flow leaves both free, so that their nets get buffered and the shift paths hold repair
 
 # on-chip variation and port drivers
-# The tile's timing views are written without both, because the top derates the view's arcs itself and
-# the model would count the clock port's driver into every arc.
+# the tile's timing views are written without both, because the top derates the view's arcs itself and
+# the model would count the clock port's driver into every arc
 if {![info exists ::timing_view] || !$::timing_view} {
   set_timing_derate -early -cell_delay 0.95
   set_timing_derate -early -net_delay 0.95
@@ -38,8 +38,8 @@ if {![info exists ::timing_view] || !$::timing_view} {
 set_load 5.0 [all_outputs]
 
 # band interface
-# Every port but advance_in meets a register right inside the tile, so the band's wires get most of the
-# cycle. advance_in runs unregistered to the tile's clock gates and gets the share that its fanout needs.
+# every port but advance_in meets a register right inside the tile, so the band's wires get most of the
+# cycle, while advance_in runs unregistered to the tile's clock gates and keeps the share its fanout needs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set registered_inputs [get_ports {reset_in sample_* coef_* scan_en scan_mode scan_in*}]

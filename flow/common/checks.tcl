@@ -1,5 +1,3 @@
-# Checks that end the global placement stage: unconstrained endpoints and other setup faults, macros off
-# the core or overlapping, and supply pins without a net or a path to the grid.
 proc check_flow_setup {{grid_options {}}} {
   set block [ord::get_db_block]
   set faults {}

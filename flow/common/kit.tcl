@@ -27,5 +27,5 @@ set kit_sram_lef $kit_dir/lef/fakeregfile_128x64.lef
 set kit_sram_lib $kit_dir/lib/NLDM/fakeregfile_128x64.lib
 
 # cells kept out of mapping and repair
-# DFFHQx4 has no scan twin, and the fractional drive strengths crowd the pins.
+# DFFHQx4 has no scan twin, and the fractional drive strengths crowd the pins
 set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG* *_ASAP7_75t_R}

@@ -28,7 +28,7 @@ proc set_kit_dont_use {} {
   set_dont_use $kit_dont_use
 }
 
-# Read the constraints and stop on any name that matches nothing.
+# constraints that name nothing stop the stage
 proc read_constraints {sdc} {
   tee -variable log -quiet [list read_sdc $sdc]
   puts -nonewline $log

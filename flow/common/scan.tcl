@@ -3,8 +3,7 @@ proc scan_flavour {master_name} {
   return ""
 }
 
-# Swap each DFFHQN flop for the scan flop of its flavour, keeping its name and nets. Flops with an asynchronous
-# pin are other masters and stay, as do flops whose name matches one of the exclude patterns (synchronizers).
+# flops with an asynchronous pin are other masters and stay, as do the excluded names (synchronizers)
 proc replace_scan_flops {scan_enable {exclude {}}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -44,7 +43,7 @@ proc replace_scan_flops {scan_enable {exclude {}}} {
   return $replaced
 }
 
-# The port or gate output that a clock pin traces back to, through buffers, inverters and clock gates.
+# clock root through buffers, inverters and clock gates
 proc clock_source {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -69,7 +68,7 @@ proc clock_source {iterm} {
   return ""
 }
 
-# Remove the cells that drove a net which now has no load, back to the tie cell.
+# dead drivers back to the tie cell
 proc remove_dead_drivers {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
     set loads 0
@@ -88,8 +87,7 @@ proc remove_dead_drivers {net} {
   }
 }
 
-# Stitch the scan flops of one clock source into chains between the given port pairs, in the order of a
-# serpentine through their placed locations, so that each chain takes a compact region.
+# chains follow a serpentine through the placed flops, so that each takes a compact region
 proc stitch_scan_chains {source ports {max_length 400}} {
   set block [ord::get_db_block]
   set flops {}
@@ -138,7 +136,9 @@ proc stitch_scan_chains {source ports {max_length 400}} {
       set si [$inst findITerm SI]
       if {[$si getNet] ne "NULL"} { $si disconnect }
       $si connect $previous
-      set previous [[$inst findITerm QN] getNet]
+      set qn [$inst findITerm QN]
+      if {[$qn getNet] eq "NULL"} { $qn connect [odb::dbNet_create $block "[$inst getName]_scan"] }
+      set previous [$qn getNet]
     }
     set old [$out_term getNet]
     if {$old ne "NULL"} {

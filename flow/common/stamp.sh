@@ -1,7 +1,6 @@
 #!/bin/sh
 # stamp.sh STAMP SETTINGS FILE...
-# Rewrites STAMP only when the hash of the settings and the files' content changes, so that make redoes a
-# stage on a change of content and never on a fresh checkout's dates.
+# the stamp is rewritten only when the hash changes, so that a fresh checkout's dates redo no stage
 set -e
 stamp=$1
 settings=$2

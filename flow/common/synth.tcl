@@ -7,7 +7,7 @@ set mapping_libs [kit_liberty SS {LVT SLVT}]
 set all_libs [kit_liberty SS]
 
 # cell views
-# Every kit cell is read as a black box first, so that the clock gates and macros in the rtl bind to them.
+# every kit cell is read as a black box first, so that the clock gates and macros in the rtl bind to them
 foreach lib $all_libs { read_liberty -lib -ignore_miss_func $lib }
 foreach lib $::env(BLACKBOX_LIBS) {
   if {$lib ne ""} { read_liberty -lib -ignore_miss_func $lib }
@@ -19,17 +19,16 @@ hierarchy -check -top $design
 chformal -remove
 
 # kept registers
-# Registers that drive a signal marked keep become single-bit cells marked keep before synthesis, because
-# wreduce and opt would otherwise merge copies that share their inputs (the advance copies of the top).
+# registers that drive a signal marked keep become single-bit cells marked keep before synthesis, because
+# wreduce and opt would otherwise merge copies that share their inputs (the advance copies of the top)
 yosys proc
 select -set kept a:keep %ci1 t:\$dff t:\$adff %u %i
 simplemap @kept
 setattr -set keep 1 a:keep %ci1 t:\$_*DFF* %i
 
 # generic synthesis
-# Modules are mapped to gates apart and each register cell is named after the signal that it drives in its
-# own module, before flattening gives that signal other names. Scan, timing reports and equivalence then find
-# every flop under its rtl name.
+# modules are mapped to gates apart and each register is named after the signal it drives in its own module,
+# before flattening gives that signal other names, so that every flop keeps its rtl name
 synth -top $design -noabc -extra-map $kit_dir/../common/lcu_kogge_stone.v
 splitnets
 yosys rename -wire t:\$_*DFF*

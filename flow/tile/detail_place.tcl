@@ -9,7 +9,7 @@ set_kit_rc
 set_kit_dont_use
 
 # port buffers
-# buffer_ports leaves out inputs under case analysis, so the test controls get theirs by insert_buffer.
+# buffer_ports leaves out inputs under case analysis, so the test controls get theirs by insert_buffer
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 set block [ord::get_db_block]
 foreach port {scan_en scan_mode} {
@@ -21,8 +21,8 @@ foreach port {scan_en scan_mode} {
 estimate_parasitics -placement
 repair_design
 puts [format "place: worst setup slack %.1f ps before timing repair" [worst_slack -max]]
-# The repair reads the flow's mode, where the test controls are free, and func differs from it by a few ps, so
-# it aims 10 ps past the period.
+# the repair reads the flow's mode, where the test controls are free, and func differs from it by a few ps,
+# so it aims 10 ps past the period
 repair_timing -setup -setup_margin 10
 global_connect
 

@@ -11,8 +11,7 @@ link_design rsse_tile
 replace_scan_flops scan_en
 
 # outline
-# The core is sized from the cell area with scan flops at the specification's utilization, with a width to
-# height ratio of 71 to 54, so that the tile fits its slot beside the band.
+# the core takes the cell area with scan flops at the specification's utilization, 71 wide to 54 tall
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -43,8 +42,8 @@ source $kit_dir/openRoad/make_tracks.tcl
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
 # power grid
-# M1 and M2 rails follow the rows. The M5 strap pitch sets the tile's own static drop, most of which lies in
-# the rails and vias between two straps. The M6 straps are the tile's supply pins for the top to reach.
+# the M5 pitch sets the tile's own static drop, most of which lies in the rails and vias between two straps,
+# and the M6 straps are the tile's supply pins for the top
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -60,9 +59,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 pdngen
 
 # pins
-# Every signal pin is on the south edge, which faces the band. Groups run west to east as scan, samples and
-# coefficient bus, then the clock near the middle, then the decision bus. Pins alternate between M5 and M3
-# tracks and keep clear of the M5 straps.
+# every signal pin is on the south edge, which faces the band, in groups from west to east (scan, samples,
+# coefficient bus, clock near the middle, decision bus), alternating between M5 and M3 clear of the straps
 set straps {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {

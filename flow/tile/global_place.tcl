@@ -20,7 +20,7 @@ for {set i 0} {[$block findBTerm "scan_in\[$i\]"] ne "NULL"} {incr i} {
 }
 stitch_scan_chains core_clk $ports
 
-# Cells are not on their rows before legalization, so the grid is checked for its own connectivity here.
+# cells are not on their rows yet, so the grid is checked for its own connectivity
 global_connect
 check_flow_setup -floorplanning
 write_db $build/3_1_place_gp.odb

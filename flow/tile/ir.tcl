@@ -2,16 +2,15 @@ source flow/common/openroad.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
 
-# Static drop at the typical corner, fed from the M6 straps that the top reaches from above.
+# static drop at the typical corner, fed from the M6 straps that the top reaches from above
 read_kit_liberty TT
 read_db $build/3_place.odb
 read_constraints constraints/rsse_tile.sdc
 set_kit_rc
 estimate_parasitics -placement
 
-# Every net toggles in half the cycles, above what a random sample stream gives the data path. Activity
-# propagated from the inputs instead counts every glitch of the adder trees and gave 159 mW a tile, about
-# twenty times the power density of a whole die.
+# every net toggles in half the cycles, above what a random sample stream gives the data path, because
+# activity propagated from the inputs counts every glitch of the adder trees (159 mW a tile)
 set_power_activity -global -activity 0.5 -duty 0.5
 report_power > $reports/3_place_power.txt
 

@@ -10,7 +10,6 @@ set_kit_rc
 estimate_parasitics -placement
 
 # reports
-estimate_parasitics -placement
 set area 0.0
 set cells 0
 set flops 0

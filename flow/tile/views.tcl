@@ -3,7 +3,7 @@ set build $::env(BUILD_DIR)
 set corner $::env(CORNER)
 set views $build/views
 
-# One corner a session: with several loaded, the fast model would take the slow clock to output.
+# one corner a session, since with several loaded the fast model takes the slow clock to output
 read_kit_liberty $corner
 read_db $build/3_place.odb
 set ::timing_view 1
