@@ -114,3 +114,4 @@ tile-clean:
 
 # top level: its rules live in the top's own file
 -include flow/top/top.mk
+-include flow/common/checks.mk
