@@ -328,6 +328,8 @@ def check_top(design):
     chain_count = sum(1 for bterm in design.block.getBTerms() if bterm.getName().startswith("scan_out"))
     for chain in range(chain_count):
         driver = driver_of(design.block.findBTerm(f"scan_out[{chain}]").getNet())
+        while driver is not None and re.match(r"(BUF|HB)", driver.getInst().getMaster().getName()):
+            driver = driver_of(driver.getInst().findITerm("A").getNet())
         if driver is None or not driver.getInst().getMaster().isBlock():
             own.append(chain)
     chains = {chain: "core_clk" for chain in own[:-1]}

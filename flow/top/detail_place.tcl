@@ -11,10 +11,20 @@ set_kit_rc
 set_routing_layers -signal $::env(ROUTING_LAYERS)
 set_kit_dont_use
 
-# electrical repair
+# port buffers
+# buffer_ports leaves out inputs under case analysis, so the test controls get theirs by insert_buffer
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+set block [ord::get_db_block]
+foreach port {scan_en scan_mode} {
+  set net [[$block findBTerm $port] getNet]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -buffer_name ${port}_buffer
+}
+
+# electrical and timing repair
 estimate_parasitics -placement
-buffer_ports
 repair_design
+puts [format "place: worst setup slack %.1f ps before timing repair" [worst_slack -max]]
+repair_timing -setup -setup_margin 10
 
 # legalization
 detailed_placement

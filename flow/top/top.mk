@@ -109,14 +109,14 @@ top-clean:
 	rm -rf $(TOP)
 
 # checks on every landing
-# Sign-off's design and bench checks at both levels, the tile through global placement with its floorplan
-# check, the top through its power grid, and each level's constraints held to the limits by the early run.
-# The top's synthesized netlist stands in for its placement while its scan chains exceed their length.
+# Sign-off's design and bench checks at both levels, both levels through global placement with their floorplan
+# checks, and each level's constraints held to the limits by the early run on its placed database.
 ci:
 	signoff run signoff/rsse_top.toml --only lock,design,bench
 	signoff run signoff/rsse_tile.toml --only lock,design,bench
 	$(MAKE) tile-gp
 	$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py rsse_tile $(TILE)/3_1_place_gp.odb Makefile
 	signoff run signoff/rsse_tile.toml --early $(TILE)/3_1_place_gp.odb
-	$(MAKE) top-pdn
-	signoff run signoff/rsse_top.toml --early $(TOP)/1_synth.v
+	$(MAKE) top-gp
+	$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py rsse_top $(TOP)/3_1_place_gp.odb flow/top/top.mk
+	signoff run signoff/rsse_top.toml --early $(TOP)/3_1_place_gp.odb
