@@ -110,13 +110,19 @@ top-clean:
 
 # checks on every landing
 # Sign-off's design and bench checks at both levels, both levels through global placement with their floorplan
-# checks, and each level's constraints held to the limits by the early run on its placed database.
+# checks, and each level's constraints held to the limits by the early run on its placed database. The top is
+# placed against the tile's own views, since the stand-in leaves the tiles' paths unconstrained. Sign-off wants
+# a tile view at every corner, so until the tile flow writes a typical one the top's early run leaves the
+# tile's Liberty out.
+TOP_EARLY_VIEWS = $(if $(wildcard $(TILE)/views/rsse_tile_tt.lib),,-D tile_views=$(TOP)/no_tile_views)
+
 ci:
 	signoff run signoff/rsse_top.toml --only lock,design,bench
 	signoff run signoff/rsse_tile.toml --only lock,design,bench
 	$(MAKE) tile-gp
 	$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py rsse_tile $(TILE)/3_1_place_gp.odb Makefile
 	signoff run signoff/rsse_tile.toml --early $(TILE)/3_1_place_gp.odb
+	$(MAKE) tile-views
 	$(MAKE) top-gp
 	$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py rsse_top $(TOP)/3_1_place_gp.odb flow/top/top.mk
-	signoff run signoff/rsse_top.toml --early $(TOP)/3_1_place_gp.odb
+	signoff run signoff/rsse_top.toml --early $(TOP)/3_1_place_gp.odb $(TOP_EARLY_VIEWS)
