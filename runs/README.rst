@@ -66,3 +66,11 @@ reaches routing. Area is the standard-cell area without taps.
      -
      -
      - 2,458.8
+   * - tile_07_final_rtl
+     - tile, legal placement
+     - +8.4
+     - 0.0
+     - 38.3
+     -
+     -
+     - 2,798.7
