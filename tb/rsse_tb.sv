@@ -1009,16 +1009,26 @@ module rsse_tb;
     expect_read(ADDRESS_MAIN, 16'd128, "MAIN reads the working value");
     expect_write(tap_address(1), 16'd20, STATUS_DONE, "TAP(1) shadow");
     expect_write(tap_address(2), 16'h03f8, STATUS_DONE, "TAP(2) shadow");
+    for (int k = 4; k <= TAPS; k++) begin
+      expect_write(tap_address(k), 16'(k), STATUS_DONE, $sformatf("TAP(%0d) shadow", k));
+    end
     expect_read(ADDRESS_STATUS, 16'h0002, "a flagged tap waits");
     expect_write(ADDRESS_CTRL, 16'h0001, STATUS_REFUSED, "HOLD cleared with a flagged tap");
     expect_read(ADDRESS_CTRL, 16'h0003, "refused CTRL write changed nothing");
-    expect_read(tap_address(1), 16'h0000, "TAP(1) before the apply");
+
+    // a written tap stays out of the working set until the apply
+    for (int k = 1; k <= TAPS; k++) begin
+      expect_read(tap_address(k), 16'h0000, $sformatf("TAP(%0d) before the apply", k));
+    end
     expect_write(ADDRESS_COMMAND, 16'h0001, STATUS_DONE, "apply before beat 0");
     expect_read(ADDRESS_STATUS, 16'h0000, "apply before beat 0 is done at once");
     expect_read(ADDRESS_MAIN, 16'd100, "MAIN after the apply");
     expect_read(tap_address(1), 16'd20, "TAP(1) after the apply");
     expect_read(tap_address(2), 16'hfff8, "TAP(2) after the apply, sign-extended");
     expect_read(tap_address(3), 16'h0000, "TAP(3) not flagged");
+    for (int k = 4; k <= TAPS; k++) begin
+      expect_read(tap_address(k), 16'(k), $sformatf("TAP(%0d) after the apply", k));
+    end
     expect_read(ADDRESS_APPLY_BEAT, 16'h0000, "APPLY_BEAT of an apply before beat 0");
 
     // apply pending over a pause, done at the next boundary
