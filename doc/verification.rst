@@ -126,13 +126,16 @@ The design review's findings are named R1 to R17.
      - R1, R13
    * - ``+test=extremes``
      - The largest samples and taps, which saturate the branch metrics, the errors and the echo errors, bit-exact
-       against the model.
+       against the model. Then a window of tile 6 on a line with a spectral null, in which two survivors tie to
+       within a step through the whole window, so that the first step's residuals and metrics show in the
+       reliabilities.
      - R11
    * - ``+test=registers``
      - Reset value of every register, status 3 for unused addresses and for writes to read-only registers,
-       forwarding of requests with ``HOP`` not zero and of replies, shadows applied at once before beat 0,
-       ``STATUS`` bits, an apply made in a pause at beat 40 that takes effect at boundary 48 (``APPLY_BEAT``), a
-       ``CTRL`` write that would clear ``HOLD`` refused while a tap waits, a tap write refused while adapting,
+       forwarding of requests with ``HOP`` not zero and of replies, shadows applied at once before beat 0, every
+       tap read back with its working value between its write and the apply, ``STATUS`` bits, an apply made in a
+       pause at beat 40 that takes effect at boundary 48 (``APPLY_BEAT``), a ``CTRL`` write that would clear
+       ``HOLD`` refused while a tap waits, a tap write refused while adapting,
        ``BEAT_LOW`` and ``BEAT_HIGH`` in a long pause, and ``echo_err_data`` zero in every cycle while
        ``CTRL.ENABLE`` is clear.
      - R3, R4
@@ -228,3 +231,17 @@ Where the interface specification leaves a detail open, the bench takes the read
 * ``sym_out_data`` may change while the core reset acts. Elsewhere it holds its value whenever ``sym_out_valid``
   is low, including the advance cycles of beats 0 to 286.
 * The data word of a reply with status 1, 2 or 3 is not checked.
+
+Changes that no port shows
+==========================
+
+Some changes inside the design leave every port unchanged under any input, and no run can show them. The
+decision words of steps 0 to 15 are never read, so a change at the first step that alters only those words and
+no path metric is not visible. At step 0 both predecessors of every state hold metric zero and the same residual,
+and at step 1 both hold the same metric and newest symbol, so a first-step metric raised on one predecessor alone
+leaves no trace in the path metrics after step 1. A decision word written before a tile's first window goes to the bank
+that the tile's ninth window overwrites in full before any read. The internal core reset may end a few edges
+earlier than the release pipeline allows without effect, because no beat is taken before the 8th edge and at
+the core period of 1.0667 ns no ring request reaches the core before the reset ends. An acknowledge held high
+through a core reset delays only the first reply after the release, by one ring cycle, which stays within the 4
+or 5 cycles that the interface specification gives.
