@@ -109,8 +109,9 @@ top-clean:
 	rm -rf $(TOP)
 
 # checks on every landing
-# Sign-off's design and bench checks at both levels, both levels through global placement with their floorplan
-# checks, and each level's constraints held to the limits by the early run on its placed database. The top is
+# Sign-off's design and bench checks at both levels, the tile through global placement and the top through
+# legal placement with their floorplan checks, and each level's constraints held to the limits by the early
+# run on its placed database. Halos are judged only on legal placement. The top is
 # placed against the tile's own views, since the stand-in leaves the tiles' paths unconstrained. Sign-off wants
 # a tile view at every corner, so until the tile flow writes a typical one the top's early run leaves the
 # tile's Liberty out.
@@ -123,6 +124,6 @@ ci:
 	$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py rsse_tile $(TILE)/3_1_place_gp.odb Makefile
 	signoff run signoff/rsse_tile.toml --early $(TILE)/3_1_place_gp.odb
 	$(MAKE) tile-views
-	$(MAKE) top-gp
-	$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py rsse_top $(TOP)/3_1_place_gp.odb flow/top/top.mk
-	signoff run signoff/rsse_top.toml --early $(TOP)/3_1_place_gp.odb $(TOP_EARLY_VIEWS)
+	$(MAKE) top-place
+	$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py rsse_top $(TOP)/3_place.odb flow/top/top.mk
+	signoff run signoff/rsse_top.toml --early $(TOP)/3_place.odb $(TOP_EARLY_VIEWS)
