@@ -310,9 +310,9 @@ def check_top(design):
             expected = side == "west" and band[1] <= along <= band[3]
         elif name.startswith("sym_out_"):
             expected = side == "east" and band[1] <= along <= band[3]
-        elif name == "core_clk":
+        elif name in ("core_clk", "core_rst_n"):
             expected = side == "south" and along <= west
-        elif re.match(r"(ring_|scan_|core_rst_n)", name):
+        elif re.match(r"(ring_|scan_)", name):
             expected = side == "south" and boxes[5][2] <= along <= boxes[6][0]
         else:
             expected = False

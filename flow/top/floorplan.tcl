@@ -178,8 +178,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 # pins
 # Samples and echo errors leave the west edge and symbols the east edge, both across the band's height on M4
-# and M6. Ring, scan and reset pins share the middle channel of the south row on M5 and M7. The core clock
-# enters at the southwest corner.
+# and M6. Ring, scan and the ring reset share the middle channel of the south row on M5 and M7. The core clock
+# and the core reset enter side by side at the southwest corner, beside the analog front end.
 proc port_bits {pattern} {
   set names {}
   foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
@@ -211,11 +211,12 @@ set east [concat [port_bits sym_out_valid] [port_bits sym_out_data*]]
 place_side_pins $east east [expr {$band_low + 2.0}] [expr {$band_high - 2.0}] {M4 M6}
 set channel_low [expr {[lindex $column_x 1] + $tile_width + $tile_halo}]
 set channel_high [expr {[lindex $column_x 2] - $tile_halo}]
-set south [concat [port_bits core_rst_n] [port_bits ring_rst_n] [port_bits ring_clk] \
+set south [concat [port_bits ring_rst_n] [port_bits ring_clk] \
   [port_bits ring_in_valid] [port_bits ring_in_data*] [port_bits ring_out_valid] [port_bits ring_out_data*] \
   [port_bits scan_mode] [port_bits scan_en] [port_bits scan_in*] [port_bits scan_out*]]
 place_side_pins $south south $channel_low $channel_high {M5 M7}
 place_pin -pin_name core_clk -layer M5 -location {1.020 0.1} -pin_size {0.024 0.2}
+place_pin -pin_name core_rst_n -layer M5 -location {1.404 0.1} -pin_size {0.024 0.2}
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
