@@ -7,7 +7,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from rsse import config
-from rsse.channel import TAIL, Channel
+from rsse.channel import SPREAD, TAIL, Channel
 from rsse.config import header
 from rsse.top import LATENCY_SYMBOLS, Detector
 
@@ -331,38 +331,40 @@ def extremes():
                 beat.append(samples.randint(-128, 127))
         case.beat(beat)
     case.frames([read_request(config.TAP_BASE), read_request(config.TAP_BASE + 1)])
-    tied_window(case)
+
+    # a window of tile 6 whose first step decides its reliabilities
+    null_line(case, 66, [-68, 0, 0, 0, -2], 70, 285, fixed=[-3] + [0] * 127, settled=8)
+
+    # a window of tile 3 whose reported state is 3, where the survivor of state 0 traces other symbols
+    null_line(case, 128, [0, 0, -126], 91, 7, spread=2)
     return case
 
 
-def tied_window(case):
-    """A line with a spectral null, h(1) near -G, held while one window of tile 6 sees only zero samples after
-    its first one.
+def null_line(case, level, taps, window, seed, spread=SPREAD, fixed=(), settled=0):
+    """Streams a line whose tail cancels the main cursor at one lag, through one window and its outputs.
 
-    Every constant symbol run fits the zero samples, so the survivors of subset 0 and of subset 1 stay apart and
-    tie for the whole window, and the first step alone decides the reported state. With G = 66 the residual
-    fold at the restart and the first-step metrics change that state when they are off by a quarter step.
+    On such a line two symbol sequences that differ by one level step at that lag give nearly the same samples,
+    so two survivors stay apart through a whole window and a small error in a path metric, at the first step or
+    in the choice of the reported state, changes the traced symbols or their reliabilities. The adaptation is
+    held. ``fixed`` replaces the line's samples from the window's first sample on, and ``settled`` is the
+    number of windows before it that must already run on the line.
     """
-    level = 66
-    taps = [-68, 0, 0, 0, -2, 0, 0, 0][:case.detector.tap_count]
-    taps += [0] * (case.detector.tap_count - len(taps))
-    window = 70
-    first = 96 * window - 16
-    samples = [-3] + [0] * 127
+    taps = (list(taps) + [0] * case.detector.tap_count)[:case.detector.tap_count]
     case.frames([write_request(config.CTRL, 0x0003)] + tap_writes(taps) + [
         write_request(config.MAIN, level),
         write_request(config.COMMAND, 1),
     ])
-    if case.detector.beats > 16 * (window - 8):
-        raise ValueError(f"{case.name}: window {window} starts before the tied line is in place")
-    channel = Channel(285, level=level, tail=taps)
+    if case.detector.beats > 16 * (window - settled):
+        raise ValueError(f"{case.name}: window {window} starts before its line is in place")
+    channel = Channel(seed, level=level, tail=taps, spread=spread)
+    first = 96 * window - 16
     last = (96 * window + 111) // 6 + LATENCY_SYMBOLS + 13
     while case.detector.beats < last:
         beat = []
         for lane in range(6):
             n = 6 * case.detector.beats + lane
-            line = channel.next_sample()
-            beat.append(samples[n - first] if first <= n < first + len(samples) else line)
+            sample = channel.next_sample()
+            beat.append(fixed[n - first] if 0 <= n - first < len(fixed) else sample)
         case.beat(beat)
 
 
