@@ -126,9 +126,10 @@ The design review's findings are named R1 to R17.
      - R1, R13
    * - ``+test=extremes``
      - The largest samples and taps, which saturate the branch metrics, the errors and the echo errors, bit-exact
-       against the model. Then a window of tile 6 on a line with a spectral null, in which two survivors tie to
-       within a step through the whole window, so that the first step's residuals and metrics show in the
-       reliabilities.
+       against the model. Then two lines whose tail cancels the main cursor at one lag, on which two survivors stay
+       apart through a whole window: a window of tile 6 in which the first step's residuals and metrics show in
+       the reliabilities, and a window of tile 3 that reports state 3 while the survivor of state 0 traces other
+       symbols.
      - R11
    * - ``+test=registers``
      - Reset value of every register, status 3 for unused addresses and for writes to read-only registers,
@@ -244,4 +245,7 @@ that the tile's ninth window overwrites in full before any read. The internal co
 earlier than the release pipeline allows without effect, because no beat is taken before the 8th edge and at
 the core period of 1.0667 ns no ring request reaches the core before the reset ends. An acknowledge held high
 through a core reset delays only the first reply after the release, by one ring cycle, which stays within the 4
-or 5 cycles that the interface specification gives.
+or 5 cycles that the interface specification gives. The core side of the handshake is disarmed only while a
+request stays high from the start of a core reset to its release, and the ring side drops its request within one
+ring cycle of the assertion, well inside the minimum reset length, so an acknowledge given without the arming
+is never seen.
