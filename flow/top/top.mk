@@ -6,6 +6,7 @@
 #   make top-gp          global placement, scan chains and the setup checks (3_1_place_gp.odb)
 #   make top-place       port buffers, repair, legal placement and placed timing at SS (3_place.odb)
 #   make top-check       floorplan and scan targets on the placed top
+#   make top-picture     layout picture of the latest database (doc/images/rsse_top_layout.png)
 #   make ci              the checks that run on every landing
 #
 # The tile's views come from the tile flow. Until it has written them, a stand-in with the tile's ports and the
@@ -38,7 +39,7 @@ TOP_TILE_ABSTRACT := $(TOP_TILE_LIB)
 endif
 TOP_ENV := BUILD_DIR=$(TOP) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) THREADS=4
 
-.PHONY: top-synth top-floorplan top-pdn top-gp top-place top-check top-clean ci
+.PHONY: top-synth top-floorplan top-pdn top-gp top-place top-check top-picture top-clean ci
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/2_pdn.odb
@@ -104,6 +105,15 @@ $(TOP)/3_place.odb: $(TOP)/stamps/place
 
 top-check: $(TOP)/3_place.odb
 	$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py rsse_top $< flow/top/top.mk
+
+# layout picture, of the routed top once it exists
+TOP_PICTURE_DB = $(lastword $(wildcard $(TOP)/3_place.odb $(TOP)/6_final.odb))
+top-picture:
+	mkdir -p $(TOP)/picture doc/images
+	PICTURE_DB=$(TOP_PICTURE_DB) PICTURE_DEF=$(TOP)/picture/layout.def $(OPENROAD) -no_init -exit flow/top/picture.tcl > /dev/null
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(TOP)/picture/layout.def --out doc/images/rsse_top_layout.png \
+	  --lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT)/lef/fakeregfile_128x64.lef $(TOP_TILE_LEF)
 
 top-clean:
 	rm -rf $(TOP)
