@@ -1,6 +1,6 @@
-=======================================
+========================================
 Mutants 01: survivors and directed tests
-=======================================
+========================================
 
 The mutant check of sign-off (``signoff run signoff/rsse_top.toml --only mutants -j 6``) caught 23 of 30 mutants
 of the draw over all modules, below the bar of 26, and 18 of 20 in control logic. Each survivor was read against
