@@ -119,8 +119,8 @@ top-clean:
 	rm -rf $(TOP)
 
 # checks on every landing
-# Sign-off's design and bench checks at both levels, mutants at the top (whose draw covers the tile's RTL too), the tile through global placement and the top through
-# legal placement with their floorplan checks, and each level's constraints held to the limits by the early
+# Sign-off's design and bench checks at both levels, mutants at the top (whose draw covers the tile's RTL
+# too), the tile through global placement and the top through legal placement with their floorplan checks, and each level's constraints held to the limits by the early
 # run on its placed database. Halos are judged only on legal placement. The top is
 # placed against the tile's own views, since the stand-in leaves the tiles' paths unconstrained. Sign-off wants
 # a tile view at every corner, so until the tile flow writes a typical one the top's early run leaves the
