@@ -76,7 +76,8 @@
       "+test=registers",
       "+test=core_reset +seed=1",
       "+test=ring_reset +seed=2",
-      "+test=both_resets +seed=3"
+      "+test=both_resets +seed=3",
+      "+test=core_reset +seed=4 +period_ns=5.0"
     ],
     "timescale": "1ns/1ps"
   },

@@ -4,8 +4,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and who were given only the
 requirements and the plan. Each finding below was shown with a failing case. A second reading of the plan found four
-further cases (S1 to S4). The table keeps the case, its severity, the fix now in the specification and the test or
-run that covers it. Coverage entries name the bench run (``+test=NAME``) or the flow run record in ``runs/``.
+further cases (S1 to S4), and the project's own testing found P1. The table keeps the case, its severity,
+the fix now in the specification and the test or run that covers it. Coverage entries name the bench run (``+test=NAME``) or the flow run record in ``runs/``.
 
 Findings
 ========
@@ -138,7 +138,8 @@ Findings
      - After its reset the core side accepts a request only after it has seen the request low.
      - ``+test=core_reset +seed=1`` (core reset in each cycle of a ring transfer, no write answered with status 1
        performed). The run also passes without the wait, because the ring side lowers its request at the first
-       ``ring_clk`` edge of the reset, and no reset of legal length can show it (``runs/review_cases.rst``).
+       ``ring_clk`` edge of the reset, and no reset of legal length can show it. A build copy of the bench with
+       2 ns resets shows three such writes performed without the wait (``runs/review_cases.rst``).
    * - S4
      - The hold is released during a pause while an apply with taps is pending, so the tap load and an LMS update
        meet at the next boundary.
@@ -146,6 +147,15 @@ Findings
      - Clearing ``HOLD`` is refused while an apply with a flagged tap is pending.
      - ``+test=config`` (sequence with the input paused) and ``+test=registers``, with the RTL assertion on a tap
        load at a boundary with an LMS update (``runs/review_cases.rst``)
+   * - P1
+     - Found while testing S3. At a ``core_clk`` period of 5 ns the ring side sees the end of a core reset and
+       raises its next request before the core side leaves the reset. The core side armed itself only after the
+       reset, never saw the request low, and the ring stopped answering.
+     - serious
+     - The core side also arms on a low request seen during the reset. It still never serves a request that was
+       high through the whole reset.
+     - ``+test=core_reset +seed=4 +period_ns=5.0`` (``+seed=1`` at 5 ns failed before the fix with no reply
+       within 40 ``ring_clk`` cycles and passes after it)
 
 Raised and not changed
 ======================

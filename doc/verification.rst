@@ -163,6 +163,11 @@ The design review's findings are named R1 to R17.
        from the 8th ``core_clk`` edge, equal to the record. Then the loop of both resets over a transfer, with ``CTRL``
        at its reset value after each release.
      - R1, R13
+   * - ``+test=core_reset +seed=4 +period_ns=5.0``
+     - The core reset run with ``core_clk`` at 5 ns, which the sign-off runs append with the nominal period after
+       it, so that the bench takes this one. With a slow core clock the ring side sees the end of a core reset
+       before the core side leaves it, and may raise its next request while the core is still in reset.
+     - P1
 
 R12 (reorder and sample buffer port conflicts) is covered by bit-exactness in every run and by the unknown-output
 check. A conflict reads unknown data from the memory model, which a four-state simulator carries to the outputs and
