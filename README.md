@@ -72,7 +72,7 @@ every chain). A stage is rebuilt when the content of its inputs changes. `build/
 ## Status
 
 Closed: specification and interface, reference model and vectors, full RTL at full size, the self-checking bench
-with ten runs that pass on the RTL, constraints by mode, and the flow through placement at both levels with
+with eleven runs that pass on the RTL, constraints by mode, and the flow through placement at both levels with
 timing inside 5% of the period.
 
 Open, each with its figure in `signoff/pending`: clock trees, routing, GDS and every sign-off check after
