@@ -436,3 +436,583 @@ every other edge, including the first edge after ``core_rst_n`` falls, because t
 one of its inputs. The RTL asserts that ``sym_out_valid`` is high only in a cycle that follows an advance cycle, that
 at most one traceback unit offers a word in a cycle and only in its own slot, and that every sample buffer read uses
 the memory of its frame.
+
+Floorplan
+=========
+
+The die is twice as wide as tall. The eight tiles stand in four columns, ``u_tile0`` to ``u_tile3`` in the north
+row and ``u_tile4`` to ``u_tile7`` in the south row, each row numbered west to east. Between the rows a band spans
+the die and holds the 20 SRAMs and the top's own logic. The floorplan stage of each level derives every size from
+the synthesized netlist, so the sizes follow the RTL. The figures in this section are those of tile run 07 and top
+run 03.
+
+Tile outline
+------------
+
+The tile's core area is its synthesized cell area, counted after every flop has been replaced by its scan flop,
+divided by the utilization of 58% (``TILE_UTILIZATION``). The core keeps the aspect ratio of 71 to 54 of the
+planned tile. Its height is rounded up to whole rows of 0.270 um and its width to whole sites of 0.054 um. A margin
+of 20 sites (1.080 um) at the east and west sides and of four rows (1.080 um) at the north and south sides surrounds
+the core, so the outline is 2.160 um wider and taller than the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile figure
+     - tile run 07
+   * - flops, all of them scan flops
+     - 1,212
+   * - core
+     - 77.220 x 58.860 um (4,545 um2)
+   * - outline
+     - 79.380 x 61.020 um
+   * - placed cells
+     - 23,054
+   * - placed cell area and utilization of the core
+     - 2,798.7 um2 and 61.6%
+
+The placed utilization is above 58% because port buffers and timing repair add about 3,000 cells after the outline
+has been fixed.
+
+Die outline
+-----------
+
+The top's utilization counts its own cells, with their scan flops, and the 20 SRAMs over the die area outside the
+eight tile footprints. The floorplan stage divides the area of those cells and SRAMs by 52% (``TOP_UTILIZATION``)
+and adds the footprints of the tiles, which it takes from the tile's abstract view. The die height is the square
+root of half of this sum, and the width is twice the height. Across the width stand two edge margins of 2.0 um,
+four tile columns, two plain channels and the middle channel of the south row, which is 10.0 um wide. The plain
+channels take the rest of the width and must lie between 4 and 12 um. Outside that range the stage clamps them,
+derives the die from the clamped width and prints the tile outline that would bring the top back to its
+utilization. The width is then rounded to a multiple of 0.432 um, and the height is half the width rounded to
+whole rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top figure
+     - top run 03
+   * - tile outline, from the tile's views
+     - 79.380 x 61.020 um
+   * - eight tile footprints
+     - 38,750 um2
+   * - top cells with their scan flops (41,706 synthesized cells, 5,267 flops)
+     - 5,661 um2
+   * - 20 SRAMs of 8.36 x 33.6 um
+     - 5,618 um2
+   * - top area at 52%
+     - 21,691 um2
+   * - die
+     - 347.760 x 173.880 um
+   * - die area outside the tile footprints
+     - 21,718 um2
+   * - top utilization at the floorplan
+     - 51.9%
+   * - top utilization after legal placement
+     - 53.4%
+   * - plain channels, as computed
+     - 8.08 um
+
+Band and channels
+-----------------
+
+The band is the die height less the two tile rows and the two edge margins. In top run 03 it is 47.840 um tall,
+from y = 63.020 um to y = 110.860 um. The SRAM row (33.6 um) is centred in it, from y = 70.128 um to
+y = 103.728 um, which leaves a standard-cell strip of 7.108 um below the row and of 7.132 um above it. The
+floorplan stage stops if the band is lower than the SRAM row plus 4 um. Standard-cell rows exist only in the band,
+1 um clear of each tile row (y = 64.020 um to 109.860 um), so the channels and edge margins carry wires alone.
+
+Tile origins are rounded to 0.144 um in x, a grid that the M3 and M5 tracks share, and to 0.054 um in y. The built
+gaps therefore differ slightly from the computed ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gap
+     - width in top run 03
+   * - west edge margin
+     - 2.016 um
+   * - channel between columns 0 and 1, and between columns 2 and 3
+     - 8.028 um
+   * - channel between columns 1 and 2 (middle channel)
+     - 10.044 um
+   * - east edge margin
+     - 2.124 um
+   * - south and north edge margins
+     - 1.998 um
+
+The columns are shared by both rows, so the north row has the same 10 um gap between columns 1 and 2. Only the
+south row's middle channel carries pins (ring, scan and ring reset). No channel holds logic.
+
+Tiles
+-----
+
+A tile's pins all lie on its south edge. North tiles stand R0, and south tiles are mirrored about the x axis (MX),
+so that the pin edge and the clock pin of every tile face the band. The table gives the lower left corner of each
+tile's outline in top run 03.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - north tile, R0, at y = 110.862 um
+     - south tile, MX, at y = 1.998 um
+     - x
+   * - 0
+     - ``u_tile0``
+     - ``u_tile4``
+     - 2.016 um
+   * - 1
+     - ``u_tile1``
+     - ``u_tile5``
+     - 89.424 um
+   * - 2
+     - ``u_tile2``
+     - ``u_tile6``
+     - 178.848 um
+   * - 3
+     - ``u_tile3``
+     - ``u_tile7``
+     - 266.256 um
+
+SRAM row
+--------
+
+The 20 SRAMs stand upright in one row, in ten pairs at an even pitch of a tenth of the die width less the edge
+margins (34.376 um in top run 03). Inside a pair the gap is two thirds of the width that the pair's two SRAMs leave
+free, and the rest lies between pairs, which gives about 11.8 um inside a pair and 5.9 um between pairs. The
+SRAM's pins all lie on its west edge on M4. The west SRAM of each pair is therefore mirrored about the y axis (MY)
+and the east SRAM stands R0, so both face the pair's gap, which holds their logic. The row runs west to east as
+follows: the sample buffer, then for each column the decision memories of its north tile and then of its south
+tile, then the reorder buffer. Each SRAM is the macro ``u_macro`` inside the wrapper named in the table, and the
+table gives the west edge of each SRAM in top run 03, at y = 70.128 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - west SRAM, MY
+     - east SRAM, R0
+     - west edges
+   * - 0
+     - ``u_sample_mem0``
+     - ``u_sample_mem1``
+     - 4.896 and 25.056 um
+   * - 1
+     - ``u_decision_mem0_0``
+     - ``u_decision_mem0_1``
+     - 39.312 and 59.472 um
+   * - 2
+     - ``u_decision_mem4_0``
+     - ``u_decision_mem4_1``
+     - 73.728 and 93.888 um
+   * - 3
+     - ``u_decision_mem1_0``
+     - ``u_decision_mem1_1``
+     - 108.000 and 128.160 um
+   * - 4
+     - ``u_decision_mem5_0``
+     - ``u_decision_mem5_1``
+     - 142.416 and 162.576 um
+   * - 5
+     - ``u_decision_mem2_0``
+     - ``u_decision_mem2_1``
+     - 176.832 and 196.992 um
+   * - 6
+     - ``u_decision_mem6_0``
+     - ``u_decision_mem6_1``
+     - 211.248 and 231.408 um
+   * - 7
+     - ``u_decision_mem3_0``
+     - ``u_decision_mem3_1``
+     - 245.520 and 265.680 um
+   * - 8
+     - ``u_decision_mem7_0``
+     - ``u_decision_mem7_1``
+     - 279.936 and 300.096 um
+   * - 9
+     - ``u_reorder_mem0``
+     - ``u_reorder_mem1``
+     - 314.352 and 334.512 um
+
+The plan puts the dealer and the adaptation unit beside the sample buffer and the west pins, each traceback unit
+beside its tile's decision memories, the reorder stage beside the reorder buffer and the east pins, and the ring
+node at the south side of the band above the middle channel. The flow sets no region for them and leaves their
+places to timing-driven placement.
+
+Over an SRAM the layers M1 to M4 are blocked and M5 and M7 run north to south, so M6 is the only east-west layer
+across the row. Long east-west buses (taps, samples to the tiles, symbols to the adaptation unit) therefore run in
+the strips beside the row. The top has not been routed yet, so the tracks that they take have not been measured.
+
+Keep-outs
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - keep-out
+     - size
+     - excludes
+   * - tile halo
+     - 1.0 um on every side
+     - standard cells and the band's power straps
+   * - SRAM halo
+     - 1.0 um east and west, 0.54 um (two rows) north and south
+     - standard cells, well taps and the band's power straps
+   * - channels and edge margins
+     - whole area
+     - standard cells (no rows)
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pins
+     - edge and place
+     - layers
+   * - top
+     - ``core_clk``, ``core_rst_n``
+     - south edge at the southwest corner, centred at x = 1.020 um and 1.404 um
+     - M5
+   * - top
+     - ``sample_in_valid``, ``sample_in_data``, ``echo_err_data``
+     - west edge, spread over the band from 1 um above its foot to 1 um below its top
+     - M4 and M6 in turn
+   * - top
+     - ``sym_out_valid``, ``sym_out_data``
+     - east edge, spread over the band 2 um in from each end
+     - M4 and M6 in turn
+   * - top
+     - ``ring_rst_n``, ``ring_clk``, ``ring_in_*``, ``ring_out_*``, ``scan_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - south edge, in the middle channel 1 um clear of ``u_tile5`` and ``u_tile6`` (x = 169.804 um to 177.848 um
+       in top run 03)
+     - M5 and M7 in turn
+   * - tile
+     - test controls and scan, samples, coefficient bus, reset, advance
+     - south edge, from 8% of the width to 1 um west of the middle, in that order west to east
+     - M5 and M3 in turn, clear of the M5 straps
+   * - tile
+     - ``core_clk``
+     - south edge, at the middle
+     - M5
+   * - tile
+     - decision bus, best state
+     - south edge, from 1 um east of the middle to 92% of the width
+     - M5 and M3 in turn, clear of the M5 straps
+   * - tile
+     - supplies
+     - the M6 straps of the tile's grid
+     - M6
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signals
+     - supplies
+   * - tile
+     - M1 to M6
+     - M1 to M6
+   * - top
+     - M1 to M7 (M2 to M7 for the router, ``TOP_ROUTING_LAYERS``)
+     - M1 to M9, with M8 and M9 for supplies alone
+
+A tile therefore leaves M7 to M9 over its outline to the top. The floorplan check of each level holds the pins,
+the supply wires and the routing setting to these layers.
+
+Clocks
+======
+
+The design has two clocks, ``core_clk`` at 937.5 MHz and ``ring_clk`` at 100 MHz, which are asynchronous to each
+other. In scan shift (mode ``shift``) both run at 100 MHz.
+
+Core clock tree
+---------------
+
+``core_clk`` enters at the southwest corner. The top's tree begins with a trunk that runs from the pin north into
+the band and east along its south strip to the band's centre. From the centre a balanced H-tree drives a west and
+an east branch, and each branch drives two column taps at equal distance. Each column tap stands in the gap
+between SRAM pairs that lies nearest the clock pins of its column's tiles. It drives the clock pins of its two
+tiles and, through a band buffer, the band logic of its column. A clock gate whose registers lie in several
+columns is copied into each of them, so that every band register hangs below its column's tap. Each tile
+builds its own tree from its clock pin at the middle of its pin edge.
+
+The band's leaves are balanced to the tiles' registers, whose arrival is the arrival at the tile's clock pin plus
+the tile's insertion delay. The tile's timing views carry that delay. Most of the insertion delay is put in
+the shared trunk, because only the unshared part of the tree is derated apart.
+
+Nearly every core register is behind one level of clock gate, which the advance or the synchronized core reset
+enables, so gated and free branches are few.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, at every flop of all nine instances
+     - budget before derates
+     - limit with the 5% derates, at SS and FF
+     - measured
+   * - insertion delay from the ``core_clk`` pin to the slowest flop
+     - 560 ps
+     - 595 ps
+     - not measured
+   * - skew
+     - 60 ps, of which 30 ps in the top and 30 ps in a tile
+     - 100 ps
+     - not measured
+
+The late derate of 5% turns the 560 ps budget into 588 ps, which is inside the limit of 595 ps.
+
+SRAM clocks
+-----------
+
+Each SRAM's read and write clocks come from two clock gates inside its wrapper, enabled by the port's read and
+write enables. The gates hang on the tree at a point whose arrival lies about 60 ps ahead of the registers that
+launch into the SRAM. The SRAM's hold paths then need few buffers on its inputs, while its setup paths keep most of
+the cycle. The SRAM has a single typical Liberty view, which the constraints use at every corner with a derate of
+10% either way, so every timing figure of an SRAM path is an estimate.
+
+Ring clock
+----------
+
+``ring_clk`` has its own small tree in the ring node, which holds the ring domain's 50 scan flops (top run 03) and
+its synchronizers.
+
+Clock crossings
+---------------
+
+The ring node reaches the configuration and status registers of the core domain through a four-phase (level)
+handshake. Each control signal crosses through a two-flop synchronizer, and the fields that go with it are held
+steady until the other side has seen the control signal. The constraints bound every path between the two clocks
+to one core period (1,066.7 ps) without clock latency and check no hold between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - crossing
+   * - ring request
+     - ``ring_clk``, ``core_clk``
+     - two-flop synchronizer in the core side of the handshake
+   * - request write flag, address and write data
+     - ``ring_clk``, ``core_clk``
+     - held from before the request rises until the acknowledge is seen, read only once the synchronized request
+       is high
+   * - core acknowledge
+     - ``core_clk``, ``ring_clk``
+     - two-flop synchronizer in the ring node
+   * - reply status and read data
+     - ``core_clk``, ``ring_clk``
+     - held from before the acknowledge rises until the next request, read only once the synchronized acknowledge
+       is high
+
+Reset synchronizers
+-------------------
+
+Each reset is asserted asynchronously and released through a two-flop reset synchronizer in every clock domain
+that it clears. ``core_rst_n`` has one in the core domain, followed by the release pipeline given under Advance and
+reset, and one in the ring domain, which lets the ring node answer a request during a core reset. ``ring_rst_n``
+has one in the ring domain. In scan mode each synchronizer passes its reset pin straight to its output. In mode
+``func`` the reset pins are bounded to one core period and have no hold or removal check.
+
+State of the clock trees
+------------------------
+
+Every recorded run of either level ends at legal placement with ideal clocks, and none has reached the clock
+tree stage yet. The structure above is the plan for that stage. No insertion delay, skew or SRAM clock lead has
+been measured at either level, and the clock report of insertion delay and skew at each tile's flops at both
+corners, one of the two measured results of the design, does not exist yet.
+
+Power
+=====
+
+Each level has M1 and M2 rails along its rows. Tiles and band have M5 and M6 straps, and the top adds M7 straps
+over the whole die and M8 and M9 straps fed from an array of bumps. M5, M7 and M9 run north to south, and M6 and
+M8 east to west. A pitch in the table is that of each supply net's straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and region
+     - layer
+     - width
+     - pitch
+     - use
+   * - tile
+     - M1, M2
+     - 0.018 um
+     - one row
+     - rails
+   * - tile
+     - M5
+     - 0.120 um
+     - 1.728 um (``TILE_M5_PITCH``)
+     - straps, which set most of the tile's drop
+   * - tile
+     - M6
+     - 0.288 um
+     - 2.700 um (``TILE_M6_PITCH``)
+     - straps and the tile's supply pins
+   * - top, band
+     - M1, M2
+     - 0.018 um
+     - one row
+     - rails
+   * - top, band and channels
+     - M5
+     - 0.120 um
+     - 5.400 um
+     - straps over the SRAMs and cells, joined to the SRAMs' M4 supply pins
+   * - top, band and channels
+     - M6
+     - 0.288 um
+     - 5.400 um
+     - straps
+   * - top, whole die
+     - M7
+     - 0.544 um
+     - 5.400 um
+     - straps, joined to the tiles' M6 supply pins
+   * - top, over the tile rows
+     - M8
+     - 1.600 um
+     - 12.960 um
+     - straps
+   * - top, over the band
+     - M8
+     - 1.600 um
+     - 6.480 um
+     - straps, twice as dense as over the tiles
+   * - top, whole die
+     - M9
+     - 1.600 um
+     - 10.800 um from x = 2.0 um
+     - straps that carry the bumps
+
+The M5 pitch of the tile was chosen in tile run 03, where most of the tile's drop was found in the rails and in
+the vias between two M5 straps. The supply bumps stand on the M9 straps, VDD on the straps from x = 2.0 um and VSS
+2.6 um east of them. One row runs along the middle of the band with a bump at every strap, and one row runs along
+the middle of each tile row with a bump at every second strap, so a row over the band has twice as many bumps as
+a row over the tiles. The power grid stage prints these points, and the sign-off configuration states the same
+points as the supply sources.
+
+Static drop
+-----------
+
+The drops of the two levels add, because the tile's supply pins are fed at the end of the top's grid. The limit of
+2.5% per rail is therefore shared out between the levels. The percentages are of the typical supply of 0.70 V, at
+which the drop is analysed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - share
+     - drop at 0.70 V
+   * - top grid, from the bumps to the band's cells and the tiles' M6 pins
+     - 2.0%
+     - 14.0 mV
+   * - tile grid, from its M6 pins to its cells
+     - 0.5%
+     - 3.5 mV
+   * - whole path, per rail
+     - 2.5%
+     - 17.5 mV
+
+.. list-table::
+   :header-rows: 1
+
+   * - drop
+     - VDD
+     - VSS
+     - source
+   * - tile, at placement
+     - 3.13 mV (0.447%)
+     - 0.374%
+     - tile run 07, the project's own estimate
+   * - top
+     - not measured
+     - not measured
+     -
+
+The tile figures are the project's own estimate at placement, not a sign-off result. They use placement
+parasitics at the typical corner, with the M6 straps as sources and every net toggling in half the cycles. That
+activity lies above what a random sample stream gives the data path, and it stands in for the testbench's activity,
+with which sign-off judges the drop. No drop of the top has been analysed.
+
+SRAM power
+----------
+
+Sign-off adds 2.0 mW for each SRAM to the power that the SRAM's Liberty gives for its clock pins, so the band
+carries most of the die's current. To keep that current down, each SRAM's clocks are gated inside its wrapper by
+its read and write enables, and a port draws clock power only in a cycle in which it is used. The band's M8 straps
+and bumps are twice as dense as those over the tiles for the same reason. The SRAM's Liberty is a typical-only
+model, so every power and drop figure that includes the SRAMs is an estimate.
+
+Test
+====
+
+Every flop except the synchronizers is a scan flop. After synthesis the flow replaces each flop by the
+``SDFHx1`` of the same threshold flavour, whose only output is the inverted ``QN``, and connects its scan enable
+to ``scan_en``. A chain links each flop's ``QN`` to the next flop's scan input, so every stage inverts, and a bit
+that has passed an odd number of flops leaves the chain complemented. Because no ASAP7 scan flop has an
+asynchronous reset, the only flops with one are those of the reset synchronizers, which are not scan flops. The
+two-flop synchronizers of the ring handshake are kept as plain flops and stay out of the chains.
+
+Chains
+------
+
+A chain holds at most 400 flops and never mixes clocks. The flow stitches the chains after global placement, in
+a serpentine order through the placed flops so that each chain takes a compact region. The flops of one clock are
+shared evenly among its chains, and the stage stops when a chain would pass 400 flops. Each tile has
+``TILE_SCAN_CHAINS`` = 4 chains, which it brings out through its ``scan_in`` and ``scan_out`` pins on its pin
+edge. The top connects them straight to its ports and adds 16 chains for its core domain and one for its ring domain,
+49 chains in all (``SCAN_CHAINS``) on ``scan_in`` and ``scan_out``. The RTL ties the outputs of the top's own
+chains low, and the flow stitches them, taking as a tile's chain every output that a tile drives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ``scan_in`` and ``scan_out`` bits
+     - clock
+     - flops per chain
+   * - four in tile ``t``
+     - ``4t`` to ``4t + 3``
+     - ``core_clk``
+     - 303 (tile run 07, 1,212 flops)
+   * - 16 of the top's core domain
+     - 32 to 47
+     - ``core_clk``
+     - 317 to 326 (top run 03)
+   * - one of the ring domain
+     - 48
+     - ``ring_clk``
+     - 50 (top run 03)
+
+The 303 flops per tile chain follow from the stitching rule for the 1,212 flops of tile run 07, whose record does
+not print the chains.
+
+Test controls
+-------------
+
+``scan_mode`` drives the test enable of every clock gate, those of the SRAM wrappers included, so all clocks reach
+their flops in scan mode. It also switches every reset synchronizer to pass its reset pin straight through, so the
+tester controls both resets directly. ``scan_en`` selects the scan input of every scan flop. In functional
+operation both are low.
+
+In mode ``shift`` both clocks run at 100 MHz, ``scan_en`` and ``scan_mode`` are high, and the tester holds both
+resets released. The scan inputs and outputs each take 40% of the period of their chain's clock (4.0 ns) outside
+the block. A tile's scan inputs are not registered at its pins.
+
+The project's scan shift simulation shifts a pattern through every chain of a placed netlist and expects it at
+``scan_out`` after exactly the chain's length, complemented when the chain's inversions are odd. The run record
+Own checks, section Scan shift, gives its last results, taken on the tile with three chains. It has not yet been
+run on the tile with four chains or on the placed top.
