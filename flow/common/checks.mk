@@ -3,12 +3,18 @@
 #   make check-reset       four-state reset simulation of rsse_top in Icarus (build/checks/reset)
 #   make check-scan-tile   scan shift through every chain of the placed tile (build/checks/scan)
 #   make check-scan-top    the same for the top, through the tiles' chains (build/checks/scan)
+#   make check-flat-timing flat setup, hold and each tile's loop, top and tiles linked (build/own_checks/flat_timing)
+#   make check-clocks      core_clk insertion and skew at every flop of the nine instances (build/own_checks/clock_report)
+#   make check-utilization utilization and SLVT share of both levels
+#
+# CHECKS_STAGE=final times the routed levels from the sign-off run's netlists and parasitics instead of the placed
+# databases, and fails while they are missing.
 
 CHECKS_PYTHON ?= python3
 CHECKS_NICE ?= nice -n 10
 CHECKS_THREADS ?= 2
 
-.PHONY: check-reset check-scan-tile check-scan-top
+.PHONY: check-reset check-scan-tile check-scan-top check-flat-timing check-clocks check-utilization
 check-reset:
 	$(CHECKS_NICE) $(CHECKS_PYTHON) scripts/reset_sim.py --build build/checks/reset
 
@@ -19,3 +25,16 @@ check-scan-tile:
 check-scan-top:
 	$(CHECKS_NICE) $(CHECKS_PYTHON) scripts/scan_shift.py --design rsse_top --threads $(CHECKS_THREADS) \
 	  --build build/checks/scan
+
+CHECKS_STAGE ?= placed
+
+check-flat-timing:
+	$(CHECKS_NICE) $(CHECKS_PYTHON) scripts/flat_timing.py --stage $(CHECKS_STAGE) --threads $(CHECKS_THREADS) \
+	  --build build/own_checks/flat_timing
+
+check-clocks:
+	$(CHECKS_NICE) $(CHECKS_PYTHON) scripts/clock_report.py --stage $(CHECKS_STAGE) --threads $(CHECKS_THREADS) \
+	  --build build/own_checks/clock_report
+
+check-utilization:
+	$(CHECKS_NICE) $(OPENROAD) -python -no_init -exit scripts/utilization.py $(if $(filter final,$(CHECKS_STAGE)),--final)
