@@ -136,3 +136,234 @@ net that feeds the 150th, so that flop drops out of the chain. In the second, th
 
 Both exited with 1. On the top's floorplan database the script also failed as it should, on the 13 chains
 that do not yet reach a ``scan_out`` port.
+
+Flat timing, clock report and utilization
+=========================================
+
+Three further checks judge targets that the sign-off does not measure. ``scripts/flat_timing.py`` times the top
+flat with its eight tiles, ``scripts/clock_report.py`` reports the insertion delay and skew of ``core_clk`` at every
+flop of the nine instances, and ``scripts/utilization.py`` measures the utilization and the SLVT share of both
+levels. Each prints one final line that starts with its name followed by ``PASS`` or ``FAIL``, and exits with 1 on a
+failure, a missing tool, database or report section, a session that stops or times out, or a line that it cannot
+parse. ``flow/common/checks.mk`` gives the targets ``check-flat-timing``, ``check-clocks`` and
+``check-utilization``. With ``CHECKS_STAGE=final`` the first two read the routed levels and fail while these are
+missing.
+
+Inputs
+------
+
+With ``--stage final`` both timing scripts read each level's ``layout/final.v`` and ``parasitics/SS.spef`` and
+``FF.spef`` from the sign-off run under ``build/signoff/rsse_tile`` and ``build/signoff/rsse_top``, and they fail
+when one of these or a level's ``6_final.odb`` is absent, or when the netlist is older than the database. The
+default stage reads the latest database before routing of each level (``4_cts.odb``, else ``3_place.odb``). It
+writes the netlist without taps and fill from the database, and the parasitics that OpenROAD estimates from
+placement, and names the database and its time in its output. Figures from this stage are estimates.
+
+OpenSTA reads the kit's Liberty of the corner and the memory's single view, then the tile's netlist and the top's,
+and links ``rsse_top`` with every tile instance as the tile's own netlist. The top's parasitics are read for the
+top, and the tile's with ``read_spef -path`` into each of ``u_tile0`` to ``u_tile7``. The top's constraints of the
+mode follow, with ``clock_tree_built`` set so that the port budgets count from the mean clock arrival, then
+propagated clocks and derates of 0.95 early and 1.05 late. Each session loads one corner. A driver without
+parasitics whose net has a load is a failure.
+
+Flat timing
+-----------
+
+Four sessions run, setup at SS and hold at FF in modes ``func`` and ``shift``. The add-compare-select loop is every
+path from a register named ``g_acs*u_acs.*`` inside a tile to such a register inside the same tile, which are the
+residual, selection, candidate metric and candidate history registers of ``rsse_tile_acs`` (488 in each tile). The
+script reports the loop's worst setup slack in each instance at SS in ``func``. A loop path passes only when its
+slack is not negative and it is timed as a plain setup check. The constraints as the session holds them are written
+back with ``write_sdc``, and every false path, multicycle path, delay bound, disabled arc or case analysis whose
+objects could reach a tile's register or ``core_clk`` on each of its sides is reported as an exception over the
+loop, which fails the check.
+
+The run of 03:48 UTC read ``build/rsse_tile/4_cts.odb`` (written 03:08 UTC) and ``build/rsse_top/4_cts.odb``
+(written 03:44 UTC), 239,796 instances in all. The sessions took 284 s (``func`` SS, with the eight loops),
+144 s, 70 s and 75 s, two at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - mode and corner
+     - check
+     - worst slack
+     - endpoint
+   * - ``func`` SS
+     - setup
+     - -3.4 ps
+     - ``u_tile3/g_acs[0].u_acs.residual[15]``, from ``u_tile3/tap_mask_q[4]``
+   * - ``func`` FF
+     - hold
+     - -11.9 ps
+     - ``u_control.u_working_set.main_level[6]`` (scan input)
+   * - ``shift`` SS
+     - setup
+     - 461.0 ps
+     - ``u_control.u_working_set.working_taps[41]``
+   * - ``shift`` FF
+     - hold
+     - 3.7 ps
+     - ``u_control.u_working_set.main_level[2]`` (scan input)
+
+The loop's worst setup slack was +2.6 ps in each of the eight instances, from
+``g_acs[6].u_acs.chosen`` to ``g_acs[4].u_acs.residual[13]``, timed as a setup check, with no exception over it.
+The instances agree because the loop lies below each tile's own clock pin, so the common path of the top's tree
+cancels. The worst setup path of ``func`` ends on a loop register but starts at the tap mask, outside the loop,
+and differs between instances by a few picoseconds. The check failed, on the two negative slacks and on 110 loaded
+nets without parasitics. Those nets are the top's clock trunk, column taps and memory branches (``clock_band_0``
+to ``_3``, ``clock_branch_west``, ``clock_branch_east``, ``clock_tap_0`` to ``_3``, ``clock_memory_0`` to ``_3``),
+which carry the names of the buffers that drive them. OpenSTA reads a node such as ``clock_branch_west:0`` in the
+SPEF as a pin of the instance of that name, warns 489 times (``Warning 1652 ... pin clock_branch_west:0 not
+found``) and leaves those nets without parasitics. Nets named apart from their driving
+instances would avoid this. The sign-off's own extraction of the final layout was not run here.
+
+Clock report
+------------
+
+Two sessions run in ``func``, at SS and at FF. For every edge-triggered register clocked by ``core_clk``, memories
+aside, the script takes the early and late arrival of the clock's rising edge at the clock pin, and follows the tree
+back to the ``core_clk`` port through every driving pin, whose early and late arrival it also takes. Insertion is the
+late arrival at the flop. Skew is the largest late arrival at one flop less the early arrival at another, over every
+pair, less the difference of late and early arrival at the last pin that the two clock paths share, as OpenSTA
+removes it from a path. Limits are 595 ps of insertion and 100 ps of skew over all nine instances at each corner.
+The script writes ``table.rst`` in its build folder, a per-instance table for the README.
+
+The run of 03:55 UTC read the same databases as the flat timing above, in 146 s at SS and 142 s at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 20 12 20 12
+
+   * - instance
+     - flops
+     - insertion at SS
+     - skew at SS
+     - insertion at FF
+     - skew at FF
+   * - top
+     - 5,211
+     - 508 to 577 ps
+     - 111 ps
+     - 320 to 377 ps
+     - 81 ps
+   * - each tile
+     - 1,212
+     - 474 to 494 ps
+     - 42 ps
+     - 309 to 337 ps
+     - 40 ps
+   * - all nine
+     - 14,907
+     - 474 to 577 ps
+     - 141 ps
+     - 309 to 377 ps
+     - 90 ps
+
+The check failed on the skew at SS and on the same 110 nets without parasitics. Because those nets are the top's
+trunk and taps, the insertion and skew above leave out their wire delay and are low by that amount. At SS the
+tiles' flops (474 to 494 ps) are clocked before all of the top's own (508 to 577 ps), so the band's leaves are not
+yet balanced to the tiles.
+
+Utilization
+-----------
+
+The tile's utilization is its standard cells over its core area. The top's is its own standard cells and the 20
+SRAMs over the die area outside the eight tile footprints. Taps and fill are left out of both, as the floorplan
+stage leaves them out when it sizes the outline. The SLVT share is the number of SLVT cells over the same cells.
+The script measures the floorplan, placement, clock tree and final databases of each level, holds the floorplan's
+figure within one point of 58% for the tile and 52% for the top, and every database to at most 32% SLVT. With
+``--final`` a missing final database fails. The figures differ slightly from those of the floorplan check, which
+counts the taps as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 16 12 12 12 12
+
+   * - level
+     - database
+     - written (UTC)
+     - cells
+     - utilization
+     - target
+     - SLVT
+   * - tile
+     - ``2_floorplan``
+     - 02:43
+     - 21,125
+     - 58.0%
+     - 58%
+     - 19.1%
+   * - tile
+     - ``3_place``
+     - 02:44
+     - 23,054
+     - 61.6%
+     - 58%
+     - 13.4%
+   * - tile
+     - ``4_cts``
+     - 03:08
+     - 23,760
+     - 63.7%
+     - 58%
+     - 15.8%
+   * - top
+     - ``2_floorplan``
+     - 03:02
+     - 41,706
+     - 51.9%
+     - 52%
+     - 12.3%
+   * - top
+     - ``3_place``
+     - 03:37
+     - 42,678
+     - 52.7%
+     - 52%
+     - 12.0%
+   * - top
+     - ``4_cts``
+     - 03:44
+     - 49,688
+     - 55.6%
+     - 52%
+     - 10.6%
+
+The check passed in the run of 03:58 UTC. No final database existed, so no final figure was measured.
+
+Failure demonstrations
+----------------------
+
+Each script was run on a bad input. The flat timing read a copy of the top's constraints in
+``build/own_checks/fail`` with one added line, a two-cycle setup on the loop of ``u_tile3``::
+
+   set_multicycle_path 2 -setup -from [get_cells u_tile3/g_acs*u_acs.*] -to [get_cells u_tile3/g_acs*u_acs.*]
+
+   python3 scripts/flat_timing.py --sdc build/own_checks/fail/rsse_top_loop_exception.sdc --build build/own_checks/fail/flat_exception
+   u_tile3          488    1069.3  u_tile3/g_acs[6].u_acs.chosen$_DFF_P_/QN -> u_tile3/g_acs[4].u_acs.residual[13]$_DFF_P_/D
+   flat_timing: FAIL 8 faults (... exception over the loop: set_multicycle_path -setup -from [list [get_cells {u_tile3/g_acs[0].u_acs.chosen ...
+
+This run read the top's ``4_cts.odb`` of 03:26 UTC. The loop of ``u_tile3`` then showed 1,069.3 ps of slack, and
+the exception was reported. The clock report read the tile's placed database, which has no clock tree, beside the
+top's ``4_cts.odb`` of 03:40 UTC::
+
+   python3 scripts/clock_report.py --tile-database build/rsse_tile/3_place.odb --build build/own_checks/fail/clock_untreed_tile
+   all        SS      14907    328.8   2421.8   1122.0   2109.3
+   all        FF      14907    220.2   1242.5    601.5   1033.0
+   clock_report: FAIL 6 faults (SS: 174 loaded nets have no parasitics; SS insertion 2421.8 ps; SS skew 2109.3 ps; ...
+
+The utilization check read a copy of the tile's placed database in which a quarter of the LVT cells (5,180) had
+been swapped to their SLVT twins by ``build/own_checks/fail/make_slvt_tile.py``::
+
+   openroad -python -no_init -exit scripts/utilization.py --tile placed=build/own_checks/fail/rsse_tile_slvt.odb
+   utilization: FAIL 1 faults (rsse_tile placed SLVT 35.9% of cells), ...
+
+With ``--stage final`` and ``--final``, all three failed at once on the missing routed databases::
+
+   flat_timing: FAIL final input build/rsse_tile/6_final.odb is absent
+   clock_report: FAIL final input build/rsse_tile/6_final.odb is absent
+   utilization: FAIL 2 faults (rsse_tile final database /work/main/build/rsse_tile/6_final.odb is absent; ...
+
+Every one of these runs exited with 1.
