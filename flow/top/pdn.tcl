@@ -39,7 +39,9 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name top -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+# M5 straps stand three times as dense as M6, since the band draws about four times a tile's current
+# density
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 1.728 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -78,10 +80,15 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
 # bumps
-# The supply bumps stand on the M9 straps: at every strap along the band's middle, and at every second strap
-# over the middle of each tile row. The same points are the supply sources in the sign-off configuration.
-set rows [list [expr {$band_low / 2.0}] 1 [expr {($band_low + $band_high) / 2.0}] 0 \
-  [expr {($band_high + $die_height) / 2.0}] 1]
+# The supply bumps stand on the M9 straps: at every strap in three rows across the band, where the memories
+# and the top's cells draw most of the current, and at every second strap over the middle of each tile row.
+# The same points are the supply sources in the sign-off configuration.
+set band_height [expr {$band_high - $band_low}]
+set rows [list [expr {$band_low / 2.0}] 1]
+foreach fraction {0.1667 0.5 0.8333} {
+  lappend rows [expr {$band_low + $fraction * $band_height}] 0
+}
+lappend rows [expr {($band_high + $die_height) / 2.0}] 1
 foreach net {VDD VSS} shift {0.0 2.6} {
   set points {}
   foreach {y sparse} $rows {

@@ -6,6 +6,13 @@
 #   make top-gp          global placement, scan chains and the setup checks (3_1_place_gp.odb)
 #   make top-place       port buffers, repair, legal placement and placed timing at SS (3_place.odb)
 #   make top-check       floorplan and scan targets on the placed top
+#   make top-clock       trunk, h-tree, column taps and column trees of core_clk, ring_clk's tree (4_1_cts.odb)
+#   make top-cts         constraints on the built tree, setup repair at SS and hold at FF (4_cts.odb)
+#   make top-ir          static drop of the top's grid from the bumps, against the top's share
+#   make top-grt         global route and repair on its parasitics (5_1_grt.odb)
+#   make top-route       filler and detailed route (5_2_route.odb)
+#   make top-final       final database, DEF, netlist and extracted timing (6_final.odb)
+#   make top-gds         stream with the tile's and the kit's cells (6_final.gds)
 #   make top-picture     layout picture of the latest database (doc/images/rsse_top_layout.png)
 #   make ci              the checks that run on every landing
 #
@@ -22,6 +29,11 @@ TOP_ROUTING_LAYERS ?= M2-M7
 TOP_TILE_WIDTH ?= 71.0
 TOP_TILE_HEIGHT ?= 54.0
 TOP_CPUS ?= 8-11
+TOP_IR_LIMIT_PCT ?= 2.0
+TOP_MEMORY_W ?= 0.007
+TOP_TILE_W ?= 0.019
+# the tile's insertion at SS and FF while its views carry none
+TOP_TILE_LATENCY ?=
 TOP_RUN := taskset -c $(TOP_CPUS) $(NICE)
 KIT_SRAM_LIB := $(KIT)/lib/NLDM/fakeregfile_128x64.lib
 
@@ -37,14 +49,22 @@ TOP_TILE_LEF := $(TOP)/abstract/rsse_tile.lef
 TOP_TILE_LIB := $(TOP)/abstract/rsse_tile.lib
 TOP_TILE_ABSTRACT := $(TOP_TILE_LIB)
 endif
-TOP_ENV := BUILD_DIR=$(TOP) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) THREADS=4
+TOP_ENV := BUILD_DIR=$(TOP) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) THREADS=4 \
+  TILE_LATENCY="$(TOP_TILE_LATENCY)" ROUTING_LAYERS=$(TOP_ROUTING_LAYERS)
 
-.PHONY: top-synth top-floorplan top-pdn top-gp top-place top-check top-picture top-clean ci
+.PHONY: top-synth top-floorplan top-pdn top-gp top-place top-check top-picture top-clean ci \
+  top-clock top-cts top-ir top-grt top-route top-final top-gds
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/2_pdn.odb
 top-gp: $(TOP)/3_1_place_gp.odb
 top-place: $(TOP)/3_place.odb
+top-clock: $(TOP)/4_1_cts.odb
+top-cts: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
 
 # tile stand-in
 $(TOP)/stamps/abstract: FORCE
@@ -102,6 +122,58 @@ $(TOP)/stamps/place: $(TOP)/3_1_place_gp.odb FORCE
 $(TOP)/3_place.odb: $(TOP)/stamps/place
 	$(TOP_ENV) ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) \
 	  $(TOP_RUN) $(OPENROAD) -no_init -exit flow/top/detail_place.tcl 2>&1 | tee $(TOP)/logs/3_2_place.log | grep -E '^worst|^tns|^Design area|Error'
+
+# clock tree
+$(TOP)/stamps/clock: $(TOP)/3_place.odb FORCE
+	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_TILE_LATENCY)" $< $(TOP_TILE_LIB) $(OPENROAD_COMMON) \
+	  flow/top/corners.tcl flow/top/clock.tcl constraints/rsse_top.sdc
+
+$(TOP)/4_1_cts.odb: $(TOP)/stamps/clock
+	$(TOP_ENV) $(TOP_RUN) $(OPENROAD) -no_init -exit flow/top/clock.tcl 2>&1 | tee $(TOP)/logs/4_1_cts.log | grep -E '^clock|Error'
+
+$(TOP)/stamps/cts: $(TOP)/4_1_cts.odb FORCE
+	$(STAMP) $@ "$(TOOLS)" $< $(OPENROAD_COMMON) flow/top/corners.tcl flow/top/cts.tcl constraints/rsse_top.sdc
+
+$(TOP)/4_cts.odb: $(TOP)/stamps/cts
+	$(TOP_ENV) $(TOP_RUN) $(OPENROAD) -no_init -exit flow/top/cts.tcl 2>&1 | tee $(TOP)/logs/4_cts.log | grep -E '^cts|^tns|Error'
+
+# static drop
+top-ir: $(TOP)/4_cts.odb
+	$(TOP_ENV) IR_STAGE=$(notdir $(basename $(lastword $(wildcard $(TOP)/4_cts.odb $(TOP)/6_final.odb)))) \
+	  IR_LIMIT_PCT=$(TOP_IR_LIMIT_PCT) MEMORY_W=$(TOP_MEMORY_W) TILE_W=$(TOP_TILE_W) \
+	  $(TOP_RUN) $(OPENROAD) -no_init -exit flow/top/ir.tcl 2>&1 | tee $(TOP)/logs/ir.log | grep -E '^ir|Error'
+
+# routing
+$(TOP)/stamps/grt: $(TOP)/4_cts.odb FORCE
+	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS)" $< $(OPENROAD_COMMON) flow/top/corners.tcl flow/top/global_route.tcl \
+	  constraints/rsse_top.sdc
+
+$(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
+	$(TOP_ENV) $(TOP_RUN) $(OPENROAD) -no_init -exit flow/top/global_route.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log | grep -E '^grt|^tns|Error'
+
+$(TOP)/stamps/route: $(TOP)/5_1_grt.odb FORCE
+	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS)" $< $(OPENROAD_COMMON) flow/top/corners.tcl flow/top/detail_route.tcl
+
+$(TOP)/5_2_route.odb: $(TOP)/stamps/route
+	$(TOP_ENV) $(TOP_RUN) $(OPENROAD) -no_init -exit flow/top/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_2_route.log | grep -E '^route|Error'
+
+# final database, netlist and stream
+$(TOP)/stamps/final: $(TOP)/5_2_route.odb FORCE
+	$(STAMP) $@ "$(TOOLS)" $< $(OPENROAD_COMMON) flow/top/corners.tcl flow/top/finish.tcl constraints/rsse_top.sdc
+
+$(TOP)/6_final.odb: $(TOP)/stamps/final
+	$(TOP_ENV) $(TOP_RUN) $(OPENROAD) -no_init -exit flow/top/finish.tcl 2>&1 | tee $(TOP)/logs/6_final.log | grep -E '^final|^tns|Error'
+
+# The memories have no layout, so their empty cells are allowed in the stream.
+$(TOP)/stamps/gds: $(TOP)/6_final.odb FORCE
+	$(STAMP) $@ "$(TOOLS)" $(TOP)/6_final.def $(TILE)/6_final.gds
+
+$(TOP)/6_final.gds: $(TOP)/stamps/gds
+	GDS_ALLOW_EMPTY='fakeregfile_.*' $(TOP_RUN) klayout -zz -rd design_name=rsse_top -rd in_def=$(TOP)/6_final.def \
+	  -rd in_files="$(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	  $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(TILE)/6_final.gds" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  2>&1 | tee $(TOP)/logs/6_gds.log | grep -E 'ERROR|WARNING'
 
 top-check: $(TOP)/3_place.odb
 	$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py rsse_top $< flow/top/top.mk

@@ -1,0 +1,328 @@
+source flow/common/openroad.tcl
+source flow/top/corners.tcl
+set build $::env(BUILD_DIR)
+
+read_top_corners
+read_db $build/3_place.odb
+read_constraints constraints/rsse_top.sdc
+set_kit_rc
+set_routing_layers -signal $::env(ROUTING_LAYERS)
+set_kit_dont_use
+# clock wires are estimated on M5, which the router gives them, instead of the platform's 51 ohm/um average
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc master {name} {
+  return [[ord::get_db] findMaster $name]
+}
+
+proc location {inst} {
+  global dbu
+  lassign [$inst getLocation] x y
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+proc clock_buffer {name cell x y input output} {
+  global block dbu
+  set inst [odb::dbInst_create $block [master $cell] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+proc new_net {name} {
+  global block
+  return [odb::dbNet_create $block $name]
+}
+
+# rising clock arrival at a pin at the slow corner, in ps
+proc arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+set tile_latency [tile_latency SS]
+puts [format "clock: tile insertion %.1f ps at SS" $tile_latency]
+
+# column taps
+# One tap for each column, in the gap between memory pairs nearest the column's tile clock pins.
+set core_net [[$block findBTerm core_clk] getNet]
+set tiles {}
+set pin_x {}
+foreach iterm [$core_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] ne "rsse_tile"} continue
+  regexp {u_tile(\d+)} [$inst getName] -> index
+  dict set tiles $index $iterm
+}
+for {set column 0} {$column < 4} {incr column} {
+  lappend pin_x [expr {double([[[dict get $tiles $column] getBBox] xMin]) / $dbu}]
+}
+set band_y 87.0
+set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
+set pair_pitch [expr {($die_width - 4.0) / 10.0}]
+set tap_x {}
+foreach x $pin_x {
+  lappend tap_x [expr {2.0 + $pair_pitch * round(($x - 2.0) / $pair_pitch)}]
+}
+set centre_x [expr {$die_width / 2.0}]
+set west_x [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2.0}]
+set east_x [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2.0}]
+set boundaries [list [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2.0}] $centre_x \
+  [expr {([lindex $pin_x 2] + [lindex $pin_x 3]) / 2.0}]]
+proc column_of {x} {
+  global boundaries
+  set column 0
+  foreach boundary $boundaries { if {$x > $boundary} { incr column } }
+  return $column
+}
+
+# memory clock gates
+# The memories' gates leave the tree builder's view and are hung on the built tree afterwards, ahead of the
+# registers that launch into them.
+set memory_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set only_memory 1
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst && ![string match fakeregfile* [[[$iterm getInst] getMaster] getName]]} { set only_memory 0 }
+  }
+  if {$only_memory} {
+    lappend memory_gates $inst
+    [$inst findITerm CLK] disconnect
+    # the wrapper's smallest gate gives the memory's 25 fF clock pin a slew near 400 ps at SS
+    $inst swapMaster [master ICGx4_ASAP7_75t_L]
+  }
+}
+
+# gates by column
+# A gate whose registers spread over several columns is copied into each of them, so that every column's
+# registers hang below its own tap.
+set gates {}
+foreach iterm [$core_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set column_gates {}
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getInst] eq $gate} continue
+    dict lappend sinks [column_of [lindex [location [$iterm getInst]] 0]] $iterm
+  }
+  set home [column_of [lindex [location $gate] 0]]
+  if {![dict exists $sinks $home]} { set home [lindex [dict keys $sinks] 0] }
+  dict lappend column_gates $home $gate
+  foreach column [dict keys $sinks] {
+    if {$column == $home} continue
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_column$column"]
+    foreach pin {ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+    [$copy findITerm CLK] connect $core_net
+    set copy_net [new_net "[$gated getName]_column$column"]
+    [$copy findITerm GCLK] connect $copy_net
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [dict get $sinks $column] {
+      lassign [location [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    set count [llength [dict get $sinks $column]]
+    $copy setLocation [expr {round($sum_x / $count * $dbu)}] [expr {round($sum_y / $count * $dbu)}]
+    $copy setPlacementStatus PLACED
+    dict lappend column_gates $column $copy
+    puts [format "clock: %s copied into column %d for %d registers" [$gate getName] $column $count]
+  }
+}
+
+# trunk
+# From the pin at the southwest corner along the band's south strip to its centre, where most of the delay
+# sits, since the trunk is shared by every launch and capture.
+set trunk_cell BUFx24_ASAP7_75t_L
+set trunk_root [new_net clock_trunk_root]
+clock_buffer clock_trunk_0 $trunk_cell 1.0 65.0 $core_net $trunk_root
+set centre [new_net clock_centre]
+clock_buffer clock_trunk_1 $trunk_cell $centre_x $band_y $trunk_root $centre
+
+# h-tree
+# The centre drives a west and an east branch, each of which drives two column taps at equal distance.
+set west [new_net clock_branch_west]
+set east [new_net clock_branch_east]
+set branch_cell BUFx16f_ASAP7_75t_L
+clock_buffer clock_branch_west $branch_cell $west_x $band_y $centre $west
+clock_buffer clock_branch_east $branch_cell $east_x $band_y $centre $east
+set tap_nets {}
+set band_nets {}
+for {set column 0} {$column < 4} {incr column} {
+  set tap [new_net clock_tap_$column]
+  lappend tap_nets $tap
+  clock_buffer clock_tap_$column $branch_cell [lindex $tap_x $column] $band_y [expr {$column < 2 ? $west : $east}] $tap
+  foreach index [list $column [expr {$column + 4}]] {
+    set iterm [dict get $tiles $index]
+    $iterm disconnect
+    $iterm connect $tap
+  }
+  set band [new_net clock_band_$column]
+  lappend band_nets $band
+  clock_buffer clock_band_$column BUFx12f_ASAP7_75t_L [lindex $tap_x $column] [expr {$band_y + 1.08}] $tap $band
+}
+
+# band registers
+# Gates hang on the tap itself, since their own trees are deep, and free registers below the band buffer.
+foreach iterm [$core_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst eq [$block findInst clock_trunk_0]} continue
+  set column [column_of [lindex [location $inst] 0]]
+  $iterm disconnect
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $iterm connect [lindex $tap_nets $column]
+  } else {
+    $iterm connect [lindex $band_nets $column]
+  }
+}
+
+# ring clock
+set ring_net [[$block findBTerm ring_clk] getNet]
+
+# column trees
+# The tree builder works below the band taps and the gates, and leaves trunk, h-tree and tile pins as built.
+set tree_nets [list [$ring_net getName]]
+foreach net $band_nets { lappend tree_nets [$net getName] }
+foreach column [dict keys $column_gates] {
+  foreach gate [dict get $column_gates $column] { lappend tree_nets [[[$gate findITerm GCLK] getNet] getName] }
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq $ring_net} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
+  -sink_clustering_enable -balance_levels -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# balance
+# Each column's registers are brought to the arrival of the tiles' registers, which is the tile pin's arrival
+# plus the tile's own insertion, by delay buffers ahead of the band tap and ahead of early gates.
+set delay_cell BUFx2_ASAP7_75t_L
+proc register_mean {net} {
+  # mean arrival at the register clock pins below a net, through buffers and gates
+  set sum 0.0
+  set count 0
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach each $front {
+      foreach iterm [$each getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if {[string match BUF* $cell] || [string match ICG* $cell] || [string match INV* $cell]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+          }
+        } elseif {![[$inst getMaster] isBlock]} {
+          set sum [expr {$sum + [arrival [$inst getName]/[[$iterm getMTerm] getName]]}]
+          incr count
+        }
+      }
+    }
+    set front $next
+  }
+  return [list [expr {$count ? $sum / $count : 0.0}] $count]
+}
+
+proc delay_ahead {iterm steps} {
+  # a chain of delay buffers between a clock pin and its net
+  global delay_cell block
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  lassign [location $inst] x y
+  for {set step 0} {$step < $steps} {incr step} {
+    set name "[$inst getName]_delay$step"
+    set buffer_net [new_net "${name}_clock"]
+    set buffer [clock_buffer [string map {. _} $name] $delay_cell $x $y $net $buffer_net]
+    $iterm disconnect
+    $iterm connect $buffer_net
+    set net $buffer_net
+  }
+}
+
+# a delay buffer and its wire, at SS
+set step_delay 21.0
+worst_slack -max
+for {set column 0} {$column < 4} {incr column} {
+  set tile_arrival [expr {[arrival u_tile$column/core_clk] + $tile_latency}]
+  lassign [register_mean [lindex $band_nets $column]] band_arrival count
+  set steps [expr {int(round(($tile_arrival - $band_arrival) / $step_delay))}]
+  puts [format "clock: column %d tiles %.1f ps, %d band registers %.1f ps, %d delay steps" \
+    $column $tile_arrival $count $band_arrival [expr {max(0, $steps)}]]
+  if {$steps > 0} {
+    delay_ahead [[$block findInst clock_band_$column] findITerm A] $steps
+  }
+}
+estimate_parasitics -placement
+worst_slack -max
+for {set column 0} {$column < 4} {incr column} {
+  set tile_arrival [expr {[arrival u_tile$column/core_clk] + $tile_latency}]
+  foreach gate [dict get $column_gates $column] {
+    lassign [register_mean [[$gate findITerm GCLK] getNet]] gate_arrival count
+    set steps [expr {int(round(($tile_arrival - $gate_arrival) / $step_delay))}]
+    if {$steps > 0} {
+      puts [format "clock: gate %s, %d registers at %.1f ps, %d delay steps" [$gate getName] $count $gate_arrival $steps]
+      delay_ahead [$gate findITerm CLK] $steps
+    }
+  }
+}
+estimate_parasitics -placement
+worst_slack -max
+
+# memory clocks
+# Each column's memory gates hang on a branch of their own from the tap, delayed so that the memories' clock
+# pins lead the column's registers by about 60 ps.
+for {set column 0} {$column < 4} {incr column} {
+  set memory_net [new_net clock_memory_$column]
+  set tap_buffer [$block findInst clock_tap_$column]
+  lassign [location $tap_buffer] x y
+  clock_buffer clock_memory_$column BUFx8_ASAP7_75t_L $x [expr {$y - 1.08}] [[$tap_buffer findITerm Y] getNet] $memory_net
+  foreach gate $memory_gates {
+    if {[column_of [lindex [location $gate] 0]] == $column} { [$gate findITerm CLK] connect $memory_net }
+  }
+}
+estimate_parasitics -placement
+worst_slack -max
+for {set column 0} {$column < 4} {incr column} {
+  set target [expr {[arrival u_tile$column/core_clk] + $tile_latency - 60.0}]
+  set sum 0.0
+  set count 0
+  foreach gate $memory_gates {
+    if {[column_of [lindex [location $gate] 0]] != $column} continue
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getInst] eq $gate} continue
+      set sum [expr {$sum + [arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]}]
+      incr count
+    }
+  }
+  set memory_arrival [expr {$sum / $count}]
+  set steps [expr {int(round(($target - $memory_arrival) / $step_delay))}]
+  puts [format "clock: column %d memories %.1f ps against %.1f ps, %d delay steps" $column $memory_arrival $target \
+    [expr {max(0, $steps)}]]
+  if {$steps > 0} {
+    delay_ahead [[$block findInst clock_memory_$column] findITerm A] $steps
+  }
+}
+estimate_parasitics -placement
+
+# placement of the new cells
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_top_clock clock
+write_db $build/4_1_cts.odb

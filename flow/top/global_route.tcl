@@ -1,0 +1,45 @@
+source flow/common/openroad.tcl
+source flow/top/corners.tcl
+set build $::env(BUILD_DIR)
+set reports $build/reports
+
+read_top_corners
+read_db $build/4_cts.odb
+set_kit_rc
+set_kit_dont_use
+set ::clock_tree_built 1
+read_constraints constraints/rsse_top.sdc
+set_propagated_clock [all_clocks]
+
+# layers
+# Signals and clocks use M2 to M7. M1 carries the rails and the cells' own pins. At the platform's adjustment
+# of 0.25 the router overflowed 7,500 gcell edges, half of them east-west over the memory row in the east
+# columns, where only M6 crosses a memory and the adaptation unit's buses pass, so the adjustment is 0.10.
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.10
+
+# global route
+pin_access
+global_route -congestion_report_file $reports/5_1_congestion.rpt -congestion_iterations 50 -verbose
+estimate_parasitics -global_routing
+puts [format "grt: setup %.1f ps, hold %.1f ps before repair" [worst_slack -max] [worst_slack -min]]
+report_top_clock grt
+
+# repair on global-route parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5 -setup_margin 0
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+global_connect
+
+estimate_parasitics -global_routing
+puts [format "grt: setup %.1f ps, hold %.1f ps after repair" [worst_slack -max] [worst_slack -min]]
+report_tns
+report_top_clock grt
+write_db $build/5_1_grt.odb
