@@ -191,7 +191,7 @@ top-clean:
 	rm -rf $(TOP)
 
 # checks on every landing
-# Sign-off's design and bench checks at both levels, mutants at the top (whose draw covers the tile's RTL
+# Sign-off's design and bench checks at both levels, coverage and mutants at the top (whose draw covers the tile's RTL
 # too), the tile through global placement and the top through legal placement with their floorplan checks, and each level's constraints held to the limits by the early
 # run on its placed database. Halos are judged only on legal placement. The top is
 # placed against the tile's own views, since the stand-in leaves the tiles' paths unconstrained. Sign-off wants
@@ -200,7 +200,7 @@ top-clean:
 TOP_EARLY_VIEWS = $(if $(wildcard $(TILE)/views/rsse_tile_tt.lib),,-D tile_views=$(TOP)/no_tile_views)
 
 ci:
-	signoff run signoff/rsse_top.toml --only lock,design,bench,mutants -j 6
+	signoff run signoff/rsse_top.toml --only lock,design,bench,coverage,mutants -j 6
 	signoff run signoff/rsse_tile.toml --only lock,design,bench
 	$(MAKE) tile-gp
 	$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py rsse_tile $(TILE)/3_1_place_gp.odb Makefile
