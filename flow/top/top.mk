@@ -191,12 +191,12 @@ top-clean:
 	rm -rf $(TOP)
 
 # checks on every landing
-# Sign-off's design and bench checks at both levels, coverage and mutants at the top (whose draw covers the tile's RTL
-# too), the tile through global placement and the top through legal placement with their floorplan checks, and each level's constraints held to the limits by the early
-# run on its placed database. Halos are judged only on legal placement. The top is
-# placed against the tile's own views, since the stand-in leaves the tiles' paths unconstrained. Sign-off wants
-# a tile view at every corner, so until the tile flow writes a typical one the top's early run leaves the
-# tile's Liberty out.
+# Sign-off's design and bench checks at both levels, with coverage and mutants at the top, whose draw covers the
+# tile's RTL too. Then the tile through global placement and the top through legal placement, each with its
+# floorplan check, and each level's constraints held to the limits by the early run on its placed database.
+# Halos are judged only on legal placement. The top is placed against the tile's own views, since the stand-in
+# leaves the tiles' paths unconstrained. Sign-off wants a tile view at every corner, so until the tile flow
+# writes a typical one the top's early run leaves the tile's Liberty out.
 TOP_EARLY_VIEWS = $(if $(wildcard $(TILE)/views/rsse_tile_tt.lib),,-D tile_views=$(TOP)/no_tile_views)
 
 ci:
