@@ -9,16 +9,20 @@ set_kit_rc
 
 # filler
 # Rows are filled before the router runs, so that no filler or decap lands beside a finished wire.
+# Each flavour's own fill sits beside its cells, so that the threshold implants run on.
 set fill_cells {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${name}_ASAP7_75t_L }
+foreach suffix {L SL R} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${name}_ASAP7_75t_$suffix }
+}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
 # detailed route
-lassign [split $::env(ROUTING_LAYERS) -] bottom top
-detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
-  -drc_report_iter_step 5 -verbose 1
+# The search stops after 30 rounds, so that the route ends within a set time, and the markers left then
+# stand in the report.
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter 30 -drc_report_iter_step 5 -verbose 1
 set markers [llength [regexp -all -inline -line {^violation type} [read [open $reports/5_2_route_drc.rpt]]]]
 puts "route: $markers markers after detailed route"
 write_db $build/5_2_route.odb

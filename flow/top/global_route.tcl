@@ -20,23 +20,26 @@ set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.10
 
 # global route
 pin_access
-global_route -congestion_report_file $reports/5_1_congestion.rpt -congestion_iterations 50 -verbose
+global_route -congestion_report_file $reports/5_1_congestion.rpt -congestion_iterations 50 -allow_congestion -verbose
 estimate_parasitics -global_routing
 puts [format "grt: setup %.1f ps, hold %.1f ps before repair" [worst_slack -max] [worst_slack -min]]
 report_top_clock grt
 
 # repair on global-route parasitics
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -setup_margin 0
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
-global_connect
+# GRT_REPAIR=0 leaves it out, for a route that has to be reached within a set time.
+if {$::env(GRT_REPAIR)} {
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 5
+  repair_timing -hold -hold_margin 5 -setup_margin 0
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+  global_connect
+}
 
 estimate_parasitics -global_routing
 puts [format "grt: setup %.1f ps, hold %.1f ps after repair" [worst_slack -max] [worst_slack -min]]

@@ -32,6 +32,7 @@ TOP_CPUS ?= 8-11
 TOP_IR_LIMIT_PCT ?= 2.0
 TOP_MEMORY_W ?= 0.007
 TOP_TILE_W ?= 0.019
+TOP_GRT_REPAIR ?= 1
 # the tile's insertion at SS and FF while its views carry none
 TOP_TILE_LATENCY ?=
 TOP_RUN := taskset -c $(TOP_CPUS) $(NICE)
@@ -50,7 +51,7 @@ TOP_TILE_LIB := $(TOP)/abstract/rsse_tile.lib
 TOP_TILE_ABSTRACT := $(TOP_TILE_LIB)
 endif
 TOP_ENV := BUILD_DIR=$(TOP) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) THREADS=4 \
-  TILE_LATENCY="$(TOP_TILE_LATENCY)" ROUTING_LAYERS=$(TOP_ROUTING_LAYERS)
+  TILE_LATENCY="$(TOP_TILE_LATENCY)" ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) GRT_REPAIR=$(TOP_GRT_REPAIR)
 
 .PHONY: top-synth top-floorplan top-pdn top-gp top-place top-check top-picture top-clean ci \
   top-clock top-cts top-ir top-grt top-route top-final top-gds
@@ -145,8 +146,8 @@ top-ir: $(TOP)/4_cts.odb
 
 # routing
 $(TOP)/stamps/grt: $(TOP)/4_cts.odb FORCE
-	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS)" $< $(OPENROAD_COMMON) flow/top/corners.tcl flow/top/global_route.tcl \
-	  constraints/rsse_top.sdc
+	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_GRT_REPAIR)" $< $(OPENROAD_COMMON) flow/top/corners.tcl \
+	  flow/top/global_route.tcl constraints/rsse_top.sdc
 
 $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
 	$(TOP_ENV) $(TOP_RUN) $(OPENROAD) -no_init -exit flow/top/global_route.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log | grep -E '^grt|^tns|Error'
