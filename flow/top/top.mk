@@ -179,8 +179,8 @@ $(TOP)/6_final.gds: $(TOP)/stamps/gds
 top-check: $(TOP)/3_place.odb
 	$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py rsse_top $< flow/top/top.mk
 
-# layout picture, of the routed top once it exists
-TOP_PICTURE_DB = $(lastword $(wildcard $(TOP)/3_place.odb $(TOP)/6_final.odb))
+# layout picture of the latest stage
+TOP_PICTURE_DB = $(lastword $(wildcard $(addprefix $(TOP)/,3_place.odb 4_cts.odb 5_1_grt.odb 6_final.odb)))
 top-picture:
 	mkdir -p $(TOP)/picture doc/images
 	PICTURE_DB=$(TOP_PICTURE_DB) PICTURE_DEF=$(TOP)/picture/layout.def $(OPENROAD) -no_init -exit flow/top/picture.tcl > /dev/null
