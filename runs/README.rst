@@ -74,3 +74,19 @@ reaches routing. Area is the standard-cell area without taps.
      -
      -
      - 2,798.7
+   * - tile_08_routed
+     - tile, routed, GDS and sign-off (extracted, propagated clock)
+     - -8.3
+     - -8.3
+     - 10.0
+     - none reported
+     - 0
+     - 2,937.4
+   * - top_04_clock_route
+     - top, global route; detailed route stopped unfinished
+     - -1,208.5 (global-route parasitics)
+     - -491,082.6
+     - -525.6
+     - 0
+     - DRCCOUNT
+     - 6,164.6
