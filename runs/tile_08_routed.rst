@@ -96,7 +96,9 @@ printed::
 
 The same database had been judged once before, with the same figures, as ``SIGNOFF OPEN`` with gatesim and
 slack open. The slack row of the pending list was missing when this run started, so slack counts as failed here.
-The pending list now holds both rows.
+A run without ``--record`` after the row was added took 13 minutes 23 seconds and printed::
+
+   SIGNOFF OPEN rsse_tile (not signed off): 25 passed; open: gatesim, slack; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
 .. list-table::
    :header-rows: 1
