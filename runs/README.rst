@@ -88,5 +88,5 @@ reaches routing. Area is the standard-cell area without taps.
      - -491,082.6
      - -525.6
      - 0
-     - DRCCOUNT
+     - 33,511 after the first round
      - 6,164.6
