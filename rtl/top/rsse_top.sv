@@ -713,12 +713,13 @@ module rsse_top
   // the flow stitches the top's own chains to these outputs
   assign scan_out[SCAN_CHAINS-1:TILES * TILE_SCAN_CHAINS] = '0;
 
-  // output valid follows an advance cycle
+  // output valid follows an advance cycle. the check waits for the reset synchronizer, because both registers
+  // hold arbitrary values until the reset has reached them.
   logic advance_last;
 
   always_ff @(posedge core_clk) begin
     advance_last <= advance_reorder;
-    if (sym_out_valid) begin
+    if (reset_sync_n && sym_out_valid) begin
       assert (advance_last);
     end
   end
