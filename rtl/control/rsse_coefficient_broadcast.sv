@@ -6,6 +6,7 @@ module rsse_coefficient_broadcast
 (
   input  logic               datapath_clk,
   input  logic               core_reset,
+  input  logic               reset_sync_n,
   input  logic [3:0]         phase,
   input  logic [TAPS:0][9:0] coefficients,
   output logic               coef_valid,
@@ -39,7 +40,7 @@ module rsse_coefficient_broadcast
   end
 
   always_ff @(posedge datapath_clk) begin
-    if (!core_reset && coef_valid) begin
+    if (reset_sync_n && !core_reset && coef_valid) begin
       assert (coef_index < 4'(WORDS));
     end
   end

@@ -3,6 +3,7 @@ module rsse_config_registers
 (
   input  logic                core_clk,
   input  logic                core_reset,
+  input  logic                reset_sync_n,
   input  logic                advance,
   input  logic                access,
   input  logic                access_write,
@@ -219,9 +220,9 @@ module rsse_config_registers
     end
   end
 
-  // invariants
+  // invariants, judged once the reset synchronizer has cleared the registers
   always_ff @(posedge core_clk) begin
-    if (!core_reset) begin
+    if (reset_sync_n && !core_reset) begin
       assert (!pending || started);
       assert (last_phase == (beat_count[3:0] == 4'd15));
       assert (low_full == (beat_count[15:0] == 16'hffff));

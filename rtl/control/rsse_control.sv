@@ -88,6 +88,7 @@ module rsse_control
   rsse_handshake_core u_handshake_core (
     .core_clk(core_clk),
     .core_reset(core_reset),
+    .reset_sync_n(reset_sync_n),
     .request(request),
     .access(access),
     .access_status(access_status),
@@ -101,6 +102,7 @@ module rsse_control
   rsse_config_registers u_config_registers (
     .core_clk(core_clk),
     .core_reset(core_reset),
+    .reset_sync_n(reset_sync_n),
     .advance(advance),
     .access(access),
     .access_write(request_write),
@@ -127,6 +129,7 @@ module rsse_control
   rsse_working_set u_working_set (
     .core_clk(core_clk),
     .core_reset(core_reset),
+    .reset_sync_n(reset_sync_n),
     .boundary(boundary),
     .adaptation_hold(adaptation_hold),
     .apply_now(apply_now),
@@ -152,6 +155,7 @@ module rsse_control
   rsse_coefficient_broadcast u_coefficient_broadcast (
     .datapath_clk(datapath_clk),
     .core_reset(core_reset),
+    .reset_sync_n(reset_sync_n),
     .phase(beat_position[3:0]),
     .coefficients(coefficients),
     .coef_valid(coef_valid),

@@ -1,6 +1,7 @@
 module rsse_handshake_core (
   input  logic        core_clk,
   input  logic        core_reset,
+  input  logic        reset_sync_n,
   input  logic        request,
   output logic        access,
   input  logic [1:0]  access_status,
@@ -56,7 +57,7 @@ module rsse_handshake_core (
   // a request rises only while the acknowledge is low
   always_ff @(posedge core_clk) begin
     request_seen_before <= request_seen;
-    if (!core_reset) begin
+    if (reset_sync_n && !core_reset) begin
       assert (!acknowledge || armed);
       if (request_seen && !request_seen_before) begin
         assert (!acknowledge);

@@ -3,6 +3,7 @@ module rsse_working_set
 (
   input  logic                    core_clk,
   input  logic                    core_reset,
+  input  logic                    reset_sync_n,
   input  logic                    boundary,
   input  logic                    adaptation_hold,
   input  logic                    apply_now,
@@ -43,7 +44,7 @@ module rsse_working_set
 
   // a tap load and an lms update never meet on one tap
   always_ff @(posedge core_clk) begin
-    if (!core_reset) begin
+    if (reset_sync_n && !core_reset) begin
       for (int k = 1; k <= TAPS; k++) begin
         assert (!(apply_now && tap_flags[k] && boundary && !adaptation_hold));
       end

@@ -3,6 +3,7 @@ module rsse_dealer
 (
   input  logic                   core_clk,
   input  logic                   core_reset,
+  input  logic                   reset_sync_n,
   input  logic                   advance,
   input  logic                   scan_mode,
   input  logic [47:0]            sample_in_data,
@@ -259,10 +260,10 @@ module rsse_dealer
 
   // reads follow the parity plan
   always_ff @(posedge core_clk) begin
-    if (advance && !core_reset && tile_read && !lead_in) begin
+    if (reset_sync_n && advance && !core_reset && tile_read && !lead_in) begin
       assert (tile_address[0] == parity);
     end
-    if (advance && !core_reset && adapt_read) begin
+    if (reset_sync_n && advance && !core_reset && adapt_read) begin
       assert (adapt_address[0] == ~parity);
     end
   end

@@ -169,7 +169,7 @@ module rsse_reorder
   end
 
   always_ff @(posedge core_clk) begin
-    if (advance && !core_reset) begin
+    if (reset_sync_n && advance && !core_reset) begin
       assert (writers <= 1);
       for (int t = 0; t < TILES; t++) begin
         if (symbol_write[t]) begin

@@ -72,6 +72,7 @@ module rsse_top
   rsse_dealer u_dealer (
     .core_clk(core_clk),
     .core_reset(reset_dealer),
+    .reset_sync_n(reset_sync_n),
     .advance(advance_dealer),
     .scan_mode(scan_mode),
     .sample_in_data(sample_in_data),
