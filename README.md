@@ -10,28 +10,31 @@ adaptation unit and the register ring node around a band of 20 SRAMs.
 
 ![Placed top: tiles in two rows around the SRAM band](doc/images/rsse_top_layout.png)
 
-The design is **not signed off**. Both levels are placed at full size on the designed floorplan, and the bench
-passes against the reference model. Clock trees, routing, GDS and the whole sign-off run are the next work.
+The design is **not signed off**. The tile is routed to GDS and its whole sign-off run reads SIGNOFF OPEN, with
+one loop path 8.3 ps short and the gate-level runs open. The top has its clock tree and a global route with no
+overflow, but its detailed route has not finished, so it has no GDS and no sign-off run yet.
 
 ## Targets and results
 
-Figures name the run record in `runs/` that made them. Timing before the clock tree is at SS with 5% OCV,
-32 ps of setup uncertainty, ideal clocks and parasitics estimated from placement.
+Figures name the run record in `runs/` that made them, and the commit that the record names. Placed timing is at SS
+with 5% OCV, 32 ps of setup uncertainty, ideal clocks and parasitics estimated from placement. Routed timing of
+the tile is sign-off's, on extracted parasitics with propagated clocks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile WNS +8.4 ps, top WNS +16.0 ps (placed, ideal clocks) | tile_07_final_rtl, top_03_placement_timing; top repeated at commit 5520cbd |
-| add-compare-select loop | no negative slack in any of the eight instances, timed flat | +8.4 ps in the tile alone, placed; flat timing not yet run | tile_07_final_rtl |
-| hold | 8 ps uncertainty, SS and FF | tile +38.3 ps, top +10.9 ps (ideal clocks, SS) | tile_07_final_rtl, top_03_placement_timing |
+| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed WNS -8.3 ps (one endpoint); top +2.3 ps after its clock tree (placement parasitics) | tile_08_routed, top_04_clock_route |
+| add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | tile alone, routed: -8.3 ps; flat at the top's clock-tree stage: +2.6 ps in each of `u_tile0` to `u_tile7` | tile_08_routed, own_checks |
+| hold at FF | 8 ps uncertainty | tile routed +10.0 ps; top +5.0 ps after its clock tree | tile_08_routed, top_04_clock_route |
 | throughput | at least 6.0 symbols per cycle | 6.0 (`FIGURE symbols_per_cycle`, bench `+test=workload`) | `make ci` |
-| clock insertion and skew | at most 595 ps and 100 ps at every flop of all nine instances | not built yet | |
+| clock insertion | at most 595 ps at every flop of all nine instances | 554 ps at SS, 364 ps at FF, with derates, on the clock-tree databases; 110 of the top's clock nets lack parasitics there | own_checks (`make check-clocks`) |
+| clock skew | at most 100 ps at every flop of all nine instances | 117.7 ps at SS (a miss), 78.9 ps at FF; the tile alone 28.5 ps routed | own_checks, tile_08_routed |
 | outline | twice as wide as tall | 347.76 x 173.88 um | top_03_placement_timing |
-| tile utilization | starts at 58% | 58% at the floorplan, 61.6% placed | tile_07_final_rtl |
+| tile utilization | starts at 58% | 58% at the floorplan, 64.6% routed | tile_08_routed |
 | top utilization | starts at 52% | 51.9% at the floorplan, 53.4% placed | top_03_placement_timing |
 | channels between tiles | at most 12 um | 8.08 um, 10 um in the middle of the south row | top_03_placement_timing |
-| static IR drop | at most 2.5% per rail (0.5% tile, 2.0% top) | tile 0.447% (VDD), placed, own estimate; top not run | tile_07_final_rtl |
-| SLVT share | at most 32% of cells | tile 13.4%, top 12.0% (placed) | tile_07_final_rtl, top_03_placement_timing |
-| size | about 190,000 placed cells and 20 SRAMs | 8 x 23,054 + 42,678 = 227,110 placed cells at `TAPS` = 8 | tile_07_final_rtl, top_03_placement_timing |
+| static IR drop | at most 2.5% per rail (0.5% tile, 2.0% top) | tile 0.097% (sign-off); top 1.86% VDD by the flow's own analysis, estimate before routing | tile_08_routed, top_04_clock_route |
+| SLVT share | at most 32% of cells | tile 20.9% routed, top 12.0% placed | tile_08_routed, top_03_placement_timing |
+| size | about 190,000 placed cells and 20 SRAMs | 8 x 24,176 routed tile cells + 42,678 placed top cells = 236,086 at `TAPS` = 8 | tile_08_routed, top_03_placement_timing |
 
 `TAPS` is 8, the smallest value the specification allows, because the tile's trial at 12 taps gave 32,088
 placed cells (runs/tile_03_power_grid.rst). Even at 8 the design stays above the planned 190,000 cells; the
@@ -72,8 +75,11 @@ every chain). A stage is rebuilt when the content of its inputs changes. `build/
 ## Status
 
 Closed: specification and interface, reference model and vectors, full RTL at full size, the self-checking bench
-with eleven runs that pass on the RTL, constraints by mode, and the flow through placement at both levels with
-timing inside 5% of the period.
+with eleven runs that pass on the RTL (mutants 26 of 30 and 18 of 20, coverage 99.7% of lines and 99.1% of
+branches), constraints by mode, the flow through placement at both levels with timing inside 5% of the period,
+and the tile's back end to GDS.
 
-Open, each with its figure in `signoff/pending`: clock trees, routing, GDS and every sign-off check after
-placement; mutant and coverage bars; flat timing and the clock report.
+Open, each with its figure in `signoff/pending`: the tile's 8.3 ps setup miss and its gate-level runs, the top's
+detailed route, GDS and whole sign-off run, the skew across the nine instances, and the flat timing on final
+parasitics. The project's own checks are `make check-reset`, `check-scan-tile`, `check-scan-top`,
+`check-flat-timing`, `check-clocks` and `check-utilization`, each recorded in `runs/own_checks.rst`.
