@@ -367,3 +367,18 @@ With ``--stage final`` and ``--final``, all three failed at once on the missing 
    utilization: FAIL 2 faults (rsse_tile final database /work/main/build/rsse_tile/6_final.odb is absent; ...
 
 Every one of these runs exited with 1.
+
+Reruns on the clock-tree databases
+==================================
+
+``make check-clocks`` and ``make check-flat-timing`` were run again at 05:35 UTC on the tile's ``4_cts.odb`` of
+03:08 and the top's ``4_cts.odb`` of 04:06, with parasitics estimated from placement::
+
+   clock_report: FAIL 3 faults (SS skew 117.7 ps; SS: 110 loaded nets have no parasitics; FF: 110 loaded nets
+   have no parasitics), limits 595 and 100 ps, SS insertion 554.1 ps skew 117.7 ps, FF insertion 364.2 ps skew
+   78.9 ps, placed inputs
+   flat_timing: FAIL 6 faults (func SS: 110 loaded nets have no parasitics; func SS setup -3.4 ps; func FF: 110
+   loaded nets have no parasitics; func FF hold -6.7 ps; ...), worst loop 2.6 ps, placed inputs
+
+The 110 nets are the top's trunk, tap and memory clock nets, which carry the names of the buffers that drive them,
+so OpenSTA reads their SPEF nodes as instance pins. Both figures wait for that renaming and for the routed top.

@@ -123,3 +123,12 @@ fault lies in the top's RTL, not in the tile's netlist.
 
 The views in ``build/rsse_tile/views`` are from this database, written at SS, TT and FF in a session each, with
 the extracted parasitics and propagated clock.
+
+Gate-level runs after the assertion guards
+==========================================
+
+The gate-level runs had stopped at 1,000 ps from random starts 1 and 2 on assertions of the top's RTL, which
+the tile's bench simulates around the tile's netlist. Those assertions were checked before the reset had reached
+their registers. With every assertion of the band and the control unit waiting for the reset synchronizer's
+output, ``signoff run signoff/rsse_tile.toml --only gatesim`` passed 22 of 22 runs on the synthesized and the
+final netlist, and the pending row for it was removed.
