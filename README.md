@@ -11,7 +11,7 @@ adaptation unit and the register ring node around a band of 20 SRAMs.
 ![Placed top: tiles in two rows around the SRAM band](doc/images/rsse_top_layout.png)
 
 The design is **not signed off**. The tile is routed to GDS and its whole sign-off run reads SIGNOFF OPEN, with
-one loop path 8.3 ps short and the gate-level runs open. The top has its clock tree and a global route with no
+one loop path 8.3 ps short. Its gate-level runs passed when run again after the last RTL change. The top has its clock tree and a global route with no
 overflow, but its detailed route has not finished, so it has no GDS and no sign-off run yet.
 
 ## Targets and results
@@ -79,7 +79,7 @@ with eleven runs that pass on the RTL (mutants 26 of 30 and 18 of 20, coverage 9
 branches), constraints by mode, the flow through placement at both levels with timing inside 5% of the period,
 and the tile's back end to GDS.
 
-Open, each with its figure in `signoff/pending`: the tile's 8.3 ps setup miss and its gate-level runs, the top's
+Open, each with its figure in `signoff/pending`: the tile's 8.3 ps setup miss, the top's
 detailed route, GDS and whole sign-off run, the skew across the nine instances, and the flat timing on final
 parasitics. The project's own checks are `make check-reset`, `check-scan-tile`, `check-scan-top`,
 `check-flat-timing`, `check-clocks` and `check-utilization`, each recorded in `runs/own_checks.rst`.
