@@ -16,28 +16,28 @@ overflow, but its detailed route has not finished, so it has no GDS and no sign-
 
 ## Targets and results
 
-Figures name the run record in `runs/` that made them, and the commit that the record names. Placed timing is at SS
+Figures name the run record in `runs/` that made them and the commit that landed it. Placed timing is at SS
 with 5% OCV, 32 ps of setup uncertainty, ideal clocks and parasitics estimated from placement. Routed timing of
 the tile is sign-off's, on extracted parasitics with propagated clocks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed WNS -8.3 ps (one endpoint); top +2.3 ps after its clock tree (placement parasitics) | tile_08_routed, top_04_clock_route |
-| add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | tile alone, routed: -8.3 ps; flat at the top's clock-tree stage: +2.6 ps in each of `u_tile0` to `u_tile7` | tile_08_routed, own_checks |
-| hold at FF | 8 ps uncertainty | tile routed +10.0 ps; top +5.0 ps after its clock tree | tile_08_routed, top_04_clock_route |
-| throughput | at least 6.0 symbols per cycle | 6.0 (`FIGURE symbols_per_cycle`, bench `+test=workload`) | `make ci` |
-| clock insertion | at most 595 ps at every flop of all nine instances | 554 ps at SS, 364 ps at FF, with derates, on the clock-tree databases; 110 of the top's clock nets lack parasitics there | own_checks (`make check-clocks`) |
-| clock skew | at most 100 ps at every flop of all nine instances | 117.7 ps at SS (a miss), 78.9 ps at FF; the tile alone 28.5 ps routed | own_checks, tile_08_routed |
-| outline | twice as wide as tall | 347.76 x 173.88 um | top_03_placement_timing |
-| tile utilization | starts at 58% | 58% at the floorplan, 64.6% routed | tile_08_routed |
-| top utilization | starts at 52% | 51.9% at the floorplan, 53.4% placed | top_03_placement_timing |
-| channels between tiles | at most 12 um | 8.08 um, 10 um in the middle of the south row | top_03_placement_timing |
-| static IR drop | at most 2.5% per rail (0.5% tile, 2.0% top) | tile 0.097% (sign-off); top 1.86% VDD by the flow's own analysis, estimate before routing | tile_08_routed, top_04_clock_route |
-| SLVT share | at most 32% of cells | tile 20.9% routed, top 12.0% placed | tile_08_routed, top_03_placement_timing |
-| size | about 190,000 placed cells and 20 SRAMs | 8 x 24,176 routed tile cells + 42,678 placed top cells = 236,086 at `TAPS` = 8 | tile_08_routed, top_03_placement_timing |
+| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed WNS -8.3 ps (one endpoint); top +2.3 ps after its clock tree (placement parasitics) | tile_08_routed (661bbd1), top_04_clock_route (3a03007) |
+| add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | tile alone, routed: -8.3 ps; flat at the top's clock-tree stage: +2.6 ps in each of `u_tile0` to `u_tile7` | tile_08_routed (661bbd1), own_checks (cbd3228) |
+| hold at FF | 8 ps uncertainty | tile routed +10.0 ps; top +5.0 ps after its clock tree | tile_08_routed (661bbd1), top_04_clock_route (3a03007) |
+| throughput | at least 6.0 symbols per cycle | 6.0 (`FIGURE symbols_per_cycle`, bench `+test=workload`) | sign-off bench check in `make ci` (bfb102c) |
+| clock insertion | at most 595 ps at every flop of all nine instances | 554 ps at SS, 364 ps at FF, with derates, on the clock-tree databases; 110 of the top's clock nets lack parasitics there | own_checks (cbd3228) (`make check-clocks`) |
+| clock skew | at most 100 ps at every flop of all nine instances | 117.7 ps at SS (a miss), 78.9 ps at FF; the tile alone 28.5 ps routed | own_checks (cbd3228), tile_08_routed (661bbd1) |
+| outline | twice as wide as tall | 347.76 x 173.88 um | top_03_placement_timing (7a79830) |
+| tile utilization | starts at 58% | 58% at the floorplan, 64.6% routed | tile_08_routed (661bbd1) |
+| top utilization | starts at 52% | 51.9% at the floorplan, 53.4% placed | top_03_placement_timing (7a79830) |
+| channels between tiles | at most 12 um | 8.08 um, 10 um in the middle of the south row | top_03_placement_timing (7a79830) |
+| static IR drop | at most 2.5% per rail (0.5% tile, 2.0% top) | tile 0.097% (sign-off); top 1.86% VDD by the flow's own analysis, estimate before routing | tile_08_routed (661bbd1), top_04_clock_route (3a03007) |
+| SLVT share | at most 32% of cells | tile 20.9% routed, top 12.0% placed | tile_08_routed (661bbd1), top_03_placement_timing (7a79830) |
+| size | about 190,000 placed cells and 20 SRAMs | 8 x 24,176 routed tile cells + 42,678 placed top cells = 236,086 at `TAPS` = 8 | tile_08_routed (661bbd1), top_03_placement_timing (7a79830) |
 
 `TAPS` is 8, the smallest value the specification allows, because the tile's trial at 12 taps gave 32,088
-placed cells (runs/tile_03_power_grid.rst). Even at 8 the design stays above the planned 190,000 cells; the
+placed cells (runs/tile_03_power_grid.rst). Even at 8 the design stays above the planned 190,000 cells, and the
 specification records the figures.
 
 ## Repository
