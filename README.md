@@ -37,7 +37,7 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 | size | about 190,000 placed cells and 20 SRAMs | 8 x 24,176 routed tile cells + 42,678 placed top cells = 236,086 at `TAPS` = 8 | tile_08_routed (661bbd1), top_03_placement_timing (7a79830) |
 
 `TAPS` is 8, the smallest value the specification allows, because the tile's trial at 12 taps gave 32,088
-placed cells (runs/tile_03_power_grid.rst). Even at 8 the design stays above the planned 190,000 cells, and the
+placed cells (tile run 03 in `runs/`). Even at 8 the design stays above the planned 190,000 cells, and the
 specification records the figures.
 
 ## Repository
