@@ -382,3 +382,17 @@ Reruns on the clock-tree databases
 
 The 110 nets are the top's trunk, tap and memory clock nets, which carry the names of the buffers that drive them,
 so OpenSTA reads their SPEF nodes as instance pins. Both figures wait for that renaming and for the routed top.
+
+Clock report with the top's clock nets renamed
+==============================================
+
+The top's clock script now names each net it creates after its driving buffer with the suffix ``_net``. The top
+was rebuilt through ``make top-cts`` on the current RTL (insertion at SS 518.0 to 579.9 ps at the top's
+registers, 529.3 to 543.2 ps at the tiles' clock pins, memories 490 ps, by the flow's own report), and
+``make check-clocks`` then read every clock net's parasitics::
+
+   clock_report: FAIL 2 faults (SS insertion 596.2 ps; SS skew 124.4 ps), limits 595 and 100 ps, SS insertion
+   596.2 ps skew 124.4 ps, FF insertion 397.5 ps skew 95.2 ps, placed inputs
+
+The tile figures in this run still come from the tile's clock-tree database with placement parasitics. Flat
+timing was not run again.

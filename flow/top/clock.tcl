@@ -34,9 +34,10 @@ proc clock_buffer {name cell x y input output} {
   return $inst
 }
 
+# a net named like its driving buffer reads in SPEF as a pin of that buffer, and OpenSTA then drops its parasitics
 proc new_net {name} {
   global block
-  return [odb::dbNet_create $block $name]
+  return [odb::dbNet_create $block ${name}_net]
 }
 
 # rising clock arrival at a pin at the slow corner, in ps
