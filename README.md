@@ -23,7 +23,7 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed WNS -8.3 ps (one endpoint); top +2.3 ps after its clock tree (placement parasitics) | tile_08_routed (661bbd1), top_04_clock_route (3a03007) |
-| add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | tile alone, routed: -8.3 ps; flat at the top's clock-tree stage: +2.6 ps in each of `u_tile0` to `u_tile7` | tile_08_routed (661bbd1), own_checks (abe7c29) |
+| add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | tile alone, routed: -8.3 ps; flat at the top's clock-tree stage: +2.6 ps in each of `u_tile0` to `u_tile7` | tile_08_routed (661bbd1), own_checks (cbd3228) |
 | hold at FF | 8 ps uncertainty | tile routed +10.0 ps; top +5.0 ps after its clock tree | tile_08_routed (661bbd1), top_04_clock_route (3a03007) |
 | throughput | at least 6.0 symbols per cycle | 6.0 (`FIGURE symbols_per_cycle`, bench `+test=workload`) | sign-off bench check in `make ci` (bfb102c) |
 | clock insertion | at most 595 ps at every flop of all nine instances | 596.2 ps at SS (a miss by 1.2 ps), 397.5 ps at FF, with derates, on the clock-tree databases | own_checks (abe7c29) (`make check-clocks`) |
