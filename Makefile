@@ -8,6 +8,7 @@
 #   make tile-grt         global route and repair on its parasitics (5_1_grt.odb)
 #   make tile-route       detailed route and antenna check (5_2_route.odb)
 #   make tile-eco         setup and hold repair on extracted parasitics, with its nets routed again (5_3_eco.odb)
+#   make tile-skew        delay buffers ahead of the clock pins of registers that still miss setup (5_4_skew.odb)
 #   make tile-final       filler, final database, DEF, netlist, parasitics, reports and GDS (6_final.*)
 #   make tile-ir          static drop of the placed tile against its share of the budget
 #   make tile-views       abstract LEF and Liberty models at SS, TT and FF for the top (views/), from the
@@ -65,7 +66,7 @@ TILE_HOLD_MARGIN ?= 10
 TILE_LAYER_ADJUSTMENT ?= 0.25
 TILE_ENV := BUILD_DIR=$(TILE)
 
-.PHONY: tile-synth tile-floorplan tile-gp tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-ir tile-views tile-clean
+.PHONY: tile-synth tile-floorplan tile-gp tile-place tile-cts tile-grt tile-route tile-eco tile-skew tile-final tile-ir tile-views tile-clean
 tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-gp: $(TILE)/3_1_place_gp.odb
@@ -74,6 +75,7 @@ tile-cts: $(TILE)/4_cts.odb
 tile-grt: $(TILE)/5_1_grt.odb
 tile-route: $(TILE)/5_2_route.odb
 tile-eco: $(TILE)/5_3_eco.odb
+tile-skew: $(TILE)/5_4_skew.odb
 tile-final: $(TILE)/6_final.gds $(TILE)/reports/6_final_summary.txt
 tile-views: $(TILE)/views/rsse_tile_ss.lib $(TILE)/views/rsse_tile_tt.lib $(TILE)/views/rsse_tile_ff.lib
 
@@ -147,8 +149,17 @@ $(TILE)/5_3_eco.odb: $(TILE)/stamps/eco
 	  $(NICE) $(OPENROAD) -no_init -exit flow/tile/eco.tcl 2>&1 | tee $(TILE)/logs/5_3_eco.log \
 	  | grep -E '^eco|Number of violations|Error'
 
+$(TILE)/stamps/skew: $(TILE)/5_3_eco.spef FORCE
+	$(STAMP) $@ "$(TOOLS) $(TILE_LAYER_ADJUSTMENT) $(TILE_HOLD_MARGIN)" $(TILE)/5_3_eco.odb $< $(OPENROAD_COMMON) \
+	  flow/common/corners.tcl flow/tile/clock.tcl flow/tile/skew.tcl constraints/rsse_tile.sdc
+
+$(TILE)/5_4_skew.odb: $(TILE)/stamps/skew
+	$(TILE_ENV) LAYER_ADJUSTMENT=$(TILE_LAYER_ADJUSTMENT) HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
+	  $(NICE) $(OPENROAD) -no_init -exit flow/tile/skew.tcl 2>&1 | tee $(TILE)/logs/5_4_skew.log \
+	  | grep -E '^skew|Number of violations|Error'
+
 # final writes, then the report from extracted parasitics, since extraction drops the router's patches
-$(TILE)/stamps/final: $(TILE)/5_3_eco.odb FORCE
+$(TILE)/stamps/final: $(TILE)/5_4_skew.odb FORCE
 	$(STAMP) $@ "$(TOOLS)" $< $(OPENROAD_COMMON) flow/tile/finish.tcl
 
 $(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v &: $(TILE)/stamps/final

@@ -1,7 +1,7 @@
 source flow/common/openroad.tcl
 set build $::env(BUILD_DIR)
 
-read_db $build/5_3_eco.odb
+read_db $build/5_4_skew.odb
 
 # filler
 # each flavour has its own implant, so the gaps take the filler of their neighbours' flavour
