@@ -1,4 +1,4 @@
-set mode func
+set mode flow
 if {[info exists ::env(SDC_MODE)]} {
   set mode $::env(SDC_MODE)
 }
@@ -24,9 +24,17 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports {scan_en scan_mode}]
   # the tester holds both resets released while it shifts
   set_case_analysis 1 [get_ports {core_rst_n ring_rst_n}]
-} else {
+} elseif {$mode eq "func"} {
   # functional operation holds scan_en and scan_mode low
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+if {$mode eq "flow"} {
+  # The implementation flow leaves both free, so that their nets get buffered and the shift paths get hold repair.
+  set_input_delay -clock core_clk 0 [get_ports {scan_en scan_mode}]
+  # scan_mode and the raw ring_rst_n reach ring_out_valid only through the reset bypass, which holds it low
+  # during a ring reset in test mode, and the reset's bound leaves nothing of the output's 4.0 ns budget.
+  # Sign-off holds scan_mode constant in both modes, where the path does not exist.
+  set_false_path -from [get_ports {scan_mode ring_rst_n}] -to [get_ports ring_out_valid]
 }
 
 # derates
@@ -38,7 +46,11 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# the top's timing views are written without the drivers, since the model would count the clock port's driver
+# into every arc
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl

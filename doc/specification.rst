@@ -741,11 +741,19 @@ the band and east along its south strip to the band's centre. From the centre a 
 an east branch, and each branch drives two column taps at equal distance. Each column tap stands in the gap
 between SRAM pairs that lies nearest the clock pins of its column's tiles. It drives the clock pins of its two
 tiles and, through a band buffer, the band logic of its column. A clock gate whose registers lie in several
-columns is copied into each of them, so that every band register hangs below its column's tap. Each tile
-builds its own tree from its clock pin at the middle of its pin edge.
+columns is copied into each of them, so that every band register hangs below its column's tap. A column's share
+of more than 256 registers is split further by position among copies of at most 256, since one deep tree below
+a gate arrives far behind the shallow ones. Each tile builds its own tree from its clock pin at the middle of its
+pin edge.
+
+Trunk, H-tree, taps and band buffers are routed at twice the width and spacing, and every clock net of the top is
+routed on M4 to M7. On the lower layers, which the band's logic crowds, the global router's detours put up to
+360 ps of wire delay behind a single leaf buffer.
 
 The band's leaves are balanced to the tiles' registers, whose arrival is the arrival at the tile's clock pin plus
-the tile's insertion delay. The tile's timing views carry that delay. Most of the insertion delay is put in
+the tile's insertion delay. The tile's timing views carry that delay. Each band buffer and each gate gets delay
+buffers ahead of it, about 21 ps each at SS, and is measured again once they are placed. A branch that lands more
+than half a step off its target then gains or loses a step. Most of the insertion delay is put in
 the shared trunk, because only the unshared part of the tree is derated apart.
 
 Nearly every core register is behind one level of clock gate, which the advance or the synchronized core reset
@@ -1011,6 +1019,12 @@ operation both are low.
 In mode ``shift`` both clocks run at 100 MHz, ``scan_en`` and ``scan_mode`` are high, and the tester holds both
 resets released. The scan inputs and outputs each take 40% of the period of their chain's clock (4.0 ns) outside
 the block. A tile's scan inputs are not registered at its pins.
+
+The implementation flow times a third mode, ``flow``, in which both test controls are free. Their nets, about
+5,300 scan enable pins and 64 test enable pins at the top, then get buffer trees, and the shift paths get hold
+repair together with the functional paths. At the top ``scan_mode`` and the raw ``ring_rst_n`` reach
+``ring_out_valid`` through the ring node's reset bypass, a path that exists only in test mode and that no mode of
+sign-off times, so the flow excepts it.
 
 The project's scan shift simulation shifts a pattern through every chain of a placed netlist and expects it at
 ``scan_out`` after exactly the chain's length, complemented when the chain's inversions are odd. The run record

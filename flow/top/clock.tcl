@@ -101,11 +101,16 @@ foreach inst [$block getInsts] {
 
 # gates by column
 # A gate whose registers spread over several columns is copied into each of them, so that every column's
-# registers hang below its own tap.
+# registers hang below its own tap. A column's share above the group size is split further by position, because
+# a deep tree below one gate arrives far behind the column's shallow ones.
+set group_size 256
 set gates {}
 foreach iterm [$core_net getITerms] {
   set inst [$iterm getInst]
   if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+proc by_x {a b} {
+  return [expr {[lindex [location [$a getInst]] 0] < [lindex [location [$b getInst]] 0] ? -1 : 1}]
 }
 set column_gates {}
 foreach gate $gates {
@@ -115,30 +120,42 @@ foreach gate $gates {
     if {[$iterm getInst] eq $gate} continue
     dict lappend sinks [column_of [lindex [location [$iterm getInst]] 0]] $iterm
   }
+  set groups {}
+  dict for {column members} $sinks {
+    set members [lsort -command by_x $members]
+    set count [expr {int(ceil(double([llength $members]) / $group_size))}]
+    set size [expr {int(ceil(double([llength $members]) / $count))}]
+    for {set group 0} {$group < $count} {incr group} {
+      lappend groups [list $column $group [lrange $members [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]]
+    }
+  }
   set home [column_of [lindex [location $gate] 0]]
   if {![dict exists $sinks $home]} { set home [lindex [dict keys $sinks] 0] }
-  dict lappend column_gates $home $gate
-  foreach column [dict keys $sinks] {
-    if {$column == $home} continue
-    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_column$column"]
+  foreach entry $groups {
+    lassign $entry column group members
+    if {$column == $home && $group == 0} {
+      dict lappend column_gates $home $gate
+      continue
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_column${column}_$group"]
     foreach pin {ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
     [$copy findITerm CLK] connect $core_net
-    set copy_net [new_net "[$gated getName]_column$column"]
+    set copy_net [new_net "[$gated getName]_column${column}_$group"]
     [$copy findITerm GCLK] connect $copy_net
     set sum_x 0.0
     set sum_y 0.0
-    foreach iterm [dict get $sinks $column] {
+    foreach iterm $members {
       lassign [location [$iterm getInst]] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
       $iterm disconnect
       $iterm connect $copy_net
     }
-    set count [llength [dict get $sinks $column]]
+    set count [llength $members]
     $copy setLocation [expr {round($sum_x / $count * $dbu)}] [expr {round($sum_y / $count * $dbu)}]
     $copy setPlacementStatus PLACED
     dict lappend column_gates $column $copy
-    puts [format "clock: %s copied into column %d for %d registers" [$gate getName] $column $count]
+    puts [format "clock: %s copied into column %d, group %d, for %d registers" [$gate getName] $column $group $count]
   }
 }
 
@@ -211,7 +228,7 @@ estimate_parasitics -placement
 
 # balance
 # Each column's registers are brought to the arrival of the tiles' registers, which is the tile pin's arrival
-# plus the tile's own insertion, by delay buffers ahead of the band tap and ahead of early gates.
+# plus the tile's own insertion, by delay buffers ahead of the band buffer and ahead of each gate.
 set delay_cell BUFx2_ASAP7_75t_L
 proc register_mean {net} {
   # mean arrival at the register clock pins below a net, through buffers and gates
@@ -242,12 +259,12 @@ proc register_mean {net} {
 
 proc delay_ahead {iterm steps} {
   # a chain of delay buffers between a clock pin and its net
-  global delay_cell block
+  global delay_cell block delay_index
   set inst [$iterm getInst]
   set net [$iterm getNet]
   lassign [location $inst] x y
   for {set step 0} {$step < $steps} {incr step} {
-    set name "[$inst getName]_delay$step"
+    set name "[$inst getName]_delay[incr delay_index]"
     set buffer_net [new_net "${name}_clock"]
     set buffer [clock_buffer [string map {. _} $name] $delay_cell $x $y $net $buffer_net]
     $iterm disconnect
@@ -256,31 +273,56 @@ proc delay_ahead {iterm steps} {
   }
 }
 
-# a delay buffer and its wire, at SS
+proc delay_remove {iterm} {
+  # takes out the delay buffer right ahead of a clock pin, if there is one
+  set net [$iterm getNet]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { set driver [$other getInst] }
+  }
+  if {$driver eq "" || ![string match *_delay* [$driver getName]]} { return 0 }
+  set upper [[$driver findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $upper
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  return 1
+}
+
+# Every branch is measured again after its steps are placed, and one that lands more than half a step off its
+# target gains or loses a step, because a step's real delay depends on the wire to its branch.
+set delay_index 0
 set step_delay 21.0
-worst_slack -max
+set branches {}
 for {set column 0} {$column < 4} {incr column} {
-  set tile_arrival [expr {[arrival u_tile$column/core_clk] + $tile_latency}]
-  lassign [register_mean [lindex $band_nets $column]] band_arrival count
-  set steps [expr {int(round(($tile_arrival - $band_arrival) / $step_delay))}]
-  puts [format "clock: column %d tiles %.1f ps, %d band registers %.1f ps, %d delay steps" \
-    $column $tile_arrival $count $band_arrival [expr {max(0, $steps)}]]
-  if {$steps > 0} {
-    delay_ahead [[$block findInst clock_band_$column] findITerm A] $steps
+  lappend branches [list [[$block findInst clock_band_$column] findITerm A] [lindex $band_nets $column] $column]
+  foreach gate [dict get $column_gates $column] {
+    lappend branches [list [$gate findITerm CLK] [[$gate findITerm GCLK] getNet] $column]
   }
 }
-estimate_parasitics -placement
-worst_slack -max
-for {set column 0} {$column < 4} {incr column} {
-  set tile_arrival [expr {[arrival u_tile$column/core_clk] + $tile_latency}]
-  foreach gate [dict get $column_gates $column] {
-    lassign [register_mean [[$gate findITerm GCLK] getNet]] gate_arrival count
-    set steps [expr {int(round(($tile_arrival - $gate_arrival) / $step_delay))}]
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  worst_slack -max
+  set changed 0
+  foreach branch $branches {
+    lassign $branch iterm net column
+    set target [expr {[arrival u_tile$column/core_clk] + $tile_latency}]
+    lassign [register_mean $net] mean count
+    set steps [expr {int(round(($target - $mean) / $step_delay))}]
     if {$steps > 0} {
-      puts [format "clock: gate %s, %d registers at %.1f ps, %d delay steps" [$gate getName] $count $gate_arrival $steps]
-      delay_ahead [$gate findITerm CLK] $steps
+      delay_ahead $iterm $steps
+      incr changed
+    }
+    while {$steps < 0 && [delay_remove $iterm]} {
+      incr steps
+      incr changed
+    }
+    if {$pass == 0 || $steps != 0} {
+      puts [format "clock: pass %d, %s, %d registers at %.1f ps against %.1f ps, %+d steps" $pass \
+        [[$iterm getInst] getName] $count $mean $target [expr {int(round(($target - $mean) / $step_delay))}]]
     }
   }
+  if {!$changed} break
 }
 estimate_parasitics -placement
 worst_slack -max

@@ -21,7 +21,7 @@ global_connect
 # detailed route
 # The search stops after 30 rounds, so that the route ends within a set time, and the markers left then
 # stand in the report.
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter 30 -drc_report_iter_step 5 -verbose 1
 set markers [llength [regexp -all -inline -line {^violation type} [read [open $reports/5_2_route_drc.rpt]]]]
 puts "route: $markers markers after detailed route"

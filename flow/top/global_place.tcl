@@ -17,6 +17,13 @@ set_kit_dont_use
 # Tiles and memories stay where the floorplan put them, and cells go only to the band's rows.
 global_placement -timing_driven -skip_io -density $::env(PLACE_DENSITY)
 
+# tie cells
+# Synthesis leaves one tie cell for every constant, and the memories' write masks alone give it 1,280 pins along
+# the whole memory row. Each load gets its own cell beside its pin instead.
+foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  repair_tie_fanout -separation 0.5 $port
+}
+
 # scan chains
 # A chain whose output a tile drives is the tile's own. Of the others, which the rtl ties low, the last takes
 # the ring node's flops and the rest the top's core-domain flops.

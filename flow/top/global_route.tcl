@@ -15,8 +15,22 @@ set_propagated_clock [all_clocks]
 # Signals and clocks use M2 to M7. M1 carries the rails and the cells' own pins. At the platform's adjustment
 # of 0.25 the router overflowed 7,500 gcell edges, half of them east-west over the memory row in the east
 # columns, where only M6 crosses a memory and the adaptation unit's buses pass, so the adjustment is 0.10.
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.10
+
+# clock nets
+# Clock nets stay on M4 to M7. On the lower layers, crowded over the band, their detours put up to 360 ps of wire
+# delay behind a leaf buffer. The trunk, h-tree and tap nets, built by hand, take double width and spacing.
+create_ndr -name clock_trunk -spacing {*2} -width {*2}
+set block [ord::get_db_block]
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[regexp {^clock_(trunk_root|centre|branch_\w+|tap_\d|band_\d|memory_\d)_net$} [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "grt: $trunk_nets trunk nets at double width and spacing"
 
 # global route
 pin_access

@@ -13,8 +13,11 @@
 #   make top-route       filler and detailed route (5_2_route.odb)
 #   make top-final       final database, DEF, netlist and extracted timing (6_final.odb)
 #   make top-gds         stream with the tile's and the kit's cells (6_final.gds)
+#   make top-views       abstract LEF, Liberty at SS, TT and FF and the functional SDC of the routed top (views/)
 #   make top-picture     layout picture of the latest database (doc/images/rsse_top_layout.png)
 #   make ci              the checks that run on every landing
+#   make signoff         both levels from a clean checkout to GDS and views, the whole sign-off run at each level
+#                        and the own checks on the final netlists and parasitics
 #
 # The tile's views come from the tile flow. Until it has written them, a stand-in with the tile's ports and the
 # planned outline takes their place, and paths into and out of the tiles stay untimed.
@@ -26,9 +29,11 @@ TOP_ABC_DELAY ?= 1067
 TOP_UTILIZATION ?= 0.52
 TOP_PLACE_DENSITY ?= 0.60
 TOP_ROUTING_LAYERS ?= M2-M7
+TOP_CLOCK_LAYERS ?= M4-M7
 TOP_TILE_WIDTH ?= 71.0
 TOP_TILE_HEIGHT ?= 54.0
-TOP_CPUS ?= 8-11
+TOP_CPUS ?= 4-11
+TOP_THREADS ?= 8
 TOP_IR_LIMIT_PCT ?= 2.0
 TOP_MEMORY_W ?= 0.007
 TOP_TILE_W ?= 0.019
@@ -50,11 +55,12 @@ TOP_TILE_LEF := $(TOP)/abstract/rsse_tile.lef
 TOP_TILE_LIB := $(TOP)/abstract/rsse_tile.lib
 TOP_TILE_ABSTRACT := $(TOP_TILE_LIB)
 endif
-TOP_ENV := BUILD_DIR=$(TOP) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) THREADS=4 \
-  TILE_LATENCY="$(TOP_TILE_LATENCY)" ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) GRT_REPAIR=$(TOP_GRT_REPAIR)
+TOP_ENV := BUILD_DIR=$(TOP) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) THREADS=$(TOP_THREADS) \
+  TILE_LATENCY="$(TOP_TILE_LATENCY)" ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+  GRT_REPAIR=$(TOP_GRT_REPAIR)
 
 .PHONY: top-synth top-floorplan top-pdn top-gp top-place top-check top-picture top-clean ci \
-  top-clock top-cts top-ir top-grt top-route top-final top-gds
+  top-clock top-cts top-ir top-grt top-route top-final top-gds top-views signoff
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/2_pdn.odb
@@ -66,6 +72,7 @@ top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_2_route.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
+top-views: $(TOP)/views/rsse_top_ss.lib $(TOP)/views/rsse_top_tt.lib $(TOP)/views/rsse_top_ff.lib
 
 # tile stand-in
 $(TOP)/stamps/abstract: FORCE
@@ -146,14 +153,15 @@ top-ir: $(TOP)/4_cts.odb
 
 # routing
 $(TOP)/stamps/grt: $(TOP)/4_cts.odb FORCE
-	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_GRT_REPAIR)" $< $(OPENROAD_COMMON) flow/top/corners.tcl \
+	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_GRT_REPAIR)" $< $(OPENROAD_COMMON) flow/top/corners.tcl \
 	  flow/top/global_route.tcl constraints/rsse_top.sdc
 
 $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
 	$(TOP_ENV) $(TOP_RUN) $(OPENROAD) -no_init -exit flow/top/global_route.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log | grep -E '^grt|^tns|Error'
 
 $(TOP)/stamps/route: $(TOP)/5_1_grt.odb FORCE
-	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS)" $< $(OPENROAD_COMMON) flow/top/corners.tcl flow/top/detail_route.tcl
+	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS)" $< $(OPENROAD_COMMON) flow/top/corners.tcl \
+	  flow/top/detail_route.tcl
 
 $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 	$(TOP_ENV) $(TOP_RUN) $(OPENROAD) -no_init -exit flow/top/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_2_route.log | grep -E '^route|Error'
@@ -175,6 +183,15 @@ $(TOP)/6_final.gds: $(TOP)/stamps/gds
 	  $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(TILE)/6_final.gds" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
 	  2>&1 | tee $(TOP)/logs/6_gds.log | grep -E 'ERROR|WARNING'
+
+# views, one corner a session
+$(TOP)/stamps/views: FORCE
+	$(STAMP) $@ "$(TOOLS)" $(wildcard $(TOP)/6_final.odb $(TOP)/6_final.spef) $(TOP_TILE_LIB) $(OPENROAD_COMMON) \
+	  flow/top/corners.tcl flow/top/views.tcl constraints/rsse_top.sdc
+
+$(TOP)/views/rsse_top_%.lib: $(TOP)/stamps/views $(TOP)/6_final.odb
+	$(TOP_ENV) CORNER=$(shell echo $* | tr a-z A-Z) SDC_MODE=func \
+	  $(TOP_RUN) $(OPENROAD) -no_init -exit flow/top/views.tcl > $(TOP)/logs/6_views_$*.log 2>&1
 
 top-check: $(TOP)/3_place.odb
 	$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py rsse_top $< flow/top/top.mk
@@ -210,3 +227,19 @@ ci:
 	$(MAKE) top-place
 	$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py rsse_top $(TOP)/3_place.odb flow/top/top.mk
 	signoff run signoff/rsse_top.toml --early $(TOP)/3_place.odb $(TOP_EARLY_VIEWS)
+
+# whole sign-off
+# The tile is built and its views written first, since the top reads them. Every run and check then goes ahead
+# whatever the one before gave, and make fails at the end if any of them failed.
+SIGNOFF_JOBS ?= 8
+signoff:
+	$(MAKE) tile-final
+	$(MAKE) tile-views
+	$(MAKE) top-gds top-views
+	status=0; \
+	signoff run signoff/rsse_tile.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/rsse_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	for check in check-reset check-scan-tile check-scan-top check-utilization check-flat-timing check-clocks; do \
+	  $(MAKE) $$check CHECKS_STAGE=final || status=1; \
+	done; \
+	exit $$status
