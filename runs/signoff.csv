@@ -1,15 +1,15 @@
 name,figure,value
 rsse_tile,bench_cycles,4513
 rsse_tile,bench_symbols_per_cycle,6
-rsse_tile,cell_area_um2,2937.39
+rsse_tile,cell_area_um2,2937.46
 rsse_tile,core_area_um2,4545.17
 rsse_tile,die_area_um2,4843.77
 rsse_tile,excepted_endpoints,0
 rsse_tile,exceptions,4
-rsse_tile,hold_slack_ns,0.010047
+rsse_tile,hold_slack_ns,0.007585
 rsse_tile,period_ns,1.0667
-rsse_tile,power_mw,6.98749
-rsse_tile,setup_slack_ns,-0.008288
+rsse_tile,power_mw,6.98823
+rsse_tile,setup_slack_ns,0.003494
 rsse_tile,synth_cells,21125
 rsse_tile,timed_endpoints,5030
-rsse_tile,wire_length_um,99972.2
+rsse_tile,wire_length_um,99969.9
