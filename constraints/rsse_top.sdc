@@ -31,6 +31,9 @@ if {$mode eq "shift"} {
 if {$mode eq "flow"} {
   # The implementation flow leaves both free, so that their nets get buffered and the shift paths get hold repair.
   set_input_delay -clock core_clk 0 [get_ports {scan_en scan_mode}]
+  # both settle while the clocks are stopped, so their pins have no hold check, which would otherwise put about
+  # 500 ps of hold buffers, the whole clock insertion, on each branch of the scan enable tree
+  set_false_path -hold -from [get_ports {scan_en scan_mode}]
   # scan_mode and the raw ring_rst_n reach ring_out_valid only through the reset bypass, which holds it low
   # during a ring reset in test mode, and the reset's bound leaves nothing of the output's 4.0 ns budget.
   # Sign-off holds scan_mode constant in both modes, where the path does not exist.

@@ -82,7 +82,7 @@ because the pending row for the old miss was still listed::
            fail pending/*: nothing fails under the pending row rsse_tile:slack: remove the row
 
 The row was removed and the run repeated (below).
-The repeated run took 11 minutes 36 seconds on four cores and printed::
+The repeated run, on four cores, printed (its last check ended at 696 s)::
 
    PASS  slack        30 of 30 items passed, 342 s
    PASS  clocks       10 of 10 items passed, 481 s
