@@ -82,6 +82,14 @@ reaches routing. Area is the standard-cell area without taps.
      - none reported
      - 0
      - 2,937.4
+   * - tile_09_useful_skew
+     - tile, routed, GDS and sign-off (SIGNOFF PASS)
+     - +3.5
+     - 0.0
+     - 7.6
+     - none reported
+     - 0
+     - 2,937.5
    * - top_04_clock_route
      - top, global route; detailed route stopped unfinished
      - -1,208.5 (global-route parasitics)
