@@ -1028,5 +1028,5 @@ sign-off times, so the flow excepts it.
 
 The project's scan shift simulation shifts a pattern through every chain of a placed netlist and expects it at
 ``scan_out`` after exactly the chain's length, complemented when the chain's inversions are odd. The run record
-Own checks, section Scan shift, gives its last results, taken on the tile with three chains. It has not yet been
-run on the tile with four chains or on the placed top.
+Own checks, section Scan shift, gives its results. The top's 49 chains, 32 of them through the routed tiles, pass
+on the top's clock tree database.

@@ -98,3 +98,11 @@ reaches routing. Area is the standard-cell area without taps.
      - 0
      - 33,511 after the first round
      - 6,164.6
+   * - top_05_routed
+     - top, routed, GDS and views (flow's extraction)
+     - -296.9
+     - -6,735.3
+     - -19.1
+     - 0
+     - 264 router markers
+     - see record

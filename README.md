@@ -8,11 +8,12 @@ adapts its own tail taps by LMS. Eight hardened tiles (`rsse_tile`) each decode 
 an 8-state trellis. The top (`rsse_top`) holds the window dealer, eight traceback units, the reorder stage, the
 adaptation unit and the register ring node around a band of 20 SRAMs.
 
-![Placed top: tiles in two rows around the SRAM band](doc/images/rsse_top_layout.png)
+![Routed top (top run 05): tiles in two rows around the SRAM band](doc/images/rsse_top_layout.png)
 
-The design is **not signed off**. The tile is routed to GDS and its whole sign-off run reads SIGNOFF OPEN, with
-one loop path 8.3 ps short. Its gate-level runs passed when run again after the last RTL change. The top has its clock tree and a global route with no
-overflow, but its detailed route has not finished, so it has no GDS and no sign-off run yet.
+The design is **not signed off**. The tile is signed off: its whole sign-off run on the routed GDS reads
+SIGNOFF PASS (tile run 09). The top is routed to GDS for the first time (top run 05), with 264 router markers left
+on its double-width clock trunk nets and setup 296.9 ps short at SS on long nets, by the flow's own extraction. Its
+whole sign-off run follows. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -22,18 +23,18 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed WNS -8.3 ps (one endpoint); top +2.3 ps after its clock tree (placement parasitics) | tile_08_routed (661bbd1), top_04_clock_route (3a03007) |
-| add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | tile alone, routed: -8.3 ps; flat at the top's clock-tree stage: +2.6 ps in each of `u_tile0` to `u_tile7` | tile_08_routed (661bbd1), own_checks (cbd3228) |
-| hold at FF | 8 ps uncertainty | tile routed +10.0 ps; top +5.0 ps after its clock tree | tile_08_routed (661bbd1), top_04_clock_route (3a03007) |
+| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top routed -296.9 ps (flow's extraction) | tile_09_useful_skew (eee35e8), top_05_routed |
+| add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | tile alone, routed: +3.5 ps (sign-off, whole tile); flat at the top's earlier clock-tree stage: +2.6 ps in each of `u_tile0` to `u_tile7` | tile_09_useful_skew (eee35e8), own_checks (cbd3228) |
+| hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top routed -19.1 ps (flow's extraction) | tile_09_useful_skew (eee35e8), top_05_routed |
 | throughput | at least 6.0 symbols per cycle | 6.0 (`FIGURE symbols_per_cycle`, bench `+test=workload`) | sign-off bench check in `make ci` (bfb102c) |
 | clock insertion | at most 595 ps at every flop of all nine instances | 596.2 ps at SS (a miss by 1.2 ps), 397.5 ps at FF, with derates, on the clock-tree databases | own_checks (abe7c29) (`make check-clocks`) |
-| clock skew | at most 100 ps at every flop of all nine instances | 124.4 ps at SS (a miss), 95.2 ps at FF; the tile alone 28.5 ps routed | own_checks (abe7c29), tile_08_routed (661bbd1) |
+| clock skew | at most 100 ps at every flop of all nine instances | 124.4 ps at SS (a miss), 95.2 ps at FF, on the run 04 tree; the tile alone 37.7 ps routed | own_checks (abe7c29), tile_09_useful_skew (eee35e8) |
 | outline | twice as wide as tall | 347.76 x 173.88 um | top_03_placement_timing (7a79830) |
 | tile utilization | starts at 58% | 58% at the floorplan, 64.6% routed | tile_08_routed (661bbd1) |
 | top utilization | starts at 52% | 51.9% at the floorplan, 53.4% placed | top_03_placement_timing (7a79830) |
 | channels between tiles | at most 12 um | 8.08 um, 10 um in the middle of the south row | top_03_placement_timing (7a79830) |
 | static IR drop | at most 2.5% per rail (0.5% tile, 2.0% top) | tile 0.097% (sign-off); top 1.86% VDD by the flow's own analysis, estimate before routing | tile_08_routed (661bbd1), top_04_clock_route (3a03007) |
-| SLVT share | at most 32% of cells | tile 20.9% routed, top 12.0% placed | tile_08_routed (661bbd1), top_03_placement_timing (7a79830) |
+| SLVT share | at most 32% of cells | tile 20.9% routed, top 12.0% placed | tile_09_useful_skew (eee35e8), top_03_placement_timing (7a79830) |
 | size | about 190,000 placed cells and 20 SRAMs | 8 x 24,176 routed tile cells + 42,678 placed top cells = 236,086 at `TAPS` = 8 | tile_08_routed (661bbd1), top_03_placement_timing (7a79830) |
 
 `TAPS` is 8, the smallest value the specification allows, because the tile's trial at 12 taps gave 32,088
@@ -64,22 +65,28 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. No other proc
 
 ## Use
 
-The test command is `make ci`. It runs sign-off's lock, design and bench checks at both levels, the tile through
-global placement, the top through legal placement, the floorplan check at both levels and `signoff run --early`
-on every level. `.ci/run` installs what is missing and calls it.
+The test command is `make ci`. It runs sign-off's lock, design and bench checks at both levels, with coverage and
+mutants at the top, the tile through global placement, the top through legal placement, the floorplan check at
+both levels and `signoff run --early` on every level. `.ci/run` installs what is missing and calls it.
 
-Other targets: `make tile-place`, `make tile-views`, `make top-place`, `make top-picture`, `make check-reset`
-(four-state reset simulation in Icarus), `make check-scan-tile` and `make check-scan-top` (scan shift through
-every chain). A stage is rebuilt when the content of its inputs changes. `build/` holds every result.
+`make signoff` rebuilds both levels from a clean checkout to GDS and views, runs the whole sign-off at each level
+and the project's own checks on the final netlists and parasitics, and fails at the end if any of them failed. It
+takes hours. Other targets: the stages `make tile-place` to `tile-final` and `top-place` to `top-gds`,
+`make tile-views` and `top-views` (LEF, Liberty at SS, TT and FF in a session each, SDC), `make top-picture`, and
+the own checks `make check-reset` (four-state reset simulation in Icarus), `check-scan-tile` and `check-scan-top`
+(scan shift through every chain), `check-flat-timing`, `check-clocks` and `check-utilization`. A stage is rebuilt
+when the content of its inputs changes. `build/` holds every result.
 
 ## Status
 
 Closed: specification and interface, reference model and vectors, full RTL at full size, the self-checking bench
 with eleven runs that pass on the RTL (mutants 26 of 30 and 18 of 20, coverage 99.7% of lines and 99.1% of
-branches), constraints by mode, the flow through placement at both levels with timing inside 5% of the period,
-and the tile's back end to GDS.
+branches), constraints by mode, the flow at both levels to GDS with hand-off views, and the tile's sign-off (SIGNOFF PASS).
 
-Open, each with its figure in `signoff/pending`: the tile's 8.3 ps setup miss, the top's
-detailed route, GDS and whole sign-off run, the skew across the nine instances, and the flat timing on final
-parasitics. The project's own checks are `make check-reset`, `check-scan-tile`, `check-scan-top`,
-`check-flat-timing`, `check-clocks` and `check-utilization`, each recorded in `runs/own_checks.rst`.
+RTL freeze: the RTL is frozen at commit 1ce4a11, the last RTL change. Every later RTL change needs a reason from
+a report, a review or a failing test.
+
+Open, each with its figure in `signoff/pending`: the top's whole sign-off run, its routed timing (-296.9 ps at SS
+on long nets of the traceback and adaptation units), the router markers on its clock trunk nets,
+the clock insertion and skew across the nine instances, and the flat timing on final parasitics. The own checks
+are recorded in `runs/own_checks.rst`.
