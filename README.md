@@ -23,9 +23,9 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top routed -296.9 ps (flow's extraction) | tile_09_useful_skew (eee35e8), top_05_routed |
+| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top routed -296.9 ps (flow's extraction) | tile_09_useful_skew (eee35e8), top_05_routed (f86341b) |
 | add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | tile alone, routed: +3.5 ps (sign-off, whole tile); flat at the top's earlier clock-tree stage: +2.6 ps in each of `u_tile0` to `u_tile7` | tile_09_useful_skew (eee35e8), own_checks (cbd3228) |
-| hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top routed -19.1 ps (flow's extraction) | tile_09_useful_skew (eee35e8), top_05_routed |
+| hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top routed -19.1 ps (flow's extraction) | tile_09_useful_skew (eee35e8), top_05_routed (f86341b) |
 | throughput | at least 6.0 symbols per cycle | 6.0 (`FIGURE symbols_per_cycle`, bench `+test=workload`) | sign-off bench check in `make ci` (bfb102c) |
 | clock insertion | at most 595 ps at every flop of all nine instances | 596.2 ps at SS (a miss by 1.2 ps), 397.5 ps at FF, with derates, on the clock-tree databases | own_checks (abe7c29) (`make check-clocks`) |
 | clock skew | at most 100 ps at every flop of all nine instances | 124.4 ps at SS (a miss), 95.2 ps at FF, on the run 04 tree; the tile alone 37.7 ps routed | own_checks (abe7c29), tile_09_useful_skew (eee35e8) |
