@@ -746,7 +746,7 @@ of more than 256 registers is split further by position among copies of at most 
 a gate arrives far behind the shallow ones. Each tile builds its own tree from its clock pin at the middle of its
 pin edge.
 
-Trunk, H-tree, taps and band buffers are routed at twice the width and spacing, and every clock net of the top is
+Trunk, H-tree, taps and band buffers are routed at twice the spacing, and every clock net of the top is
 routed on M4 to M7. On the lower layers, which the band's logic crowds, the global router's detours put up to
 360 ps of wire delay behind a single leaf buffer.
 

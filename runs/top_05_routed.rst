@@ -134,4 +134,48 @@ own columns), and a repair on extracted parasitics (an ECO stage like the tile's
 Sign-off
 ========
 
-``signoff run signoff/rsse_top.toml -j 14 --record`` was started on this database at 12:40 UTC.
+``signoff run signoff/rsse_top.toml -j 14 --record`` on this database, with every earlier ``rsse_top`` row taken
+out of ``signoff/pending`` so that each check shows its own verdict, took about 14 minutes (its last check, drc,
+ended at 799 s) and printed::
+
+   FAIL  electrical   1 of 13 items passed, 96 s
+           fail slew/func/SS: 1074 pins over; worst u_traceback3.u_gate.u_icg/SE 1.606 ns (at most 0.32), ...
+           fail capacitance/func/SS: 3 pins over; worst _67359_/Y 97.3 fF (at most 92.16), ...
+   FAIL  slack        30 of 39 items passed, 97 s
+           fail setup/func/SS: -0.19671 ns (at least 0), u_advance.reset_unit_q[0]$_DFF_P_/QN to u_traceback0.u_gate.u_icg_column3_0/ENA; 77 of 12480 endpoints miss, by 2.867 ns in all
+           fail output_setup/func/SS: -0.29204 ns (at least 0), u_control.u_error_path.echo_err_data[11]$_SDFF_PN0_/QN to echo_err_data[11]; 3 of 151 endpoints miss, by 0.3176 ns in all
+           fail hold/func/FF: -0.019091 ns (at least 0), u_dealer.g_tile[5].shift[26]$_SDFF_PP0_/QN to u_dealer.g_tile[5].shift[18]$_SDFF_PP0_/D; 60 of 12476 endpoints miss, by 0.6026 ns in all
+   FAIL  routing      5 of 14 items passed, 500 s
+           fail rules/Rect_Only/M5: 201 in .../routing/violations.txt: clock_branch_east_net at 210.486 86.532 um, ...
+   FAIL  drc          3 of 9 items passed, 799 s
+           fail rule/M5.AUX.3: 71 of 'M5 may not bend' at (58.42, 86.26) in rsse_top, ... stock blocks have none
+           fail rule/M4.W.3: 47 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... synth_cells=41812 ... cell_area_um2=6414.8 wire_length_um=5.2703e+05 power_mw=141.16 ... setup_slack_ns=-0.29204 hold_slack_ns=-0.019091 timed_endpoints=25264 exceptions=9 excepted_endpoints=1360
+   SIGNOFF FAIL rsse_top (not signed off): 25 passed; failed: routing, drc, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other group passed: lock, placement, size, grid, crossings, structure, equiv, macros, bench, design,
+coverage, parasitics, corners, constrained, clocks, exceptions, sdc, gatesim, power, ir, lvs, rtl, mutants, levels
+and goals. The figures went to ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - failed check
+     - cause
+     - next step
+   * - routing (263 markers) and drc (192 markers)
+     - 252 of the router's markers and every judged DRC marker lie on the 16 clock nets with the double-width rule.
+       The kit forbids a width that is an even multiple of the minimum on M4 to M7 and a bend on M4 and M5.
+     - ``flow/top/global_route.tcl`` now gives those nets double spacing at the default width. No run has used it
+       yet.
+   * - slack
+     - setup -292.0 ps on ``echo_err_data`` (output budget) and -196.7 ps from the advance register to a copied
+       traceback clock gate, on the long nets above; hold -19.1 ps at FF on 60 endpoints
+     - placement regions for the adaptation and traceback units, then a repair stage on extracted parasitics
+   * - electrical
+     - 1,074 pins over the slew limit at SS, worst the clock gates' test enables (1.6 ns) on the ``scan_mode``
+       net, and 3 pins over capacitance
+     - the ``scan_mode`` net was not read; a buffer tree for it, and the repair stage above
+
+Each miss stands in ``signoff/pending`` with its figure.

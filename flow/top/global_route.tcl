@@ -20,8 +20,9 @@ set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.10
 
 # clock nets
 # Clock nets stay on M4 to M7. On the lower layers, crowded over the band, their detours put up to 360 ps of wire
-# delay behind a leaf buffer. The trunk, h-tree and tap nets, built by hand, take double width and spacing.
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# delay behind a leaf buffer. The trunk, h-tree and tap nets, built by hand, take double spacing at the default
+# width, because the kit forbids a width that is an even multiple of the minimum and allows only rectangles there.
+create_ndr -name clock_trunk -spacing {*2}
 set block [ord::get_db_block]
 set trunk_nets 0
 foreach net [$block getNets] {
@@ -30,7 +31,7 @@ foreach net [$block getNets] {
     incr trunk_nets
   }
 }
-puts "grt: $trunk_nets trunk nets at double width and spacing"
+puts "grt: $trunk_nets trunk nets at double spacing"
 
 # global route
 pin_access
