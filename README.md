@@ -11,9 +11,9 @@ adaptation unit and the register ring node around a band of 20 SRAMs.
 ![Routed top (top run 05): tiles in two rows around the SRAM band](doc/images/rsse_top_layout.png)
 
 The design is **not signed off**. The tile is signed off: its whole sign-off run on the routed GDS reads
-SIGNOFF PASS (tile run 09). The top is routed to GDS for the first time (top run 05), with 264 router markers left
-on its double-width clock trunk nets and setup 296.9 ps short at SS on long nets, by the flow's own extraction. Its
-whole sign-off run follows. Every miss stands in `signoff/pending` with its figure.
+SIGNOFF PASS (tile run 09). The top is routed to GDS (top run 05), and its whole sign-off run reads SIGNOFF FAIL:
+25 groups pass, while routing and drc fail on its double-width clock trunk nets, slack on long nets (setup -292.0 ps
+at SS), and electrical on slew. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -23,19 +23,19 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top routed -296.9 ps (flow's extraction) | tile_09_useful_skew (eee35e8), top_05_routed (f86341b) |
+| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top routed -292.0 ps (sign-off, 77 of 12,480 endpoints) | tile_09_useful_skew (eee35e8), top_05_routed (aa2ad50) |
 | add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | tile alone, routed: +3.5 ps (sign-off, whole tile); flat at the top's earlier clock-tree stage: +2.6 ps in each of `u_tile0` to `u_tile7` | tile_09_useful_skew (eee35e8), own_checks (cbd3228) |
-| hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top routed -19.1 ps (flow's extraction) | tile_09_useful_skew (eee35e8), top_05_routed (f86341b) |
+| hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top routed -19.1 ps (sign-off, 60 endpoints) | tile_09_useful_skew (eee35e8), top_05_routed (aa2ad50) |
 | throughput | at least 6.0 symbols per cycle | 6.0 (`FIGURE symbols_per_cycle`, bench `+test=workload`) | sign-off bench check in `make ci` (bfb102c) |
 | clock insertion | at most 595 ps at every flop of all nine instances | 596.2 ps at SS (a miss by 1.2 ps), 397.5 ps at FF, with derates, on the clock-tree databases | own_checks (abe7c29) (`make check-clocks`) |
 | clock skew | at most 100 ps at every flop of all nine instances | 124.4 ps at SS (a miss), 95.2 ps at FF, on the run 04 tree; the tile alone 37.7 ps routed | own_checks (abe7c29), tile_09_useful_skew (eee35e8) |
 | outline | twice as wide as tall | 347.76 x 173.88 um | top_03_placement_timing (7a79830) |
 | tile utilization | starts at 58% | 58% at the floorplan, 64.6% routed | tile_08_routed (661bbd1) |
-| top utilization | starts at 52% | 51.9% at the floorplan, 53.4% placed | top_03_placement_timing (7a79830) |
+| top utilization | starts at 52% | 52.0% at the floorplan, 55.4% routed (`make check-utilization`) | top_05_routed (aa2ad50) |
 | channels between tiles | at most 12 um | 8.08 um, 10 um in the middle of the south row | top_03_placement_timing (7a79830) |
 | static IR drop | at most 2.5% per rail (0.5% tile, 2.0% top) | tile 0.097% (sign-off); top 1.86% VDD by the flow's own analysis, estimate before routing | tile_08_routed (661bbd1), top_04_clock_route (3a03007) |
-| SLVT share | at most 32% of cells | tile 20.9% routed, top 12.0% placed | tile_09_useful_skew (eee35e8), top_03_placement_timing (7a79830) |
-| size | about 190,000 placed cells and 20 SRAMs | 8 x 24,176 routed tile cells + 42,678 placed top cells = 236,086 at `TAPS` = 8 | tile_08_routed (661bbd1), top_03_placement_timing (7a79830) |
+| SLVT share | at most 32% of cells | tile 20.9% routed, top 12.2% routed | tile_09_useful_skew (eee35e8), top_05_routed (aa2ad50) |
+| size | about 190,000 placed cells and 20 SRAMs | 8 x 24,177 routed tile cells + 47,813 routed top cells = 241,229 at `TAPS` = 8 | tile_09_useful_skew (eee35e8), top_05_routed (aa2ad50) |
 
 `TAPS` is 8, the smallest value the specification allows, because the tile's trial at 12 taps gave 32,088
 placed cells (tile run 03 in `runs/`). Even at 8 the design stays above the planned 190,000 cells, and the
@@ -86,7 +86,8 @@ branches), constraints by mode, the flow at both levels to GDS with hand-off vie
 RTL freeze: the RTL is frozen at commit 1ce4a11, the last RTL change. Every later RTL change needs a reason from
 a report, a review or a failing test.
 
-Open, each with its figure in `signoff/pending`: the top's whole sign-off run, its routed timing (-296.9 ps at SS
-on long nets of the traceback and adaptation units), the router markers on its clock trunk nets,
+Open, each with its figure in `signoff/pending`: the top's routed timing (-292.0 ps at SS on long nets of the
+traceback and adaptation units) and slew, the router and DRC markers on its clock trunk nets (the flow's rule for
+them is changed, and no run has used it yet),
 the clock insertion and skew across the nine instances, and the flat timing on final parasitics. The own checks
 are recorded in `runs/own_checks.rst`.
