@@ -769,11 +769,11 @@ enables, so gated and free branches are few.
    * - insertion delay from the ``core_clk`` pin to the slowest flop
      - 560 ps
      - 595 ps
-     - not measured
+     - 574.9 ps at SS, 382.2 ps at FF (routed, with derates)
    * - skew
      - 60 ps, of which 30 ps in the top and 30 ps in a tile
      - 100 ps
-     - not measured
+     - 128.2 ps at SS, 90.3 ps at FF (routed, with derates)
 
 The late derate of 5% turns the 560 ps budget into 588 ps, which is inside the limit of 595 ps.
 
@@ -833,10 +833,12 @@ has one in the ring domain. In scan mode each synchronizer passes its reset pin 
 State of the clock trees
 ------------------------
 
-Every recorded run of either level ends at legal placement with ideal clocks, and none has reached the clock
-tree stage yet. The structure above is the plan for that stage. No insertion delay, skew or SRAM clock lead has
-been measured at either level, and the clock report of insertion delay and skew at each tile's flops at both
-corners, one of the two measured results of the design, does not exist yet.
+Both levels have their trees and are routed. The tile's registers arrive at 175.8 to 213.5 ps from its clock pin
+at SS, without derates, where one loop register carries a delay buffer for useful skew (tile run 09). On both
+routed levels with sign-off's parasitics and the derates, the clock report (run record Own checks) gives 486.0 to
+574.9 ps of insertion and 128.2 ps of skew at SS, and 314.8 to 382.2 ps and 90.3 ps at FF. The skew at SS misses
+its limit, mostly through the spread of the top's own registers. The memories' clock pins lead the registers by
+about 50 ps at the tree stage (top run 05).
 
 Power
 =====

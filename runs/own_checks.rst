@@ -271,6 +271,80 @@ trunk and taps, the insertion and skew above leave out their wire delay and are 
 tiles' flops (474 to 494 ps) are clocked before all of the top's own (508 to 577 ps), so the band's leaves are not
 yet balanced to the tiles.
 
+Final parasitics
+----------------
+
+The runs of 12:53 UTC (``make check-flat-timing check-clocks CHECKS_STAGE=final``, commit aa2ad50) read both
+levels' ``layout/final.v`` and extracted parasitics from the whole sign-off runs of tile run 09 and top run 05.
+
+Flat timing took 291 s (``func`` SS, with the eight loops), 170 s, 90 s and 91 s, and failed on two negative
+slacks. No loaded net was left without parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - mode and corner
+     - check
+     - worst slack
+     - endpoint
+   * - ``func`` SS
+     - setup
+     - -309.6 ps
+     - ``u_tile7/coef_data_q[6]``, a tap bit of the coefficient broadcast entering the tile
+   * - ``func`` FF
+     - hold
+     - -19.5 ps
+     - ``u_dealer.g_tile[5].shift[18]``
+   * - ``shift`` SS
+     - setup
+     - 406.3 ps
+     - ``u_control.u_working_set.working_taps[41]``
+   * - ``shift`` FF
+     - hold
+     - 2.8 ps
+     - ``u_tile0/reset_q``
+
+The loop's worst setup slack was +3.5 ps in each of ``u_tile0`` to ``u_tile7``, from ``g_acs[6].u_acs.chosen`` to
+``g_acs[4].u_acs.residual[13]``, timed as a setup check with no exception over it. None is negative. The top's own
+misses are the long nets of the routed top (top run 05).
+
+The clock report took 166 s at SS and 161 s at FF, and failed on the skew at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 20 12 20 12
+
+   * - instance
+     - flops
+     - insertion at SS
+     - skew at SS
+     - insertion at FF
+     - skew at FF
+   * - top
+     - 5,211
+     - 499.0 to 574.9 ps
+     - 119.6 ps
+     - 314.8 to 382.2 ps
+     - 90.3 ps
+   * - each tile
+     - 1,212
+     - 486.0 to 542.4 ps (earliest ``u_tile6``, latest ``u_tile0``)
+     - 62.2 ps
+     - 326.8 to 364.5 ps
+     - 35.3 to 37.8 ps
+   * - all nine
+     - 14,907
+     - 486.0 to 574.9 ps
+     - 128.2 ps
+     - 314.8 to 382.2 ps
+     - 90.3 ps
+
+Insertion now lies inside the 595 ps limit at both corners. Skew at SS is 28.2 ps over its limit. Its largest
+part is the top's own spread (499.0 to 574.9 ps late), which the balance of the tree stage had put at 527 to
+577 ps on placement parasitics, and the tile's own 62.2 ps with derates, where the delay buffer of tile run 09 is
+now the latest flop.
+
 Utilization
 -----------
 

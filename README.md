@@ -24,11 +24,11 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top routed -292.0 ps (sign-off, 77 of 12,480 endpoints) | tile_09_useful_skew (eee35e8), top_05_routed (aa2ad50) |
-| add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | tile alone, routed: +3.5 ps (sign-off, whole tile); flat at the top's earlier clock-tree stage: +2.6 ps in each of `u_tile0` to `u_tile7` | tile_09_useful_skew (eee35e8), own_checks (cbd3228) |
+| add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | +3.5 ps in each of `u_tile0` to `u_tile7`, timed flat on both routed levels with sign-off parasitics (`make check-flat-timing`) | own_checks (aa2ad50) |
 | hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top routed -19.1 ps (sign-off, 60 endpoints) | tile_09_useful_skew (eee35e8), top_05_routed (aa2ad50) |
 | throughput | at least 6.0 symbols per cycle | 6.0 (`FIGURE symbols_per_cycle`, bench `+test=workload`) | sign-off bench check in `make ci` (bfb102c) |
-| clock insertion | at most 595 ps at every flop of all nine instances | 596.2 ps at SS (a miss by 1.2 ps), 397.5 ps at FF, with derates, on the clock-tree databases | own_checks (abe7c29) (`make check-clocks`) |
-| clock skew | at most 100 ps at every flop of all nine instances | 124.4 ps at SS (a miss), 95.2 ps at FF, on the run 04 tree; the tile alone 37.7 ps routed | own_checks (abe7c29), tile_09_useful_skew (eee35e8) |
+| clock insertion | at most 595 ps at every flop of all nine instances | 574.9 ps at SS, 382.2 ps at FF, with derates, on both routed levels (`make check-clocks`) | own_checks (aa2ad50) |
+| clock skew | at most 100 ps at every flop of all nine instances | 128.2 ps at SS (a miss), 90.3 ps at FF, on both routed levels; the tile alone 62.2 ps with derates | own_checks (aa2ad50) |
 | outline | twice as wide as tall | 347.76 x 173.88 um | top_03_placement_timing (7a79830) |
 | tile utilization | starts at 58% | 58% at the floorplan, 64.6% routed | tile_08_routed (661bbd1) |
 | top utilization | starts at 52% | 52.0% at the floorplan, 55.4% routed (`make check-utilization`) | top_05_routed (aa2ad50) |
@@ -89,5 +89,5 @@ a report, a review or a failing test.
 Open, each with its figure in `signoff/pending`: the top's routed timing (-292.0 ps at SS on long nets of the
 traceback and adaptation units) and slew, the router and DRC markers on its clock trunk nets (the flow's rule for
 them is changed, and no run has used it yet),
-the clock insertion and skew across the nine instances, and the flat timing on final parasitics. The own checks
-are recorded in `runs/own_checks.rst`.
+the clock skew across the nine instances (128.2 ps at SS), and the top's flat setup and hold. The loop's slack,
+timed flat in place, is +3.5 ps in every tile. The own checks are recorded in `runs/own_checks.rst`.
