@@ -118,6 +118,9 @@ exactly the chain's length in cycles.
      - 24 of 37 chains
      - chains 0 to 23 traced through the eight tiles and passing in 164 s, with the top's netlist and the
        tile's; chains 24 to 36 are not yet stitched at this stage and were reported broken
+   * - ``build/rsse_top/6_final.odb`` (top run 05) with ``build/rsse_tile/6_final.odb``, commit ae6e5f9
+     - PASS, 214 s
+     - 49 of 49 chains shift 64 bits through 14,953 flops on the routed top, chains as below
    * - ``build/rsse_top/4_cts.odb`` (written 08:18 UTC) with ``build/rsse_tile/6_final.odb``, commit fdb2978
      - PASS, 218 s
      - 49 of 49 chains shift 64 bits through 14,953 flops: 32 tile chains of 303 flops through the routed

@@ -154,7 +154,9 @@ ended at 799 s) and printed::
    figures: ... synth_cells=41812 ... cell_area_um2=6414.8 wire_length_um=5.2703e+05 power_mw=141.16 ... setup_slack_ns=-0.29204 hold_slack_ns=-0.019091 timed_endpoints=25264 exceptions=9 excepted_endpoints=1360
    SIGNOFF FAIL rsse_top (not signed off): 25 passed; failed: routing, drc, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-Every other group passed: lock, placement, size, grid, crossings, structure, equiv, macros, bench, design,
+Static drop at TT, with the bumps of ``signoff/rsse_top.toml`` as sources and the memories' power as stated,
+was 0.73% (5.13 mV), inside the top's 2.0% share (the memories' power is an estimate). Every other group passed:
+lock, placement, size, grid, crossings, structure, equiv, macros, bench, design,
 coverage, parasitics, corners, constrained, clocks, exceptions, sdc, gatesim, power, ir, lvs, rtl, mutants, levels
 and goals. The figures went to ``runs/signoff.csv``.
 
