@@ -24,16 +24,16 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top routed -292.0 ps (sign-off, 77 of 12,480 endpoints) | tile_09_useful_skew (eee35e8), top_05_routed (aa2ad50) |
-| add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | +3.5 ps in each of `u_tile0` to `u_tile7`, timed flat on both routed levels with sign-off parasitics (`make check-flat-timing`) | own_checks (aa2ad50) |
+| add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | +3.5 ps in each of `u_tile0` to `u_tile7`, timed flat on both routed levels with sign-off parasitics (`make check-flat-timing`) | own_checks (ae6e5f9) |
 | hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top routed -19.1 ps (sign-off, 60 endpoints) | tile_09_useful_skew (eee35e8), top_05_routed (aa2ad50) |
 | throughput | at least 6.0 symbols per cycle | 6.0 (`FIGURE symbols_per_cycle`, bench `+test=workload`) | sign-off bench check in `make ci` (bfb102c) |
-| clock insertion | at most 595 ps at every flop of all nine instances | 574.9 ps at SS, 382.2 ps at FF, with derates, on both routed levels (`make check-clocks`) | own_checks (aa2ad50) |
-| clock skew | at most 100 ps at every flop of all nine instances | 128.2 ps at SS (a miss), 90.3 ps at FF, on both routed levels; the tile alone 62.2 ps with derates | own_checks (aa2ad50) |
+| clock insertion | at most 595 ps at every flop of all nine instances | 574.9 ps at SS, 382.2 ps at FF, with derates, on both routed levels (`make check-clocks`) | own_checks (ae6e5f9) |
+| clock skew | at most 100 ps at every flop of all nine instances | 128.2 ps at SS (a miss), 90.3 ps at FF, on both routed levels; the tile alone 62.2 ps with derates | own_checks (ae6e5f9) |
 | outline | twice as wide as tall | 347.76 x 173.88 um | top_03_placement_timing (7a79830) |
 | tile utilization | starts at 58% | 58% at the floorplan, 64.6% routed | tile_08_routed (661bbd1) |
 | top utilization | starts at 52% | 52.0% at the floorplan, 55.4% routed (`make check-utilization`) | top_05_routed (aa2ad50) |
 | channels between tiles | at most 12 um | 8.08 um, 10 um in the middle of the south row | top_03_placement_timing (7a79830) |
-| static IR drop | at most 2.5% per rail (0.5% tile, 2.0% top) | tile 0.097% (sign-off); top 1.86% VDD by the flow's own analysis, estimate before routing | tile_08_routed (661bbd1), top_04_clock_route (3a03007) |
+| static IR drop | at most 2.5% per rail (0.5% tile, 2.0% top) | tile 0.097%, top 0.73% (5.13 mV), both sign-off's, with the memories' power an estimate | tile_08_routed (661bbd1), top_05_routed (059f016) |
 | SLVT share | at most 32% of cells | tile 20.9% routed, top 12.2% routed | tile_09_useful_skew (eee35e8), top_05_routed (aa2ad50) |
 | size | about 190,000 placed cells and 20 SRAMs | 8 x 24,177 routed tile cells + 47,813 routed top cells = 241,229 at `TAPS` = 8 | tile_09_useful_skew (eee35e8), top_05_routed (aa2ad50) |
 
