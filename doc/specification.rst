@@ -727,6 +727,168 @@ Routing layers
 A tile therefore leaves M7 to M9 over its outline to the top. The floorplan check of each level holds the pins,
 the supply wires and the routing setting to these layers.
 
+Size by unit
+------------
+
+The plan estimated 22,000 cells for a tile and 15,000 cells, 3,000 of them registers, for the top's own logic.
+The tables below count the cells of tile run 09 and top run 05 by unit, as ``scripts/unit_sizes.py`` reads them
+from each level's synthesized netlist (``1_synth.v``) and final database (``6_final.odb``). The script runs under
+``openroad -python -no_init -exit``, and ``--detail`` gives a row for each RTL instance. Placed cells leave out
+taps, fill and decaps, and their totals equal sign-off's count of placed cells at both levels.
+
+Registers and clock gates keep their RTL instance path through synthesis, while the combinational cells are
+numbered. A numbered cell counts with the unit of the nearest registers that it feeds, or with that of the
+nearest registers that feed it when it reaches only ports or tiles. At the top 54 numbered cells feed two units
+at the same depth and count with the first in table order. An SRAM wrapper and the logic at its pins count with
+the unit that reads the memory, so the decision memories of a tile count with its traceback unit. Cells that the
+flow adds are classed by master and name. Clock gate copies that the clock tree stage makes for each column keep
+their gate's name and count with its unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile part
+     - synthesized
+     - placed
+   * - the tile's logic (1,212 registers)
+     - 21,124
+     - 19,837
+   * - tie cell
+     - 1
+     - 0
+   * - clock tree buffers
+     - 0
+     - 285
+   * - hold buffers
+     - 0
+     - 280
+   * - repair buffers
+     - 0
+     - 3,651
+   * - port buffers
+     - 0
+     - 124
+   * - tile, against the plan's 22,000
+     - 21,125
+     - 24,177
+
+The tile synthesizes 875 cells under the plan, because the plan was made at ``TAPS`` = 12 and the tile is built
+at 8 (section Number formats). It places 2,177 cells over the plan. The flow takes out 1,288 of the buffers
+that synthesis had inserted, and timing-driven global placement, which buffers the tile's nets again, leaves
+3,030 of its own (named ``place``). Setup repair adds 601 buffers and 18 clones, hold repair 280 buffers, and
+the clock tree 285 cells, one of them the delay buffer of tile run 09. The ports take 124 buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top unit
+     - synthesized
+     - registers
+     - placed
+   * - dealer and sample buffer
+     - 8,697
+     - 1,679
+     - 8,704
+   * - traceback unit 0
+     - 665
+     - 147
+     - 666
+   * - traceback unit 1
+     - 664
+     - 147
+     - 666
+   * - traceback unit 2
+     - 666
+     - 147
+     - 667
+   * - traceback unit 3
+     - 665
+     - 147
+     - 665
+   * - traceback unit 4
+     - 667
+     - 147
+     - 668
+   * - traceback unit 5
+     - 669
+     - 147
+     - 671
+   * - traceback unit 6
+     - 667
+     - 147
+     - 668
+   * - traceback unit 7
+     - 668
+     - 147
+     - 668
+   * - reorder
+     - 1,300
+     - 212
+     - 1,300
+   * - adaptation
+     - 25,010
+     - 1,902
+     - 25,012
+   * - registers and ring node
+     - 1,346
+     - 253
+     - 1,346
+   * - advance and core reset
+     - 109
+     - 45
+     - 109
+   * - buffers on the top's own scan outputs
+     - 17
+     - 0
+     - 0
+   * - tie cells
+     - 2
+     - 0
+     - 1,327
+   * - clock tree buffers
+     - 0
+     - 0
+     - 1,241
+   * - hold buffers
+     - 0
+     - 0
+     - 1,468
+   * - repair buffers
+     - 0
+     - 0
+     - 1,695
+   * - port buffers
+     - 0
+     - 0
+     - 272
+   * - top's own logic, against the plan's 15,000
+     - 41,812
+     - 5,267
+     - 47,813
+
+The top synthesizes to 41,812 cells, 26,812 over the plan, and the adaptation unit alone is larger than the
+whole estimate. Its error path forms six errors per beat, each a sum of the main cursor term and eight tap
+terms followed by its clamp and its weighting by the reliability (10,026 cells in the ``--detail`` count). Its
+LMS accumulator sums six products per beat for every tap over a block of 16 beats, in carry-save form at 25
+bits, and then shifts and clamps each update (13,925 cells). The working taps, the coefficient broadcast and the
+datapath clock gate take 1,038 cells. The detail count draws the shared cells differently, so these parts add
+to 24,989. Among the dealer's 1,679 registers are the eight tiles' byte shift registers of 15 - t bytes (736
+flops), the ring of 64 delayed samples for the adaptation unit (512 flops), which is written a word at a time
+and read six samples at a running pointer, and the two read data registers of the sample buffer (128 flops).
+Each traceback unit registers its read word and collects its symbol word, 48 flops each. The registers and ring
+node are the configuration registers with their shadows, the core side of the handshake and the ring node. The
+17 buffers drive the top's own chain outputs low in the RTL, and the stitched chains replace them.
+
+The top places 6,001 cells more than it synthesizes. A tie cell stands beside each of its loads, which gives
+1,289 ``TIEHI`` cells, 1,280 of them at the memories' write masks, and 38 ``TIELO`` cells. The clock tree holds 16
+hand-built trunk, branch, tap, band and memory buffers, 637 buffers that the tree tool built below the band
+buffers and the gate copies, 465 balancing loads and 123 delay buffers ahead of the band buffers and the gates.
+Hold repair adds 1,468 buffers, repair of slew, capacitance and long wires 1,542, setup repair 113 buffers and
+40 clones, and the ports 272 buffers.
+
+The whole design is therefore 8 x 21,125 + 41,812 = 210,812 synthesized and 8 x 24,177 + 47,813 = 241,229
+placed cells with 20 SRAMs, against the plan's 190,000. Nothing was padded or cut to approach that figure.
+
 Clocks
 ======
 
