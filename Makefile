@@ -206,3 +206,4 @@ tile-clean:
 # top level: its rules live in the top's own file
 -include flow/top/top.mk
 -include flow/common/checks.mk
+include flow/handoff.mk

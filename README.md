@@ -77,6 +77,18 @@ the own checks `make check-reset` (four-state reset simulation in Icarus), `chec
 (scan shift through every chain), `check-flat-timing`, `check-clocks` and `check-utilization`. A stage is rebuilt
 when the content of its inputs changes. `build/` holds every result.
 
+`make handoff` builds both levels to GDS and views through `tile-final`, `tile-views`, `top-gds` and `top-views`
+and then collects the hand-off files. `make handoff-collect` (or `HANDOFF_BUILD=0`) collects the build as it
+stands and starts no stage. `build/handoff/rsse_tile/` and `build/handoff/rsse_top/` each hold the layout
+(`NAME.gds`, the top's with the tile's and the kit's cells merged and the memories as empty cells), the abstract
+view (`NAME.lef`), the timing models at SS, TT and FF (`NAME_ss.lib`, `NAME_tt.lib`, `NAME_ff.lib`), the routed
+netlist (`NAME.v`), its extracted parasitics (`NAME.spef`) and one constraint file for each mode of
+`constraints/`, written with the mode fixed (`NAME_func.sdc`, `NAME_shift.sdc` and `NAME_flow.sdc`, the
+implementation flow's own mode with free test controls). Times are in ps and loads in fF.
+`build/handoff/manifest.txt` lists each file with its size and SHA-256 and the commit, with the paths in which the
+work tree differs from it, and the collection fails on a missing or empty file. The integration notes describe
+their use.
+
 ## Status
 
 Closed: specification and interface, reference model and vectors, full RTL at full size, the self-checking bench
