@@ -4,8 +4,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and who were given only the
 requirements and the plan. Each finding below was shown with a failing case. A second reading of the plan found four
-further cases (S1 to S4), and the project's own testing found P1. The table keeps the case, its severity,
-the fix now in the specification and the test or run that covers it. Coverage entries name the bench run (``+test=NAME``) or the flow run record in ``runs/``.
+further cases (S1 to S4), the project's own testing found P1, and flat timing of the routed levels found P2. The
+table keeps the case, its severity, the fix now in the specification and the test or run that covers it.
+Coverage entries name the bench run (``+test=NAME``) or the flow run record in ``runs/``.
 
 Findings
 ========
@@ -156,6 +157,21 @@ Findings
        high through the whole reset.
      - ``+test=core_reset +seed=4 +period_ns=5.0`` (``+seed=1`` at 5 ns failed before the fix with no reply
        within 40 ``ring_clk`` cycles and passes after it)
+   * - P2
+     - Found by flat timing of both routed levels (run record Own checks, section Final parasitics).
+       ``u_control`` at the west end of the band drove the coefficient bus straight into all eight tiles, and
+       ``func`` setup at SS was -309.6 ps at ``u_tile7/coef_data_q[6]`` in the farthest column, against the tile's
+       input budget.
+     - serious
+     - Four coefficient stages along the band, each with its own advance and core reset copy, moved only in
+       advance cycles and cleared by the core reset. The tiles of column ``c`` take the bus from stage ``c``,
+       ``c + 1`` advance cycles later, and their shadow sets are still complete in time for the window load, with
+       4 advance cycles to spare in column 3 at ``TAPS`` = 8 (specification, section Coefficient stages). The
+       tile is unchanged.
+     - ``+test=broadcast`` (reset while every stage holds a word, sets applied before beat 0 and at boundaries
+       16, 32 and 48, pauses of 1 and 17 cycles in each column's words, bit-exact). Sign-off's lock, design,
+       bench, coverage and mutants checks at the top and its lock, design and bench checks at the tile pass on
+       the RTL. Routed timing has not been run with the stages.
 
 Raised and not changed
 ======================

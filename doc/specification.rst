@@ -252,10 +252,14 @@ These are fixed so that the tile and the band can be built and timed apart.
    * - sample to tile ``k mod 8``
      - the dealer's register holds sample ``j`` of window ``k`` during advance cycle ``16k + 14 + j``, with the
        start mark at ``j = 0``
-   * - coefficient bus
+   * - coefficient bus from ``u_control``
      - the set in place at boundary ``16c`` is sent during advance cycles ``16c + 1`` to ``16c + P``, with
        ``P = ceil((TAPS + 1) / 2)``; in cycle ``16c + 1 + i`` the bus carries index ``i``, value ``2i`` in bits 9 to 0
        and value ``2i + 1`` in bits 19 to 10, where value 0 is ``G`` and value ``k`` is ``h(k)``
+   * - coefficient bus at the pins of tile ``t``
+     - the same words from coefficient stage ``t mod 4``, each ``(t mod 4) + 1`` advance cycles later: word ``i``
+       of the set in place at boundary ``16c`` is held during advance cycle ``16c + 2 + (t mod 4) + i``, for
+       ``i`` from 0 to ``P - 1``
    * - decision word from the tile
      - word ``j`` of window ``k`` is in the tile's output register during advance cycle ``16k + 17 + j`` with its
        write strobe, address ``j`` and bank ``(k >> 3) mod 2``
@@ -293,13 +297,83 @@ taken is the one at the 8th rising edge of ``core_clk`` after ``core_rst_n`` ris
      - first beat taken; the next cycle is advance cycle 0
 
 The synchronized core reset rises, and every advance register is cleared, at the first edge after ``core_rst_n``
-falls. The advance and the core reset are each registered in 19 copies, loaded from the same inputs at the same edge:
-one for each tile, one for each traceback unit with its tile's decision memories, and one each for the dealer, the
-reorder stage and the adaptation unit. Because the copies have the same inputs, synthesis must be told to keep
-every copy as a separate register.
+falls. The advance and the core reset are each registered in 23 copies, loaded from the same inputs at the same edge:
+one for each tile, one for each traceback unit with its tile's decision memories, one for each coefficient stage,
+and one each for the dealer, the reorder stage and the adaptation unit. Because the copies have the same inputs,
+synthesis must be told to keep every copy as a separate register.
 
 The 48-bit input register at the west edge is loaded at every edge without a clock gate, at the same edge as the
 advance, and is read only in advance cycles.
+
+Coefficient stages
+------------------
+
+``u_control`` stands at the west end of the band, far from the eastern columns. The coefficient bus therefore
+passes through four coefficient stages along the band, so that each tile takes it from a register nearby. Stage
+``u_coefficient_stage0`` takes the bus from ``u_control``, each further stage takes it from the one before, and
+stage ``u_coefficient_stage{c}`` drives the tiles of column ``c`` (``u_tile{c}`` and ``u_tile{c+4}``). Each
+stage has its own copies of the advance and the core reset, so that placement can put the stage and its copies
+beside the column that they serve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - width
+     - loaded
+     - reset
+   * - ``valid_q``
+     - 1
+     - from the stage before, at the end of every advance cycle
+     - cleared at every edge at which the stage's core reset copy is high
+   * - ``index_q``
+     - 4
+     - from the stage before, at the end of every advance cycle
+     - none
+   * - ``data_q``
+     - 20
+     - from the stage before, at the end of every advance cycle
+     - none
+
+The stages are clocked by ``core_clk`` without a clock gate and take their advance copy as an enable. They hold
+in frozen cycles as the tiles do, so a pause neither drops nor repeats a word. A core reset clears ``valid_q``
+in every stage before the release, so no word that was in flight at the reset reaches a tile afterwards. Index and
+data are read only with ``valid_q``. Every set rewrites the whole shadow set before its window load, so a stale
+word taken after the release would change no output, and this rule cannot be checked from the ports. The
+adaptation unit takes its copy of the set from the working registers, not from the bus, so the stages do not
+delay it.
+
+A tile registers the bus at its pins and writes word ``i`` into its shadow set one advance cycle later, at the end
+of advance cycle ``16c + 3 + (t mod 4) + i``. The last word (``i = P - 1``) is therefore in the shadow set from the
+end of advance cycle ``16c + 2 + (t mod 4) + P``. Window ``c`` runs on tile ``t = c mod 8``, which registers its
+start mark at the end of advance cycle ``16c + 14`` and loads the shadow set into the window's working values at
+the end of advance cycle ``16c + 15``. The shadow set must therefore be complete at the end of advance cycle
+``16c + 14``, which holds while ``(t mod 4) + P <= 12``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPS``
+     - ``P``
+     - last shadow write, column 3
+     - advance cycles to spare, column 3
+     - advance cycles to spare, column 0
+   * - 8 (built)
+     - 5
+     - end of advance cycle ``16c + 10``
+     - 4 advance cycles
+     - 7 advance cycles
+   * - 16 (largest allowed)
+     - 9
+     - end of advance cycle ``16c + 14``
+     - none
+     - 3 advance cycles
+
+A bus taken straight from ``u_control`` would complete the shadow set at the end of advance cycle ``16c + 1 + P``,
+8 advance cycles ahead at ``TAPS`` = 8, so the stages take 4 of them in the farthest column. A fifth stage would
+break the bound at ``TAPS`` = 16. The first word of the next set, that of boundary ``16c + 16``, reaches the
+shadow set at the end of advance cycle ``16c + 19 + (t mod 4)``, after the load, so the load never sees a mix of
+two sets.
 
 Sample buffer
 -------------

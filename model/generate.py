@@ -340,6 +340,43 @@ def extremes():
     return case
 
 
+def broadcast():
+    case = Case("broadcast", 107)
+    count = case.detector.tap_count
+
+    # adaptation from zero taps changes the set at boundary 320, and the reset comes after advance cycle 325,
+    # when every coefficient stage holds a word of that set
+    line = Channel(10)
+    case.frames([write_request(config.CTRL, 0x0001)])
+    case.stream(line, 320)
+    before = case.detector.boundaries[304].taps
+    case.stream(line, 6)
+    if case.detector.boundaries[320].taps == before:
+        raise ValueError("broadcast: the set at boundary 320 equals the one before it")
+    after = case.reset(CORE_RESET, RESET_NS)
+    case.pause(after - case.cycle)
+
+    # a new set before beat 0 and one at each of the boundaries 16, 32 and 48, each with pauses of 1 and 17
+    # cycles while the tiles of the column that uses it take its words
+    channel = Channel(11)
+    sets = [(140, 0), (120, 6), (134, -5), (126, 3)]
+    gaps = [{2: 1, 4: 17}, {19: 1, 21: 17}, {36: 1, 39: 17}, {53: 17, 56: 1}]
+    ends = [10, 26, 42, 420]
+    previous = None
+    for (level, offset), pauses, end in zip(sets, gaps, ends):
+        values = [level]
+        for index in range(count):
+            values.append(tap_value(index) + (offset if index % 2 else -offset) + index % 3)
+        if previous is not None and any(new == old for new, old in zip(values, previous)):
+            raise ValueError("broadcast: a value repeats from one set to the next")
+        previous = values
+        case.frames(tap_writes(values[1:]) + [write_request(config.MAIN, level), write_request(config.COMMAND, 1)])
+        while case.detector.beats < end:
+            case.pause(pauses.get(case.detector.beats, 0))
+            case.beat(channel.next_beat())
+    return case
+
+
 def null_line(case, level, taps, window, seed, spread=SPREAD, fixed=(), settled=0):
     """Streams a line whose tail cancels the main cursor at one lag, through one window and its outputs.
 
@@ -368,7 +405,7 @@ def null_line(case, level, taps, window, seed, spread=SPREAD, fixed=(), settled=
         case.beat(beat)
 
 
-BUILDERS = (workload, pauses, configuration, adapt, resets, extremes)
+BUILDERS = (workload, pauses, configuration, adapt, resets, extremes, broadcast)
 
 
 def main():

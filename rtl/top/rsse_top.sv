@@ -23,18 +23,22 @@ module rsse_top
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
+  localparam int COLUMNS = TILES / 2;
+
   // advance and reset
-  logic             reset_sync_n;
-  logic [TILES-1:0] advance_tile;
-  logic [TILES-1:0] reset_tile;
-  logic [TILES-1:0] advance_unit;
-  logic [TILES-1:0] reset_unit;
-  logic             advance_dealer;
-  logic             reset_dealer;
-  logic             advance_reorder;
-  logic             reset_reorder;
-  logic             advance_control;
-  logic             reset_control;
+  logic               reset_sync_n;
+  logic [TILES-1:0]   advance_tile;
+  logic [TILES-1:0]   reset_tile;
+  logic [TILES-1:0]   advance_unit;
+  logic [TILES-1:0]   reset_unit;
+  logic               advance_dealer;
+  logic               reset_dealer;
+  logic               advance_reorder;
+  logic               reset_reorder;
+  logic               advance_control;
+  logic               reset_control;
+  logic [COLUMNS-1:0] advance_column;
+  logic [COLUMNS-1:0] reset_column;
 
   rsse_advance u_advance (
     .core_clk(core_clk),
@@ -51,7 +55,9 @@ module rsse_top
     .advance_reorder(advance_reorder),
     .reset_reorder(reset_reorder),
     .advance_control(advance_control),
-    .reset_control(reset_control)
+    .reset_control(reset_control),
+    .advance_column(advance_column),
+    .reset_column(reset_column)
   );
 
   // window dealer and sample buffer
@@ -139,6 +145,61 @@ module rsse_top
     .ring_out_valid(ring_out_valid)
   );
 
+  // coefficient stages along the band
+  // stage c feeds the tiles of column c, which therefore take each word c + 1 advance cycles after u_control sends
+  // it. the tiles' shadow sets are full well before the window load, so the delay changes no output.
+  logic [COLUMNS-1:0]       column_coef_valid;
+  logic [COLUMNS-1:0][3:0]  column_coef_index;
+  logic [COLUMNS-1:0][19:0] column_coef_data;
+
+  rsse_coefficient_stage u_coefficient_stage0 (
+    .core_clk(core_clk),
+    .core_reset(reset_column[0]),
+    .advance(advance_column[0]),
+    .coef_valid_in(coef_valid),
+    .coef_index_in(coef_index),
+    .coef_data_in(coef_data),
+    .coef_valid_out(column_coef_valid[0]),
+    .coef_index_out(column_coef_index[0]),
+    .coef_data_out(column_coef_data[0])
+  );
+
+  rsse_coefficient_stage u_coefficient_stage1 (
+    .core_clk(core_clk),
+    .core_reset(reset_column[1]),
+    .advance(advance_column[1]),
+    .coef_valid_in(column_coef_valid[0]),
+    .coef_index_in(column_coef_index[0]),
+    .coef_data_in(column_coef_data[0]),
+    .coef_valid_out(column_coef_valid[1]),
+    .coef_index_out(column_coef_index[1]),
+    .coef_data_out(column_coef_data[1])
+  );
+
+  rsse_coefficient_stage u_coefficient_stage2 (
+    .core_clk(core_clk),
+    .core_reset(reset_column[2]),
+    .advance(advance_column[2]),
+    .coef_valid_in(column_coef_valid[1]),
+    .coef_index_in(column_coef_index[1]),
+    .coef_data_in(column_coef_data[1]),
+    .coef_valid_out(column_coef_valid[2]),
+    .coef_index_out(column_coef_index[2]),
+    .coef_data_out(column_coef_data[2])
+  );
+
+  rsse_coefficient_stage u_coefficient_stage3 (
+    .core_clk(core_clk),
+    .core_reset(reset_column[3]),
+    .advance(advance_column[3]),
+    .coef_valid_in(column_coef_valid[2]),
+    .coef_index_in(column_coef_index[2]),
+    .coef_data_in(column_coef_data[2]),
+    .coef_valid_out(column_coef_valid[3]),
+    .coef_index_out(column_coef_index[3]),
+    .coef_data_out(column_coef_data[3])
+  );
+
   // tiles, their decision memories and traceback units
   logic [TILES-1:0][63:0] decision_data;
   logic [TILES-1:0]       decision_write;
@@ -166,9 +227,9 @@ module rsse_top
     .advance_in(advance_tile[0]),
     .sample_data_in(tile_sample[0]),
     .sample_start_in(tile_start[0]),
-    .coef_valid_in(coef_valid),
-    .coef_index_in(coef_index),
-    .coef_data_in(coef_data),
+    .coef_valid_in(column_coef_valid[0]),
+    .coef_index_in(column_coef_index[0]),
+    .coef_data_in(column_coef_data[0]),
     .decision_data_out(decision_data[0]),
     .decision_write_out(decision_write[0]),
     .decision_address_out(decision_address[0]),
@@ -228,9 +289,9 @@ module rsse_top
     .advance_in(advance_tile[1]),
     .sample_data_in(tile_sample[1]),
     .sample_start_in(tile_start[1]),
-    .coef_valid_in(coef_valid),
-    .coef_index_in(coef_index),
-    .coef_data_in(coef_data),
+    .coef_valid_in(column_coef_valid[1]),
+    .coef_index_in(column_coef_index[1]),
+    .coef_data_in(column_coef_data[1]),
     .decision_data_out(decision_data[1]),
     .decision_write_out(decision_write[1]),
     .decision_address_out(decision_address[1]),
@@ -290,9 +351,9 @@ module rsse_top
     .advance_in(advance_tile[2]),
     .sample_data_in(tile_sample[2]),
     .sample_start_in(tile_start[2]),
-    .coef_valid_in(coef_valid),
-    .coef_index_in(coef_index),
-    .coef_data_in(coef_data),
+    .coef_valid_in(column_coef_valid[2]),
+    .coef_index_in(column_coef_index[2]),
+    .coef_data_in(column_coef_data[2]),
     .decision_data_out(decision_data[2]),
     .decision_write_out(decision_write[2]),
     .decision_address_out(decision_address[2]),
@@ -352,9 +413,9 @@ module rsse_top
     .advance_in(advance_tile[3]),
     .sample_data_in(tile_sample[3]),
     .sample_start_in(tile_start[3]),
-    .coef_valid_in(coef_valid),
-    .coef_index_in(coef_index),
-    .coef_data_in(coef_data),
+    .coef_valid_in(column_coef_valid[3]),
+    .coef_index_in(column_coef_index[3]),
+    .coef_data_in(column_coef_data[3]),
     .decision_data_out(decision_data[3]),
     .decision_write_out(decision_write[3]),
     .decision_address_out(decision_address[3]),
@@ -414,9 +475,9 @@ module rsse_top
     .advance_in(advance_tile[4]),
     .sample_data_in(tile_sample[4]),
     .sample_start_in(tile_start[4]),
-    .coef_valid_in(coef_valid),
-    .coef_index_in(coef_index),
-    .coef_data_in(coef_data),
+    .coef_valid_in(column_coef_valid[0]),
+    .coef_index_in(column_coef_index[0]),
+    .coef_data_in(column_coef_data[0]),
     .decision_data_out(decision_data[4]),
     .decision_write_out(decision_write[4]),
     .decision_address_out(decision_address[4]),
@@ -476,9 +537,9 @@ module rsse_top
     .advance_in(advance_tile[5]),
     .sample_data_in(tile_sample[5]),
     .sample_start_in(tile_start[5]),
-    .coef_valid_in(coef_valid),
-    .coef_index_in(coef_index),
-    .coef_data_in(coef_data),
+    .coef_valid_in(column_coef_valid[1]),
+    .coef_index_in(column_coef_index[1]),
+    .coef_data_in(column_coef_data[1]),
     .decision_data_out(decision_data[5]),
     .decision_write_out(decision_write[5]),
     .decision_address_out(decision_address[5]),
@@ -538,9 +599,9 @@ module rsse_top
     .advance_in(advance_tile[6]),
     .sample_data_in(tile_sample[6]),
     .sample_start_in(tile_start[6]),
-    .coef_valid_in(coef_valid),
-    .coef_index_in(coef_index),
-    .coef_data_in(coef_data),
+    .coef_valid_in(column_coef_valid[2]),
+    .coef_index_in(column_coef_index[2]),
+    .coef_data_in(column_coef_data[2]),
     .decision_data_out(decision_data[6]),
     .decision_write_out(decision_write[6]),
     .decision_address_out(decision_address[6]),
@@ -600,9 +661,9 @@ module rsse_top
     .advance_in(advance_tile[7]),
     .sample_data_in(tile_sample[7]),
     .sample_start_in(tile_start[7]),
-    .coef_valid_in(coef_valid),
-    .coef_index_in(coef_index),
-    .coef_data_in(coef_data),
+    .coef_valid_in(column_coef_valid[3]),
+    .coef_index_in(column_coef_index[3]),
+    .coef_data_in(column_coef_data[3]),
     .decision_data_out(decision_data[7]),
     .decision_write_out(decision_write[7]),
     .decision_address_out(decision_address[7]),
