@@ -40,6 +40,7 @@
       "rtl/control/rsse_ring_node.sv",
       "rtl/control/rsse_working_set.sv",
       "rtl/top/rsse_advance.sv",
+      "rtl/top/rsse_coefficient_stage.sv",
       "rtl/top/rsse_dealer.sv",
       "rtl/top/rsse_reorder.sv",
       "rtl/top/rsse_top.sv",
@@ -62,6 +63,7 @@
       "+test=adapt",
       "+test=resets",
       "+test=extremes",
+      "+test=broadcast",
       "+test=registers",
       "+test=core_reset +seed=1",
       "+test=ring_reset +seed=2",

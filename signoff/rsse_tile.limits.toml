@@ -24,3 +24,7 @@ uncertainty_ns = [0.008, 0.032]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.032]
+
+[[goal]]
+figure = "die_area_um2"
+max = 4844.0

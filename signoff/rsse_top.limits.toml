@@ -67,3 +67,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 6.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 60469.0
