@@ -137,8 +137,8 @@ $(TILE)/5_2_route.odb: $(TILE)/stamps/route
 	$(TILE_ENV) $(NICE) $(OPENROAD) -no_init -exit flow/tile/detail_route.tcl 2>&1 | tee $(TILE)/logs/5_2_route.log \
 	  | grep -E 'Number of violations|Error'
 
-$(TILE)/5_%.spef: $(TILE)/5_%.odb flow/tile/extract.tcl
-	$(TILE_ENV) STAGE=5_$* $(NICE) $(OPENROAD) -no_init -exit flow/tile/extract.tcl > $(TILE)/logs/5_$*_extract.log 2>&1
+$(TILE)/5_%.spef: $(TILE)/5_%.odb flow/common/extract.tcl
+	$(TILE_ENV) STAGE=5_$* $(NICE) $(OPENROAD) -no_init -exit flow/common/extract.tcl > $(TILE)/logs/5_$*_extract.log 2>&1
 
 $(TILE)/stamps/eco: $(TILE)/5_2_route.spef FORCE
 	$(STAMP) $@ "$(TOOLS) $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN) $(TILE_LAYER_ADJUSTMENT)" $(TILE)/5_2_route.odb $< \

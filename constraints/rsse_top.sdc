@@ -38,6 +38,14 @@ if {$mode eq "flow"} {
   # during a ring reset in test mode, and the reset's bound leaves nothing of the output's 4.0 ns budget.
   # Sign-off holds scan_mode constant in both modes, where the path does not exist.
   set_false_path -from [get_ports {scan_mode ring_rst_n}] -to [get_ports ring_out_valid]
+  # The raw core_rst_n reaches the band's registers only through the core reset synchronizer's bypass, which
+  # scan_mode selects. Across the die, the reset's bound leaves about 540 ps for it. Mode func holds the bypass
+  # off, and mode shift holds the reset released, so sign-off times no such path.
+  set bypass_ends {}
+  foreach pin [all_registers -edge_triggered -data_pins] {
+    if {![string match *_reset_sync.* [get_full_name $pin]]} { lappend bypass_ends $pin }
+  }
+  set_false_path -from [get_ports core_rst_n] -to $bypass_ends
 }
 
 # derates

@@ -709,14 +709,31 @@ table gives the west edge of each SRAM in top run 03, at y = 70.128 um.
      - ``u_reorder_mem1``
      - 314.352 and 334.512 um
 
-The plan puts the dealer and the adaptation unit beside the sample buffer and the west pins, each traceback unit
-beside its tile's decision memories, the reorder stage beside the reorder buffer and the east pins, and the ring
-node at the south side of the band above the middle channel. The flow sets no region for them and leaves their
-places to timing-driven placement.
-
 Over an SRAM the layers M1 to M4 are blocked and M5 and M7 run north to south, so M6 is the only east-west layer
 across the row. Long east-west buses (taps, samples to the tiles, symbols to the adaptation unit) therefore run in
-the strips beside the row. The top has not been routed yet, so the tracks that they take have not been measured.
+the strips beside the row.
+
+Unit placement
+--------------
+
+Timing-driven global placement places the band's units. Only the echo-error output registers have a place of their
+own: the guide step spreads them over the rows between the west edge and the first SRAM, from the lowest
+``echo_err_data`` pin to the band's top, and holds them there while the placer spreads the rest. Placed freely they
+followed the error path into the band's middle, 300 um from their pins, and missed the output budget by 292 ps
+(top run 05).
+
+The plan puts the dealer, the sample buffer and the adaptation unit beside the west pins, each traceback unit
+beside its tile's decision memories, the reorder stage at the east end and the ring node above its pins. Fences and
+held registers for these units were tried on the design of this revision (runs record Top run 06). Every form that
+kept the traceback units in their columns raised the global route's wire length by half or more and left it
+overflowed. Placed freely, a part of each traceback unit's registers stands beside the reorder stage, which takes
+its 48-bit symbol words, and held in the column those words cross the die instead. The placer alone keeps the dealer and
+the sample buffer at the west end, the reorder stage at the east end and each traceback unit's read side beside its
+memories, and the flow sets no other place.
+
+The floorplan check holds every echo-error output register to the rows west of the first SRAM and north of the
+SRAM row's middle, and every register of the reorder stage to the band east of the reorder buffer's west edge less
+10 um.
 
 Keep-outs
 ---------
@@ -986,11 +1003,21 @@ Trunk, H-tree, taps and band buffers are routed at twice the spacing, and every 
 routed on M4 to M7. On the lower layers, which the band's logic crowds, the global router's detours put up to
 360 ps of wire delay behind a single leaf buffer.
 
-The band's leaves are balanced to the tiles' registers, whose arrival is the arrival at the tile's clock pin plus
-the tile's insertion delay. The tile's timing views carry that delay. Each band buffer and each gate gets delay
-buffers ahead of it, about 21 ps each at SS, and is measured again once they are placed. A branch that lands more
-than half a step off its target then gains or loses a step. Most of the insertion delay is put in
-the shared trunk, because only the unshared part of the tree is derated apart.
+The band's leaves are balanced to the middle of the tiles' own register window, which is the mean arrival at the
+tiles' clock pins plus the mean of the shortest and longest clock paths inside a tile. The tile's timing views
+carry both paths (130.6 and 180.0 ps at SS in tile run 09). The top's registers then spread inside the window that
+the tiles' registers span, and the skew over all nine instances is no wider than a tile's. Each band buffer, each
+gate and each SRAM branch gets delay buffers ahead of it, about 21 ps each at SS and up to 30 ps where the wire to
+the branch is long. Every branch is measured, the steps are placed and legalized, and all branches are measured
+again, up to five times. A branch more than half a step off its target gains or loses a step, and one that would
+undo its last change keeps it. A branch that is late with no step left to take out is moved up to the h-tree
+branch ahead of its tap and takes steps from there. Most of the insertion delay is put in the shared trunk,
+because only the unshared part of the tree is derated apart.
+
+Trunk, h-tree, taps, band buffers and SRAM branch buffers stand on fixed sites, the free legal site nearest their
+planned place, so that legalization moves the band's logic around them. Left movable, the tap of column 0 was
+pushed 13 um off the band's middle into the north strip, and its south tile's clock pin arrived 36 ps after its
+north tile's.
 
 Nearly every core register is behind one level of clock gate, which the advance or the synchronized core reset
 enables, so gated and free branches are few.
@@ -1017,8 +1044,9 @@ SRAM clocks
 -----------
 
 Each SRAM's read and write clocks come from two clock gates inside its wrapper, enabled by the port's read and
-write enables. The gates hang on the tree at a point whose arrival lies about 60 ps ahead of the registers that
-launch into the SRAM. The SRAM's hold paths then need few buffers on its inputs, while its setup paths keep most of
+write enables. Each column's SRAM gates hang on a branch buffer of their own, driven from the h-tree branch ahead
+of the column's tap, and balanced by the same delay steps to arrive about 60 ps ahead of the registers that launch
+into the SRAM. The SRAM's hold paths then need few buffers on its inputs, while its setup paths keep most of
 the cycle. The SRAM has a single typical Liberty view, which the constraints use at every corner with a derate of
 10% either way, so every timing figure of an SRAM path is an estimate.
 

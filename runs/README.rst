@@ -106,3 +106,11 @@ reaches routing. Area is the standard-cell area without taps.
      - 0
      - 264 router markers
      - see record
+   * - top_06_unit_places
+     - top, placement studies to global route; none routed in detail
+     - see record
+     -
+     -
+     - 387 to 40,052 by study
+     -
+     - see record

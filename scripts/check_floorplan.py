@@ -15,6 +15,7 @@ MIDDLE_CHANNEL = 10.0
 MEMORY_HALO = (1.0, 0.54)
 TILE_HALO = 1.0
 MAX_CHAIN = 400
+UNIT_REACH = 10.0
 TOP_SIGNAL_LAYER = {"rsse_top": 7, "rsse_tile": 6}
 TOP_SUPPLY_LAYER = {"rsse_top": 9, "rsse_tile": 6}
 MEMORY_ORDER = ["u_sample_mem0", "u_sample_mem1"]
@@ -319,6 +320,8 @@ def check_top(design):
         if not expected:
             fault(f"pin {name} is on the {side} edge at {along}, outside its place")
 
+    check_units(design, {item[1]: item[3] for item in placed}, band)
+
     # utilization
     free_area = width * height - sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes.values())
     used_area = sum(design.area(inst) for inst in design.cells) + sum(design.area(inst) for inst in memories)
@@ -336,6 +339,35 @@ def check_top(design):
     chains[own[-1]] = "ring_clk"
     print(f"check_floorplan: {chain_count - len(own)} chains end at tiles, {len(own)} are the top's own")
     check_chains(design, chains)
+
+
+def unit_places(memory_boxes, band):
+    row_low = min(box[1] for box in memory_boxes.values())
+    row_high = max(box[3] for box in memory_boxes.values())
+    middle = (row_low + row_high) / 2
+    west_edge = min(box[0] for box in memory_boxes.values())
+    reorder = min(memory_boxes[name][0] for name in ("u_reorder_mem0", "u_reorder_mem1"))
+    return [
+        ("echo-error registers", r"u_control\.u_error_path\.echo_err_data", (band[0], middle, west_edge, band[3])),
+        ("reorder stage", r"u_reorder\.", (reorder - UNIT_REACH, band[1], band[2], band[3])),
+    ]
+
+
+def check_units(design, memory_boxes, band):
+    places = unit_places(memory_boxes, band)
+    registers = [inst for inst in design.cells if inst.getMaster().isSequential()
+                 or inst.getMaster().getName().startswith("ICG")]
+    for unit, pattern, box in places:
+        members = [inst for inst in registers if re.match(pattern, inst.getName().replace("\\", ""))]
+        if not members:
+            fault(f"no register matches the {unit}")
+            continue
+        outside = [inst.getName() for inst in members
+                   if not overlaps(design.box(inst), [box[0], box[1], box[2], box[3]])]
+        print(f"check_floorplan: {unit}, {len(members) - len(outside)} of {len(members)} registers and gates "
+              f"in x {box[0]:.1f} to {box[2]:.1f}, y {box[1]:.1f} to {box[3]:.1f}")
+        if outside:
+            fault(f"{len(outside)} registers of the {unit} stand outside its place, for example {outside[0]}")
 
 
 def check_tile(design):

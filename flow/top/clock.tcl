@@ -34,6 +34,54 @@ proc clock_buffer {name cell x y input output} {
   return $inst
 }
 
+# A hand-built tree buffer stands on the legal site nearest its planned place that no fixed cell covers, and is
+# fixed there, so that legalization moves the band's cells around it instead. Left movable, a tap in a full
+# pair gap was pushed 13 um off the band's middle and reached one of its two tiles 36 ps later than the other.
+proc settle {inst} {
+  global block dbu
+  lassign [$inst getLocation] x y
+  set master [$inst getMaster]
+  set reach [expr {round(5.0 * $dbu)}]
+  set fixed {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMax] < $y - $reach || [$other_box yMin] > $y + $reach} continue
+    lappend fixed [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]
+  }
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] - [$box yMin] != [$master getHeight] || abs([$box yMin] - $y) > $reach} continue
+    set site [[$row getSite] getWidth]
+    set x_low [$box xMin]
+    set x_high [expr {[$box xMax] - [$master getWidth]}]
+    if {$x_high < $x_low} continue
+    set snapped [expr {$x_low + $site * round(double(min(max($x, $x_low), $x_high) - $x_low) / $site)}]
+    foreach offset {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 12 -12} {
+      set candidate [expr {$snapped + $offset * $site}]
+      if {$candidate < $x_low || $candidate > $x_high} continue
+      set cost [expr {abs($candidate - $x) + abs([$box yMin] - $y)}]
+      if {$best ne "" && $cost >= [lindex $best 0]} continue
+      set right [expr {$candidate + [$master getWidth]}]
+      set clear 1
+      foreach other $fixed {
+        lassign $other other_left other_low other_right other_high
+        if {$other_left < $right && $candidate < $other_right && $other_low < [$box yMax] && [$box yMin] < $other_high} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} { set best [list $cost $candidate [$box yMin] [$row getOrient]] }
+    }
+  }
+  if {$best eq ""} { error "clock: no free site for [$inst getName]" }
+  lassign $best cost x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
 # a net named like its driving buffer reads in SPEF as a pin of that buffer, and OpenSTA then drops its parasitics
 proc new_net {name} {
   global block
@@ -45,8 +93,10 @@ proc arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
 }
 
-set tile_latency [tile_latency SS]
-puts [format "clock: tile insertion %.1f ps at SS" $tile_latency]
+# The top's registers are aimed at the middle of the tiles' own register window, so that the spread over all
+# nine instances is no wider than a tile's.
+set tile_window [expr {([tile_latency SS min] + [tile_latency SS max]) / 2.0}]
+puts [format "clock: tile insertion %.1f to %.1f ps at SS" [tile_latency SS min] [tile_latency SS max]]
 
 # column taps
 # One tap for each column, in the gap between memory pairs nearest the column's tile clock pins.
@@ -166,21 +216,22 @@ set trunk_cell BUFx24_ASAP7_75t_L
 set trunk_root [new_net clock_trunk_root]
 clock_buffer clock_trunk_0 $trunk_cell 1.0 65.0 $core_net $trunk_root
 set centre [new_net clock_centre]
-clock_buffer clock_trunk_1 $trunk_cell $centre_x $band_y $trunk_root $centre
+settle [clock_buffer clock_trunk_1 $trunk_cell $centre_x $band_y $trunk_root $centre]
 
 # h-tree
 # The centre drives a west and an east branch, each of which drives two column taps at equal distance.
 set west [new_net clock_branch_west]
 set east [new_net clock_branch_east]
 set branch_cell BUFx16f_ASAP7_75t_L
-clock_buffer clock_branch_west $branch_cell $west_x $band_y $centre $west
-clock_buffer clock_branch_east $branch_cell $east_x $band_y $centre $east
+settle [clock_buffer clock_branch_west $branch_cell $west_x $band_y $centre $west]
+settle [clock_buffer clock_branch_east $branch_cell $east_x $band_y $centre $east]
 set tap_nets {}
 set band_nets {}
 for {set column 0} {$column < 4} {incr column} {
   set tap [new_net clock_tap_$column]
   lappend tap_nets $tap
-  clock_buffer clock_tap_$column $branch_cell [lindex $tap_x $column] $band_y [expr {$column < 2 ? $west : $east}] $tap
+  settle [clock_buffer clock_tap_$column $branch_cell [lindex $tap_x $column] $band_y \
+    [expr {$column < 2 ? $west : $east}] $tap]
   foreach index [list $column [expr {$column + 4}]] {
     set iterm [dict get $tiles $index]
     $iterm disconnect
@@ -188,7 +239,7 @@ for {set column 0} {$column < 4} {incr column} {
   }
   set band [new_net clock_band_$column]
   lappend band_nets $band
-  clock_buffer clock_band_$column BUFx12f_ASAP7_75t_L [lindex $tap_x $column] [expr {$band_y + 1.08}] $tap $band
+  settle [clock_buffer clock_band_$column BUFx12f_ASAP7_75t_L [lindex $tap_x $column] [expr {$band_y + 1.08}] $tap $band]
 }
 
 # band registers
@@ -226,12 +277,30 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12f_ASAP7_75t_L -buf_lis
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# memory clocks
+# Each column's memory gates hang on a branch of their own, taken from the h-tree branch ahead of the tap, so
+# that the memories can lead the column's registers by about 60 ps. The branches exist before the balance, so
+# that the taps carry their final load while it is measured.
+set memory_lead 60.0
+set memory_branches {}
+for {set column 0} {$column < 4} {incr column} {
+  set memory_net [new_net clock_memory_$column]
+  lassign [location [$block findInst clock_tap_$column]] x y
+  set branch [$block findInst [expr {$column < 2 ? "clock_branch_west" : "clock_branch_east"}]]
+  settle [clock_buffer clock_memory_$column BUFx8_ASAP7_75t_L $x [expr {$y - 1.08}] [[$branch findITerm Y] getNet] \
+    $memory_net]
+  foreach gate $memory_gates {
+    if {[column_of [lindex [location $gate] 0]] == $column} { [$gate findITerm CLK] connect $memory_net }
+  }
+  lappend memory_branches [list [[$block findInst clock_memory_$column] findITerm A] $memory_net $memory_lead]
+}
+
 # balance
-# Each column's registers are brought to the arrival of the tiles' registers, which is the tile pin's arrival
-# plus the tile's own insertion, by delay buffers ahead of the band buffer and ahead of each gate.
+# Every branch, below a band buffer, a gate or a memory branch buffer, is brought to the target by delay
+# buffers ahead of it.
 set delay_cell BUFx2_ASAP7_75t_L
-proc register_mean {net} {
-  # mean arrival at the register clock pins below a net, through buffers and gates
+proc sink_mean {net} {
+  # mean arrival at the register and memory clock pins below a net, through buffers and gates
   set sum 0.0
   set count 0
   set front [list $net]
@@ -246,7 +315,7 @@ proc register_mean {net} {
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
           }
-        } elseif {![[$inst getMaster] isBlock]} {
+        } elseif {$cell ne "rsse_tile"} {
           set sum [expr {$sum + [arrival [$inst getName]/[[$iterm getMTerm] getName]]}]
           incr count
         }
@@ -289,79 +358,73 @@ proc delay_remove {iterm} {
   return 1
 }
 
-# Every branch is measured again after its steps are placed, and one that lands more than half a step off its
-# target gains or loses a step, because a step's real delay depends on the wire to its branch.
+proc promote {iterm} {
+  # hangs a branch that is late without any delay step on the h-tree branch ahead of its tap
+  set net [$iterm getNet]
+  if {![regexp {^clock_tap_\d_net$} [$net getName]]} { return 0 }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { set tap [$other getInst] }
+  }
+  $iterm disconnect
+  $iterm connect [[$tap findITerm A] getNet]
+  return 1
+}
+
+# Steps are legalized before each measurement, since a step's real delay depends on the wire to its branch and
+# on where the placer puts it. Every branch is measured before any is changed, because an edit leaves the
+# estimates of its net stale until the next estimate. A branch more than half a step off gains or loses a step,
+# and one that would undo its last change stays, since a step is up to 30 ps where the wire to it is long. A
+# branch that is late with no step to take out moves up to the h-tree branch, and takes steps from there.
 set delay_index 0
 set step_delay 21.0
-set branches {}
+set branches $memory_branches
 for {set column 0} {$column < 4} {incr column} {
-  lappend branches [list [[$block findInst clock_band_$column] findITerm A] [lindex $band_nets $column] $column]
+  lappend branches [list [[$block findInst clock_band_$column] findITerm A] [lindex $band_nets $column] 0.0]
   foreach gate [dict get $column_gates $column] {
-    lappend branches [list [$gate findITerm CLK] [[$gate findITerm GCLK] getNet] $column]
+    lappend branches [list [$gate findITerm CLK] [[$gate findITerm GCLK] getNet] 0.0]
   }
 }
-for {set pass 0} {$pass < 3} {incr pass} {
+set last_change {}
+for {set pass 0} {$pass < 5} {incr pass} {
+  detailed_placement
   estimate_parasitics -placement
   worst_slack -max
-  set changed 0
+  set tile_pins 0.0
+  for {set column 0} {$column < 4} {incr column} {
+    foreach index [list $column [expr {$column + 4}]] {
+      set tile_pins [expr {$tile_pins + [arrival u_tile$index/core_clk]}]
+    }
+  }
+  set target [expr {$tile_pins / 8.0 + $tile_window}]
+  set moves {}
   foreach branch $branches {
-    lassign $branch iterm net column
-    set target [expr {[arrival u_tile$column/core_clk] + $tile_latency}]
-    lassign [register_mean $net] mean count
-    set steps [expr {int(round(($target - $mean) / $step_delay))}]
-    if {$steps > 0} {
-      delay_ahead $iterm $steps
-      incr changed
-    }
-    while {$steps < 0 && [delay_remove $iterm]} {
-      incr steps
-      incr changed
-    }
+    lassign $branch iterm net lead
+    lassign [sink_mean $net] mean count
+    set steps [expr {int(round(($target - $lead - $mean) / $step_delay))}]
+    if {[dict exists $last_change $iterm] && $steps * [dict get $last_change $iterm] < 0} { set steps 0 }
     if {$pass == 0 || $steps != 0} {
-      puts [format "clock: pass %d, %s, %d registers at %.1f ps against %.1f ps, %+d steps" $pass \
-        [[$iterm getInst] getName] $count $mean $target [expr {int(round(($target - $mean) / $step_delay))}]]
+      puts [format "clock: pass %d, %s, %d sinks at %.1f ps against %.1f ps, %+d steps" $pass \
+        [[$iterm getInst] getName] $count $mean [expr {$target - $lead}] $steps]
+    }
+    if {$steps != 0} {
+      lappend moves [list $iterm $steps]
+      dict set last_change $iterm $steps
     }
   }
-  if {!$changed} break
-}
-estimate_parasitics -placement
-worst_slack -max
-
-# memory clocks
-# Each column's memory gates hang on a branch of their own from the tap, delayed so that the memories' clock
-# pins lead the column's registers by about 60 ps.
-for {set column 0} {$column < 4} {incr column} {
-  set memory_net [new_net clock_memory_$column]
-  set tap_buffer [$block findInst clock_tap_$column]
-  lassign [location $tap_buffer] x y
-  clock_buffer clock_memory_$column BUFx8_ASAP7_75t_L $x [expr {$y - 1.08}] [[$tap_buffer findITerm Y] getNet] $memory_net
-  foreach gate $memory_gates {
-    if {[column_of [lindex [location $gate] 0]] == $column} { [$gate findITerm CLK] connect $memory_net }
-  }
-}
-estimate_parasitics -placement
-worst_slack -max
-for {set column 0} {$column < 4} {incr column} {
-  set target [expr {[arrival u_tile$column/core_clk] + $tile_latency - 60.0}]
-  set sum 0.0
-  set count 0
-  foreach gate $memory_gates {
-    if {[column_of [lindex [location $gate] 0]] != $column} continue
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-      if {[$iterm getInst] eq $gate} continue
-      set sum [expr {$sum + [arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]}]
-      incr count
+  if {![llength $moves] || $pass == 4} break
+  foreach move $moves {
+    lassign $move iterm steps
+    if {$steps > 0} { delay_ahead $iterm $steps }
+    while {$steps < 0} {
+      if {[delay_remove $iterm]} {
+        incr steps
+      } else {
+        if {[promote $iterm]} { dict unset last_change $iterm }
+        break
+      }
     }
   }
-  set memory_arrival [expr {$sum / $count}]
-  set steps [expr {int(round(($target - $memory_arrival) / $step_delay))}]
-  puts [format "clock: column %d memories %.1f ps against %.1f ps, %d delay steps" $column $memory_arrival $target \
-    [expr {max(0, $steps)}]]
-  if {$steps > 0} {
-    delay_ahead [[$block findInst clock_memory_$column] findITerm A] $steps
-  }
 }
-estimate_parasitics -placement
 
 # placement of the new cells
 detailed_placement

@@ -16,13 +16,13 @@ proc tile_view {corner} {
 }
 
 # tile latency
-# The tile's views carry its own clock insertion as the clock pin's max_clock_tree_path. Views written before
-# the tile's tree give the clock port's whole path to the registers instead, near a period, and a figure from
-# the tile's tree stage then stands in (TILE_LATENCY, at SS and FF).
-proc tile_latency {corner} {
+# The tile's views carry its own clock insertion as the clock pin's min_ and max_clock_tree_path. Views written
+# before the tile's tree give the clock port's whole path to the registers instead, near a period, and a figure
+# from the tile's tree stage then stands in for the latest (TILE_LATENCY, at SS and FF).
+proc tile_latency {corner {bound max}} {
   set text [read [open [tile_view $corner]]]
   set pin [string range $text [string first {pin("core_clk")} $text] end]
-  set pin [string range $pin [string first max_clock_tree_path $pin] end]
+  set pin [string range $pin [string first ${bound}_clock_tree_path $pin] end]
   regexp {cell_rise[^"]*"([0-9.]+)"} $pin -> latency
   if {[info exists ::env(TILE_LATENCY)] && $::env(TILE_LATENCY) ne ""} {
     set latency [lindex $::env(TILE_LATENCY) [expr {$corner eq "SS" ? 0 : 1}]]
@@ -72,4 +72,14 @@ proc report_top_clock {stage} {
       }
     }
   }
+}
+
+# filler
+# Each flavour's own fill sits beside its cells, so that the threshold implants run on.
+proc fill_rows {} {
+  set fill_cells {}
+  foreach suffix {L SL R} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${name}_ASAP7_75t_$suffix }
+  }
+  filler_placement $fill_cells
 }

@@ -25,7 +25,7 @@ repair_timing -hold -hold_margin 10 -setup_margin 0
 global_connect
 
 # legalization
-detailed_placement
+detailed_placement -max_displacement {100 50}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -9,12 +9,7 @@ set_kit_rc
 
 # filler
 # Rows are filled before the router runs, so that no filler or decap lands beside a finished wire.
-# Each flavour's own fill sits beside its cells, so that the threshold implants run on.
-set fill_cells {}
-foreach suffix {L SL R} {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${name}_ASAP7_75t_$suffix }
-}
-filler_placement $fill_cells
+fill_rows
 check_placement -verbose
 global_connect
 

@@ -77,6 +77,12 @@ if {$channel < 4.0 || $channel > 12.0} {
   set die_height [expr {$die_width / 2.0}]
 }
 set die_width [snap $die_width 0.432]
+# The outline was frozen with the rtl. Later rtl changes keep it, and the derived width is only reported.
+if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne ""} {
+  puts [format "floorplan: derived die width %.3f um, frozen at %.3f um" $die_width $::env(DIE_WIDTH)]
+  set die_width $::env(DIE_WIDTH)
+  set channel [expr {($die_width - 4 * $tile_width - 2 * $margin - $middle_channel) / 2.0}]
+}
 set die_height [snap [expr {$die_width / 2.0}] 0.270]
 set band_height [expr {$die_height - 2 * $tile_height - 2 * $margin}]
 set band_low [expr {$margin + $tile_height}]

@@ -7,15 +7,27 @@ read_kit_lef sram
 read_lef $::env(TILE_LEF)
 read_kit_liberty SS sram
 read_liberty $::env(TILE_LIB)
-read_db $build/2_pdn.odb
+read_db $build/2_guides.odb
 read_constraints constraints/rsse_top.sdc
 set_kit_rc
 set_routing_layers -signal $::env(ROUTING_LAYERS)
 set_kit_dont_use
 
+set block [ord::get_db_block]
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+    lappend held $inst
+  }
+}
+if {![llength $held]} { error "placement: the guide step held no register" }
+
 # placement
 # Tiles and memories stay where the floorplan put them, and cells go only to the band's rows.
+# The units' registers stand where the guide step put them while the placer spreads the band, and are free again
+# for legalization and repair.
 global_placement -timing_driven -skip_io -density $::env(PLACE_DENSITY)
+foreach inst $held { $inst setPlacementStatus PLACED }
 
 # tie cells
 # Synthesis leaves one tie cell for every constant, and the memories' write masks alone give it 1,280 pins along
@@ -27,7 +39,6 @@ foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
 # scan chains
 # A chain whose output a tile drives is the tile's own. Of the others, which the rtl ties low, the last takes
 # the ring node's flops and the rest the top's core-domain flops.
-set block [ord::get_db_block]
 set own_chains {}
 for {set chain 0} {[$block findBTerm "scan_out\[$chain\]"] ne "NULL"} {incr chain} {
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]

@@ -45,13 +45,13 @@ report_top_clock grt
 if {$::env(GRT_REPAIR)} {
   repair_design
   global_route -start_incremental
-  detailed_placement
+  detailed_placement -max_displacement {100 50}
   global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 5
   repair_timing -hold -hold_margin 5 -setup_margin 0
   global_route -start_incremental
-  detailed_placement
+  detailed_placement -max_displacement {100 50}
   global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
   global_connect
 }

@@ -3,7 +3,7 @@
 #   make top-synth       top netlist (build/rsse_top/1_synth.v)
 #   make top-floorplan   scan flops, outline, tiles, memories, taps and pins (2_floorplan.odb)
 #   make top-pdn         power grid up to the M9 bump straps (2_pdn.odb)
-#   make top-gp          global placement, scan chains and the setup checks (3_1_place_gp.odb)
+#   make top-gp          unit fences, global placement, scan chains and the setup checks (3_1_place_gp.odb)
 #   make top-place       port buffers, repair, legal placement and placed timing at SS (3_place.odb)
 #   make top-check       floorplan and scan targets on the placed top
 #   make top-clock       trunk, h-tree, column taps and column trees of core_clk, ring_clk's tree (4_1_cts.odb)
@@ -11,6 +11,7 @@
 #   make top-ir          static drop of the top's grid from the bumps, against the top's share
 #   make top-grt         global route and repair on its parasitics (5_1_grt.odb)
 #   make top-route       filler and detailed route (5_2_route.odb)
+#   make top-eco         slew, setup and hold repair on extracted parasitics, its nets routed again (5_3_eco.odb)
 #   make top-final       final database, DEF, netlist and extracted timing (6_final.odb)
 #   make top-gds         stream with the tile's and the kit's cells (6_final.gds)
 #   make top-views       abstract LEF, Liberty at SS, TT and FF and the functional SDC of the routed top (views/)
@@ -27,6 +28,8 @@ TOP_RTL := rtl/rsse_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard
   $(sort $(wildcard rtl/top/*.sv))
 TOP_ABC_DELAY ?= 1067
 TOP_UTILIZATION ?= 0.52
+# outline frozen with the rtl at commit 1ce4a11 (347.760 x 173.880 um)
+TOP_DIE_WIDTH ?= 347.760
 TOP_PLACE_DENSITY ?= 0.60
 TOP_ROUTING_LAYERS ?= M2-M7
 TOP_CLOCK_LAYERS ?= M4-M7
@@ -34,10 +37,15 @@ TOP_TILE_WIDTH ?= 71.0
 TOP_TILE_HEIGHT ?= 54.0
 TOP_CPUS ?= 4-11
 TOP_THREADS ?= 8
+# the detailed route and its repair take most of the run, so they get twelve cores
+TOP_ROUTE_CPUS ?= 0-11
+TOP_ROUTE_THREADS ?= 12
 TOP_IR_LIMIT_PCT ?= 2.0
 TOP_MEMORY_W ?= 0.007
 TOP_TILE_W ?= 0.019
 TOP_GRT_REPAIR ?= 1
+TOP_SETUP_MARGIN ?= 5
+TOP_HOLD_MARGIN ?= 5
 # the tile's insertion at SS and FF while its views carry none
 TOP_TILE_LATENCY ?=
 TOP_RUN := taskset -c $(TOP_CPUS) $(NICE)
@@ -60,7 +68,7 @@ TOP_ENV := BUILD_DIR=$(TOP) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TH
   GRT_REPAIR=$(TOP_GRT_REPAIR)
 
 .PHONY: top-synth top-floorplan top-pdn top-gp top-place top-check top-picture top-clean ci \
-  top-clock top-cts top-ir top-grt top-route top-final top-gds top-views signoff
+  top-clock top-cts top-ir top-grt top-route top-eco top-final top-gds top-views signoff
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/2_pdn.odb
@@ -70,6 +78,7 @@ top-clock: $(TOP)/4_1_cts.odb
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_2_route.odb
+top-eco: $(TOP)/5_3_eco.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 top-views: $(TOP)/views/rsse_top_ss.lib $(TOP)/views/rsse_top_tt.lib $(TOP)/views/rsse_top_ff.lib
@@ -99,11 +108,11 @@ $(TOP)/1_synth.v: $(TOP)/stamps/synth $(KIT_LIB_DIR)/unpacked
 
 # floorplan
 $(TOP)/stamps/floorplan: $(TOP)/1_synth.v FORCE
-	$(STAMP) $@ "$(TOOLS) $(TOP_UTILIZATION)" $< $(TOP_TILE_LEF) $(OPENROAD_COMMON) flow/common/scan.tcl \
+	$(STAMP) $@ "$(TOOLS) $(TOP_UTILIZATION) $(TOP_DIE_WIDTH)" $< $(TOP_TILE_LEF) $(OPENROAD_COMMON) flow/common/scan.tcl \
 	  flow/top/floorplan.tcl
 
 $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
-	$(TOP_ENV) UTILIZATION=$(TOP_UTILIZATION) \
+	$(TOP_ENV) UTILIZATION=$(TOP_UTILIZATION) DIE_WIDTH=$(TOP_DIE_WIDTH) \
 	  $(TOP_RUN) $(OPENROAD) -no_init -exit flow/top/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log | grep -E '^floorplan|^scan|Error'
 
 # power grid
@@ -115,10 +124,12 @@ $(TOP)/2_pdn.odb: $(TOP)/stamps/pdn
 
 # global placement
 $(TOP)/stamps/gp: $(TOP)/2_pdn.odb FORCE
-	$(STAMP) $@ "$(TOOLS) $(TOP_PLACE_DENSITY) $(TOP_ROUTING_LAYERS)" $< $(OPENROAD_COMMON) flow/common/scan.tcl \
-	  flow/common/checks.tcl flow/top/global_place.tcl constraints/rsse_top.sdc
+	$(STAMP) $@ "$(TOOLS) $(TOP_PLACE_DENSITY) $(TOP_ROUTING_LAYERS)" $< $(OPENROAD_COMMON) \
+	  flow/common/scan.tcl flow/common/checks.tcl flow/top/guides.py flow/top/global_place.tcl constraints/rsse_top.sdc
 
 $(TOP)/3_1_place_gp.odb: $(TOP)/stamps/gp
+	rm -f $(TOP)/2_guides.odb
+	$(TOP_ENV) $(TOP_RUN) $(OPENROAD) -python -no_init -exit flow/top/guides.py 2>&1 | tee $(TOP)/logs/3_0_guides.log | grep -E '^guide|Error'
 	$(TOP_ENV) PLACE_DENSITY=$(TOP_PLACE_DENSITY) ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) \
 	  $(TOP_RUN) $(OPENROAD) -no_init -exit flow/top/global_place.tcl 2>&1 | tee $(TOP)/logs/3_1_place_gp.log | grep -E '^scan|^check|Error'
 
@@ -160,14 +171,26 @@ $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
 	$(TOP_ENV) $(TOP_RUN) $(OPENROAD) -no_init -exit flow/top/global_route.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log | grep -E '^grt|^tns|Error'
 
 $(TOP)/stamps/route: $(TOP)/5_1_grt.odb FORCE
-	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS)" $< $(OPENROAD_COMMON) flow/top/corners.tcl \
-	  flow/top/detail_route.tcl
+	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_THREADS)" $< $(OPENROAD_COMMON) \
+	  flow/top/corners.tcl flow/top/detail_route.tcl
 
 $(TOP)/5_2_route.odb: $(TOP)/stamps/route
-	$(TOP_ENV) $(TOP_RUN) $(OPENROAD) -no_init -exit flow/top/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_2_route.log | grep -E '^route|Error'
+	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) taskset -c $(TOP_ROUTE_CPUS) $(NICE) $(OPENROAD) -no_init -exit flow/top/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_2_route.log | grep -E '^route|Error'
+
+$(TOP)/5_%.spef: $(TOP)/5_%.odb flow/common/extract.tcl
+	$(TOP_ENV) STAGE=5_$* $(TOP_RUN) $(OPENROAD) -no_init -exit flow/common/extract.tcl > $(TOP)/logs/5_$*_extract.log 2>&1
+
+# repair on extracted parasitics
+$(TOP)/stamps/eco: $(TOP)/5_2_route.spef FORCE
+	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_THREADS)" \
+	  $(TOP)/5_2_route.odb $< $(OPENROAD_COMMON) flow/top/corners.tcl flow/top/eco.tcl constraints/rsse_top.sdc
+
+$(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
+	$(TOP_ENV) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) THREADS=$(TOP_ROUTE_THREADS) \
+	  taskset -c $(TOP_ROUTE_CPUS) $(NICE) $(OPENROAD) -no_init -exit flow/top/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log | grep -E '^eco|^tns|Error'
 
 # final database, netlist and stream
-$(TOP)/stamps/final: $(TOP)/5_2_route.odb FORCE
+$(TOP)/stamps/final: $(TOP)/5_3_eco.odb FORCE
 	$(STAMP) $@ "$(TOOLS)" $< $(OPENROAD_COMMON) flow/top/corners.tcl flow/top/finish.tcl constraints/rsse_top.sdc
 
 $(TOP)/6_final.odb: $(TOP)/stamps/final

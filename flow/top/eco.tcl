@@ -1,0 +1,104 @@
+source flow/common/openroad.tcl
+source flow/top/corners.tcl
+set build $::env(BUILD_DIR)
+set reports $build/reports
+
+read_top_corners
+read_db $build/5_2_route.odb
+# The fill comes out first, so that new cells find room. Taken out after the parasitics are estimated, it leaves
+# the estimator's state inconsistent (EST-0104) for every repair. It goes back before the router runs.
+remove_fillers
+set ::clock_tree_built 1
+read_constraints constraints/rsse_top.sdc
+set_propagated_clock [all_clocks]
+set_kit_rc
+set_wire_rc -clock -layer M5
+set_kit_dont_use
+
+# The global route of the routed database is taken up from its stored guides once the repair starts, so that
+# every net that the repair changes is estimated from its route. A fresh global route in the same session
+# overflowed the incremental router's edge counts (GRT-0228). The extracted parasitics stand for every routed net.
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.10
+estimate_parasitics -placement
+foreach corner {SS FF} { read_spef -corner $corner $build/5_2_route.spef }
+puts [format "eco: setup %.1f ps, hold %.1f ps extracted" [worst_slack -max] [worst_slack -min]]
+report_tns
+
+# Nets over the slew or capacitance limit are routed again as well as repaired. Read by wire, most are short nets
+# that the router took round a crowded spot, several times their pins' distance.
+tee -variable text -quiet {report_check_types -max_slew -max_capacitance -violators}
+set block [ord::get_db_block]
+set long_nets {}
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin]} continue
+  set net [get_nets -of_objects [get_pins $pin]]
+  if {$net ne ""} { dict set long_nets [get_full_name $net] 1 }
+}
+set violations [regexp -all {\(VIOLATED\)} $text]
+if {$violations && ![dict size $long_nets]} { error "eco: $violations electrical violations read, no net found" }
+puts "eco: $violations pins over slew or capacitance on [dict size $long_nets] nets"
+
+# cells before the repair
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+
+# Only new and resized cells move, so that the rest of the routing stands.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+fill_rows
+check_placement -verbose
+global_connect
+
+# wires of every net on a new, resized or moved cell are routed again
+set nets {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
+  }
+}
+dict for {name flag} $long_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set nets $name $net }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $nets] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+
+# The router can stop on a pin left without an access point by a neighbour's new wires (DRT-1231), on a net that
+# the repair never touched. That net's wires are taken out too, and the route starts again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -variable route_log {detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 30 -verbose 1}} message]} break
+  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} { error $message }
+  set net [[$block findITerm $pin] getNet]
+  puts "eco: no access point on $pin, net [$net getName] routed again"
+  odb::dbWire_destroy [$net getWire]
+}
+set markers [llength [regexp -all -inline -line {^violation type} [read [open $reports/5_3_eco_drc.rpt]]]]
+puts "eco: $markers markers after detailed route"
+write_db $build/5_3_eco.odb
