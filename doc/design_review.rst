@@ -5,7 +5,11 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and who were given only the
 requirements and the plan. Each finding below was shown with a failing case. A second reading of the plan found four
 further cases (S1 to S4), the project's own testing found P1, and flat timing of the routed levels found P2. The
-table keeps the case, its severity, the fix now in the specification and the test or run that covers it.
+coefficient stages that fix P2 changed the architecture after RTL freeze, so they were read again against the
+specification and the requirements, and the cases B1 to B8 were worked through against the RTL, most of them in
+simulation. Where such a case passes, its severity is none and the fix column gives the reason why no change is
+needed. The table keeps the case, its severity, the fix now in the specification and the test or run that covers
+it.
 Coverage entries name the bench run (``+test=NAME``) or the flow run record in ``runs/``.
 
 Findings
@@ -172,6 +176,86 @@ Findings
        16, 32 and 48, pauses of 1 and 17 cycles in each column's words, bit-exact). Sign-off's lock, design,
        bench, coverage and mutants checks at the top and its lock, design and bench checks at the tile pass on
        the RTL. Routed timing has not been run with the stages.
+   * - B1
+     - The set of boundary ``16c`` is in the shadow set of the tiles of column ``c'`` from the end of advance cycle
+       ``16c + 2 + c' + P``, and the tile loads it at the end of advance cycle ``16c + 15``. At ``TAPS`` = 8 this
+       leaves 4 advance cycles in column 3 and 7 in column 0. Build copies of the RTL with extra stages ahead of
+       one column were run. Column 3 passes ``broadcast``, ``workload`` and ``config`` with 4 extra stages and
+       fails all three with 5, first at beat 48 of the second stream of ``broadcast``. Column 0 passes with 7 and
+       fails with 8.
+     - none
+     - No change. The margins are those of the specification (section Coefficient stages), and the bench sees
+       one cycle beyond them.
+     - ``+test=broadcast`` (sets applied before beat 0 and at boundaries 16, the earliest, 32 and 48, used by
+       columns 0 to 3)
+   * - B2
+     - ``TAPS`` other than 8. In build copies at ``TAPS`` = 9, 12 and 16, with the cases generated again, all 12
+       runs pass. At 16 column 3 writes its last word at the end of advance cycle ``16c + 14``, and one extra
+       stage ahead of it makes ``broadcast``, ``workload``, ``config``, ``adapt``, ``extremes`` and ``pauses``
+       fail.
+     - none
+     - No change. The bound ``(t mod 4) + P <= 12`` holds over the whole range and leaves nothing at 16, so a
+       fifth stage, or one more register on the bus inside the tile, would need ``TAPS`` of 15 or less.
+     - bench runs of the build copies, which are not kept, because the cases are generated for the built ``TAPS``
+   * - B3
+     - A core reset while stages hold words of a set. The reset copies rise at the first edge after
+       ``core_rst_n`` falls, for a pulse of any length, and fall at the 6th edge after the release, while the
+       advance copies stay low. ``valid_q`` is cleared and index and data hold. A word left in a stage is at a
+       tile's pins in advance cycle 3 at the latest and is rewritten by the set of boundary 0 before the first
+       load at the end of advance cycle 15. A probe in a build copy showed all four stages valid at the reset of
+       ``broadcast``, stages 2 and 3 valid at the 400 ns reset of ``resets`` and none at the resets of
+       ``core_reset +seed=1``, and all three runs pass.
+     - none
+     - No change.
+     - ``+test=broadcast`` (minimum length), ``+test=resets`` (400 ns), four-state reset simulation
+   * - B4
+     - Two mutants of ``valid_q``, its reset removed and the stage's valid output tied to 1. Both pass all 12
+       runs, ``broadcast`` in its extended form of B5 included, and the four-state reset simulation in build
+       copies, and no port can show them. ``u_control`` holds the last word of a set after sending it and sends
+       index 0 with zero data in reset. Each column takes the words of every set in index order, and a tile reads
+       its shadow set only at the load, after the last word of its own set and before the first of the next. A
+       word left in a stage by a reset is rewritten as in B3.
+     - none
+     - No change. The bench checks from the ports alone, so both mutants count as equivalent when they are
+       drawn. The reset stays, because for one gate in each stage it keeps every tile's pins to the schedule of
+       the specification (section Internal interfaces) after a reset.
+     - none at the ports
+   * - B5
+     - Pauses of 1 and 17 cycles at every point of a set's way to the tiles, across the window load included.
+       The stages' enables and the tiles' gate enables are copies of one advance loaded at the same edge, so
+       both hold in the same cycles. ``broadcast`` paused at two points for each column. It now goes on with
+       ``STEP`` = 5 and the adaptation released, so that the set changes at all 128 boundaries from 432 to 2464,
+       and pauses once in each of those blocks, at every offset from 0 to 15 for every column. It passes. Build
+       copies in which stage 3 or stage 0 moves in frozen cycles, or only the index and data of stage 2, or only
+       the valid of stage 1, fail it with 16 to 64 wrong output beats before the extension and more than 1,100
+       in it, while ``pauses``, ``workload`` and ``resets`` pass on all four. Such a stage loses a word only where
+       a pause meets one, at 5 of the 16 offsets of a column.
+     - none
+     - No change. The extension is part of ``broadcast``, because sign-off's bench takes at most 12 runs.
+     - ``+test=broadcast``
+   * - B6
+     - The keep attributes of the new copies. The kept-register steps of ``flow/common/synth.tcl``, run in Yosys
+       on ``rsse_advance`` alone, keep all 23 advance and 23 reset copies as separate flops. The top's
+       synthesized netlist of this revision holds ``advance_column_q[0]`` to ``[3]`` and ``reset_column_q[0]`` to
+       ``[3]`` apart, with 25 registers in each stage.
+     - none
+     - No change.
+     - top synthesis
+   * - B7
+     - Scan and test mode. The stage registers are ``core_clk`` flops with an enable and a synchronous clear and
+       no clock gate that would need a test enable. With the 8 copies they add 108 scan flops, about 7 to each
+       of the top's 16 core chains of 317 to 326 flops (top run 03), which stays within 400. In scan mode the
+       reset copies follow ``core_rst_n`` through the synchronizer's bypass, a path that mode ``flow`` already
+       excepts and that ``func`` and ``shift`` do not time.
+     - none
+     - No change.
+     - scan shift simulation of the next placed top, not yet run with the stages
+   * - B8
+     - The verification document listed neither ``+test=broadcast`` nor P2 among its runs, and named only R1 to
+       R17 as findings.
+     - minor
+     - A row for ``broadcast`` added, and the findings column names any row of this table.
+     - verification document, section Runs
 
 Raised and not changed
 ======================

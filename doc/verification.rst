@@ -92,7 +92,7 @@ at which an access is accepted.
 Runs
 ====
 
-The design review's findings are named R1 to R17.
+The last column names the findings of the design review that a run covers.
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +131,13 @@ The design review's findings are named R1 to R17.
        the reliabilities, and a window of tile 3 that reports state 3 while the survivor of state 0 traces other
        symbols.
      - R11
+   * - ``+test=broadcast``
+     - A core reset of minimum length while every coefficient stage holds a word, then sets applied before beat 0
+       and at boundaries 16, 32 and 48, each used by a window of another tile column, with pauses of 1 and 17
+       cycles while that column's tiles take its words. Then a set that changes at every boundary for 128
+       boundaries, with one pause in each 16-beat block at every offset from 0 to 15 for every tile column, 64
+       pauses of 1 cycle and 64 of 17. Both parts are bit-exact against the model.
+     - P2, B1, B3, B5
    * - ``+test=registers``
      - Reset value of every register, status 3 for unused addresses and for writes to read-only registers,
        forwarding of requests with ``HOP`` not zero and of replies, shadows applied at once before beat 0, every

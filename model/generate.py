@@ -374,6 +374,20 @@ def broadcast():
         while case.detector.beats < end:
             case.pause(pauses.get(case.detector.beats, 0))
             case.beat(channel.next_beat())
+
+    # with a step size of 5 the adaptation changes the set at nearly every boundary from 432 on, and the input
+    # pauses once in each of the next 128 blocks of 16 beats, before beat 16c + offset, so that every offset meets
+    # every tile column, first for 1 cycle and then for 17
+    case.frames([write_request(config.STEP, 5), write_request(config.COMMAND, 1), write_request(config.CTRL, 0x0001)])
+    case.stream(channel, 432 - case.detector.beats)
+    for index in range(128):
+        offset = (index // 4) % 16
+        length = 1 if index < 64 else 17
+        for beat in range(16):
+            if beat == offset:
+                case.pause(length)
+            case.beat(channel.next_beat())
+    case.stream(channel, 320)
     return case
 
 
