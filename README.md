@@ -92,11 +92,14 @@ their use.
 ## Status
 
 Closed: specification and interface, reference model and vectors, full RTL at full size, the self-checking bench
-with eleven runs that pass on the RTL (mutants 26 of 30 and 18 of 20, coverage 99.7% of lines and 99.1% of
-branches), constraints by mode, the flow at both levels to GDS with hand-off views, and the tile's sign-off (SIGNOFF PASS).
+with twelve runs that pass on the RTL (mutants 26 of 30 and 18 of 20, coverage 99.7% of lines and 99.15% of
+branches, from the sign-off run on commit 4b3b9bf), constraints by mode, the flow at both levels to GDS with
+hand-off views, and the tile's sign-off (SIGNOFF PASS, repeated on commit 0f60378 with the twelve-run bench).
 
-RTL freeze: the RTL is frozen at commit 1ce4a11, the last RTL change. Every later RTL change needs a reason from
-a report, a review or a failing test.
+RTL freeze: the RTL was frozen at commit 1ce4a11, and the outline with it. One change followed, for a reason from
+the sign-off reports: commit 4b3b9bf pipelines the coefficient bus through a register stage in each tile column,
+after flat timing missed the tile's input budget by 309.6 ps at `u_tile7/coef_data_q[6]`. Its review is in the
+design review's table (P2 and B1 to B8). Every later RTL change needs such a reason.
 
 Open, each with its figure in `signoff/pending`: the top's routed timing (-292.0 ps at SS on long nets of the
 traceback and adaptation units) and slew, the router and DRC markers on its clock trunk nets (the flow's rule for
