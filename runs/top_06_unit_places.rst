@@ -120,8 +120,9 @@ dealer gate copies were late with no step to take out. With all four, on the sam
 Constraints
 ===========
 
-With the units placed apart, the tree stage read -229.4 ps on the raw ``core_rst_n`` into the advance copies, a
-path through the core reset synchronizer's bypass that exists only when ``scan_mode`` is high. Mode ``flow`` now
+After the tree stage's repair, the first fence study still read -95.3 ps on the raw ``core_rst_n`` into the advance
+copies (``u_advance.advance_band_q[1]`` and 17 more), a path through the core reset synchronizer's bypass that
+exists only when ``scan_mode`` is high. Mode ``flow`` now
 excepts it, from ``core_rst_n`` to every register's data pin outside the reset synchronizers. Mode ``func`` holds
 the bypass off and mode ``shift`` holds the reset released, so sign-off times no such path.
 
