@@ -1097,12 +1097,14 @@ has one in the ring domain. In scan mode each synchronizer passes its reset pin 
 State of the clock trees
 ------------------------
 
-Both levels have their trees and are routed. The tile's registers arrive at 175.8 to 213.5 ps from its clock pin
-at SS, without derates, where one loop register carries a delay buffer for useful skew (tile run 09). On both
-routed levels with sign-off's parasitics and the derates, the clock report (run record Own checks) gives 486.0 to
-574.9 ps of insertion and 128.2 ps of skew at SS, and 314.8 to 382.2 ps and 90.3 ps at FF. The skew at SS misses
-its limit, mostly through the spread of the top's own registers. The memories' clock pins lead the registers by
-about 50 ps at the tree stage (top run 05).
+Both levels have their trees. The tile's registers arrive at 175.8 to 213.5 ps from its clock pin at SS, without
+derates, where one loop register carries a delay buffer for useful skew (tile run 09). On both routed levels of
+top run 05, with sign-off's parasitics and the derates, the clock report (run record Own checks) gives 486.0 to
+574.9 ps of insertion and 128.2 ps of skew at SS, and 314.8 to 382.2 ps and 90.3 ps at FF. The skew at SS missed
+its limit, mostly through the spread of the top's own registers. With the balance described above, the tree stage
+of top run 07 (placement parasitics, SS, no derates) puts the top's registers at 505.5 to 543.8 ps, the tiles'
+clock pins plus the view's longest path at 539.9 to 549.4 ps, and the memories at 462.6 to 482.1 ps. No routed run
+has used the new balance yet.
 
 Power
 =====
