@@ -114,3 +114,11 @@ reaches routing. Area is the standard-cell area without taps.
      - 387 to 40,052 by study
      -
      - see record
+   * - top_07_global_route
+     - top, global route (stopped before its repair)
+     - -1,002.6 (global-route parasitics, before repair)
+     -
+     - -56.9
+     - 0
+     -
+     - see record

@@ -14,9 +14,11 @@ set_propagated_clock [all_clocks]
 # layers
 # Signals and clocks use M2 to M7. M1 carries the rails and the cells' own pins. At the platform's adjustment
 # of 0.25 the router overflowed 7,500 gcell edges, half of them east-west over the memory row in the east
-# columns, where only M6 crosses a memory and the adaptation unit's buses pass, so the adjustment is 0.10.
+# columns, where only M6 crosses a memory and the adaptation unit's buses pass. At 0.10 the design with the
+# coefficient stages still overflowed after 80 rounds, and without an adjustment it cleared, but the signal nets
+# then took M6 over the memory row and the h-tree's centre net went round through the strips.
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.10
+set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(LAYER_ADJUSTMENT)
 
 # clock nets
 # Clock nets stay on M4 to M7. On the lower layers, crowded over the band, their detours put up to 360 ps of wire

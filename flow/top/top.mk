@@ -33,6 +33,7 @@ TOP_DIE_WIDTH ?= 347.760
 TOP_PLACE_DENSITY ?= 0.60
 TOP_ROUTING_LAYERS ?= M2-M7
 TOP_CLOCK_LAYERS ?= M4-M7
+TOP_LAYER_ADJUSTMENT ?= 0.0
 TOP_TILE_WIDTH ?= 71.0
 TOP_TILE_HEIGHT ?= 54.0
 TOP_CPUS ?= 4-11
@@ -65,7 +66,7 @@ TOP_TILE_ABSTRACT := $(TOP_TILE_LIB)
 endif
 TOP_ENV := BUILD_DIR=$(TOP) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) THREADS=$(TOP_THREADS) \
   TILE_LATENCY="$(TOP_TILE_LATENCY)" ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
-  GRT_REPAIR=$(TOP_GRT_REPAIR)
+  GRT_REPAIR=$(TOP_GRT_REPAIR) LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT)
 
 .PHONY: top-synth top-floorplan top-pdn top-gp top-place top-check top-picture top-clean ci \
   top-clock top-cts top-ir top-grt top-route top-eco top-final top-gds top-views signoff
@@ -164,7 +165,8 @@ top-ir: $(TOP)/4_cts.odb
 
 # routing
 $(TOP)/stamps/grt: $(TOP)/4_cts.odb FORCE
-	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_GRT_REPAIR)" $< $(OPENROAD_COMMON) flow/top/corners.tcl \
+	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_GRT_REPAIR) $(TOP_LAYER_ADJUSTMENT)" $< \
+	  $(OPENROAD_COMMON) flow/top/corners.tcl \
 	  flow/top/global_route.tcl constraints/rsse_top.sdc
 
 $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
@@ -182,7 +184,8 @@ $(TOP)/5_%.spef: $(TOP)/5_%.odb flow/common/extract.tcl
 
 # repair on extracted parasitics
 $(TOP)/stamps/eco: $(TOP)/5_2_route.spef FORCE
-	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_THREADS)" \
+	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_THREADS) \
+	  $(TOP_LAYER_ADJUSTMENT)" \
 	  $(TOP)/5_2_route.odb $< $(OPENROAD_COMMON) flow/top/corners.tcl flow/top/eco.tcl constraints/rsse_top.sdc
 
 $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
