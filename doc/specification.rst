@@ -1144,7 +1144,7 @@ M8 east to west. A pitch in the table is that of each supply net's straps.
    * - top, band and channels
      - M5
      - 0.120 um
-     - 5.400 um
+     - 1.728 um
      - straps over the SRAMs and cells, joined to the SRAMs' M4 supply pins
    * - top, band and channels
      - M6
