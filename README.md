@@ -105,4 +105,13 @@ Open, each with its figure in `signoff/pending`: the top's routed timing (-292.0
 traceback and adaptation units) and slew, the router and DRC markers on its clock trunk nets (the flow's rule for
 them is changed, and no run has used it yet),
 the clock skew across the nine instances (128.2 ps at SS), and the top's flat setup and hold. The loop's slack,
-timed flat in place, is +3.5 ps in every tile. The own checks are recorded in `runs/own_checks.rst`.
+timed flat in place, is +3.5 ps in every tile. The own checks are recorded in `runs/own_checks.rst`. These figures
+are those of top run 05, the last routed top. The design is not signed off.
+
+Since run 05 the top's flow holds the echo-error registers beside their pins, balances the clock to one target
+with fixed tree buffers (registers 505.5 to 543.8 ps at the tree stage), excepts the reset bypass in its own mode,
+and has a repair stage on extracted parasitics. Fences and held places for the other units were tried and dropped,
+because each raised the global route's wire by half or more (`runs/top_06_unit_places.rst`). Run 07 reached global
+route only: without a layer adjustment the router clears its overflow, but takes the h-tree's centre net round the
+memory row and raises the clock insertion to 757.1 ps at SS (`runs/top_07_global_route.rst`). The h-tree's
+east-west nets need a layer of their own over the memory row before the top is routed again.
