@@ -991,7 +991,8 @@ Core clock tree
 
 ``core_clk`` enters at the southwest corner. The top's tree begins with a trunk that runs from the pin north into
 the band and east along its south strip to the band's centre. From the centre a balanced H-tree drives a west and
-an east branch, and each branch drives two column taps at equal distance. Each column tap stands in the gap
+an east branch, and each branch drives two column taps at equal distance. The centre and branch buffers stand in
+the south strip, where M4 and M6 both run east to west, because over a memory only M6 does. Each column tap stands in the gap
 between SRAM pairs that lies nearest the clock pins of its column's tiles. It drives the clock pins of its two
 tiles and, through a band buffer, the band logic of its column. A clock gate whose registers lie in several
 columns is copied into each of them, so that every band register hangs below its column's tap. A column's share

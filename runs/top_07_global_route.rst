@@ -42,10 +42,43 @@ the memory row, was given 186 um of M4 and 194 um of M5. Over a memory only M6 r
 adjustment the signal nets took it, so the net dropped into the cell strips on M4 and came back on M5. The run was
 stopped during the repair that followed, which the late clock made slow and pointless.
 
+The h-tree in the south strip
+============================
+
+The trunk's centre buffer and the two branch buffers were then moved into the south cell strip (y = 66 um), where
+M4 and M6 both run east to west, with the taps left in the gaps between the memory pairs. On the same placement,
+with the tree stage and its repair run again and the global route without its repair, in a session of its own on
+three threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, SS, global-route parasitics
+     - h-tree over the memory row
+     - h-tree in the south strip
+   * - top registers
+     - 624.5 to 757.1 ps, mean 685.8
+     - 492.4 to 631.4 ps, mean 551.4
+   * - tile clock pins plus the view's longest path
+     - 658.4 to 749.5 ps
+     - 525.8 to 611.5 ps
+   * - memories
+     - 580.1 to 686.1 ps
+     - 446.9 to 548.6 ps
+   * - setup before repair
+     - -1,002.6 ps
+     - -999.3 ps
+   * - wire
+     - 672,466 um
+     - 666,438 um
+
+The insertion fell by up to 126 ps, but the spread did not. Read by guide, the centre net still took 184 um of M4
+and 136 um of M5 for its 172 um in the strip, and the tap nets, which the flow confines to M4 to M7, were given up
+to 112 um of M2 and M3 each. The flow keeps the h-tree in the strip.
+
 Next
 ====
 
-The h-tree's east-west nets need an east-west layer of their own over the memory row: either the trunk, centre
-and branch buffers move into a cell strip, where M4 and M6 both run east to west, or M6 is held back for them
-along the row before the signal nets are routed. The layer adjustment stays a setting of the flow
-(``TOP_LAYER_ADJUSTMENT``, 0.0), since at 0.10 the stage does not end.
+The tree's upper nets need routes of their own before the signal nets take the tracks: routed first, or given
+their layers by the flow. The layer adjustment stays a setting of the flow (``TOP_LAYER_ADJUSTMENT``, 0.0), since
+at 0.10 the stage does not end.

@@ -113,6 +113,9 @@ for {set column 0} {$column < 4} {incr column} {
   lappend pin_x [expr {double([[[dict get $tiles $column] getBBox] xMin]) / $dbu}]
 }
 set band_y 87.0
+# Over a memory only M6 runs east to west, and the signal nets take it, so the trunk's centre and the h-tree's
+# branches stand in the south cell strip, where M4 and M6 both do. The taps stay in the gaps between the rows.
+set strip_y 66.0
 set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
 set pair_pitch [expr {($die_width - 4.0) / 10.0}]
 set tap_x {}
@@ -216,15 +219,15 @@ set trunk_cell BUFx24_ASAP7_75t_L
 set trunk_root [new_net clock_trunk_root]
 clock_buffer clock_trunk_0 $trunk_cell 1.0 65.0 $core_net $trunk_root
 set centre [new_net clock_centre]
-settle [clock_buffer clock_trunk_1 $trunk_cell $centre_x $band_y $trunk_root $centre]
+settle [clock_buffer clock_trunk_1 $trunk_cell $centre_x $strip_y $trunk_root $centre]
 
 # h-tree
 # The centre drives a west and an east branch, each of which drives two column taps at equal distance.
 set west [new_net clock_branch_west]
 set east [new_net clock_branch_east]
 set branch_cell BUFx16f_ASAP7_75t_L
-settle [clock_buffer clock_branch_west $branch_cell $west_x $band_y $centre $west]
-settle [clock_buffer clock_branch_east $branch_cell $east_x $band_y $centre $east]
+settle [clock_buffer clock_branch_west $branch_cell $west_x $strip_y $centre $west]
+settle [clock_buffer clock_branch_east $branch_cell $east_x $strip_y $centre $east]
 set tap_nets {}
 set band_nets {}
 for {set column 0} {$column < 4} {incr column} {
