@@ -10,6 +10,11 @@ the memory row.
 Placement and clock tree
 ========================
 
+.. image:: ../doc/images/rsse_top_run07_tree.png
+
+The picture (``doc/images/rsse_top_run07_tree.png``, made by ``scripts/layout_picture.py`` from the tree stage's
+database of this run) shows the band after the clock tree, with the h-tree in the south strip.
+
 .. list-table::
    :header-rows: 1
 

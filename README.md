@@ -28,8 +28,8 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 | hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top routed -19.1 ps (sign-off, 60 endpoints) | tile_09_useful_skew (eee35e8), top_05_routed (aa2ad50) |
 | throughput | at least 6.0 symbols per cycle | 6.0 (`FIGURE symbols_per_cycle`, bench `+test=workload`) | sign-off bench check in `make ci` (bfb102c) |
 | clock insertion | at most 595 ps at every flop of all nine instances | 574.9 ps at SS, 382.2 ps at FF, with derates, on both routed levels (`make check-clocks`) | own_checks (ae6e5f9) |
-| clock skew | at most 100 ps at every flop of all nine instances | 128.2 ps at SS (a miss), 90.3 ps at FF, on both routed levels; the tile alone 62.2 ps with derates | own_checks (ae6e5f9) |
-| outline | twice as wide as tall | 347.76 x 173.88 um | top_03_placement_timing (7a79830) |
+| clock skew | at most 100 ps at every flop of all nine instances | 128.2 ps at SS (a miss), 90.3 ps at FF, on both routed levels; the tile alone 62.2 ps with derates. With the new balance, top run 07's tree stage puts the top's registers at 505.5 to 543.8 ps and the tiles' clock pins plus the view's longest path at 539.9 to 549.4 ps at SS (placement parasitics, no derates); its global route spread them to 492.4 to 631.4 ps, so no routed figure exists yet | own_checks (ae6e5f9), top_07_global_route (ebcff67, 427d146) |
+| outline | twice as wide as tall, at most 60,469 um2 (top) and 4,844 um2 (tile) since RTL freeze | 347.76 x 173.88 um (60,468.5 um2), kept by the floorplan since the coefficient stages would derive 348.192 x 174.150 um; tile 79.38 x 61.02 um (4,843.8 um2, sign-off goal passed) | top_03_placement_timing (7a79830), top_06_unit_places (92b128d) |
 | tile utilization | starts at 58% | 58% at the floorplan, 64.6% routed | tile_08_routed (661bbd1) |
 | top utilization | starts at 52% | 52.0% at the floorplan, 55.4% routed (`make check-utilization`) | top_05_routed (aa2ad50) |
 | channels between tiles | at most 12 um | 8.08 um, 10 um in the middle of the south row | top_03_placement_timing (7a79830) |
