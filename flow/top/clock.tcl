@@ -83,9 +83,13 @@ proc settle {inst} {
 }
 
 # a net named like its driving buffer reads in SPEF as a pin of that buffer, and OpenSTA then drops its parasitics
+# A net made here is a clock net by type, as the tree builder's are: the global router gives only such nets the
+# clock layers, and took the h-tree's nets down to M2 and M3 while they were signals.
 proc new_net {name} {
   global block
-  return [odb::dbNet_create $block ${name}_net]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  return $net
 }
 
 # rising clock arrival at a pin at the slow corner, in ps
@@ -434,4 +438,27 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_top_clock clock
+
+# clock nets by type
+# Every net from the clock ports through buffers and gates to the clock pins is typed a clock net, so that the
+# global router keeps it on the clock layers.
+set front [list $core_net $ring_net]
+set typed 0
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    if {[$net getSigType] ne "CLOCK"} { $net setSigType CLOCK; incr typed }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set cell [[[$iterm getInst] getMaster] getName]
+      if {![string match BUF* $cell] && ![string match ICG* $cell] && ![string match INV* $cell]} continue
+      if {[string match ICG* $cell] && [[$iterm getMTerm] getName] ne "CLK"} continue
+      foreach out [[$iterm getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+      }
+    }
+  }
+  set front $next
+}
+puts "clock: $typed nets of the clock network typed as clock nets"
 write_db $build/4_1_cts.odb

@@ -35,9 +35,65 @@ foreach net [$block getNets] {
 }
 puts "grt: $trunk_nets trunk nets at double spacing"
 
-# global route
+# clock nets first
+# The router takes nets in an order of its own, and on the crowded band the signal nets took the tracks along the
+# h-tree's path, so that its centre net went round the memory row (run 07). The clock nets are routed alone
+# first, on the empty grid, with every signal net held out as special, and their routes then replace the ones
+# that the full route gives them. Where a clock route crosses a full edge, the detailed router moves the
+# signal wires aside.
 pin_access
+set signal_nets {}
+set clock_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[$net getSigType] eq "CLOCK"} { incr clock_nets; continue }
+  lappend signal_nets $net
+}
+if {$clock_nets < 100} { error "grt: only $clock_nets nets are typed as clock nets" }
+foreach net $signal_nets { $net setSpecial }
+global_route -verbose
+write_global_route_segments $build/5_1_clock.segs
+foreach net $signal_nets { $net clearSpecial }
+puts "grt: $clock_nets clock nets routed alone"
+
+# global route
 global_route -congestion_report_file $reports/5_1_congestion.rpt -congestion_iterations 50 -allow_congestion -verbose
+write_global_route_segments $build/5_1_all.segs
+
+# A segment file holds one block a net: its name, then '(', a line per segment, and ')'.
+proc read_segments {file} {
+  set routes [dict create]
+  set name ""
+  set f [open $file]
+  while {[gets $f line] >= 0} {
+    if {$line eq "("} continue
+    if {$line eq ")"} { set name ""; continue }
+    if {$name eq ""} { set name $line; dict set routes $name {}; continue }
+    dict lappend routes $name $line
+  }
+  close $f
+  return $routes
+}
+set all_routes [read_segments $build/5_1_all.segs]
+set clock_routes [read_segments $build/5_1_clock.segs]
+set merged [open $build/5_1_merged.segs w]
+set replaced 0
+dict for {name segments} $all_routes {
+  if {[dict exists $clock_routes $name]} {
+    set segments [dict get $clock_routes $name]
+    incr replaced
+  }
+  puts $merged $name
+  puts $merged "("
+  foreach segment $segments { puts $merged $segment }
+  puts $merged ")"
+}
+close $merged
+if {$replaced != [dict size $clock_routes]} {
+  error "grt: $replaced of [dict size $clock_routes] clock routes found in the full route"
+}
+read_global_route_segments $build/5_1_merged.segs
+puts "grt: $replaced clock nets take their own routes"
 estimate_parasitics -global_routing
 puts [format "grt: setup %.1f ps, hold %.1f ps before repair" [worst_slack -max] [worst_slack -min]]
 report_top_clock grt
@@ -62,4 +118,6 @@ estimate_parasitics -global_routing
 puts [format "grt: setup %.1f ps, hold %.1f ps after repair" [worst_slack -max] [worst_slack -min]]
 report_tns
 report_top_clock grt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $reports/5_1_grt_setup_ends.rpt
+report_checks -path_delay max -fields {cap slew fanout} -digits 1 > $reports/5_1_grt_setup_path.rpt
 write_db $build/5_1_grt.odb
