@@ -1002,7 +1002,11 @@ pin edge.
 
 Trunk, H-tree, taps and band buffers are routed at twice the spacing, and every clock net of the top is
 routed on M4 to M7. On the lower layers, which the band's logic crowds, the global router's detours put up to
-360 ps of wire delay behind a single leaf buffer.
+360 ps of wire delay behind a single leaf buffer. Every net of the clock network, from the clock ports through
+buffers and gates to the clock pins, is typed as a clock net, and the global router routes these nets alone
+first, on the empty grid. Their routes then stand in place of the ones that the full route gives them, because in
+the full route the signal nets took the tracks along the H-tree's path and its centre net went round the memory
+row. Where a clock route then crosses a full edge, the detailed router moves the signal wires aside.
 
 The band's leaves are balanced to the middle of the tiles' own register window, which is the mean arrival at the
 tiles' clock pins plus the mean of the shortest and longest clock paths inside a tile. The tile's timing views

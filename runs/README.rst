@@ -122,3 +122,11 @@ reaches routing. Area is the standard-cell area without taps.
      - 0
      -
      - see record
+   * - top_08_clock_first
+     - top, scratch build against the tile's placement views, global route and its repair
+     - +5.3 (global-route parasitics, after repair)
+     - 0.0
+     - +2.2
+     - 0
+     -
+     - see record
