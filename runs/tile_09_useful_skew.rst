@@ -95,3 +95,20 @@ The repeated run, on four cores, printed (its last check ended at 696 s)::
 Its figures are in ``runs/signoff.csv``. The tile is signed off on its own. Its loop slack timed flat inside
 the top is a separate figure (own checks), since flat timing reads hold inside a tile a few ps worse than the
 tile alone, and the FF hold margin is now 7.6 ps.
+
+Rebuilt on a new machine
+========================
+
+On a machine whose build folder started empty, ``make tile-final tile-views`` (four threads) rebuilt the tile from
+the committed files of commit 7909ea5, whose tile files are those of commit 0f60378. Every stage gave the figures
+of the earlier build (tree stage setup +2.3 ps and hold +9.5 ps after repair, global route -15.6 ps, 481 nets
+routed again by the repair on extracted parasitics, one delay buffer at ``g_acs[4].u_acs.residual[15]``, 24,177
+cells and 20.9% SLVT). The stages took about 3 hours 40 minutes, with a scratch top running beside them; the tree stage to the
+views alone took about 3 hours, where the stage times of tile runs 08 and 09 add up to about 1 hour 35 minutes. ``signoff run signoff/rsse_tile.toml -j 4 --out build/signoff/tile_s4`` on the
+rebuilt tile, at commit f6596fe, took 25 minutes 55 seconds and printed::
+
+   PASS  gatesim      24 of 24 items passed, 1398 s
+   PASS  drc          3 of 3 items passed, 1511 s
+   PASS  mutants      2 of 2 items passed, 1548 s
+   figures: ... setup_slack_ns=0.003494 hold_slack_ns=0.007585 timed_endpoints=5030 exceptions=4 excepted_endpoints=0
+   SIGNOFF PASS rsse_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
