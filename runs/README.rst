@@ -130,3 +130,11 @@ reaches routing. Area is the standard-cell area without taps.
      - 0
      -
      - see record
+   * - top_09_global_route
+     - top, global route and its repair on the routed tile's views
+     - +12.1 (global-route parasitics, after repair)
+     - 0.0
+     - +0.5
+     - 0
+     -
+     - see record

@@ -28,7 +28,7 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 | hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top routed -19.1 ps (sign-off, 60 endpoints) | tile_09_useful_skew (eee35e8), top_05_routed (aa2ad50) |
 | throughput | at least 6.0 symbols per cycle | 6.0 (`FIGURE symbols_per_cycle`, bench `+test=workload`) | sign-off bench check in `make ci` (bfb102c) |
 | clock insertion | at most 595 ps at every flop of all nine instances | 574.9 ps at SS, 382.2 ps at FF, with derates, on both routed levels (`make check-clocks`) | own_checks (ae6e5f9) |
-| clock skew | at most 100 ps at every flop of all nine instances | 128.2 ps at SS (a miss), 90.3 ps at FF, on both routed levels; the tile alone 62.2 ps with derates. With the new balance, top run 07's tree stage puts the top's registers at 505.5 to 543.8 ps and the tiles' clock pins plus the view's longest path at 539.9 to 549.4 ps at SS (placement parasitics, no derates); its global route spread them to 492.4 to 631.4 ps, so no routed figure exists yet | own_checks (ae6e5f9), top_07_global_route (ebcff67, 427d146) |
+| clock skew | at most 100 ps at every flop of all nine instances | 128.2 ps at SS (a miss), 90.3 ps at FF, on both routed levels; the tile alone 62.2 ps with derates. With the clock nets routed alone first, top run 09's global route puts all flops of the nine instances at 459.1 to 524.3 ps at SS (65.2 ps, global-route parasitics, no derates); no routed figure of this flow exists yet | own_checks (ae6e5f9), top_09_global_route (f6596fe) |
 | outline | twice as wide as tall, at most 60,469 um2 (top) and 4,844 um2 (tile) since RTL freeze | 347.76 x 173.88 um (60,468.5 um2), kept by the floorplan since the coefficient stages would derive 348.192 x 174.150 um; tile 79.38 x 61.02 um (4,843.8 um2, sign-off goal passed) | top_03_placement_timing (7a79830), top_06_unit_places (92b128d) |
 | tile utilization | starts at 58% | 58% at the floorplan, 64.6% routed | tile_08_routed (661bbd1) |
 | top utilization | starts at 52% | 52.0% at the floorplan, 55.4% routed (`make check-utilization`) | top_05_routed (aa2ad50) |
@@ -96,7 +96,8 @@ their use.
 Closed: specification and interface, reference model and vectors, full RTL at full size, the self-checking bench
 with twelve runs that pass on the RTL (mutants 26 of 30 and 18 of 20, coverage 99.7% of lines and 99.15% of
 branches, from the sign-off run on commit 4b3b9bf), constraints by mode, the flow at both levels to GDS with
-hand-off views, and the tile's sign-off (SIGNOFF PASS, repeated on commit 0f60378 with the twelve-run bench).
+hand-off views, and the tile's sign-off (SIGNOFF PASS, repeated on commit 0f60378 with the twelve-run bench, and
+on commit f6596fe after the tile was rebuilt from committed files on a new machine).
 
 RTL freeze: the RTL was frozen at commit 1ce4a11, and the outline with it. One change followed, for a reason from
 the sign-off reports: commit 4b3b9bf pipelines the coefficient bus through a register stage in each tile column,
@@ -111,9 +112,12 @@ timed flat in place, is +3.5 ps in every tile. The own checks are recorded in `r
 are those of top run 05, the last routed top. The design is not signed off.
 
 Since run 05 the top's flow holds the echo-error registers beside their pins, balances the clock to one target
-with fixed tree buffers (registers 505.5 to 543.8 ps at the tree stage), excepts the reset bypass in its own mode,
-and has a repair stage on extracted parasitics. Fences and held places for the other units were tried and dropped,
-because each raised the global route's wire by half or more (`runs/top_06_unit_places.rst`). Run 07 reached global
-route only: without a layer adjustment the router clears its overflow, but takes the h-tree's centre net round the
-memory row and raises the clock insertion to 757.1 ps at SS (`runs/top_07_global_route.rst`). The h-tree's
-east-west nets need a layer of their own over the memory row before the top is routed again.
+with fixed tree buffers, excepts the reset bypass in its own mode, types every net of the clock network as a clock
+net and routes those nets alone before the signal nets, and has a repair stage on extracted parasitics. Fences and
+held places for the other units were tried and dropped, because each raised the global route's wire by half or
+more (`runs/top_06_unit_places.rst`). Run 07 showed the h-tree's centre net taken round the memory row at global
+route (`runs/top_07_global_route.rst`); with the clock nets routed first, run 09 reaches global route with setup
++12.1 ps and hold +0.5 ps after repair and all flops at 459.1 to 524.3 ps at SS (`runs/top_09_global_route.rst`).
+It is not routed in detail: on the scratch top of run 08, the detailed router left 124,281 markers after its first
+round and 96,525 at 90% of its second, against 39,514 and 1,217 after the fifth in run 05, so the band's routing
+capacity at the global route's layer adjustment of 0.0 is the next item.
