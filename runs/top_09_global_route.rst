@@ -76,5 +76,28 @@ this run. The first round left 124,281 markers in 48 minutes; the second was sti
 39,514 after its first round and 1,217 after its fifth. The likely cause, read from the figures and not yet
 measured on the congestion map, is that the global route at an adjustment of 0.0 fills the band's edges to a
 capacity that the detailed router cannot realize; at 0.10 the global router did not clear its overflow (run 07).
-Two first rounds of this run's database, with and without the clock nets' own routes, were started to tell
-whether the clock routes add to the markers; their results are not in this record.
+
+Studies on this run's database
+==============================
+
+Two studies ran on copies of this run's databases, each on seven threads, with the flow's scripts changed only as
+stated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - study
+     - result
+   * - the global route of this flow without its clock-first step (the clock nets still typed as clock nets),
+       from this run's tree-stage database
+     - 664,828 um, no overflow, 29 min 7 s; setup -931.1 ps and hold -55.3 ps before repair; top registers
+       492.5 to 625.7 ps at SS (spread 133.3), memories 447.1 to 547.7 ps, tile pins plus 180.0 ps 526.1 to
+       619.2 ps. With the clock-first step the same database gave 477.9 to 521.2 ps (spread 43.3) before repair.
+   * - the detailed router's first round on this run's ``5_1_grt.odb`` (filler, then ``detailed_route
+       -droute_end_iter 1``)
+     - 108,844 markers after the first round, in about an hour
+
+So typing the nets alone does not keep the h-tree's routes; the clock-first step does. The detailed router's first
+round on the design leaves about as many markers as on the scratch top. A first round of the detailed router on
+the global route without the clock-first step was started to tell whether the clock routes add to them; its
+result is not in this record.

@@ -119,5 +119,6 @@ more (`runs/top_06_unit_places.rst`). Run 07 showed the h-tree's centre net take
 route (`runs/top_07_global_route.rst`); with the clock nets routed first, run 09 reaches global route with setup
 +12.1 ps and hold +0.5 ps after repair and all flops at 459.1 to 524.3 ps at SS (`runs/top_09_global_route.rst`).
 It is not routed in detail: on the scratch top of run 08, the detailed router left 124,281 markers after its first
-round and 96,525 at 90% of its second, against 39,514 and 1,217 after the fifth in run 05, so the band's routing
+round and 96,525 at 90% of its second, and 108,844 after the first round on run 09's database, against 39,514
+and 1,217 after the fifth in run 05, so the band's routing
 capacity at the global route's layer adjustment of 0.0 is the next item.
