@@ -92,12 +92,13 @@ stated:
        from this run's tree-stage database
      - 664,828 um, no overflow, 29 min 7 s; setup -931.1 ps and hold -55.3 ps before repair; top registers
        492.5 to 625.7 ps at SS (spread 133.3), memories 447.1 to 547.7 ps, tile pins plus 180.0 ps 526.1 to
-       619.2 ps. With the clock-first step the same database gave 477.9 to 521.2 ps (spread 43.3) before repair.
+       619.2 ps; after the flow's repair, setup -619.5 ps, hold -23.0 ps, TNS -19,941.5 ps. With the clock-first step
+       the same database gave 477.9 to 521.2 ps (spread 43.3) before repair and +12.1 ps, TNS 0 after it.
    * - the detailed router's first round on this run's ``5_1_grt.odb`` (filler, then ``detailed_route
        -droute_end_iter 1``)
      - 108,844 markers after the first round, in about an hour
 
 So typing the nets alone does not keep the h-tree's routes; the clock-first step does. The detailed router's first
 round on the design leaves about as many markers as on the scratch top. A first round of the detailed router on
-the global route without the clock-first step was started to tell whether the clock routes add to them; its
-result is not in this record.
+the global route without the clock-first step, to tell whether the clock routes add to them, was stopped
+before it ended, for lack of time.
