@@ -96,7 +96,8 @@ stated:
        the same database gave 477.9 to 521.2 ps (spread 43.3) before repair and +12.1 ps, TNS 0 after it.
    * - the detailed router's first round on this run's ``5_1_grt.odb`` (filler, then ``detailed_route
        -droute_end_iter 1``)
-     - 108,844 markers after the first round, in about an hour
+     - 108,844 markers after the first round, in about an hour; the second round was at 83,611 markers at 90%
+       after about 75 minutes when the session's time ran out, so no marker report by layer was written
 
 So typing the nets alone does not keep the h-tree's routes; the clock-first step does. The detailed router's first
 round on the design leaves about as many markers as on the scratch top. A first round of the detailed router on
