@@ -1,5 +1,6 @@
 source flow/common/openroad.tcl
 source flow/top/corners.tcl
+source flow/top/layers.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
 
@@ -19,7 +20,7 @@ set_kit_dont_use
 # every net that the repair changes is estimated from its route. A fresh global route in the same session
 # overflowed the incremental router's edge counts (GRT-0228). The extracted parasitics stand for every routed net.
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(LAYER_ADJUSTMENT)
+set_layer_adjustments $::env(LAYER_ADJUSTMENT)
 estimate_parasitics -placement
 foreach corner {SS FF} { read_spef -corner $corner $build/5_2_route.spef }
 puts [format "eco: setup %.1f ps, hold %.1f ps extracted" [worst_slack -max] [worst_slack -min]]

@@ -1,5 +1,6 @@
 source flow/common/openroad.tcl
 source flow/top/corners.tcl
+source flow/top/layers.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
 
@@ -14,11 +15,14 @@ set_propagated_clock [all_clocks]
 # layers
 # Signals and clocks use M2 to M7. M1 carries the rails and the cells' own pins. At the platform's adjustment
 # of 0.25 the router overflowed 7,500 gcell edges, half of them east-west over the memory row in the east
-# columns, where only M6 crosses a memory and the adaptation unit's buses pass. At 0.10 the design with the
-# coefficient stages still overflowed after 80 rounds, and without an adjustment it cleared, but the signal nets
-# then took M6 over the memory row and the h-tree's centre net went round through the strips.
+# columns, where only M6 crosses a memory and the adaptation unit's buses pass. At 0.10 on every layer the
+# design with the coefficient stages still overflowed after 80 rounds. Without an adjustment the route cleared,
+# but it filled M3 and M4 to their last track in the east half of the cell strips, and the detailed router left
+# 108,844 markers after its first round there, most of them on M2 to M4 (run 10). The adjustment is therefore
+# graded: M2, which the cells' pins reach first, keeps a fifth of its tracks back, M3 and M4 a tenth, M5 a
+# twentieth, and M6 and M7, the only layers over the memories, none.
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(LAYER_ADJUSTMENT)
+set_layer_adjustments $::env(LAYER_ADJUSTMENT)
 
 # clock nets
 # Clock nets stay on M4 to M7. On the lower layers, crowded over the band, their detours put up to 360 ps of wire

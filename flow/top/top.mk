@@ -33,7 +33,8 @@ TOP_DIE_WIDTH ?= 347.760
 TOP_PLACE_DENSITY ?= 0.60
 TOP_ROUTING_LAYERS ?= M2-M7
 TOP_CLOCK_LAYERS ?= M4-M7
-TOP_LAYER_ADJUSTMENT ?= 0.0
+# global-route capacity held back on each layer, for the detailed router (top run 10)
+TOP_LAYER_ADJUSTMENT ?= M2=0.20,M3=0.10,M4=0.10,M5=0.05,M6=0.0,M7=0.0
 TOP_TILE_WIDTH ?= 71.0
 TOP_TILE_HEIGHT ?= 54.0
 TOP_CPUS ?= 4-11
@@ -166,7 +167,7 @@ top-ir: $(TOP)/4_cts.odb
 # routing
 $(TOP)/stamps/grt: $(TOP)/4_cts.odb FORCE
 	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_GRT_REPAIR) $(TOP_LAYER_ADJUSTMENT)" $< \
-	  $(OPENROAD_COMMON) flow/top/corners.tcl \
+	  $(OPENROAD_COMMON) flow/top/corners.tcl flow/top/layers.tcl \
 	  flow/top/global_route.tcl constraints/rsse_top.sdc
 
 $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
@@ -186,7 +187,7 @@ $(TOP)/5_%.spef: $(TOP)/5_%.odb flow/common/extract.tcl
 $(TOP)/stamps/eco: $(TOP)/5_2_route.spef FORCE
 	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_THREADS) \
 	  $(TOP_LAYER_ADJUSTMENT)" \
-	  $(TOP)/5_2_route.odb $< $(OPENROAD_COMMON) flow/top/corners.tcl flow/top/eco.tcl constraints/rsse_top.sdc
+	  $(TOP)/5_2_route.odb $< $(OPENROAD_COMMON) flow/top/corners.tcl flow/top/layers.tcl flow/top/eco.tcl constraints/rsse_top.sdc
 
 $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
 	$(TOP_ENV) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) THREADS=$(TOP_ROUTE_THREADS) \
