@@ -138,3 +138,11 @@ reaches routing. Area is the standard-cell area without taps.
      - 0
      -
      - see record
+   * - top_10_graded_adjustment
+     - top, global route at a graded layer adjustment and detailed route on run 09's tree stage
+     - +1.5 (global-route parasitics, after repair)
+     - 0.0
+     - +0.7
+     - 0
+     - 65,400 router markers after the second round (route continuing)
+     - see record

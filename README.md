@@ -53,7 +53,7 @@ specification records the figures.
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC by level, with the modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and make rules |
-| `scripts/` | own checks: floorplan settings, four-state reset simulation, scan shift, layout picture |
+| `scripts/` | own checks: floorplan settings, four-state reset simulation, scan shift; layout picture and route map |
 | `signoff/` | sign-off configuration, limits and the list of open items (`signoff/pending`) |
 | `runs/` | table of flow runs and a record of each run that decided something |
 
@@ -120,5 +120,8 @@ route (`runs/top_07_global_route.rst`); with the clock nets routed first, run 09
 +12.1 ps and hold +0.5 ps after repair and all flops at 459.1 to 524.3 ps at SS (`runs/top_09_global_route.rst`).
 It is not routed in detail: on the scratch top of run 08, the detailed router left 124,281 markers after its first
 round and 96,525 at 90% of its second, and 108,844 after the first round on run 09's database, against 39,514
-and 1,217 after the fifth in run 05, so the band's routing
-capacity at the global route's layer adjustment of 0.0 is the next item.
+and 1,217 after the fifth in run 05. Run 10 read those markers by place: they crowd where the global route at
+an adjustment of 0.0 filled M3 and M4 to their last track, in the east half of the cell strips, whose rows the
+cells fill to 76%. The global route now holds back a share of each layer (M2 a fifth, M3 and M4 a tenth, M5 a
+twentieth, M6 and M7 none), clears with setup +1.5 ps and hold +0.7 ps after repair, and the detailed router's
+markers fall from 90,469 after its first round to 65,400 after its second (`runs/top_10_graded_adjustment.rst`).
