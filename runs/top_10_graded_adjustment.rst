@@ -134,7 +134,10 @@ an adjustment took 17 min 50 s for 656,954 um (against 27 min and 668,970 um) an
 tracks. The own drop check on its tree stage (``flow/top/ir.tcl``) read VDD 1.871% and VSS 1.614% of 0.70 V,
 against 1.871% and 1.181% with the straps at 1.728 um, both inside the top's 2.0% share. Its stage then stopped
 with a Tcl error, because its script was edited while it ran: OpenROAD reads a script one command at a time. It
-was started again with the graded adjustment.
+was started again with the graded adjustment, from a copy of the script. That route did not clear: 1,338
+overflowed edges after the 50 rounds (57 min 39 s, 723,554 um), with 301 M4 edges and 2,048 M6 edges full, where
+the graded route with the flow's straps cleared with one M4 edge full. After repair (1,377 buffers in 540 nets,
+42 hold buffers) it read setup +10.8 ps and hold +4.0 ps. The flow keeps its straps at 1.728 um.
 
 Detailed route
 ==============
