@@ -144,5 +144,5 @@ reaches routing. Area is the standard-cell area without taps.
      - 0.0
      - +0.7
      - 0
-     - 65,400 router markers after the second round (route continuing)
+     - 63,850 router markers after the third round, 58,290 at 70% of the fourth; not converging
      - see record

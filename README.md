@@ -124,4 +124,6 @@ and 1,217 after the fifth in run 05. Run 10 read those markers by place: they cr
 an adjustment of 0.0 filled M3 and M4 to their last track, in the east half of the cell strips, whose rows the
 cells fill to 76%. The global route now holds back a share of each layer (M2 a fifth, M3 and M4 a tenth, M5 a
 twentieth, M6 and M7 none), clears with setup +1.5 ps and hold +0.7 ps after repair, and the detailed router's
-markers fall from 90,469 after its first round to 65,400 after its second (`runs/top_10_graded_adjustment.rst`).
+markers fall from 90,469 after its first round to 63,850 after its third, and then slowly (58,290 at 70% of the fourth)
+(`runs/top_10_graded_adjustment.rst`). The route does not converge; the control unit's registers spread over the
+east strips, repair buffers legalized far from their nets and the rows' 76% fill are the causes left to fix.
