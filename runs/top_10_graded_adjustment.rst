@@ -192,11 +192,12 @@ registers beside the west pins, and a repair that closes setup at global route (
 run 05 that ended at -287.0 ps).
 
 The third round took off 2% of the markers and the first 70% of the fourth 9%, where run 05's rounds took off half
-or more, so this route does not converge within the flow's 30 rounds either. The graded adjustment stays in the
-flow, since it clears the global route and leaves fewer markers than 0.0 in both rounds that were compared, but it
-does not cure the cause: the band's east strips carry more wire than the detailed router can place beside their
-cells. Three causes are left to fix at the next run, each read above: the control unit's registers spread over the
-east half of the band, where the specification puts the adaptation unit beside the west pins; repair buffers
-legalized far from their nets (the global route's repair lets the legalizer move a cell up to 100 um); and the 76%
-fill of the rows, to which the tree's hold buffers (1,236) and the global route's repair buffers (1,292) add. Run
-10's wire (709,720 um) is 18% over run 05's (598,939 um).
+or more, so this route does not converge within the flow's 30 rounds either, and it was stopped at 70% of the
+fourth round (3 h into the route). The graded adjustment stays in the flow, since it clears the global route and
+leaves fewer markers than 0.0 in both rounds that were compared, but it does not cure the cause: the band's east
+strips carry more wire than the detailed router can place beside their cells. Three causes are left to fix at the
+next run, each read above: the control unit's registers spread over the east half of the band, where the
+specification puts the adaptation unit beside the west pins; repair buffers legalized far from their nets (the
+global route's repair lets the legalizer move a cell up to 100 um); and the 76% fill of the rows, to which the
+tree's hold buffers (1,236) and the global route's repair buffers (1,292) add. Run 10's wire (709,720 um) is 18%
+over run 05's (598,939 um).
