@@ -23,11 +23,11 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top routed -292.0 ps (sign-off, 77 of 12,480 endpoints); top run 09 at global route after repair +12.1 ps, TNS 0 (global-route parasitics, not routed in detail) | tile_09_useful_skew (eee35e8, repeated at f6596fe), top_05_routed (aa2ad50), top_09_global_route (run at f6596fe, recorded in a58dba6) |
+| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top routed -292.0 ps (sign-off, 77 of 12,480 endpoints); top run 09 at global route after repair +12.1 ps, TNS 0 (global-route parasitics, not routed in detail); top run 10 with the graded layer adjustment +1.5 ps, TNS 0 at global route, detailed route not converging (58,290 markers at 70% of its fourth round) | tile_09_useful_skew (eee35e8, repeated at f6596fe), top_05_routed (aa2ad50), top_09_global_route (run at f6596fe, recorded in a58dba6), top_10_graded_adjustment (run on the flow of 88eedd5, recorded in d98be6f) |
 | add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | +3.5 ps in each of `u_tile0` to `u_tile7`, timed flat on both routed levels with sign-off parasitics (`make check-flat-timing`) | own_checks (ae6e5f9) |
-| hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top routed -19.1 ps (sign-off, 60 endpoints); top run 09 at global route after repair +0.5 ps | tile_09_useful_skew (eee35e8, repeated at f6596fe), top_05_routed (aa2ad50), top_09_global_route (run at f6596fe, recorded in a58dba6) |
+| hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top routed -19.1 ps (sign-off, 60 endpoints); top run 09 at global route after repair +0.5 ps; top run 10 at global route +0.7 ps | tile_09_useful_skew (eee35e8, repeated at f6596fe), top_05_routed (aa2ad50), top_09_global_route (run at f6596fe, recorded in a58dba6), top_10_graded_adjustment (run on the flow of 88eedd5, recorded in d98be6f) |
 | throughput | at least 6.0 symbols per cycle | 6.0 (`FIGURE symbols_per_cycle`, bench `+test=workload`) | sign-off bench check in `make ci` (bfb102c) |
-| clock insertion | at most 595 ps at every flop of all nine instances | 574.9 ps at SS, 382.2 ps at FF, with derates, on both routed levels (`make check-clocks`); top run 09 at global route 524.3 ps at SS (no derates, not routed in detail) | own_checks (ae6e5f9), top_09_global_route (run at f6596fe, recorded in a58dba6) |
+| clock insertion | at most 595 ps at every flop of all nine instances | 574.9 ps at SS, 382.2 ps at FF, with derates, on both routed levels (`make check-clocks`); top run 09 at global route 524.3 ps at SS (no derates, not routed in detail); top run 10 at global route, top registers 480.7 to 522.1 ps at SS (no derates) | own_checks (ae6e5f9), top_09_global_route (run at f6596fe, recorded in a58dba6), top_10_graded_adjustment (run on the flow of 88eedd5, recorded in d98be6f) |
 | clock skew | at most 100 ps at every flop of all nine instances | 128.2 ps at SS (a miss), 90.3 ps at FF, on both routed levels; the tile alone 62.2 ps with derates. With the clock nets routed alone first, top run 09's global route puts all flops of the nine instances at 459.1 to 524.3 ps at SS (65.2 ps, global-route parasitics, no derates); no routed figure of this flow exists yet | own_checks (ae6e5f9), top_09_global_route (run at f6596fe, recorded in a58dba6) |
 | outline | twice as wide as tall, at most 60,469 um2 (top) and 4,844 um2 (tile) since RTL freeze | 347.76 x 173.88 um (60,468.5 um2), kept by the floorplan since the coefficient stages would derive 348.192 x 174.150 um; tile 79.38 x 61.02 um (4,843.8 um2, sign-off goal passed) | top_03_placement_timing (7a79830), top_06_unit_places (92b128d) |
 | tile utilization | starts at 58% | 58% at the floorplan, 64.6% routed | tile_08_routed (661bbd1) |
