@@ -716,7 +716,8 @@ the strips beside the row.
 Unit placement
 --------------
 
-Timing-driven global placement places the band's units. Only the echo-error output registers have a place of their
+Global placement in its timing-driven and routability-driven modes, with the placed ports pulling their cells, places
+the band's units (runs record Top run 11). Only the echo-error output registers have a place of their
 own: the guide step spreads them over the rows between the west edge and the first SRAM, from the lowest
 ``echo_err_data`` pin to the band's top, and holds them there while the placer spreads the rest. Placed freely they
 followed the error path into the band's middle, 300 um from their pins, and missed the output budget by 292 ps
@@ -1149,7 +1150,7 @@ M8 east to west. A pitch in the table is that of each supply net's straps.
    * - top, band and channels
      - M5
      - 0.120 um
-     - 1.728 um
+     - 3.456 um
      - straps over the SRAMs and cells, joined to the SRAMs' M4 supply pins
    * - top, band and channels
      - M6
@@ -1178,7 +1179,9 @@ M8 east to west. A pitch in the table is that of each supply net's straps.
      - straps that carry the bumps
 
 The M5 pitch of the tile was chosen in tile run 03, where most of the tile's drop was found in the rails and in
-the vias between two M5 straps. The supply bumps stand on the M9 straps, VDD on the straps from x = 2.0 um and VSS
+the vias between two M5 straps. The band's M5 pitch was doubled from 1.728 um in top run 11, since the stacked vias
+from the rails to each strap pair block M3 and M4 in the cell strips, where the router's markers crowded; the own
+drop check then reads VDD 1.871% and VSS 1.600% against the top's share of 2.0%. The supply bumps stand on the M9 straps, VDD on the straps from x = 2.0 um and VSS
 2.6 um east of them. One row runs along the middle of the band with a bump at every strap, and one row runs along
 the middle of each tile row with a bump at every second strap, so a row over the band has twice as many bumps as
 a row over the tiles. The power grid stage prints these points, and the sign-off configuration states the same
@@ -1218,15 +1221,17 @@ which the drop is analysed.
      - 3.13 mV (0.447%)
      - 0.374%
      - tile run 07, the project's own estimate
-   * - top
-     - not measured
-     - not measured
-     -
+   * - top, at the tree stage
+     - 13.10 mV (1.871%)
+     - 11.20 mV (1.600%)
+     - top run 11, the project's own estimate (``make top-ir``)
 
 The tile figures are the project's own estimate at placement, not a sign-off result. They use placement
 parasitics at the typical corner, with the M6 straps as sources and every net toggling in half the cycles. That
 activity lies above what a random sample stream gives the data path, and it stands in for the testbench's activity,
-with which sign-off judges the drop. No drop of the top has been analysed.
+with which sign-off judges the drop. The top's figures are the own check's on the tree stage's placement, with the
+bumps as sources; sign-off read 0.73% on the routed top of run 05, whose band had M5 straps every 1.728 um, and has
+not read the top since.
 
 SRAM power
 ----------

@@ -26,7 +26,12 @@ if {![llength $held]} { error "placement: the guide step held no register" }
 # Tiles and memories stay where the floorplan put them, and cells go only to the band's rows.
 # The units' registers stand where the guide step put them while the placer spreads the band, and are free again
 # for legalization and repair.
-global_placement -timing_driven -skip_io -density $::env(PLACE_DENSITY)
+# The placer runs timing-driven and routability-driven, with the placed ports pulling their cells. With -skip_io
+# it ran neither mode and left the ports out: its log showed no timing-driven round, and the flags did not change
+# a digit of its progress (run 11). Its timing-driven rounds repair only virtually: with the repair kept, the
+# write pins of ten decision memories were left on nets without a driver (710 unconstrained endpoints in
+# check_setup). The repair comes at legal placement instead.
+global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
 foreach inst $held { $inst setPlacementStatus PLACED }
 
 # tie cells

@@ -39,9 +39,10 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name top -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-# M5 straps stand three times as dense as M6, since the band draws about four times a tile's current
-# density
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 1.728 -offset 0.300
+# M5 strap pairs stand every 3.456 um, half as dense as first built. At 1.728 um the detailed router's markers in
+# the cell strips were 1.56 times as frequent under the pairs, where the stacked vias from the M2 rails block M3
+# and M4 (run 10); at 3.456 um the own drop check reads VDD 1.871% and VSS 1.600% of the top's 2.0% (run 11).
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 3.456 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -1,0 +1,129 @@
+==================================================================
+Top run 11: the global placer's timing and routability modes
+==================================================================
+
+Run 10 left the top's detailed route not converging, with the band's east strips carrying more wire than the
+router could place beside their cells (``runs/top_10_graded_adjustment.rst``). Run 11 read the global placer's
+log for the cause of the long nets, and found that its timing-driven mode had never run.
+
+Cause
+=====
+
+The top's global placement ran ``global_placement -timing_driven -skip_io``. With ``-skip_io`` OpenROAD's placer
+leaves the ports out and runs neither its timing-driven nor its routability-driven mode. Its log of run 09 holds
+no timing-driven round (``GPL-0100``), and three scratch placements of run 09's guided floorplan, each adding
+``-routability_driven`` with or without ``-timing_driven`` and with other routability settings, finished at the
+same iteration (431) with the same overflow and wire as the flow's, to the last digit::
+
+   431 |   0.0991 |  3.543060e+05 |          |  4.29e-05 |
+
+Without ``-skip_io`` the same call runs two timing-driven rounds and five routability rounds::
+
+   [INFO GPL-0100] Timing-driven iteration 1/2, virtual: true.
+   [INFO GPL-0101]    Iter: 275, overflow: 0.630, keep resizer changes at: 0, HPWL: 357998110
+   [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
+   [INFO GPL-0100] Timing-driven iteration 2/2, virtual: true.
+
+The routability mode could not bring its estimate of the band's congestion below its target (1.06 against
+1.01) and kept the inflation of its least congested round.
+
+The timing-driven rounds repair the netlist while they run, and by default keep the repair. Kept, it left the
+write pins of ten decision memories (tiles 0, 1, 3, 4 and 7) on nets without a driver; the flow's setup check
+after global placement then failed on 710 unconstrained endpoints::
+
+   check: check_setup reports 711 lines
+   Error: global_place.tcl, 62 checks failed: 1
+
+The placer therefore repairs only virtually (``-keep_resize_below_overflow 0``), and the repair stays at legal
+placement, as before.
+
+Flow change
+===========
+
+``flow/top/global_place.tcl``: ``global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0``
+in place of ``global_placement -timing_driven -skip_io``. Nothing else changed. The guide step still holds the
+echo-error registers while the placer runs, and the floorplan check passes on the new placement.
+
+A second variant added half as many M5 straps in the band (pitch 3.456 um, ``flow/top/pdn.tcl``), since run 10
+found the router's markers 1.56 times as frequent under the strap pairs. Both ran in build folders of their own,
+from the flow of commit 86c661f with the change above, on seven cores each.
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, SS
+     - run 10 (placer with ``-skip_io``)
+     - run 11
+     - run 11, half the M5 straps
+   * - global placement: iterations, cell area
+     - 431, 6,293.1 um2
+     - 826, 6,367.4 um2
+     - 826, 6,353.8 um2
+   * - legal placement: setup before and after repair
+     - -196.5 ps, +2.1 ps
+     - -384.1 ps, +56.4 ps
+     - -319.3 ps, +41.2 ps
+   * - tree stage: setup and hold after repair, hold buffers
+     - +14.9 ps, +6.3 ps, 1,236
+     - +25.6 ps, +6.9 ps, 1,366
+     - +17.8 ps, +8.0 ps, 1,256
+   * - tree stage: top registers (placement parasitics)
+     - 464.2 to 503.0 ps
+     - 435.0 to 501.8 ps
+     - 461.5 to 507.9 ps
+   * - global route: wire, route time, extra rounds
+     - 709,720 um, 62 min 46 s, 46
+     - 656,968 um, 11 min 11 s, 20
+     - 656,369 um, 13 min 18 s, 28
+   * - global route: setup before repair
+     - -1,309.0 ps
+     - -599.1 ps
+     - -887.6 ps
+   * - global route: repair buffers, hold buffers
+     - 1,292 in 518 nets, 18
+     - 995 in 402 nets, 39
+     - 1,068 in 413 nets, 91
+   * - global route: setup and hold after repair
+     - +1.5 ps, +0.7 ps
+     - +18.8 ps, +5.1 ps
+     - +7.7 ps, +4.9 ps
+
+Every global route cleared its overflow at the graded adjustment. Run 11's demand fell on every layer against
+run 10's (M2 176,784 against 187,545 tracks, M3 263,931 against 272,542, M4 161,174 against 180,199, M5 146,162
+against 159,789, M6 184,177 against 203,300, M7 40,700 against 53,414).
+
+The earliest top register of run 11's tree stage (433.4 ps) is a single register on its own leaf of the adaptation
+unit's gate copy in column 1; the next earliest stand at 464.5 ps.
+
+Detailed route
+==============
+
+Each variant's global route went on to the flow's detailed route, on seven threads each, side by side. After the
+router's first round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - first round
+     - run 10 (twelve threads)
+     - run 11 (seven threads)
+     - run 11, half the M5 straps (seven threads)
+   * - markers
+     - 90,469
+     - 75,684
+     - 60,524
+   * - M2 shorts, M3 spacing, M4 shorts, M4 end-of-line keep-out
+     - 13,126, 6,903, 7,055, 8,855
+     - 9,404, 6,765, 5,410, 7,467
+     - 8,692, 3,637, 3,530, 5,148
+   * - time
+     - 35 min
+     - 63 min
+     - 60 min
+
+Half the straps took off a fifth of the markers left by the placement change alone, most of them on M3 and M4,
+the layers that the strap vias block. The run without the strap change was stopped after its first round, so that
+its cores served the rest, and both changes stand in the flow. Run 05 left 39,514 markers after its first round.
