@@ -146,3 +146,12 @@ reaches routing. Area is the standard-cell area without taps.
      - 0
      - 63,850 router markers after the third round, 58,290 at 70% of the fourth; not converging
      - see record
+   * - top_11_placement_modes
+     - top, global placement in its timing-driven and routability-driven modes and half the band's M5 straps, to
+       the detailed route's second round
+     - +7.7 (global-route parasitics, after repair)
+     - 0.0
+     - +4.9
+     - 0
+     - 60,524 router markers after the first round, 33,378 after the second
+     - see record

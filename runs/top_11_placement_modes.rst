@@ -46,7 +46,8 @@ echo-error registers while the placer runs, and the floorplan check passes on th
 
 A second variant added half as many M5 straps in the band (pitch 3.456 um, ``flow/top/pdn.tcl``), since run 10
 found the router's markers 1.56 times as frequent under the strap pairs. Both ran in build folders of their own,
-from the flow of commit 86c661f with the change above, on seven cores each.
+from the flow of commit 86c661f with the change above, on seven cores each. Commit 8c4a041 landed both changes;
+its two scripts differ from those that ran only in their comments.
 
 Results
 =======
@@ -127,3 +128,36 @@ router's first round:
 Half the straps took off a fifth of the markers left by the placement change alone, most of them on M3 and M4,
 the layers that the strap vias block. The run without the strap change was stopped after its first round, so that
 its cores served the rest, and both changes stand in the flow. Run 05 left 39,514 markers after its first round.
+
+The route with both changes went on. Its rounds against run 10's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after round
+     - run 10
+     - run 11, half the M5 straps
+   * - 1
+     - 90,469 (35 min, twelve threads)
+     - 60,524 (60 min, seven threads)
+   * - 2
+     - 65,400 (39 min)
+     - 33,378 (73 min)
+
+The second round took off 45% of the markers, against 28% in run 10. Its table::
+
+   [INFO DRT-0199]   Number of violations = 33378.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      1      0      1      0      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    895      0    665      0    260      0     49      0
+   EOL                  0   1114      0    795      0    702      0    160      0     73      0      8
+   Metal Spacing       27    828      0   2440      0   1054      0    155      0    180      0     12
+   Recheck              7    224      0    146      0     16      0      0      0      0      0      0
+   Short                0   5255    200   1771     39   2671     24    247     12    976      3      4
+   eolKeepOut           0   4500      0   2579      0   3983      0    843      0    433      0     26
+
+.. image:: ../doc/images/rsse_top_run11_grt.png
+
+The picture (``doc/images/rsse_top_run11_grt.png``, made by ``scripts/layout_picture.py`` from the ``5_1_grt.odb``
+of the variant with half the straps) shows the band after the global route's repair, west to east, north up. It
+draws cells, not wires: flops and clock gates red, other logic green, large clock buffers blue, memories orange.
