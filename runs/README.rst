@@ -148,10 +148,10 @@ reaches routing. Area is the standard-cell area without taps.
      - see record
    * - top_11_placement_modes
      - top, global placement in its timing-driven and routability-driven modes and half the band's M5 straps, to
-       the detailed route's second round
+       the detailed route's third round
      - +7.7 (global-route parasitics, after repair)
      - 0.0
      - +4.9
      - 0
-     - 60,524 router markers after the first round, 33,378 after the second
+     - 60,524 router markers after the first round, 33,378 after the second, 31,499 after the third; slowing
      - see record

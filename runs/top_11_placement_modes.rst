@@ -143,8 +143,12 @@ The route with both changes went on. Its rounds against run 10's:
    * - 2
      - 65,400 (39 min)
      - 33,378 (73 min)
+   * - 3
+     - 63,850 (about 45 min)
+     - 31,499 (67 min)
 
-The second round took off 45% of the markers, against 28% in run 10. Its table::
+The second round took off 45% of the markers, against 28% in run 10, and the third 6%, against 2%. The second
+round's table::
 
    [INFO DRT-0199]   Number of violations = 33378.
    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
@@ -156,8 +160,48 @@ The second round took off 45% of the markers, against 28% in run 10. Its table::
    Short                0   5255    200   1771     39   2671     24    247     12    976      3      4
    eolKeepOut           0   4500      0   2579      0   3983      0    843      0    433      0     26
 
+The third round's table::
+
+   [INFO DRT-0199]   Number of violations = 31499.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      0      0      0      0      0      0      0      0      1      0      0
+   Cut Spacing          0      0      1      0      0      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    869      0    654      0    239      0     55      0
+   EOL                  0   1076      0    731      0    679      0    150      0     56      0      9
+   Metal Spacing       21    775      0   2290      0    974      0    140      0    154      0     12
+   Recheck              3    190      0    106      0      8      0      0      0      0      0      0
+   Short                0   5080    174   1617     35   2633     22    211      8    826      6     10
+   eolKeepOut           0   4309      0   2402      0   3873      0    718      0    361      0     21
+
+Like run 10's, the route slows after its second round, at half run 10's count. Run 05 fell from 39,514 after its
+first round to 1,217 after its fifth; its rounds in between were not recorded, so it is not known whether it slowed
+in the same place. The route was left running after this record was written, with its extraction, repair and
+finish stages queued behind it; its later rounds stand in the log of its build folder, and no marker report by
+place exists yet for this route (the router writes one every fifth round).
+
 .. image:: ../doc/images/rsse_top_run11_grt.png
 
 The picture (``doc/images/rsse_top_run11_grt.png``, made by ``scripts/layout_picture.py`` from the ``5_1_grt.odb``
 of the variant with half the straps) shows the band after the global route's repair, west to east, north up. It
 draws cells, not wires: flops and clock gates red, other logic green, large clock buffers blue, memories orange.
+
+Uniform adjustment on the new placement
+=======================================
+
+Run 10 graded the layer adjustment because 0.10 on every layer did not clear on the old placement. On run 11's
+tree stage (half the straps) a global route at 0.10 on every layer clears: 669,881 um in 18 min 43 s, setup
+-781.3 ps before repair and +13.3 ps after it, hold +5.1 ps, with 1,197 repair buffers in 492 nets and 72 hold
+buffers. Its detailed route was started beside the graded one, on seven threads; it left 22,166 markers at 30% of
+its first round, where the graded route had 20,064 at the same point. On that partial count the flow keeps the
+graded adjustment; the uniform route was left running too.
+
+Next
+====
+
+- Read the remaining markers by place and net at the fifth round's report, as in run 10, and fix their cause at
+  placement or global route.
+- Once the route ends: the repair on extracted parasitics (``make top-eco``), finish, sign-off and the own checks.
+- The tree stage of run 11 without the strap change had one register 31 ps ahead of all the others, alone on a
+  leaf of the adaptation unit's gate copy in column 1 (433.4 ps at SS against 464.5 ps for the next); the balance
+  step measures a branch's mean, not its earliest sink.
+

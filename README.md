@@ -23,7 +23,7 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top routed -292.0 ps (sign-off, 77 of 12,480 endpoints); top run 09 at global route after repair +12.1 ps, TNS 0 (global-route parasitics, not routed in detail); top run 10 with the graded layer adjustment +1.5 ps, TNS 0 at global route, detailed route not converging (58,290 markers at 70% of its fourth round); top run 11 (placer's timing-driven mode, half the M5 straps) +7.7 ps, TNS 0 at global route, detailed route under way | tile_09_useful_skew (eee35e8, repeated at f6596fe), top_05_routed (aa2ad50), top_09_global_route (run at f6596fe, recorded in a58dba6), top_10_graded_adjustment (run on the flow of 88eedd5, recorded in d98be6f), top_11_placement_modes (flow and record landed in 8c4a041) |
+| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top routed -292.0 ps (sign-off, 77 of 12,480 endpoints); top run 09 at global route after repair +12.1 ps, TNS 0 (global-route parasitics, not routed in detail); top run 10 with the graded layer adjustment +1.5 ps, TNS 0 at global route, detailed route not converging (58,290 markers at 70% of its fourth round); top run 11 (placer's timing-driven mode, half the M5 straps) +7.7 ps, TNS 0 at global route, detailed route slowing at 31,499 markers after its third round | tile_09_useful_skew (eee35e8, repeated at f6596fe), top_05_routed (aa2ad50), top_09_global_route (run at f6596fe, recorded in a58dba6), top_10_graded_adjustment (run on the flow of 88eedd5, recorded in d98be6f), top_11_placement_modes (flow and record landed in 8c4a041) |
 | add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | +3.5 ps in each of `u_tile0` to `u_tile7`, timed flat on both routed levels with sign-off parasitics (`make check-flat-timing`) | own_checks (ae6e5f9) |
 | hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top routed -19.1 ps (sign-off, 60 endpoints); top run 09 at global route after repair +0.5 ps; top run 10 at global route +0.7 ps; top run 11 at global route +4.9 ps | tile_09_useful_skew (eee35e8, repeated at f6596fe), top_05_routed (aa2ad50), top_09_global_route (run at f6596fe, recorded in a58dba6), top_10_graded_adjustment (run on the flow of 88eedd5, recorded in d98be6f), top_11_placement_modes (flow and record landed in 8c4a041) |
 | throughput | at least 6.0 symbols per cycle | 6.0 (`FIGURE symbols_per_cycle`, bench `+test=workload`) | sign-off bench check in `make ci` (bfb102c) |
@@ -129,6 +129,7 @@ markers fall from 90,469 after its first round to 63,850 after its third, and th
 global placer: called with `-skip_io`, it had never run its timing-driven or routability-driven mode and had left
 the ports out. With both modes on (the timing repair kept virtual) and the band's M5 straps every 3.456 um instead
 of 1.728 um, the global route clears in 13 min with 656,369 um of wire (709,720 um in 63 min before), setup +7.7 ps
-and hold +4.9 ps after repair, and the detailed router leaves 60,524 markers after its first round and 33,378
-after its second (90,469 and 65,400 in run 10) (`runs/top_11_placement_modes.rst`). That route was still running
-when this status was written; no routed top of the current flow exists yet.
+and hold +4.9 ps after repair, and the detailed router leaves 60,524 markers after its first round, 33,378 after
+its second and 31,499 after its third (90,469, 65,400 and 63,850 in run 10) (`runs/top_11_placement_modes.rst`).
+Like run 10's, the route slows after its second round, at half the count. It was still running when this status
+was written; no routed top of the current flow exists yet.
