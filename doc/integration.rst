@@ -422,7 +422,7 @@ M9 straps and the bump points are in the layout and in the tables below.
      - 10.800 um, ``VDD`` from x = 2.0 um and ``VSS`` 2.6 um east of it
      - whole die, carrying the bumps
 
-.. list-table:: Supply bumps on M9 (sign-off configuration of the top, top run 05 floorplan)
+.. list-table:: Supply bumps on M9 (sign-off configuration of the top, top run 12 floorplan)
    :header-rows: 1
 
    * - row
@@ -430,11 +430,11 @@ M9 straps and the bump points are in the layout and in the tables below.
      - bumps of each net
      - ``VDD`` x, with each ``VSS`` bump 2.6 um east
    * - over the south tile row
-     - 31.509 um
+     - 30.753 um
      - 16
      - 2.0 um to 326.0 um every 21.6 um
    * - band
-     - 70.994 um
+     - 69.986 um
      - 32
      - 2.0 um to 336.8 um every 10.8 um
    * - band
@@ -442,11 +442,11 @@ M9 straps and the bump points are in the layout and in the tables below.
      - 32
      - 2.0 um to 336.8 um every 10.8 um
    * - band
-     - 102.886 um
+     - 103.894 um
      - 32
      - 2.0 um to 336.8 um every 10.8 um
    * - over the north tile row
-     - 142.371 um
+     - 143.127 um
      - 16
      - 2.0 um to 326.0 um every 21.6 um
 

@@ -590,11 +590,17 @@ whole rows.
 Band and channels
 -----------------
 
-The band is the die height less the two tile rows and the two edge margins. In top run 03 it is 47.840 um tall,
-from y = 63.020 um to y = 110.860 um. The SRAM row (33.6 um) is centred in it, from y = 70.128 um to
-y = 103.728 um, which leaves a standard-cell strip of 7.108 um below the row and of 7.132 um above it. The
-floorplan stage stops if the band is lower than the SRAM row plus 4 um. Standard-cell rows exist only in the band,
-1 um clear of each tile row (y = 64.020 um to 109.860 um), so the channels and edge margins carry wires alone.
+The band is the die height less the two tile rows and the north and south edge margins, which are 0.5 um. Nothing
+of the top runs along the die's north and south edges, so their height goes to the band. In top run 12 the band is
+50.868 um tall, from y = 61.506 um to y = 112.374 um. The SRAM row (33.6 um) is centred in it, from y = 70.128 um
+to y = 103.728 um, which leaves a strip of 8.622 um below the row and of 8.646 um above it. The floorplan stage
+stops if the band is lower than the SRAM row plus 4 um. Standard-cell rows exist only in the band, at least 1 um
+clear of each tile row (y = 62.640 um to 111.240 um, 9,596 um2 of rows with the SRAM gaps), so the channels and
+edge margins carry wires alone.
+
+The north and south margins were 2.0 um up to top run 11, with strips of 7.108 um and 7.132 um and 8,470 um2 of
+rows. The cells then filled 76% of the rows, and the strips, which carry the band's east-west wiring beside the
+SRAM row, up to 89%. The detailed router's markers crowded there and did not converge (top runs 10 and 11).
 
 Tile origins are rounded to 0.144 um in x, a grid that the M3 and M5 tracks share, and to 0.054 um in y. The built
 gaps therefore differ slightly from the computed ones.
@@ -603,17 +609,17 @@ gaps therefore differ slightly from the computed ones.
    :header-rows: 1
 
    * - gap
-     - width in top run 03
+     - width in top run 12
    * - west edge margin
      - 2.016 um
    * - channel between columns 0 and 1, and between columns 2 and 3
-     - 8.028 um
+     - 8.172 um
    * - channel between columns 1 and 2 (middle channel)
-     - 10.044 um
+     - 9.900 um
    * - east edge margin
-     - 2.124 um
+     - 1.980 um
    * - south and north edge margins
-     - 1.998 um
+     - 0.486 um
 
 The columns are shared by both rows, so the north row has the same 10 um gap between columns 1 and 2. Only the
 south row's middle channel carries pins (ring, scan and ring reset). No channel holds logic.
@@ -623,14 +629,14 @@ Tiles
 
 A tile's pins all lie on its south edge. North tiles stand R0, and south tiles are mirrored about the x axis (MX),
 so that the pin edge and the clock pin of every tile face the band. The table gives the lower left corner of each
-tile's outline in top run 03.
+tile's outline in top run 12.
 
 .. list-table::
    :header-rows: 1
 
    * - column
-     - north tile, R0, at y = 110.862 um
-     - south tile, MX, at y = 1.998 um
+     - north tile, R0, at y = 112.374 um
+     - south tile, MX, at y = 0.486 um
      - x
    * - 0
      - ``u_tile0``
@@ -639,7 +645,7 @@ tile's outline in top run 03.
    * - 1
      - ``u_tile1``
      - ``u_tile5``
-     - 89.424 um
+     - 89.568 um
    * - 2
      - ``u_tile2``
      - ``u_tile6``
@@ -647,7 +653,7 @@ tile's outline in top run 03.
    * - 3
      - ``u_tile3``
      - ``u_tile7``
-     - 266.256 um
+     - 266.400 um
 
 SRAM row
 --------

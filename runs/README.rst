@@ -148,10 +148,19 @@ reaches routing. Area is the standard-cell area without taps.
      - see record
    * - top_11_placement_modes
      - top, global placement in its timing-driven and routability-driven modes and half the band's M5 straps, to
-       the detailed route's third round
+       the detailed route's sixth round
      - +7.7 (global-route parasitics, after repair)
      - 0.0
      - +4.9
      - 0
-     - 60,524 router markers after the first round, 33,378 after the second, 31,499 after the third; slowing
+     - 60,524 router markers after the first round, 33,378 after the second, 31,499 after the third and
+       18,512 after the fifth; stopped in the sixth
+     - see record
+   * - top_12_band_margins
+     - top, north and south margins of 0.5 um, from the floorplan to the detailed route
+     - +19.8 (global-route parasitics, after repair)
+     - 0.0
+     - +5.3
+     - 0
+     - 36,554 router markers after the first round
      - see record

@@ -173,11 +173,11 @@ The third round's table::
    Short                0   5080    174   1617     35   2633     22    211      8    826      6     10
    eolKeepOut           0   4309      0   2402      0   3873      0    718      0    361      0     21
 
-Like run 10's, the route slows after its second round, at half run 10's count. Run 05 fell from 39,514 after its
-first round to 1,217 after its fifth; its rounds in between were not recorded, so it is not known whether it slowed
-in the same place. The route was left running after this record was written, with its extraction, repair and
-finish stages queued behind it; its later rounds stand in the log of its build folder, and no marker report by
-place exists yet for this route (the router writes one every fifth round).
+Like run 10's, the route slows after its second round, at half run 10's count. After this record was first
+written the route went on: 21,193 markers after its fourth round (87 min) and 18,512 after its fifth (60 min), with
+4,081 M2 shorts, 2,407 M2 end-of-line keep-out markers and 1,788 M4 shorts still in the fifth round's table. It was
+stopped early in its sixth round when the machine's session ended, so its extraction, repair and finish never ran.
+The router's first round, repeated in a scratch folder on fourteen threads, left the same 60,524 markers in 26 min.
 
 .. image:: ../doc/images/rsse_top_run11_grt.png
 
@@ -198,9 +198,8 @@ graded adjustment; the uniform route was left running too.
 Next
 ====
 
-- Read the remaining markers by place and net at the fifth round's report, as in run 10, and fix their cause at
-  placement or global route.
-- Once the route ends: the repair on extracted parasitics (``make top-eco``), finish, sign-off and the own checks.
+- The router wrote no marker report before it was stopped. The cause of the remaining markers was read from the
+  placement instead, in run 12 (``runs/top_12_band_margins.rst``).
 - The tree stage of run 11 without the strap change had one register 31 ps ahead of all the others, alone on a
   leaf of the adaptation unit's gate copy in column 1 (433.4 ps at SS against 464.5 ps for the next); the balance
   step measures a branch's mean, not its earliest sink.

@@ -81,18 +81,18 @@ reason = "scan flops and chains are stitched by the flow after placement; the RT
 [power]
 # bumps on the M9 straps, as flow/top/pdn.tcl prints them for this floorplan
 sources.VDD = [
-  ["M9", 2.000, 31.509], ["M9", 23.600, 31.509], ["M9", 45.200, 31.509], ["M9", 66.800, 31.509],
-  ["M9", 88.400, 31.509], ["M9", 110.000, 31.509], ["M9", 131.600, 31.509], ["M9", 153.200, 31.509],
-  ["M9", 174.800, 31.509], ["M9", 196.400, 31.509], ["M9", 218.000, 31.509], ["M9", 239.600, 31.509],
-  ["M9", 261.200, 31.509], ["M9", 282.800, 31.509], ["M9", 304.400, 31.509], ["M9", 326.000, 31.509],
-  ["M9", 2.000, 70.994], ["M9", 12.800, 70.994], ["M9", 23.600, 70.994], ["M9", 34.400, 70.994],
-  ["M9", 45.200, 70.994], ["M9", 56.000, 70.994], ["M9", 66.800, 70.994], ["M9", 77.600, 70.994],
-  ["M9", 88.400, 70.994], ["M9", 99.200, 70.994], ["M9", 110.000, 70.994], ["M9", 120.800, 70.994],
-  ["M9", 131.600, 70.994], ["M9", 142.400, 70.994], ["M9", 153.200, 70.994], ["M9", 164.000, 70.994],
-  ["M9", 174.800, 70.994], ["M9", 185.600, 70.994], ["M9", 196.400, 70.994], ["M9", 207.200, 70.994],
-  ["M9", 218.000, 70.994], ["M9", 228.800, 70.994], ["M9", 239.600, 70.994], ["M9", 250.400, 70.994],
-  ["M9", 261.200, 70.994], ["M9", 272.000, 70.994], ["M9", 282.800, 70.994], ["M9", 293.600, 70.994],
-  ["M9", 304.400, 70.994], ["M9", 315.200, 70.994], ["M9", 326.000, 70.994], ["M9", 336.800, 70.994],
+  ["M9", 2.000, 30.753], ["M9", 23.600, 30.753], ["M9", 45.200, 30.753], ["M9", 66.800, 30.753],
+  ["M9", 88.400, 30.753], ["M9", 110.000, 30.753], ["M9", 131.600, 30.753], ["M9", 153.200, 30.753],
+  ["M9", 174.800, 30.753], ["M9", 196.400, 30.753], ["M9", 218.000, 30.753], ["M9", 239.600, 30.753],
+  ["M9", 261.200, 30.753], ["M9", 282.800, 30.753], ["M9", 304.400, 30.753], ["M9", 326.000, 30.753],
+  ["M9", 2.000, 69.986], ["M9", 12.800, 69.986], ["M9", 23.600, 69.986], ["M9", 34.400, 69.986],
+  ["M9", 45.200, 69.986], ["M9", 56.000, 69.986], ["M9", 66.800, 69.986], ["M9", 77.600, 69.986],
+  ["M9", 88.400, 69.986], ["M9", 99.200, 69.986], ["M9", 110.000, 69.986], ["M9", 120.800, 69.986],
+  ["M9", 131.600, 69.986], ["M9", 142.400, 69.986], ["M9", 153.200, 69.986], ["M9", 164.000, 69.986],
+  ["M9", 174.800, 69.986], ["M9", 185.600, 69.986], ["M9", 196.400, 69.986], ["M9", 207.200, 69.986],
+  ["M9", 218.000, 69.986], ["M9", 228.800, 69.986], ["M9", 239.600, 69.986], ["M9", 250.400, 69.986],
+  ["M9", 261.200, 69.986], ["M9", 272.000, 69.986], ["M9", 282.800, 69.986], ["M9", 293.600, 69.986],
+  ["M9", 304.400, 69.986], ["M9", 315.200, 69.986], ["M9", 326.000, 69.986], ["M9", 336.800, 69.986],
   ["M9", 2.000, 86.940], ["M9", 12.800, 86.940], ["M9", 23.600, 86.940], ["M9", 34.400, 86.940],
   ["M9", 45.200, 86.940], ["M9", 56.000, 86.940], ["M9", 66.800, 86.940], ["M9", 77.600, 86.940],
   ["M9", 88.400, 86.940], ["M9", 99.200, 86.940], ["M9", 110.000, 86.940], ["M9", 120.800, 86.940],
@@ -101,32 +101,32 @@ sources.VDD = [
   ["M9", 218.000, 86.940], ["M9", 228.800, 86.940], ["M9", 239.600, 86.940], ["M9", 250.400, 86.940],
   ["M9", 261.200, 86.940], ["M9", 272.000, 86.940], ["M9", 282.800, 86.940], ["M9", 293.600, 86.940],
   ["M9", 304.400, 86.940], ["M9", 315.200, 86.940], ["M9", 326.000, 86.940], ["M9", 336.800, 86.940],
-  ["M9", 2.000, 102.886], ["M9", 12.800, 102.886], ["M9", 23.600, 102.886], ["M9", 34.400, 102.886],
-  ["M9", 45.200, 102.886], ["M9", 56.000, 102.886], ["M9", 66.800, 102.886], ["M9", 77.600, 102.886],
-  ["M9", 88.400, 102.886], ["M9", 99.200, 102.886], ["M9", 110.000, 102.886], ["M9", 120.800, 102.886],
-  ["M9", 131.600, 102.886], ["M9", 142.400, 102.886], ["M9", 153.200, 102.886], ["M9", 164.000, 102.886],
-  ["M9", 174.800, 102.886], ["M9", 185.600, 102.886], ["M9", 196.400, 102.886], ["M9", 207.200, 102.886],
-  ["M9", 218.000, 102.886], ["M9", 228.800, 102.886], ["M9", 239.600, 102.886], ["M9", 250.400, 102.886],
-  ["M9", 261.200, 102.886], ["M9", 272.000, 102.886], ["M9", 282.800, 102.886], ["M9", 293.600, 102.886],
-  ["M9", 304.400, 102.886], ["M9", 315.200, 102.886], ["M9", 326.000, 102.886], ["M9", 336.800, 102.886],
-  ["M9", 2.000, 142.371], ["M9", 23.600, 142.371], ["M9", 45.200, 142.371], ["M9", 66.800, 142.371],
-  ["M9", 88.400, 142.371], ["M9", 110.000, 142.371], ["M9", 131.600, 142.371], ["M9", 153.200, 142.371],
-  ["M9", 174.800, 142.371], ["M9", 196.400, 142.371], ["M9", 218.000, 142.371], ["M9", 239.600, 142.371],
-  ["M9", 261.200, 142.371], ["M9", 282.800, 142.371], ["M9", 304.400, 142.371], ["M9", 326.000, 142.371],
+  ["M9", 2.000, 103.894], ["M9", 12.800, 103.894], ["M9", 23.600, 103.894], ["M9", 34.400, 103.894],
+  ["M9", 45.200, 103.894], ["M9", 56.000, 103.894], ["M9", 66.800, 103.894], ["M9", 77.600, 103.894],
+  ["M9", 88.400, 103.894], ["M9", 99.200, 103.894], ["M9", 110.000, 103.894], ["M9", 120.800, 103.894],
+  ["M9", 131.600, 103.894], ["M9", 142.400, 103.894], ["M9", 153.200, 103.894], ["M9", 164.000, 103.894],
+  ["M9", 174.800, 103.894], ["M9", 185.600, 103.894], ["M9", 196.400, 103.894], ["M9", 207.200, 103.894],
+  ["M9", 218.000, 103.894], ["M9", 228.800, 103.894], ["M9", 239.600, 103.894], ["M9", 250.400, 103.894],
+  ["M9", 261.200, 103.894], ["M9", 272.000, 103.894], ["M9", 282.800, 103.894], ["M9", 293.600, 103.894],
+  ["M9", 304.400, 103.894], ["M9", 315.200, 103.894], ["M9", 326.000, 103.894], ["M9", 336.800, 103.894],
+  ["M9", 2.000, 143.127], ["M9", 23.600, 143.127], ["M9", 45.200, 143.127], ["M9", 66.800, 143.127],
+  ["M9", 88.400, 143.127], ["M9", 110.000, 143.127], ["M9", 131.600, 143.127], ["M9", 153.200, 143.127],
+  ["M9", 174.800, 143.127], ["M9", 196.400, 143.127], ["M9", 218.000, 143.127], ["M9", 239.600, 143.127],
+  ["M9", 261.200, 143.127], ["M9", 282.800, 143.127], ["M9", 304.400, 143.127], ["M9", 326.000, 143.127],
 ]
 sources.VSS = [
-  ["M9", 4.600, 31.509], ["M9", 26.200, 31.509], ["M9", 47.800, 31.509], ["M9", 69.400, 31.509],
-  ["M9", 91.000, 31.509], ["M9", 112.600, 31.509], ["M9", 134.200, 31.509], ["M9", 155.800, 31.509],
-  ["M9", 177.400, 31.509], ["M9", 199.000, 31.509], ["M9", 220.600, 31.509], ["M9", 242.200, 31.509],
-  ["M9", 263.800, 31.509], ["M9", 285.400, 31.509], ["M9", 307.000, 31.509], ["M9", 328.600, 31.509],
-  ["M9", 4.600, 70.994], ["M9", 15.400, 70.994], ["M9", 26.200, 70.994], ["M9", 37.000, 70.994],
-  ["M9", 47.800, 70.994], ["M9", 58.600, 70.994], ["M9", 69.400, 70.994], ["M9", 80.200, 70.994],
-  ["M9", 91.000, 70.994], ["M9", 101.800, 70.994], ["M9", 112.600, 70.994], ["M9", 123.400, 70.994],
-  ["M9", 134.200, 70.994], ["M9", 145.000, 70.994], ["M9", 155.800, 70.994], ["M9", 166.600, 70.994],
-  ["M9", 177.400, 70.994], ["M9", 188.200, 70.994], ["M9", 199.000, 70.994], ["M9", 209.800, 70.994],
-  ["M9", 220.600, 70.994], ["M9", 231.400, 70.994], ["M9", 242.200, 70.994], ["M9", 253.000, 70.994],
-  ["M9", 263.800, 70.994], ["M9", 274.600, 70.994], ["M9", 285.400, 70.994], ["M9", 296.200, 70.994],
-  ["M9", 307.000, 70.994], ["M9", 317.800, 70.994], ["M9", 328.600, 70.994], ["M9", 339.400, 70.994],
+  ["M9", 4.600, 30.753], ["M9", 26.200, 30.753], ["M9", 47.800, 30.753], ["M9", 69.400, 30.753],
+  ["M9", 91.000, 30.753], ["M9", 112.600, 30.753], ["M9", 134.200, 30.753], ["M9", 155.800, 30.753],
+  ["M9", 177.400, 30.753], ["M9", 199.000, 30.753], ["M9", 220.600, 30.753], ["M9", 242.200, 30.753],
+  ["M9", 263.800, 30.753], ["M9", 285.400, 30.753], ["M9", 307.000, 30.753], ["M9", 328.600, 30.753],
+  ["M9", 4.600, 69.986], ["M9", 15.400, 69.986], ["M9", 26.200, 69.986], ["M9", 37.000, 69.986],
+  ["M9", 47.800, 69.986], ["M9", 58.600, 69.986], ["M9", 69.400, 69.986], ["M9", 80.200, 69.986],
+  ["M9", 91.000, 69.986], ["M9", 101.800, 69.986], ["M9", 112.600, 69.986], ["M9", 123.400, 69.986],
+  ["M9", 134.200, 69.986], ["M9", 145.000, 69.986], ["M9", 155.800, 69.986], ["M9", 166.600, 69.986],
+  ["M9", 177.400, 69.986], ["M9", 188.200, 69.986], ["M9", 199.000, 69.986], ["M9", 209.800, 69.986],
+  ["M9", 220.600, 69.986], ["M9", 231.400, 69.986], ["M9", 242.200, 69.986], ["M9", 253.000, 69.986],
+  ["M9", 263.800, 69.986], ["M9", 274.600, 69.986], ["M9", 285.400, 69.986], ["M9", 296.200, 69.986],
+  ["M9", 307.000, 69.986], ["M9", 317.800, 69.986], ["M9", 328.600, 69.986], ["M9", 339.400, 69.986],
   ["M9", 4.600, 86.940], ["M9", 15.400, 86.940], ["M9", 26.200, 86.940], ["M9", 37.000, 86.940],
   ["M9", 47.800, 86.940], ["M9", 58.600, 86.940], ["M9", 69.400, 86.940], ["M9", 80.200, 86.940],
   ["M9", 91.000, 86.940], ["M9", 101.800, 86.940], ["M9", 112.600, 86.940], ["M9", 123.400, 86.940],
@@ -135,16 +135,16 @@ sources.VSS = [
   ["M9", 220.600, 86.940], ["M9", 231.400, 86.940], ["M9", 242.200, 86.940], ["M9", 253.000, 86.940],
   ["M9", 263.800, 86.940], ["M9", 274.600, 86.940], ["M9", 285.400, 86.940], ["M9", 296.200, 86.940],
   ["M9", 307.000, 86.940], ["M9", 317.800, 86.940], ["M9", 328.600, 86.940], ["M9", 339.400, 86.940],
-  ["M9", 4.600, 102.886], ["M9", 15.400, 102.886], ["M9", 26.200, 102.886], ["M9", 37.000, 102.886],
-  ["M9", 47.800, 102.886], ["M9", 58.600, 102.886], ["M9", 69.400, 102.886], ["M9", 80.200, 102.886],
-  ["M9", 91.000, 102.886], ["M9", 101.800, 102.886], ["M9", 112.600, 102.886], ["M9", 123.400, 102.886],
-  ["M9", 134.200, 102.886], ["M9", 145.000, 102.886], ["M9", 155.800, 102.886], ["M9", 166.600, 102.886],
-  ["M9", 177.400, 102.886], ["M9", 188.200, 102.886], ["M9", 199.000, 102.886], ["M9", 209.800, 102.886],
-  ["M9", 220.600, 102.886], ["M9", 231.400, 102.886], ["M9", 242.200, 102.886], ["M9", 253.000, 102.886],
-  ["M9", 263.800, 102.886], ["M9", 274.600, 102.886], ["M9", 285.400, 102.886], ["M9", 296.200, 102.886],
-  ["M9", 307.000, 102.886], ["M9", 317.800, 102.886], ["M9", 328.600, 102.886], ["M9", 339.400, 102.886],
-  ["M9", 4.600, 142.371], ["M9", 26.200, 142.371], ["M9", 47.800, 142.371], ["M9", 69.400, 142.371],
-  ["M9", 91.000, 142.371], ["M9", 112.600, 142.371], ["M9", 134.200, 142.371], ["M9", 155.800, 142.371],
-  ["M9", 177.400, 142.371], ["M9", 199.000, 142.371], ["M9", 220.600, 142.371], ["M9", 242.200, 142.371],
-  ["M9", 263.800, 142.371], ["M9", 285.400, 142.371], ["M9", 307.000, 142.371], ["M9", 328.600, 142.371],
+  ["M9", 4.600, 103.894], ["M9", 15.400, 103.894], ["M9", 26.200, 103.894], ["M9", 37.000, 103.894],
+  ["M9", 47.800, 103.894], ["M9", 58.600, 103.894], ["M9", 69.400, 103.894], ["M9", 80.200, 103.894],
+  ["M9", 91.000, 103.894], ["M9", 101.800, 103.894], ["M9", 112.600, 103.894], ["M9", 123.400, 103.894],
+  ["M9", 134.200, 103.894], ["M9", 145.000, 103.894], ["M9", 155.800, 103.894], ["M9", 166.600, 103.894],
+  ["M9", 177.400, 103.894], ["M9", 188.200, 103.894], ["M9", 199.000, 103.894], ["M9", 209.800, 103.894],
+  ["M9", 220.600, 103.894], ["M9", 231.400, 103.894], ["M9", 242.200, 103.894], ["M9", 253.000, 103.894],
+  ["M9", 263.800, 103.894], ["M9", 274.600, 103.894], ["M9", 285.400, 103.894], ["M9", 296.200, 103.894],
+  ["M9", 307.000, 103.894], ["M9", 317.800, 103.894], ["M9", 328.600, 103.894], ["M9", 339.400, 103.894],
+  ["M9", 4.600, 143.127], ["M9", 26.200, 143.127], ["M9", 47.800, 143.127], ["M9", 69.400, 143.127],
+  ["M9", 91.000, 143.127], ["M9", 112.600, 143.127], ["M9", 134.200, 143.127], ["M9", 155.800, 143.127],
+  ["M9", 177.400, 143.127], ["M9", 199.000, 143.127], ["M9", 220.600, 143.127], ["M9", 242.200, 143.127],
+  ["M9", 263.800, 143.127], ["M9", 285.400, 143.127], ["M9", 307.000, 143.127], ["M9", 328.600, 143.127],
 ]

@@ -84,15 +84,20 @@ if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne ""} {
   set channel [expr {($die_width - 4 * $tile_width - 2 * $margin - $middle_channel) / 2.0}]
 }
 set die_height [snap [expr {$die_width / 2.0}] 0.270]
-set band_height [expr {$die_height - 2 * $tile_height - 2 * $margin}]
-set band_low [expr {$margin + $tile_height}]
+
+# north and south margins
+# Nothing of the top runs along the die's north and south edges, so those margins are kept to half a micron
+# and the height goes to the band's cell strips, which carry its east-west wiring.
+set edge_margin 0.5
+set band_height [expr {$die_height - 2 * $tile_height - 2 * $edge_margin}]
+set band_low [expr {$edge_margin + $tile_height}]
 set band_high [expr {$band_low + $band_height}]
 set free_area [expr {$die_width * $die_height - $tile_area}]
 puts [format "floorplan: tile %.3f x %.3f um, %d tiles take %.0f um2" $tile_width $tile_height 8 $tile_area]
 puts [format "floorplan: top cells %.0f um2 and 20 memories %.0f um2 at %.0f%% need %.0f um2" \
   $cell_area $memory_area [expr {100 * $utilization}] $top_area]
-puts [format "floorplan: die %.3f x %.3f um, channels %.2f um, middle channel %.1f um, margins %.1f um" \
-  $die_width $die_height $channel $middle_channel $margin]
+puts [format "floorplan: die %.3f x %.3f um, channels %.2f um, middle channel %.1f um, margins %.1f um west and east, %.1f um north and south" \
+  $die_width $die_height $channel $middle_channel $margin $edge_margin]
 puts [format "floorplan: band %.3f um tall from y = %.3f to %.3f, top utilization %.1f%% of %.0f um2" \
   $band_height $band_low $band_high [expr {100 * ($cell_area + $memory_area) / $free_area}] $free_area]
 if {$band_height < $memory_height + 4.0} {
@@ -116,8 +121,8 @@ for {set column 0} {$column < 4} {incr column} {
   }
   lappend column_x [snap $x 0.144]
 }
-set north_y [snap [expr {$die_height - $margin - $tile_height}] 0.054]
-set south_y [snap $margin 0.054]
+set north_y [snap [expr {$die_height - $edge_margin - $tile_height}] 0.054]
+set south_y [snap $edge_margin 0.054]
 foreach inst $tiles {
   regexp {u_tile(\d+)} [$inst getName] -> index
   set column [expr {$index % 4}]

@@ -39,10 +39,10 @@ TOP_TILE_WIDTH ?= 71.0
 TOP_TILE_HEIGHT ?= 54.0
 TOP_CPUS ?= 4-11
 TOP_THREADS ?= 8
-# The detailed route and its repair run on seven threads, the count of top run 11's route, so that two routes fit
-# side by side on the machine's fifteen cores. The router's result depends on the count, so it is pinned.
-TOP_ROUTE_CPUS ?= 7-13
-TOP_ROUTE_THREADS ?= 7
+# The router's result depends on its thread count, so the count is pinned. Fourteen threads took the first round
+# of top run 11's route in 26 min, against 60 min on seven.
+TOP_ROUTE_CPUS ?= 0-13
+TOP_ROUTE_THREADS ?= 14
 TOP_IR_LIMIT_PCT ?= 2.0
 TOP_MEMORY_W ?= 0.007
 TOP_TILE_W ?= 0.019

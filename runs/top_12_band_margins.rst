@@ -1,0 +1,115 @@
+===============================================
+Top run 12: north and south margins to the band
+===============================================
+
+Runs 10 and 11 left the top's detailed route slowing at tens of thousands of markers. Run 12 read the cause from
+the placement and the first-round markers, and gave the die's north and south margins to the band's cell strips.
+
+Cause
+=====
+
+The band holds the SRAM row (33.6 um) and a cell strip along each side of it. Over an SRAM only M6 runs east to
+west, so the band's east-west wiring passes in the two strips, beside their cells. With margins of 2.0 um each
+strip was 7.1 um tall, and its rows 5.6 um. Run 11's global-route database, read cell by cell in 20 um slices
+of each strip (scratch script), showed the strips' rows filled to 61% to 89%, with 15 to 20 signal pins per um2.
+
+The markers that the router left after its first round on run 09's database (``runs/top_10_graded_adjustment.rst``)
+were counted by place in the same way. Per um of die width, the two strips together held 88 to 95 markers, and
+the SRAM gaps that hold the memories' pins 112 over 33.6 um of height. Per um2 the strips therefore held about
+twice as many markers as the pin gaps, and four times as many as the gaps behind the SRAMs.
+
+Nothing of the top runs along the die's north and south edges: the ports stand on the west and east edges of the
+band and in the south row's middle channel, and the M7 to M9 power straps cross the margins as they cross the
+tiles. The outline is frozen, so the margins were the only height that the strips could gain.
+
+Flow change
+===========
+
+``flow/top/floorplan.tcl``: north and south margins of 0.5 um (built 0.486 um) in place of 2.0 um. The west and
+east margins, the channels, the SRAM row and the outline stay as they were. ``signoff/rsse_top.toml`` takes the
+supply bumps that the power grid stage prints for the new rows of the grid (y = 30.753, 69.986, 86.940, 103.894
+and 143.127 um). The top's detailed route runs on fourteen threads (cores 0 to 13), which took run 11's first
+round in 26 min against 60 min on seven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan
+     - run 11
+     - run 12
+   * - band
+     - 47.844 um, y = 63.018 to 110.862 um
+     - 50.868 um, y = 61.506 to 112.374 um
+   * - strips beside the SRAM row
+     - 7.110 and 7.134 um
+     - 8.622 and 8.646 um
+   * - rows, with the SRAM gaps
+     - 8,470 um2
+     - 9,596 um2
+   * - placer's target density (GPL-0302, raised from 0.60)
+     - 0.76
+     - 0.67
+
+The own drop check on the new tree stage (``make top-ir``) reads VDD 1.857% and VSS 1.557% of 0.70 V, against
+1.871% and 1.600% in run 11 and the top's share of 2.0%.
+
+Results
+=======
+
+Every stage ran from the floorplan on the netlist of run 11, with the flow of commit 05a632f and the two changes
+above, in a build folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, SS
+     - run 11
+     - run 12
+   * - global placement: iterations
+     - 826
+     - 763
+   * - legal placement: setup before and after repair
+     - -319.3 ps, +41.2 ps
+     - -206.4 ps, +83.1 ps
+   * - tree stage: setup and hold after repair, hold buffers
+     - +17.8 ps, +8.0 ps, 1,256
+     - +12.5 ps, +4.3 ps, 1,298
+   * - global route: wire, route time
+     - 656,369 um, 13 min 18 s
+     - 558,686 um, 2 min 43 s
+   * - global route: setup before repair
+     - -887.6 ps
+     - +15.4 ps
+   * - global route: repair buffers, hold buffers
+     - 1,068 in 413 nets, 91
+     - 107 in 56 nets, 22
+   * - global route: setup and hold after repair
+     - +7.7 ps, +4.9 ps
+     - +19.8 ps, +5.3 ps
+   * - global route: top registers
+     - 478.2 to 534.7 ps
+     - 469.2 to 526.2 ps
+   * - detailed route: markers after the first round
+     - 60,524 (60 min, seven threads)
+     - 36,554 (21 min, fourteen threads)
+
+The global route's demand fell on every layer but M6 (M2 159,466 against 175,543 tracks, M3 215,234 against
+268,646, M4 147,629 against 163,007, M5 97,505 against 148,421, M6 186,593 against 182,141). Setup before repair
+is positive for the first time at global route: the long nets whose slew run 11 repaired with 1,068 buffers no
+longer take detours round full edges.
+
+.. image:: ../doc/images/rsse_top_run12_grt.png
+
+The picture (``doc/images/rsse_top_run12_grt.png``, made by ``scripts/layout_picture.py`` from run 12's
+``5_1_grt.odb``) shows the band after the global route's repair, west to east, north up.
+
+Clock nets routed with the signal nets
+======================================
+
+The clock nets are routed alone before the signal nets, and their routes replace those of the full route
+(``runs/top_08_clock_first.rst``). Since the full route counts the clock nets' own routes, not the replacing ones,
+the replacement could overfill edges. Read from run 11's segment files (``scripts/route_map.py``), it adds 29 M6
+edges at 95% or more of their tracks to the 1,409 of the full route, and three each on M3 and M5. Clock nets take
+part in 4% of the markers of run 09's first round. A scratch global route of run 11's tree stage without the
+clock-first step (the same script with that step taken out) put the top registers at 568.9 to 748.5 ps at SS,
+against 472.2 to 528.0 ps with it, before repair. The flow keeps the step.
