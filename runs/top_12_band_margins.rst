@@ -113,3 +113,49 @@ edges at 95% or more of their tracks to the 1,409 of the full route, and three e
 part in 4% of the markers of run 09's first round. A scratch global route of run 11's tree stage without the
 clock-first step (the same script with that step taken out) put the top registers at 568.9 to 748.5 ps at SS,
 against 472.2 to 528.0 ps with it, before repair. The flow keeps the step.
+
+Detailed route
+==============
+
+The flow's detailed route ran on run 12's global route, on fourteen threads. Its rounds against run 11's (seven
+threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - after round
+     - run 11
+     - run 12
+   * - 1
+     - 60,524
+     - 36,554 (21 min)
+   * - 2
+     - 33,378
+     - 11,446 (27 min)
+   * - 3
+     - 31,499
+     - 9,623 (21 min)
+   * - 4
+     - 21,193
+     - 1,922
+   * - 5
+     - 18,512
+     - 1,324
+   * - 9
+     -
+     - 484
+
+From the sixth round on, the build of a clean checkout for the CI check shared the machine with the router, so
+the later rounds' times are not comparable. The ninth round's table::
+
+   [INFO DRT-0199]   Number of violations = 484.
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0      4      0     23      0      5      0
+   EOL                 15      0      1      0      2      0      5      0      5      0      1
+   Metal Spacing       12      0      3      0     15      0      7      0     23      0      3
+   Short               45      1      9      2     20      1      5      1    118      0      0
+   eolKeepOut          51      0      6      0     36      0     24      0     38      0      3
+
+The route was still running when this record was written, with its extraction, repair, finish, GDS and views
+queued behind it (``make top-gds top-views``). Run 05, the last routed top, fell from 39,514 markers after its
+first round to 1,217 after its fifth, and ended its 30 rounds at 264.

@@ -131,5 +131,10 @@ the ports out. With both modes on (the timing repair kept virtual) and the band'
 of 1.728 um, the global route clears in 13 min with 656,369 um of wire (709,720 um in 63 min before), setup +7.7 ps
 and hold +4.9 ps after repair, and the detailed router leaves 60,524 markers after its first round, 33,378 after
 its second and 31,499 after its third (90,469, 65,400 and 63,850 in run 10) (`runs/top_11_placement_modes.rst`).
-Like run 10's, the route slows after its second round, at half the count. It was still running when this status
-was written; no routed top of the current flow exists yet.
+Like run 10's, the route slowed after its second round, at half the count, and it stood at 18,512 after its fifth
+when it was stopped. Run 12 found the markers crowded in the band's cell strips, which carry all its east-west
+wiring beside the SRAM row, and gave the die's north and south margins (2.0 um, with nothing of the top in them)
+to those strips: 8.6 um strips instead of 7.1 um, and 9,596 um2 of rows instead of 8,470. The global route then
+needs 558,686 um in 3 min, setup is +15.4 ps before its repair and +19.8 ps after it, with hold +5.3 ps, and the
+detailed router leaves 36,554 markers after its first round, 11,446 after its second and 9,623 after its third
+(`runs/top_12_band_margins.rst`).
