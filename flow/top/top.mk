@@ -43,6 +43,7 @@ TOP_THREADS ?= 8
 # of top run 11's route in 26 min, against 60 min on seven.
 TOP_ROUTE_CPUS ?= 0-13
 TOP_ROUTE_THREADS ?= 14
+TOP_ROUTE_ROUNDS ?= 9
 TOP_IR_LIMIT_PCT ?= 2.0
 TOP_MEMORY_W ?= 0.007
 TOP_TILE_W ?= 0.019
@@ -175,23 +176,24 @@ $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
 	$(TOP_ENV) $(TOP_RUN) $(OPENROAD) -no_init -exit flow/top/global_route.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log | grep -E '^grt|^tns|Error'
 
 $(TOP)/stamps/route: $(TOP)/5_1_grt.odb FORCE
-	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_THREADS)" $< $(OPENROAD_COMMON) \
+	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_THREADS) $(TOP_ROUTE_ROUNDS)" $< $(OPENROAD_COMMON) \
 	  flow/top/corners.tcl flow/top/detail_route.tcl
 
 $(TOP)/5_2_route.odb: $(TOP)/stamps/route
-	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) taskset -c $(TOP_ROUTE_CPUS) $(NICE) $(OPENROAD) -no_init -exit flow/top/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_2_route.log | grep -E '^route|Error'
+	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_ROUNDS=$(TOP_ROUTE_ROUNDS) taskset -c $(TOP_ROUTE_CPUS) $(NICE) \
+	  $(OPENROAD) -no_init -exit flow/top/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_2_route.log | grep -E '^route|Error'
 
 $(TOP)/5_%.spef: $(TOP)/5_%.odb flow/common/extract.tcl
 	$(TOP_ENV) STAGE=5_$* $(TOP_RUN) $(OPENROAD) -no_init -exit flow/common/extract.tcl > $(TOP)/logs/5_$*_extract.log 2>&1
 
 # repair on extracted parasitics
 $(TOP)/stamps/eco: $(TOP)/5_2_route.spef FORCE
-	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_THREADS) \
+	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_THREADS) $(TOP_ROUTE_ROUNDS) \
 	  $(TOP_LAYER_ADJUSTMENT)" \
 	  $(TOP)/5_2_route.odb $< $(OPENROAD_COMMON) flow/top/corners.tcl flow/top/layers.tcl flow/top/eco.tcl constraints/rsse_top.sdc
 
 $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
-	$(TOP_ENV) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) THREADS=$(TOP_ROUTE_THREADS) \
+	$(TOP_ENV) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) THREADS=$(TOP_ROUTE_THREADS) ROUTE_ROUNDS=$(TOP_ROUTE_ROUNDS) \
 	  taskset -c $(TOP_ROUTE_CPUS) $(NICE) $(OPENROAD) -no_init -exit flow/top/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log | grep -E '^eco|^tns|Error'
 
 # final database, netlist and stream
