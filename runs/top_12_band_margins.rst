@@ -137,16 +137,29 @@ threads):
      - 9,623 (21 min)
    * - 4
      - 21,193
-     - 1,922
+     - 1,922 (14 min)
    * - 5
      - 18,512
-     - 1,324
+     - 1,324 (7 min)
+   * - 6
+     -
+     - 839 (8 min)
+   * - 7
+     -
+     - 662 (6 min)
+   * - 8
+     -
+     - 527 (7 min)
    * - 9
      -
-     - 484
+     - 484 (12 min)
+   * - 10
+     -
+     - 464 (19 min)
 
-From the sixth round on, the build of a clean checkout for the CI check shared the machine with the router, so
-the later rounds' times are not comparable. The ninth round's table::
+During the ninth and tenth rounds the CI check of a clean checkout shared the machine with the router, at a higher
+priority. The eleventh round ran alone and had reached 90% after 14.5 min, with 414 markers. The ninth round's
+table::
 
    [INFO DRT-0199]   Number of violations = 484.
    Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
@@ -156,6 +169,10 @@ the later rounds' times are not comparable. The ninth round's table::
    Short               45      1      9      2     20      1      5      1    118      0      0
    eolKeepOut          51      0      6      0     36      0     24      0     38      0      3
 
-The route was still running when this record was written, with its extraction, repair, finish, GDS and views
-queued behind it (``make top-gds top-views``). Run 05, the last routed top, fell from 39,514 markers after its
-first round to 1,217 after its fifth, and ended its 30 rounds at 264.
+Run 05, the last routed top, fell from 39,514 markers after its first round to 1,217 after its fifth, and then
+stayed between about 260 and 480 until its 30 rounds ended at 264. Twenty more rounds at about 15 min would have
+taken the route past four hours for a few hundred markers at most, so it was stopped in its eleventh round. The
+flow's route and its repair now stop after nine rounds (``TOP_ROUTE_ROUNDS``, commit d284cd2), and the route was
+started again from the same global route. The router repeats its rounds exactly at a fixed thread count, so its
+first nine rounds are those above. It was still running when this record was written, with its extraction,
+repair, finish, GDS and views queued behind it (``make top-gds top-views``).
