@@ -136,5 +136,7 @@ when it was stopped. Run 12 found the markers crowded in the band's cell strips,
 wiring beside the SRAM row, and gave the die's north and south margins (2.0 um, with nothing of the top in them)
 to those strips: 8.6 um strips instead of 7.1 um, and 9,596 um2 of rows instead of 8,470. The global route then
 needs 558,686 um in 3 min, setup is +15.4 ps before its repair and +19.8 ps after it, with hold +5.3 ps, and the
-detailed router leaves 36,554 markers after its first round, 11,446 after its second and 9,623 after its third
-(`runs/top_12_band_margins.rst`).
+detailed router leaves 36,554 markers after its first round, 1,922 after its fourth and 484 after its ninth, then
+a few fewer in each round of 15 to 20 min. The top's route and its repair now stop after nine rounds, and run 12's
+route was started again that way (`runs/top_12_band_margins.rst`). No routed top of the current flow exists yet,
+so the figures of top run 05 stand in `signoff/pending` and in the table above.
