@@ -114,6 +114,24 @@ part in 4% of the markers of run 09's first round. A scratch global route of run
 clock-first step (the same script with that step taken out) put the top registers at 568.9 to 748.5 ps at SS,
 against 472.2 to 528.0 ps with it, before repair. The flow keeps the step.
 
+Clock at the tree stage
+=======================
+
+The own clock report (``make check-clocks CHECKS_STAGE=placed``, in the scratch build) read run 12's tree stage and
+the tile's tree stage, both with parasitics estimated from placement and with the derates of 0.95 and 1.05::
+
+   instance   corner  flops   min ps   max ps  mean ps  skew ps
+   top        SS       5319    517.5    589.3    559.3    116.5
+   top        FF       5319    352.0    414.0    381.5     89.9
+   u_tile1    SS       1212    593.8    612.0    602.6     42.3
+   all        SS      15015    517.5    612.2    582.1    139.4
+   all        FF      15015    352.0    450.4    409.7    126.4
+   clock_report: FAIL 3 faults (SS insertion 612.2 ps; SS skew 139.4 ps; FF skew 126.4 ps), limits 595 and 100 ps
+
+These are not the design's figures: the tile's tree stage is not its routed clock, against which the top's tree
+is balanced, and no wire is routed. They show, though, that the top's registers alone spread over 116.5 ps at SS
+with derates, so the skew limit will need work on the top's register branches once the top is routed.
+
 Detailed route
 ==============
 
