@@ -157,10 +157,10 @@ reaches routing. Area is the standard-cell area without taps.
        18,512 after the fifth; stopped in the sixth
      - see record
    * - top_12_band_margins
-     - top, north and south margins of 0.5 um, from the floorplan to the detailed route
-     - +19.8 (global-route parasitics, after repair)
+     - top, north and south margins of 0.5 um, from the floorplan to the detailed route of nine rounds
+     - +19.8 (global-route parasitics, after repair); -29.2 extracted after the route
      - 0.0
      - +5.3
      - 0
-     - 36,554 router markers after the first round
+     - 36,554 router markers after the first round, 484 after the ninth
      - see record

@@ -191,6 +191,31 @@ Run 05, the last routed top, fell from 39,514 markers after its first round to 1
 stayed between about 260 and 480 until its 30 rounds ended at 264. Twenty more rounds at about 15 min would have
 taken the route past four hours for a few hundred markers at most, so it was stopped in its eleventh round. The
 flow's route and its repair now stop after nine rounds (``TOP_ROUTE_ROUNDS``, commit d284cd2), and the route was
-started again from the same global route. The router repeats its rounds exactly at a fixed thread count, so its
-first nine rounds are those above. It was still running when this record was written, with its extraction,
-repair, finish, GDS and views queued behind it (``make top-gds top-views``).
+started again from the same global route. It repeated the counts above round for round and ended with 484
+markers (``route: 484 markers after detailed route``) in 2 h 5 min, the later rounds again beside a CI check.
+
+Read by place from the route's report (scratch script), the markers lie in three spots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - markers
+     - nets
+   * - x = 125 to 140 um, y = 80 to 95 um, at the west pin edge of ``u_decision_mem1_1``
+     - 211
+     - ``decision_data`` bits 89 to 118 and their neighbours
+   * - x = 195 to 200 um, y = 65 to 70 um, the south mouth of the pin gap of ``u_decision_mem2_1``
+     - 112
+     - signal nets of the gap's logic
+   * - x = 245 to 250 um, y = 65 to 70 um, beside the pin edge of ``u_decision_mem3_0``
+     - 53
+     - signal nets of the gap's logic
+
+The 118 M6 shorts lie between y = 69.5 and 94.5 um, over the memory row, and clock nets take part in 30 of the
+484 markers (``clock_tap_1_net`` 15, ``clock_branch_west_net`` 12).
+
+The repair stage on extracted parasitics (``make top-eco``) then read setup -29.2 ps and hold -1.0 ps, 447 pins
+over slew or capacitance on 115 nets, and added the 263 signal nets of the markers to the 320 nets it routes again.
+Its first run stopped before the router on a Tcl error in the script (commit a427241 fixes it), and it was
+started again, with finish, GDS and views behind it.

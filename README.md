@@ -138,5 +138,7 @@ to those strips: 8.6 um strips instead of 7.1 um, and 9,596 um2 of rows instead 
 needs 558,686 um in 3 min, setup is +15.4 ps before its repair and +19.8 ps after it, with hold +5.3 ps, and the
 detailed router leaves 36,554 markers after its first round, 1,922 after its fourth and 484 after its ninth, then
 a few fewer in each round of 15 to 20 min. The top's route and its repair now stop after nine rounds, and run 12's
-route was started again that way (`runs/top_12_band_margins.rst`). No routed top of the current flow exists yet,
-so the figures of top run 05 stand in `signoff/pending` and in the table above.
+route was started again that way. It ended at 484 markers, at the pin edges of three decision memories, with setup
+-29.2 ps and hold -1.0 ps on extracted parasitics; the repair stage, which now also routes the markers' nets again,
+had not finished when this status was written (`runs/top_12_band_margins.rst`). No finished top of the current
+flow exists yet, so the figures of top run 05 stand in `signoff/pending` and in the table above.
