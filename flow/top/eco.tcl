@@ -124,9 +124,11 @@ global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rp
 
 # The router can stop on a pin left without an access point by a neighbour's new wires (DRT-1231), on a net that
 # the repair never touched. That net's wires are taken out too, and the route starts again.
-set last_round [expr {$::env(ROUTE_ROUNDS) - 1}]
+# tee runs its command as given, without substitution, so the command is built as a list first.
+set route_command [list detailed_route -output_drc $reports/5_3_eco_drc.rpt \
+  -droute_end_iter [expr {$::env(ROUTE_ROUNDS) - 1}] -verbose 1]
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -variable route_log {detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter $last_round -verbose 1}} message]} break
+  if {![catch {tee -variable route_log $route_command} message]} break
   if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} { error $message }
   set net [[$block findITerm $pin] getNet]
   puts "eco: no access point on $pin, net [$net getName] routed again"
