@@ -217,5 +217,8 @@ The 118 M6 shorts lie between y = 69.5 and 94.5 um, over the memory row, and clo
 
 The repair stage on extracted parasitics (``make top-eco``) then read setup -29.2 ps and hold -1.0 ps, 447 pins
 over slew or capacitance on 115 nets, and added the 263 signal nets of the markers to the 320 nets it routes again.
-Its first run stopped before the router on a Tcl error in the script (commit a427241 fixes it), and it was
-started again, with finish, GDS and views behind it.
+Its first two runs stopped before the router, on two errors in the script's call of the router: the
+bracketed expression inside tee's argument (fixed in commit a427241), and then tee's passing of its argument
+without substitution, which gave the router the text ``$last_round`` (STA-0574, fixed in commit 8008efc by
+building the command as a list). The call had never run in this form, since no routed top of the current flow
+had reached the stage. It was started a third time, with finish, GDS and views behind it.
