@@ -221,4 +221,6 @@ Its first two runs stopped before the router, on two errors in the script's call
 bracketed expression inside tee's argument (fixed in commit a427241), and then tee's passing of its argument
 without substitution, which gave the router the text ``$last_round`` (STA-0574, fixed in commit 8008efc by
 building the command as a list). The call had never run in this form, since no routed top of the current flow
-had reached the stage. It was started a third time, with finish, GDS and views behind it.
+had reached the stage. It was started a third time, with finish, GDS and views behind it. Its router left 6,589
+markers after its first round, with the 583 nets laid again, and was in its second round when this record was last
+written.
