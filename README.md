@@ -23,17 +23,17 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top routed -292.0 ps (sign-off, 77 of 12,480 endpoints); top run 09 at global route after repair +12.1 ps, TNS 0 (global-route parasitics, not routed in detail); top run 10 with the graded layer adjustment +1.5 ps, TNS 0 at global route, detailed route not converging (58,290 markers at 70% of its fourth round); top run 11 (placer's timing-driven mode, half the M5 straps) +7.7 ps, TNS 0 at global route, detailed route stopped at 18,512 markers after its fifth round; top run 12 (north and south margins of 0.5 um) +19.8 ps, TNS 0 at global route, detailed route converging (484 markers after its ninth round) | tile_09_useful_skew (eee35e8, repeated at f6596fe), top_05_routed (aa2ad50), top_09_global_route (run at f6596fe, recorded in a58dba6), top_10_graded_adjustment (run on the flow of 88eedd5, recorded in d98be6f), top_11_placement_modes (flow and record landed in 8c4a041), top_12_band_margins (flow in 94753a1, record in 422e56a) |
+| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top routed -292.0 ps (sign-off, 77 of 12,480 endpoints); top run 09 at global route after repair +12.1 ps, TNS 0 (global-route parasitics, not routed in detail); top run 10 with the graded layer adjustment +1.5 ps, TNS 0 at global route, detailed route not converging (58,290 markers at 70% of its fourth round); top run 11 (placer's timing-driven mode, half the M5 straps) +7.7 ps, TNS 0 at global route, detailed route stopped at 18,512 markers after its fifth round; top run 12 (north and south margins of 0.5 um) +19.8 ps, TNS 0 at global route, and -29.2 ps on extracted parasitics after its nine-round detailed route (484 markers), before the repair stage | tile_09_useful_skew (eee35e8, repeated at f6596fe), top_05_routed (aa2ad50), top_09_global_route (run at f6596fe, recorded in a58dba6), top_10_graded_adjustment (run on the flow of 88eedd5, recorded in d98be6f), top_11_placement_modes (flow and record landed in 8c4a041), top_12_band_margins (flow in 94753a1 and d284cd2, figures recorded in 422e56a, 30c8aaf and 660a8fd) |
 | add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | +3.5 ps in each of `u_tile0` to `u_tile7`, timed flat on both routed levels with sign-off parasitics (`make check-flat-timing`) | own_checks (ae6e5f9) |
-| hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top routed -19.1 ps (sign-off, 60 endpoints); top run 09 at global route after repair +0.5 ps; top run 10 at global route +0.7 ps; top run 11 at global route +4.9 ps; top run 12 at global route +5.3 ps | tile_09_useful_skew (eee35e8, repeated at f6596fe), top_05_routed (aa2ad50), top_09_global_route (run at f6596fe, recorded in a58dba6), top_10_graded_adjustment (run on the flow of 88eedd5, recorded in d98be6f), top_11_placement_modes (flow and record landed in 8c4a041), top_12_band_margins (flow in 94753a1, record in 422e56a) |
+| hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top routed -19.1 ps (sign-off, 60 endpoints); top run 09 at global route after repair +0.5 ps; top run 10 at global route +0.7 ps; top run 11 at global route +4.9 ps; top run 12 at global route +5.3 ps, and -1.0 ps extracted after its detailed route, before the repair stage | tile_09_useful_skew (eee35e8, repeated at f6596fe), top_05_routed (aa2ad50), top_09_global_route (run at f6596fe, recorded in a58dba6), top_10_graded_adjustment (run on the flow of 88eedd5, recorded in d98be6f), top_11_placement_modes (flow and record landed in 8c4a041), top_12_band_margins (flow in 94753a1 and d284cd2, figures recorded in 422e56a, 30c8aaf and 660a8fd) |
 | throughput | at least 6.0 symbols per cycle | 6.0 (`FIGURE symbols_per_cycle`, bench `+test=workload`) | sign-off bench check in `make ci` (bfb102c) |
-| clock insertion | at most 595 ps at every flop of all nine instances | 574.9 ps at SS, 382.2 ps at FF, with derates, on both routed levels (`make check-clocks`); top run 09 at global route 524.3 ps at SS (no derates, not routed in detail); top run 10 at global route, top registers 480.7 to 522.1 ps at SS (no derates); top run 11 at global route, top registers 478.2 to 534.7 ps at SS (no derates); top run 12 at global route, top registers 469.2 to 526.2 ps at SS (no derates) | own_checks (ae6e5f9), top_09_global_route (run at f6596fe, recorded in a58dba6), top_10_graded_adjustment (run on the flow of 88eedd5, recorded in d98be6f), top_11_placement_modes (flow and record landed in 8c4a041), top_12_band_margins (flow in 94753a1, record in 422e56a) |
-| clock skew | at most 100 ps at every flop of all nine instances | 128.2 ps at SS (a miss), 90.3 ps at FF, on both routed levels; the tile alone 62.2 ps with derates. With the clock nets routed alone first, top run 09's global route puts all flops of the nine instances at 459.1 to 524.3 ps at SS (65.2 ps, global-route parasitics, no derates); no routed figure of this flow exists yet | own_checks (ae6e5f9), top_09_global_route (run at f6596fe, recorded in a58dba6) |
+| clock insertion | at most 595 ps at every flop of all nine instances | 574.9 ps at SS, 382.2 ps at FF, with derates, on both routed levels (`make check-clocks`); top run 09 at global route 524.3 ps at SS (no derates, not routed in detail); top run 10 at global route, top registers 480.7 to 522.1 ps at SS (no derates); top run 11 at global route, top registers 478.2 to 534.7 ps at SS (no derates); top run 12 at global route, top registers 469.2 to 526.2 ps at SS (no derates); top run 12's tree stage with placement parasitics, derates and the tile's tree-stage database, 612.2 ps at SS over all flops (own check, not a final figure) | own_checks (ae6e5f9), top_09_global_route (run at f6596fe, recorded in a58dba6), top_10_graded_adjustment (run on the flow of 88eedd5, recorded in d98be6f), top_11_placement_modes (flow and record landed in 8c4a041), top_12_band_margins (flow in 94753a1 and d284cd2, figures recorded in 422e56a, 30c8aaf and 660a8fd) |
+| clock skew | at most 100 ps at every flop of all nine instances | 128.2 ps at SS (a miss), 90.3 ps at FF, on both routed levels; the tile alone 62.2 ps with derates. With the clock nets routed alone first, top run 09's global route puts all flops of the nine instances at 459.1 to 524.3 ps at SS (65.2 ps, global-route parasitics, no derates); no routed figure of this flow exists yet; top run 12's tree stage with placement parasitics, derates and the tile's tree-stage database reads 139.4 ps at SS and 126.4 ps at FF over all flops, the top's registers alone 116.5 ps at SS (own check, not a final figure) | own_checks (ae6e5f9), top_09_global_route (run at f6596fe, recorded in a58dba6), top_12_band_margins (tree-stage clock report recorded in 30c8aaf) |
 | outline | twice as wide as tall, at most 60,469 um2 (top) and 4,844 um2 (tile) since RTL freeze | 347.76 x 173.88 um (60,468.5 um2), kept by the floorplan since the coefficient stages would derive 348.192 x 174.150 um; tile 79.38 x 61.02 um (4,843.8 um2, sign-off goal passed) | top_03_placement_timing (7a79830), top_06_unit_places (92b128d) |
 | tile utilization | starts at 58% | 58% at the floorplan, 64.6% routed | tile_08_routed (661bbd1) |
 | top utilization | starts at 52% | 52.0% at the floorplan, 55.4% routed (`make check-utilization`) | top_05_routed (aa2ad50) |
 | channels between tiles | at most 12 um | 8.08 um, 10 um in the middle of the south row | top_03_placement_timing (7a79830) |
-| static IR drop | at most 2.5% per rail (0.5% tile, 2.0% top) | tile 0.097%, top 0.73% (5.13 mV), both sign-off's, with the memories' power an estimate; top run 11's tree stage with half the band's M5 straps, own check (`make top-ir`): VDD 1.871%, VSS 1.600%; top run 12's tree stage: VDD 1.857%, VSS 1.557% | tile_08_routed (661bbd1), top_05_routed (059f016), top_11_placement_modes (flow and record landed in 8c4a041), top_12_band_margins (flow in 94753a1, record in 422e56a) |
+| static IR drop | at most 2.5% per rail (0.5% tile, 2.0% top) | tile 0.097%, top 0.73% (5.13 mV), both sign-off's, with the memories' power an estimate; top run 11's tree stage with half the band's M5 straps, own check (`make top-ir`): VDD 1.871%, VSS 1.600%; top run 12's tree stage: VDD 1.857%, VSS 1.557% | tile_08_routed (661bbd1), top_05_routed (059f016), top_11_placement_modes (flow and record landed in 8c4a041), top_12_band_margins (flow in 94753a1 and d284cd2, figures recorded in 422e56a, 30c8aaf and 660a8fd) |
 | SLVT share | at most 32% of cells | tile 20.9% routed, top 12.2% routed | tile_09_useful_skew (eee35e8), top_05_routed (aa2ad50) |
 | size | about 190,000 placed cells and 20 SRAMs | 8 x 24,177 routed tile cells + 47,813 routed top cells = 241,229 at `TAPS` = 8 | tile_09_useful_skew (eee35e8), top_05_routed (aa2ad50) |
 
