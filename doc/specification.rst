@@ -998,16 +998,23 @@ Core clock tree
 
 ``core_clk`` enters at the southwest corner. The top's tree begins with a trunk that runs from the pin north into
 the band and east along its south strip to the band's centre. From the centre a balanced H-tree drives a west and
-an east branch, and each branch drives two column taps at equal distance. The centre and branch buffers stand in
-the south strip, where M4 and M6 both run east to west, because over a memory only M6 does. Each column tap stands in the gap
-between SRAM pairs that lies nearest the clock pins of its column's tiles. It drives the clock pins of its two
-tiles and, through a band buffer, the band logic of its column. A clock gate whose registers lie in several
+an east branch, and each branch drives the clock of two tile columns. The centre and branch buffers stand in the
+south strip, where M4 and M6 both run east to west, because over a memory only M6 does. Each column has a tile
+driver and a register tap, both driven from its branch. The tile driver stands in the gap between SRAM pairs that
+lies nearest the clock pins of the column's tiles, halfway between them, and drives only those two pins, so that
+every column's tiles see the same load and wire. The register tap stands at the same x in the south strip and
+drives the column's clock gates and, through a band buffer, its free band registers. Its wires to the gates then
+run in the strip rather than on the M6 tracks over the memories. A clock gate whose registers lie in several
 columns is copied into each of them, so that every band register hangs below its column's tap. A column's share
 of more than 256 registers is split further by position among copies of at most 256, since one deep tree below
 a gate arrives far behind the shallow ones. Each tile builds its own tree from its clock pin at the middle of its
 pin edge.
 
-Trunk, H-tree, taps and band buffers are routed at twice the spacing, and every clock net of the top is
+In top run 12 one tap per column, in the pair gap, drove both the tiles and the column's gates. The tiles' first
+buffers then differed by 17 ps at SS between columns, and the tap and branch nets crossed the memory row on M6
+(runs record Top run 13).
+
+Trunk, H-tree, tile drivers, taps and band buffers are routed at twice the spacing, and every clock net of the top is
 routed on M4 to M7. On the lower layers, which the band's logic crowds, the global router's detours put up to
 360 ps of wire delay behind a single leaf buffer. Every net of the clock network, from the clock ports through
 buffers and gates to the clock pins, is typed as a clock net, and the global router routes these nets alone
@@ -1023,10 +1030,13 @@ gate and each SRAM branch gets delay buffers ahead of it, about 21 ps each at SS
 the branch is long. Every branch is measured, the steps are placed and legalized, and all branches are measured
 again, up to five times. A branch more than half a step off its target gains or loses a step, and one that would
 undo its last change keeps it. A branch that is late with no step left to take out is moved up to the h-tree
-branch ahead of its tap and takes steps from there. Most of the insertion delay is put in the shared trunk,
-because only the unshared part of the tree is derated apart.
+branch ahead of its tap and takes steps from there. After the branches, each leaf buffer of the tree builder
+whose registers arrive more than half a step ahead of the target gains steps ahead of its input, since below one
+branch the leaves spread over up to 37 ps by the length of their wires from the level above (top run 12). A late
+leaf stays as it is. Most of the insertion delay is put in the shared trunk, because only the unshared part of
+the tree is derated apart.
 
-Trunk, h-tree, taps, band buffers and SRAM branch buffers stand on fixed sites, the free legal site nearest their
+Trunk, h-tree, tile drivers, taps, band buffers and SRAM branch buffers stand on fixed sites, the free legal site nearest their
 planned place, so that legalization moves the band's logic around them. Left movable, the tap of column 0 was
 pushed 13 um off the band's middle into the north strip, and its south tile's clock pin arrived 36 ps after its
 north tile's.
@@ -1056,8 +1066,8 @@ SRAM clocks
 -----------
 
 Each SRAM's read and write clocks come from two clock gates inside its wrapper, enabled by the port's read and
-write enables. Each column's SRAM gates hang on a branch buffer of their own, driven from the h-tree branch ahead
-of the column's tap, and balanced by the same delay steps to arrive about 60 ps ahead of the registers that launch
+write enables. Each column's SRAM gates hang on a branch buffer of their own beside the column's tile driver,
+driven from the h-tree branch, and balanced by the same delay steps to arrive about 60 ps ahead of the registers that launch
 into the SRAM. The SRAM's hold paths then need few buffers on its inputs, while its setup paths keep most of
 the cycle. The SRAM has a single typical Liberty view, which the constraints use at every corner with a derate of
 10% either way, so every timing figure of an SRAM path is an estimate.

@@ -164,3 +164,12 @@ reaches routing. Area is the standard-cell area without taps.
      - 0
      - 36,554 router markers after the first round, 484 after the ninth
      - see record
+   * - top_13_clock_feeds
+     - top, tile clock drivers, register taps in the south strip and leaf steps, from run 12's legal placement to
+       the global route
+     - +18.5 (global-route parasitics, after repair)
+     - 0.0
+     - +5.1
+     - 0
+     - not routed in detail
+     - see record

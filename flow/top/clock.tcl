@@ -103,7 +103,8 @@ set tile_window [expr {([tile_latency SS min] + [tile_latency SS max]) / 2.0}]
 puts [format "clock: tile insertion %.1f to %.1f ps at SS" [tile_latency SS min] [tile_latency SS max]]
 
 # column taps
-# One tap for each column, in the gap between memory pairs nearest the column's tile clock pins.
+# Each column has a tile driver in the gap between memory pairs nearest its tiles' clock pins, and a register tap
+# at the same x in the south strip.
 set core_net [[$block findBTerm core_clk] getNet]
 set tiles {}
 set pin_x {}
@@ -118,7 +119,8 @@ for {set column 0} {$column < 4} {incr column} {
 }
 set band_y 87.0
 # Over a memory only M6 runs east to west, and the signal nets take it, so the trunk's centre and the h-tree's
-# branches stand in the south cell strip, where M4 and M6 both do. The taps stay in the gaps between the rows.
+# branches stand in the south cell strip, where M4 and M6 both do, and so do the register taps. The tile drivers
+# stand in the gaps between the rows, halfway between their two tiles.
 set strip_y 66.0
 set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
 set pair_pitch [expr {($die_width - 4.0) / 10.0}]
@@ -235,18 +237,27 @@ settle [clock_buffer clock_branch_east $branch_cell $east_x $strip_y $centre $ea
 set tap_nets {}
 set band_nets {}
 for {set column 0} {$column < 4} {incr column} {
-  set tap [new_net clock_tap_$column]
-  lappend tap_nets $tap
-  settle [clock_buffer clock_tap_$column $branch_cell [lindex $tap_x $column] $band_y \
-    [expr {$column < 2 ? $west : $east}] $tap]
+  set branch_net [expr {$column < 2 ? $west : $east}]
+  # The column's two tile pins take a driver of their own in the pair gap at the band's middle, whose net runs
+  # only north and south to them, so that every column's tiles see the same load and wire. In top run 12 the tap
+  # drove the tiles together with the column's gates, whose wires spread east and west over up to 80 um across
+  # the memory row, and the tiles' first buffers differed by 17 ps at SS between columns.
+  set tile_net [new_net clock_tile_$column]
+  settle [clock_buffer clock_tile_$column $branch_cell [lindex $tap_x $column] $band_y $branch_net $tile_net]
   foreach index [list $column [expr {$column + 4}]] {
     set iterm [dict get $tiles $index]
     $iterm disconnect
-    $iterm connect $tap
+    $iterm connect $tile_net
   }
+  # The register tap stands in the south strip, where M4 and M6 both run east to west, so that its wires to the
+  # column's gates leave the M6 tracks over the memories to the signal nets. In top run 12 the tap and branch
+  # nets ran on M6 across the memory row at its middle, where the detailed router's markers gathered.
+  set tap [new_net clock_tap_$column]
+  lappend tap_nets $tap
+  settle [clock_buffer clock_tap_$column $branch_cell [lindex $tap_x $column] $strip_y $branch_net $tap]
   set band [new_net clock_band_$column]
   lappend band_nets $band
-  settle [clock_buffer clock_band_$column BUFx12f_ASAP7_75t_L [lindex $tap_x $column] [expr {$band_y + 1.08}] $tap $band]
+  settle [clock_buffer clock_band_$column BUFx12f_ASAP7_75t_L [lindex $tap_x $column] [expr {$strip_y + 1.08}] $tap $band]
 }
 
 # band registers
@@ -292,7 +303,9 @@ set memory_lead 60.0
 set memory_branches {}
 for {set column 0} {$column < 4} {incr column} {
   set memory_net [new_net clock_memory_$column]
-  lassign [location [$block findInst clock_tap_$column]] x y
+  # beside the tile driver in the pair gap, among the memories' gates, which spread over 24 ps at SS when the
+  # branch buffer stood in the south strip with the register tap
+  lassign [location [$block findInst clock_tile_$column]] x y
   set branch [$block findInst [expr {$column < 2 ? "clock_branch_west" : "clock_branch_east"}]]
   settle [clock_buffer clock_memory_$column BUFx8_ASAP7_75t_L $x [expr {$y - 1.08}] [[$branch findITerm Y] getNet] \
     $memory_net]
@@ -431,6 +444,65 @@ for {set pass 0} {$pass < 5} {incr pass} {
       }
     }
   }
+}
+
+# leaves
+# Below a branch the tree builder's leaf buffers spread over up to 37 ps at SS (top run 12, tree stage), because
+# their wires from the level above differ in length. A leaf whose registers arrive more than half a step ahead of
+# the target gains delay steps ahead of its input, placed at the leaf. A late leaf stays as it is, since nothing
+# ahead of it can be taken out without moving its whole branch.
+proc leaf_buffers {} {
+  # buffers of core_clk's network that drive a register clock pin, found from the clock port down, so that the
+  # ring clock's tree stays out
+  global block
+  set found {}
+  set front [list [[$block findBTerm core_clk] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      set driver ""
+      set leaf 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+        if {![$iterm isInputSignal]} continue
+        set cell [[[$iterm getInst] getMaster] getName]
+        if {[string match BUF* $cell] || [string match INV* $cell] || ([string match ICG* $cell] && [[$iterm getMTerm] getName] eq "CLK")} {
+          set out [[$iterm getInst] findITerm [expr {[string match ICG* $cell] ? "GCLK" : "Y"}]]
+          if {[$out getNet] ne "NULL"} { lappend next [$out getNet] }
+        } elseif {$cell ne "rsse_tile" && ![string match fakeregfile* $cell] && ![string match ICG* $cell]} {
+          set leaf 1
+        }
+      }
+      if {$leaf && $driver ne "" && [string match clkbuf_* [$driver getName]]} {
+        lappend found [list [$driver findITerm A] $net]
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  detailed_placement
+  estimate_parasitics -placement
+  worst_slack -max
+  set tile_pins 0.0
+  for {set index 0} {$index < 8} {incr index} {
+    set tile_pins [expr {$tile_pins + [arrival u_tile$index/core_clk]}]
+  }
+  set target [expr {$tile_pins / 8.0 + $tile_window}]
+  set moves {}
+  set leaves [leaf_buffers]
+  foreach leaf $leaves {
+    lassign $leaf iterm net
+    lassign [sink_mean $net] mean count
+    if {!$count} continue
+    set steps [expr {int(round(($target - $mean) / $step_delay))}]
+    if {$steps > 0} { lappend moves [list $iterm $steps] }
+  }
+  puts [format "clock: leaf pass %d, %d of %d leaves more than half a step ahead of %.1f ps" $pass \
+    [llength $moves] [llength $leaves] $target]
+  if {![llength $moves]} break
+  foreach move $moves { delay_ahead {*}$move }
 }
 
 # placement of the new cells

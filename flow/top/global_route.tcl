@@ -32,7 +32,7 @@ create_ndr -name clock_trunk -spacing {*2}
 set block [ord::get_db_block]
 set trunk_nets 0
 foreach net [$block getNets] {
-  if {[regexp {^clock_(trunk_root|centre|branch_\w+|tap_\d|band_\d|memory_\d)_net$} [$net getName]]} {
+  if {[regexp {^clock_(trunk_root|centre|branch_\w+|tile_\d|tap_\d|band_\d|memory_\d)_net$} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunk_nets
   }
