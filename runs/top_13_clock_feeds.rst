@@ -131,8 +131,8 @@ Variant a read 124.1 ps, 597.5 ps and 111.6 ps. The report estimates the clock w
 resistance, not with M5's as the tree stage does, and puts the tiles of columns 1 and 2 about 6 ps behind those
 of columns 0 and 3, where the tree stage's own report puts all eight within 3.9 ps.
 
-Read by register (scratch script on the report's session log), 1,131 of the top's 5,319 registers arrive before
-550 ps at SS, below 134 leaf buffers. Leaving them out of the pairs, the skew over all flops would be 99.8 ps. They
+Read by register (scratch script on the report's session log), 1,293 of the top's 5,319 registers arrive before
+550 ps at SS, below 151 drivers. Leaving them out of the pairs, the skew over all flops would be 100.0 ps. They
 are the registers that the leaf pass, which measures each leaf's mean with the tree stage's own wire estimate, did
 not find more than half a step early.
 
