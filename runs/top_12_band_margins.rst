@@ -222,5 +222,80 @@ bracketed expression inside tee's argument (fixed in commit a427241), and then t
 without substitution, which gave the router the text ``$last_round`` (STA-0574, fixed in commit 8008efc by
 building the command as a list). The call had never run in this form, since no routed top of the current flow
 had reached the stage. It was started a third time, with finish, GDS and views behind it. Its router left 6,589
-markers after its first round, with the 583 nets laid again, and was in its second round when this record was last
-written.
+markers after its first round, with the 583 nets laid again, and was in its second round when the session ended.
+
+Repair stage
+============
+
+The stage was run a fourth time, alone on the machine, with the flow of commit 0b99816 (``make top-gds top-views``
+in the scratch build). Its repair read and did::
+
+   eco: setup -29.2 ps, hold -1.0 ps extracted
+   eco: 447 pins over slew or capacitance on 115 nets
+   [INFO RSZ-0034] Found 119 slew violations.
+   [INFO RSZ-0038] Inserted 144 buffers in 113 nets.
+   [INFO RSZ-0094] Found 2 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 19 hold buffers.
+   eco: 263 more nets from the route's markers, 0 of them taken out by the repair
+   eco: 583 nets routed again
+
+In the router's third round a pin lost its access point (DRT-1231 on ``u_traceback0.address_pipe[0][0]``, net
+``_06302_``). The stage took that net's wires out and started the router again, as it is written to. The second
+router run left 7,541, 1,965, 1,793, 1,299, 1,252, 1,246, 1,239 and 1,236 markers after its first eight rounds,
+and ended at 1,229 (``eco: 1229 markers after detailed route``) after 1 h 27 min. The final stage then read::
+
+   final: setup -137.1 ps, hold 3.9 ps on extracted parasitics
+   tns max -940.64
+
+The worst path runs from ``u_control.u_error_path.clamped[13]`` in column 2 to the echo-error register of bit 14
+beside the west pins. A buffer that the repair added for the wire's length, ``wire10579`` at x = 156.5 um, drives
+``_41644_`` at x = 104.2 um, 52 um away, through 237.7 um of routed wire (49.3 fF), and that stage took 271.8 ps.
+The final report also lists pins far over the slew limit (1,129 ps at ``_62707_/B``, against 320 ps).
+
+The repair stage thus left the route worse on both counts than it found it: 1,229 markers against 484, and setup
+-137.1 ps against -29.2 ps. Of its 583 nets laid again, 263 were the markers' nets, which the stage had taken out
+since commit b95a383; its router had never run to its end with them before this run. A fifth run, in a scratch
+build on the same route, leaves the markers' nets as the route laid them (next section).
+
+Repair stage without the markers' nets
+======================================
+
+A fifth run of the stage, in a second scratch build on the same route, left the markers' nets as the route laid
+them (``flow/top/eco.tcl`` as landed with this section). Its repair did the same as the fourth run's (144 buffers
+in 113 nets, 21 resized cells, 19 hold buffers), and it laid 320 nets again (``eco: 320 nets routed again``). The
+router left 4,269 markers after its first round and 883 after its second. In its third round the same pin lost its
+access point (DRT-1231 on ``u_traceback0.address_pipe[0][0]``), and the stage started the router again with that
+net's wires taken out: 5,113, 1,728, 1,670, 1,288, 1,216, 1,181, 1,162 and 1,157 markers after eight rounds, and
+1,156 at the end (``eco: 1156 markers after detailed route``), after 1 h 39 min for both router runs. The final
+stage read::
+
+   final: setup -139.3 ps, hold 4.0 ps on extracted parasitics
+   tns max -955.23
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - markers
+     - setup at SS
+     - hold at FF
+   * - detailed route (nine rounds)
+     - 484
+     - -29.2 ps
+     - -1.0 ps
+   * - repair stage, markers' nets laid again (fourth run)
+     - 1,229
+     - -137.1 ps
+     - +3.9 ps
+   * - repair stage, markers' nets left in place (fifth run)
+     - 1,156
+     - -139.3 ps
+     - +4.0 ps
+
+The worst path is the same in both runs, through the repair's ``wire10579`` and its 237.7 um detour. The markers
+are again at the pin edge of ``u_decision_mem1_1`` (606 of them between x = 120 and 140 um), with 265 M6 shorts
+over the memory row, and ``clock_tap_1_net`` and ``clock_branch_west_net`` take part in 63. Laying the markers'
+nets again therefore does not explain the repair stage's losses. What does, read from both runs, is the router
+restarting from its first round after DRT-1231, which costs the route the rounds that had brought it to 883, and
+the global route of the repair's new nets, which led a 52 um connection round 238 um. Both stay open. The fifth
+run's database is the best routed top of the current flow, and its sign-off run follows.

@@ -7,22 +7,6 @@ set reports $build/reports
 read_top_corners
 read_db $build/5_2_route.odb
 
-# nets in the route's markers
-set block [ord::get_db_block]
-set marker_nets {}
-set report [open $reports/5_2_route_drc.rpt]
-foreach line [split [read $report] "\n"] {
-  if {![regexp {^\s*srcs:} $line]} continue
-  foreach source [regexp -all -inline {net:\S+} $line] {
-    set name [string range $source 4 end]
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "eco: net $name of the route's markers not found" }
-    if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial]} { lappend marker_nets $name }
-  }
-}
-close $report
-set marker_nets [lsort -unique $marker_nets]
-
 # The fill comes out first, so that new cells find room. Taken out after the parasitics are estimated, it leaves
 # the estimator's state inconsistent (EST-0104) for every repair. It goes back before the router runs.
 remove_fillers
@@ -102,19 +86,8 @@ dict for {name flag} $long_nets {
   if {$net ne "NULL"} { dict set nets $name $net }
 }
 
-# signal nets in the route's markers
-# Their wires are taken out as well, so that the router lays them again rather than patching round the markers
-# that its last rounds left. Clock nets keep the routes that they were given ahead of the signal nets.
-set marked 0
-set gone 0
-foreach name $marker_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { incr gone; continue }
-  if {[dict exists $nets $name]} continue
-  dict set nets $name $net
-  incr marked
-}
-puts "eco: $marked more nets from the route's markers, $gone of them taken out by the repair"
+# The nets in the route's markers are left as the route laid them. In top run 12 they were taken out too, 263 of
+# the 583 nets laid again, and the stage's router ended at 1,229 markers, against the route's 484.
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
