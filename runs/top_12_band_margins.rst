@@ -295,7 +295,8 @@ stage read::
 The worst path is the same in both runs, through the repair's ``wire10579`` and its 237.7 um detour. The markers
 are again at the pin edge of ``u_decision_mem1_1`` (606 of them between x = 120 and 140 um), with 265 M6 shorts
 over the memory row, and ``clock_tap_1_net`` and ``clock_branch_west_net`` take part in 63. Laying the markers'
-nets again therefore does not explain the repair stage's losses. What does, read from both runs, is the router
-restarting from its first round after DRT-1231, which costs the route the rounds that had brought it to 883, and
-the global route of the repair's new nets, which led a 52 um connection round 238 um. Both stay open. The fifth
+nets again therefore does not explain the repair stage's losses. Two things are seen in both runs and are the
+likely causes, neither of them measured alone: the router restarting from its first round after DRT-1231, which
+threw away the rounds that had brought the fifth run to 883, and the global route of the repair's new nets, which
+led a 52 um connection round 238 um. Both stay open. The fifth
 run's database is the best routed top of the current flow, and its sign-off run follows.
