@@ -8,12 +8,12 @@ adapts its own tail taps by LMS. Eight hardened tiles (`rsse_tile`) each decode 
 an 8-state trellis. The top (`rsse_top`) holds the window dealer, eight traceback units, the reorder stage, the
 adaptation unit and the register ring node around a band of 20 SRAMs.
 
-![Routed top (top run 05): tiles in two rows around the SRAM band](doc/images/rsse_top_layout.png)
+![Routed top (top run 12, after its repair stage): tiles in two rows around the SRAM band](doc/images/rsse_top_layout.png)
 
 The design is **not signed off**. The tile is signed off: its whole sign-off run on the routed GDS reads
-SIGNOFF PASS (tile run 09). The top is routed to GDS (top run 05), and its whole sign-off run reads SIGNOFF FAIL:
-25 groups pass, while routing and drc fail on its double-width clock trunk nets, slack on long nets (setup -292.0 ps
-at SS), and electrical on slew. Every miss stands in `signoff/pending` with its figure.
+SIGNOFF PASS (tile run 09). The top is routed to GDS with the current flow (top run 12) and misses on routing
+and DRC markers at the memories' pin edges and on setup (-139.3 ps at SS after its repair stage). Every miss stands
+in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -23,12 +23,12 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top routed -292.0 ps (sign-off, 77 of 12,480 endpoints); top run 09 at global route after repair +12.1 ps, TNS 0 (global-route parasitics, not routed in detail); top run 10 with the graded layer adjustment +1.5 ps, TNS 0 at global route, detailed route not converging (58,290 markers at 70% of its fourth round); top run 11 (placer's timing-driven mode, half the M5 straps) +7.7 ps, TNS 0 at global route, detailed route stopped at 18,512 markers after its fifth round; top run 12 (north and south margins of 0.5 um) +19.8 ps, TNS 0 at global route, and -29.2 ps on extracted parasitics after its nine-round detailed route (484 markers), before the repair stage | tile_09_useful_skew (eee35e8, repeated at f6596fe), top_05_routed (aa2ad50), top_09_global_route (run at f6596fe, recorded in a58dba6), top_10_graded_adjustment (run on the flow of 88eedd5, recorded in d98be6f), top_11_placement_modes (flow and record landed in 8c4a041), top_12_band_margins (flow in 94753a1 and d284cd2, figures recorded in 422e56a, 30c8aaf and 660a8fd) |
+| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top run 12 routed -29.2 ps after its detailed route and -139.3 ps after its repair stage (the flow's final report on extracted parasitics; the repair's new long-wire buffer and a detoured net on the error path); top run 13 (clock change) +18.5 ps at global route after repair; the last whole sign-off run of the top, run 05, read -292.0 ps | tile_09_useful_skew (eee35e8, repeated at f6596fe and 0b99816), top_12_band_margins (route of the flow of 0b99816, repair stage of 003e105, recorded in 003e105), top_13_clock_feeds (cc999c8), top_05_routed (aa2ad50) |
 | add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | +3.5 ps in each of `u_tile0` to `u_tile7`, timed flat on both routed levels with sign-off parasitics (`make check-flat-timing`) | own_checks (ae6e5f9) |
-| hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top routed -19.1 ps (sign-off, 60 endpoints); top run 09 at global route after repair +0.5 ps; top run 10 at global route +0.7 ps; top run 11 at global route +4.9 ps; top run 12 at global route +5.3 ps, and -1.0 ps extracted after its detailed route, before the repair stage | tile_09_useful_skew (eee35e8, repeated at f6596fe), top_05_routed (aa2ad50), top_09_global_route (run at f6596fe, recorded in a58dba6), top_10_graded_adjustment (run on the flow of 88eedd5, recorded in d98be6f), top_11_placement_modes (flow and record landed in 8c4a041), top_12_band_margins (flow in 94753a1 and d284cd2, figures recorded in 422e56a, 30c8aaf and 660a8fd) |
+| hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top run 12 routed -1.0 ps after its detailed route and +4.0 ps after its repair stage (final report); top run 13 +5.1 ps at global route; top run 05's sign-off -19.1 ps | tile_09_useful_skew (eee35e8, repeated at f6596fe and 0b99816), top_12_band_margins (003e105), top_13_clock_feeds (cc999c8), top_05_routed (aa2ad50) |
 | throughput | at least 6.0 symbols per cycle | 6.0 (`FIGURE symbols_per_cycle`, bench `+test=workload`) | sign-off bench check in `make ci` (bfb102c) |
-| clock insertion | at most 595 ps at every flop of all nine instances | 574.9 ps at SS, 382.2 ps at FF, with derates, on both routed levels (`make check-clocks`); top run 09 at global route 524.3 ps at SS (no derates, not routed in detail); top run 10 at global route, top registers 480.7 to 522.1 ps at SS (no derates); top run 11 at global route, top registers 478.2 to 534.7 ps at SS (no derates); top run 12 at global route, top registers 469.2 to 526.2 ps at SS (no derates); top run 12's tree stage with placement parasitics, derates and the tile's tree-stage database, 612.2 ps at SS over all flops (own check, not a final figure) | own_checks (ae6e5f9), top_09_global_route (run at f6596fe, recorded in a58dba6), top_10_graded_adjustment (run on the flow of 88eedd5, recorded in d98be6f), top_11_placement_modes (flow and record landed in 8c4a041), top_12_band_margins (flow in 94753a1 and d284cd2, figures recorded in 422e56a, 30c8aaf and 660a8fd) |
-| clock skew | at most 100 ps at every flop of all nine instances | 128.2 ps at SS (a miss), 90.3 ps at FF, on both routed levels; the tile alone 62.2 ps with derates. With the clock nets routed alone first, top run 09's global route puts all flops of the nine instances at 459.1 to 524.3 ps at SS (65.2 ps, global-route parasitics, no derates); no routed figure of this flow exists yet; top run 12's tree stage with placement parasitics, derates and the tile's tree-stage database reads 139.4 ps at SS and 126.4 ps at FF over all flops, the top's registers alone 116.5 ps at SS (own check, not a final figure) | own_checks (ae6e5f9), top_09_global_route (run at f6596fe, recorded in a58dba6), top_12_band_margins (tree-stage clock report recorded in 30c8aaf) |
+| clock insertion | at most 595 ps at every flop of all nine instances | 574.9 ps at SS, 382.2 ps at FF, with derates, on the routed tile and top run 05 (`make check-clocks`); top run 12 routed, the final report without derates: top registers 428.1 to 483.4 ps, memories 392.9 to 401.5 ps at SS; tree stage with placement parasitics and derates (own check): 612.2 ps at SS in run 12, 597.8 ps in run 13 | own_checks (ae6e5f9), top_12_band_margins (003e105), top_13_clock_feeds (cc999c8) |
+| clock skew | at most 100 ps at every flop of all nine instances | 128.2 ps at SS (a miss), 90.3 ps at FF, on the routed tile and top run 05; top run 12 routed, without derates: top registers spread 55.2 ps at SS; tree stage with placement parasitics and derates (own check): 139.4 ps at SS in run 12, 124.9 ps in run 13 (tile clock drivers, register taps in the strip, leaf steps) | own_checks (ae6e5f9), top_12_band_margins (003e105), top_13_clock_feeds (cc999c8) |
 | outline | twice as wide as tall, at most 60,469 um2 (top) and 4,844 um2 (tile) since RTL freeze | 347.76 x 173.88 um (60,468.5 um2), kept by the floorplan since the coefficient stages would derive 348.192 x 174.150 um; tile 79.38 x 61.02 um (4,843.8 um2, sign-off goal passed) | top_03_placement_timing (7a79830), top_06_unit_places (92b128d) |
 | tile utilization | starts at 58% | 58% at the floorplan, 64.6% routed | tile_08_routed (661bbd1) |
 | top utilization | starts at 52% | 52.0% at the floorplan, 55.4% routed (`make check-utilization`) | top_05_routed (aa2ad50) |
@@ -72,8 +72,7 @@ both levels and `signoff run --early` on every level. `.ci/run` installs what is
 `make signoff` rebuilds both levels from a clean checkout to GDS and views, runs the whole sign-off at each level
 and the project's own checks on the final netlists and parasitics, and fails at the end if any of them failed. It
 takes hours. Other targets: the stages `make tile-place` to `tile-final` and `top-place` to `top-gds` (the top's
-include `top-eco`, a repair round on the routed top's extracted parasitics, which has not yet finished on a routed
-database),
+include `top-eco`, a repair round on the routed top's extracted parasitics),
 `make tile-views` and `top-views` (LEF, Liberty at SS, TT and FF in a session each, SDC), `make top-picture`, and
 the own checks `make check-reset` (four-state reset simulation in Icarus), `check-scan-tile` and `check-scan-top`
 (scan shift through every chain), `check-flat-timing`, `check-clocks` and `check-utilization`. A stage is rebuilt
@@ -96,49 +95,33 @@ their use.
 Closed: specification and interface, reference model and vectors, full RTL at full size, the self-checking bench
 with twelve runs that pass on the RTL (mutants 26 of 30 and 18 of 20, coverage 99.7% of lines and 99.15% of
 branches, from the sign-off run on commit 4b3b9bf), constraints by mode, the flow at both levels to GDS with
-hand-off views, and the tile's sign-off (SIGNOFF PASS, repeated on commit 0f60378 with the twelve-run bench, and
-on commit f6596fe after the tile was rebuilt from committed files on a new machine).
+hand-off views, and the tile's sign-off (SIGNOFF PASS, repeated on commit 0f60378 with the twelve-run bench, on
+commit f6596fe after the tile was rebuilt from committed files on a new machine, and on commit 0b99816, 27 checks
+passed).
 
 RTL freeze: the RTL was frozen at commit 1ce4a11, and the outline with it. One change followed, for a reason from
 the sign-off reports: commit 4b3b9bf pipelines the coefficient bus through a register stage in each tile column,
 after flat timing missed the tile's input budget by 309.6 ps at `u_tile7/coef_data_q[6]`. Its review is in the
 design review's table (P2 and B1 to B8). Every later RTL change needs such a reason.
 
-Open, each with its figure in `signoff/pending`: the top's routed timing (-292.0 ps at SS on long nets of the
-traceback and adaptation units) and slew, the router and DRC markers on its clock trunk nets (the flow's rule for
-them is changed, and no run has used it yet),
-the clock skew across the nine instances (128.2 ps at SS), and the top's flat setup and hold. The loop's slack,
-timed flat in place, is +3.5 ps in every tile. The own checks are recorded in `runs/own_checks.rst`. These figures
-are those of top run 05, the last routed top. The design is not signed off.
+The top is routed to GDS with the current flow: top run 12 (`runs/top_12_band_margins.rst`), whose floorplan gives
+the band's cell strips the die's north and south margins. Its detailed route ends after nine rounds at 484 markers
+with setup -29.2 ps and hold -1.0 ps on extracted parasitics. The repair stage on those parasitics fixes hold
+(+4.0 ps) and most slew, but its router restarts after a pin loses its access point (DRT-1231) and ends at 1,156
+markers, and a net that it reroutes round a 237.7 um detour leaves setup at -139.3 ps. Its database is the best
+routed top, and the hand-off views come from it. The markers gather at the pin edge of `u_decision_mem1_1`, with
+M6 shorts over the memory row, where the clock's tap and branch nets also crossed.
 
-Since run 05 the top's flow holds the echo-error registers beside their pins, balances the clock to one target
-with fixed tree buffers, excepts the reset bypass in its own mode, types every net of the clock network as a clock
-net and routes those nets alone before the signal nets, and has a repair stage on extracted parasitics. Fences and
-held places for the other units were tried and dropped, because each raised the global route's wire by half or
-more (`runs/top_06_unit_places.rst`). Run 07 showed the h-tree's centre net taken round the memory row at global
-route (`runs/top_07_global_route.rst`); with the clock nets routed first, run 09 reaches global route with setup
-+12.1 ps and hold +0.5 ps after repair and all flops at 459.1 to 524.3 ps at SS (`runs/top_09_global_route.rst`).
-It is not routed in detail: on the scratch top of run 08, the detailed router left 124,281 markers after its first
-round and 96,525 at 90% of its second, and 108,844 after the first round on run 09's database, against 39,514
-and 1,217 after the fifth in run 05. Run 10 read those markers by place: they crowd where the global route at
-an adjustment of 0.0 filled M3 and M4 to their last track, in the east half of the cell strips, whose rows the
-cells fill to 76%. The global route now holds back a share of each layer (M2 a fifth, M3 and M4 a tenth, M5 a
-twentieth, M6 and M7 none), clears with setup +1.5 ps and hold +0.7 ps after repair, and the detailed router's
-markers fall from 90,469 after its first round to 63,850 after its third, and then slowly (58,290 at 70% of the fourth)
-(`runs/top_10_graded_adjustment.rst`). That route did not converge. Run 11 found the cause of the long nets in the
-global placer: called with `-skip_io`, it had never run its timing-driven or routability-driven mode and had left
-the ports out. With both modes on (the timing repair kept virtual) and the band's M5 straps every 3.456 um instead
-of 1.728 um, the global route clears in 13 min with 656,369 um of wire (709,720 um in 63 min before), setup +7.7 ps
-and hold +4.9 ps after repair, and the detailed router leaves 60,524 markers after its first round, 33,378 after
-its second and 31,499 after its third (90,469, 65,400 and 63,850 in run 10) (`runs/top_11_placement_modes.rst`).
-Like run 10's, the route slowed after its second round, at half the count, and it stood at 18,512 after its fifth
-when it was stopped. Run 12 found the markers crowded in the band's cell strips, which carry all its east-west
-wiring beside the SRAM row, and gave the die's north and south margins (2.0 um, with nothing of the top in them)
-to those strips: 8.6 um strips instead of 7.1 um, and 9,596 um2 of rows instead of 8,470. The global route then
-needs 558,686 um in 3 min, setup is +15.4 ps before its repair and +19.8 ps after it, with hold +5.3 ps, and the
-detailed router leaves 36,554 markers after its first round, 1,922 after its fourth and 484 after its ninth, then
-a few fewer in each round of 15 to 20 min. The top's route and its repair now stop after nine rounds, and run 12's
-route was started again that way. It ended at 484 markers, at the pin edges of three decision memories, with setup
--29.2 ps and hold -1.0 ps on extracted parasitics; the repair stage, which now also routes the markers' nets again,
-had not finished when this status was written (`runs/top_12_band_margins.rst`). No finished top of the current
-flow exists yet, so the figures of top run 05 stand in `signoff/pending` and in the table above.
+The clock tree stage now gives each column's tiles a driver of their own, moves the register taps into the south
+strip and steps the early leaves (`runs/top_13_clock_feeds.rst`). On run 12's placement this lowers the tree-stage
+skew over all flops from 139.4 to 124.9 ps and the insertion from 612.2 to 597.8 ps at SS (own check, placement
+parasitics), with the global route at +18.5 ps setup and +5.1 ps hold after repair. Run 13 is not routed in detail.
+
+Open, each with its figure and cause in `signoff/pending`: the top's setup after its repair stage, slew, the
+router's and DRC markers, the clock skew over the nine instances, and flat timing across both levels. The tile's
+loop, timed flat in place, was +3.5 ps in every tile on top run 05, the last top for which flat timing ran. The
+design is not signed off.
+
+Release 1.0 has not been made. Its run starts from an empty build folder and rebuilds both levels; with the tile
+(2 to 3.5 hours on this machine), the top's stages to its detailed route (about 2.5 hours), its repair stage
+(about 1.5 hours) and both sign-off runs, it takes longer than one working session here.
