@@ -157,12 +157,14 @@ reaches routing. Area is the standard-cell area without taps.
        18,512 after the fifth; stopped in the sixth
      - see record
    * - top_12_band_margins
-     - top, north and south margins of 0.5 um, from the floorplan to the detailed route of nine rounds
-     - +19.8 (global-route parasitics, after repair); -29.2 extracted after the route
-     - 0.0
-     - +5.3
+     - top, north and south margins of 0.5 um, from the floorplan to the detailed route of nine rounds, the repair
+       stage, GDS and views
+     - +19.8 (global-route parasitics, after repair); -29.2 extracted after the route; -139.3 after the repair
+       stage
+     - -955.2 after the repair stage
+     - +5.3 at global route; -1.0 after the route; +4.0 after the repair stage
      - 0
-     - 36,554 router markers after the first round, 484 after the ninth
+     - 36,554 router markers after the first round, 484 after the ninth; 1,156 after the repair stage
      - see record
    * - top_13_clock_feeds
      - top, tile clock drivers, register taps in the south strip and leaf steps, from run 12's legal placement to
