@@ -829,14 +829,14 @@ Size by unit
 ------------
 
 The plan estimated 22,000 cells for a tile and 15,000 cells, 3,000 of them registers, for the top's own logic.
-The tables below count the cells of tile run 09 and top run 05 by unit, as ``scripts/unit_sizes.py`` reads them
+The tables below count the cells of tile run 09 and top run 12 by unit, as ``scripts/unit_sizes.py`` reads them
 from each level's synthesized netlist (``1_synth.v``) and final database (``6_final.odb``). The script runs under
 ``openroad -python -no_init -exit``, and ``--detail`` gives a row for each RTL instance. Placed cells leave out
 taps, fill and decaps, and their totals equal sign-off's count of placed cells at both levels.
 
 Registers and clock gates keep their RTL instance path through synthesis, while the combinational cells are
 numbered. A numbered cell counts with the unit of the nearest registers that it feeds, or with that of the
-nearest registers that feed it when it reaches only ports or tiles. At the top 54 numbered cells feed two units
+nearest registers that feed it when it reaches only ports or tiles. At the top 56 numbered cells feed two units
 at the same depth and count with the first in table order. An SRAM wrapper and the logic at its pins count with
 the unit that reads the memory, so the decision memories of a tile count with its traceback unit. Cells that the
 flow adds are classed by master and name. Clock gate copies that the clock tree stage makes for each column keep
@@ -884,61 +884,61 @@ the clock tree 285 cells, one of them the delay buffer of tile run 09. The ports
      - registers
      - placed
    * - dealer and sample buffer
-     - 8,697
+     - 8,616
      - 1,679
-     - 8,704
+     - 8,624
    * - traceback unit 0
      - 665
      - 147
      - 666
    * - traceback unit 1
-     - 664
-     - 147
      - 666
+     - 147
+     - 668
    * - traceback unit 2
-     - 666
-     - 147
      - 667
+     - 147
+     - 668
    * - traceback unit 3
      - 665
      - 147
      - 665
    * - traceback unit 4
-     - 667
-     - 147
-     - 668
-   * - traceback unit 5
      - 669
      - 147
      - 671
-   * - traceback unit 6
+   * - traceback unit 5
      - 667
      - 147
      - 668
-   * - traceback unit 7
-     - 668
+   * - traceback unit 6
+     - 667
      - 147
-     - 668
+     - 667
+   * - traceback unit 7
+     - 669
+     - 147
+     - 669
    * - reorder
-     - 1,300
+     - 1,295
      - 212
-     - 1,300
+     - 1,295
    * - adaptation
-     - 25,010
+     - 25,289
      - 1,902
-     - 25,012
+     - 25,296
    * - registers and ring node
-     - 1,346
+     - 1,340
      - 253
-     - 1,346
+     - 1,340
    * - advance and core reset
-     - 109
-     - 45
-     - 109
-   * - buffers on the top's own scan outputs
-     - 17
-     - 0
-     - 0
+     - 322
+     - 53
+     - 322
+   * - coefficient stages of the tile columns, and the buffers on the top's own scan outputs
+     - 217
+     - 100
+     - 200
    * - tie cells
      - 2
      - 0
@@ -946,45 +946,48 @@ the clock tree 285 cells, one of them the delay buffer of tile run 09. The ports
    * - clock tree buffers
      - 0
      - 0
-     - 1,241
+     - 1,275
    * - hold buffers
      - 0
      - 0
-     - 1,468
+     - 1,339
    * - repair buffers
      - 0
      - 0
-     - 1,695
+     - 1,133
    * - port buffers
      - 0
      - 0
      - 272
    * - top's own logic, against the plan's 15,000
-     - 41,812
-     - 5,267
-     - 47,813
+     - 42,416
+     - 5,375
+     - 47,765
 
-The top synthesizes to 41,812 cells, 26,812 over the plan, and the adaptation unit alone is larger than the
+The top synthesizes to 42,416 cells, 27,416 over the plan, and the adaptation unit alone is larger than the
 whole estimate. Its error path forms six errors per beat, each a sum of the main cursor term and eight tap
-terms followed by its clamp and its weighting by the reliability (10,026 cells in the ``--detail`` count). Its
+terms followed by its clamp and its weighting by the reliability (10,053 cells in the ``--detail`` count). Its
 LMS accumulator sums six products per beat for every tap over a block of 16 beats, in carry-save form at 25
-bits, and then shifts and clamps each update (13,925 cells). The working taps, the coefficient broadcast and the
-datapath clock gate take 1,038 cells. The detail count draws the shared cells differently, so these parts add
-to 24,989. Among the dealer's 1,679 registers are the eight tiles' byte shift registers of 15 - t bytes (736
+bits, and then shifts and clamps each update (14,159 cells). The working taps, the coefficient broadcast and the
+datapath clock gate take 1,054 cells. The detail count draws the shared cells differently, so these parts add
+to 25,266. Among the dealer's 1,679 registers are the eight tiles' byte shift registers of 15 - t bytes (736
 flops), the ring of 64 delayed samples for the adaptation unit (512 flops), which is written a word at a time
 and read six samples at a running pointer, and the two read data registers of the sample buffer (128 flops).
 Each traceback unit registers its read word and collects its symbol word, 48 flops each. The registers and ring
 node are the configuration registers with their shadows, the core side of the handshake and the ring node. The
-17 buffers drive the top's own chain outputs low in the RTL, and the stitched chains replace them.
+coefficient stages that pipeline the tap bus along the tile columns (commit 4b3b9bf) stand at the top level of
+the hierarchy and hold its 100 registers there; the same row holds 17 buffers that drive the top's own chain
+outputs low in the RTL, which the stitched chains replace.
 
-The top places 6,001 cells more than it synthesizes. A tie cell stands beside each of its loads, which gives
+The top places 5,349 cells more than it synthesizes. A tie cell stands beside each of its loads, which gives
 1,289 ``TIEHI`` cells, 1,280 of them at the memories' write masks, and 38 ``TIELO`` cells. The clock tree holds 16
-hand-built trunk, branch, tap, band and memory buffers, 637 buffers that the tree tool built below the band
-buffers and the gate copies, 465 balancing loads and 123 delay buffers ahead of the band buffers and the gates.
-Hold repair adds 1,468 buffers, repair of slew, capacitance and long wires 1,542, setup repair 113 buffers and
-40 clones, and the ports 272 buffers.
+hand-built trunk, branch, tap, band and memory buffers, 681 buffers that the tree tool built below the band
+buffers and the gate copies, 502 balancing loads and 76 delay buffers ahead of the band buffers and the gates.
+Hold repair adds 1,339 buffers, repair of slew, capacitance and long wires 1,101, setup repair 10 buffers and
+22 clones, and the ports 272 buffers. The count by name was read from top run 12's final database (scratch
+script); the 1,280 tie cells at the write masks are top run 05's reading.
 
-The whole design is therefore 8 x 21,125 + 41,812 = 210,812 synthesized and 8 x 24,177 + 47,813 = 241,229
+The whole design is therefore 8 x 21,125 + 42,416 = 211,416 synthesized and 8 x 24,177 + 47,765 = 241,181
 placed cells with 20 SRAMs, against the plan's 190,000. Nothing was padded or cut to approach that figure.
 
 Clocks
