@@ -8,9 +8,11 @@ and delivers symbols to the PCS at its east edge. Its core clock and core reset 
 and the register ring, its reset and the test pins sit in one group in the middle of the south edge. The block
 draws its supply from bumps on its own M9 straps.
 
-The figures below are those of the latest routed database of each level: top run 05, tile run 09 and the run
-record Own checks, section Final parasitics. Sign-off figures are from the whole sign-off run on those
-databases. Each table names the run that made its figures. The top is not signed off.
+The figures below are those of the latest routed database of each level: top run 12 (its route with the flow of
+commit 0b99816 and its repair stage of commit 003e105) and tile run 09. Figures that need a whole sign-off run or
+the own checks on both routed levels come from the last such runs, which each table names: for the top that is
+still top run 05 where this document says so. Each table names the run that made its figures. The top is not
+signed off.
 
 Outline
 =======
@@ -23,19 +25,19 @@ Outline
      - source
    * - outline, origin at the lower left corner
      - 347.76 x 173.88 um (60,468.5 um2), LEF class ``BLOCK``
-     - top run 05, LEF
+     - top run 12, LEF
    * - tile outline, eight instances inside
      - 79.38 x 61.02 um
      - tile run 09, LEF
    * - signal layers of the block
      - M1 to M7
-     - top run 05
+     - top run 12
    * - supply layers of the block
      - M1 to M9, with M8 and M9 for supplies alone
-     - top run 05
+     - top run 12
    * - obstruction in the abstract view
      - M1 to M9 and the threshold implant layers over the whole outline
-     - top run 05, LEF
+     - top run 12, LEF
 
 The chip routes nothing over the block, because the abstract view obstructs every layer. The tiles stand in two
 rows of four, ``u_tile0`` to ``u_tile3`` in the north row and ``u_tile4`` to ``u_tile7`` in the south row, with the
@@ -49,7 +51,7 @@ on M6 and 0.024 um on M4, and pins on the south edge 0.032 um on M7 and 0.024 um
 between the two layers of their edge. Coordinates are pin centres from the block's origin. The north edge has no
 pin.
 
-.. list-table:: Top pins (top run 05, LEF)
+.. list-table:: Top pins (top run 12, LEF)
    :header-rows: 1
 
    * - pin
@@ -67,23 +69,23 @@ pin.
    * - ``sample_in_valid``
      - west
      - M4
-     - y = 64.044 um
+     - y = 62.508 um
    * - ``sample_in_data[47:0]``
      - west
      - M4, M6
-     - bit 0 at y = 64.528 um to bit 47 at y = 86.940 um
+     - bit 0 at y = 63.056 um to bit 47 at y = 86.940 um
    * - ``echo_err_data[47:0]``
      - west
      - M4, M6
-     - bit 0 at y = 87.440 um to bit 47 at y = 109.884 um
+     - bit 0 at y = 87.440 um to bit 47 at y = 111.372 um
    * - ``sym_out_valid``
      - east
      - M4
-     - y = 65.004 um
+     - y = 63.516 um
    * - ``sym_out_data[35:0]``
      - east
      - M4, M6
-     - bit 0 at y = 66.256 um to bit 35 at y = 108.876 um
+     - bit 0 at y = 64.848 um to bit 35 at y = 110.364 um
    * - ``ring_rst_n``
      - south, middle channel
      - M5
@@ -230,9 +232,11 @@ follows.
      - 1.1 ps
 
 The Liberty views carry a clock tree path for each clock pin as the model writer computes it from the routed
-tree (``core_clk`` 378.1 to 508.1 ps at SS, rising). The figures above, not those of the views, are the ones to
-balance the DSP and the PCS against. The memories' clock pins arrive 453.1 to 471.0 ps at SS
-without derates (top run 05, final report), an estimate since it rests on the memory's typical-only view.
+tree. In top run 12's view at SS, rising, ``core_clk`` has 247.3 ps as its ``max_clock_tree_path`` and 321.2 ps as
+its ``min_clock_tree_path``, below the registers' arrivals that the final report gives (428.1 to 483.4 ps without
+derates). Top run 05's view read 378.1 to 508.1 ps. The figures above, not those of the views, are the ones to
+balance the DSP and the PCS against. The memories' clock pins arrive 393.3 to 401.9 ps at SS without derates (top
+run 12, final report), an estimate since it rests on the memory's typical-only view.
 
 Ring clock and handshake
 ========================
@@ -354,7 +358,7 @@ Test
 Every flop but the synchronizers is a scan flop ``SDFHx1``, whose only output is the inverted ``QN``. A bit that
 passes an odd number of flops therefore leaves its chain complemented. A chain never mixes clocks.
 
-.. list-table:: Scan chains (Own checks, section Scan shift, on top run 05 with tile run 09)
+.. list-table:: Scan chains (``make check-scan-top`` on top run 12 with tile run 09, run record Top run 12)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bits
@@ -368,13 +372,13 @@ passes an odd number of flops therefore leaves its chain complemented. A chain n
    * - 32 to 47
      - 16 of the top's core domain
      - ``core_clk``
-     - 317 to 326
+     - 320 to 333
    * - 48
      - one of the ring domain
      - ``ring_clk``
      - 50
 
-All 49 chains shift 64 bits through 14,953 flops in the project's own simulation of the routed netlists.
+All 49 chains shift 64 bits through 15,061 flops in the project's own simulation of the routed netlists.
 
 In scan shift (mode ``shift``) both clocks run at 100 MHz (10 ns), ``scan_en`` and ``scan_mode`` are high and the
 tester holds ``core_rst_n`` and ``ring_rst_n`` high. The scan inputs and outputs each take 4.0 ns, 40% of the

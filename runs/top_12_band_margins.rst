@@ -300,3 +300,27 @@ likely causes, neither of them measured alone: the router restarting from its fi
 threw away the rounds that had brought the fifth run to 883, and the global route of the repair's new nets, which
 led a 52 um connection round 238 um. Both stay open. The fifth
 run's database is the best routed top of the current flow, and its sign-off run follows.
+
+Sign-off run and own checks
+===========================
+
+The fifth run's build (route of the flow of commit 0b99816, repair stage of commit 003e105) was copied into the
+project's build folder, and ``signoff run signoff/rsse_top.toml -j 7 --record`` ran on it at commit 6b8ace1,
+beside the own checks below. The tile's whole sign-off run at commit 0b99816 read SIGNOFF PASS with 27 checks
+passed, as before.
+
+Own checks on the routed levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-reset``
+     - PASS, no unknown control output from the reset on, 13 output beats of 300
+   * - ``make check-scan-tile``
+     - PASS, 4 of 4 chains shift 64 bits through 1,212 flops (tile run 09's ``6_final.odb``)
+   * - ``make check-scan-top``
+     - PASS, 49 of 49 chains shift 64 bits through 15,061 flops (355 s)
+   * - ``make check-utilization CHECKS_STAGE=final``
+     - PASS, top 52.4% at the floorplan and 55.3% routed, SLVT 11.1%; tile 64.6% routed, SLVT 20.9%

@@ -31,10 +31,10 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 | clock skew | at most 100 ps at every flop of all nine instances | 128.2 ps at SS (a miss), 90.3 ps at FF, on the routed tile and top run 05; top run 12 routed, without derates: top registers spread 55.2 ps at SS; tree stage with placement parasitics and derates (own check): 139.4 ps at SS in run 12, 124.9 ps in run 13 (tile clock drivers, register taps in the strip, leaf steps) | own_checks (ae6e5f9), top_12_band_margins (003e105), top_13_clock_feeds (cc999c8) |
 | outline | twice as wide as tall, at most 60,469 um2 (top) and 4,844 um2 (tile) since RTL freeze | 347.76 x 173.88 um (60,468.5 um2), kept by the floorplan since the coefficient stages would derive 348.192 x 174.150 um; tile 79.38 x 61.02 um (4,843.8 um2, sign-off goal passed) | top_03_placement_timing (7a79830), top_06_unit_places (92b128d) |
 | tile utilization | starts at 58% | 58% at the floorplan, 64.6% routed | tile_08_routed (661bbd1) |
-| top utilization | starts at 52% | 52.0% at the floorplan, 55.4% routed (`make check-utilization`) | top_05_routed (aa2ad50) |
+| top utilization | starts at 52% | 52.4% at the floorplan, 55.3% routed (top run 12, `make check-utilization CHECKS_STAGE=final`) | top_12_band_margins (003e105) |
 | channels between tiles | at most 12 um | 8.08 um, 10 um in the middle of the south row | top_03_placement_timing (7a79830) |
 | static IR drop | at most 2.5% per rail (0.5% tile, 2.0% top) | tile 0.097%, top 0.73% (5.13 mV), both sign-off's, with the memories' power an estimate; top run 11's tree stage with half the band's M5 straps, own check (`make top-ir`): VDD 1.871%, VSS 1.600%; top run 12's tree stage: VDD 1.857%, VSS 1.557% | tile_08_routed (661bbd1), top_05_routed (059f016), top_11_placement_modes (flow and record landed in 8c4a041), top_12_band_margins (flow in 94753a1 and d284cd2, figures recorded in 422e56a, 30c8aaf and 660a8fd) |
-| SLVT share | at most 32% of cells | tile 20.9% routed, top 12.2% routed | tile_09_useful_skew (eee35e8), top_05_routed (aa2ad50) |
+| SLVT share | at most 32% of cells | tile 20.9% routed, top 11.1% routed (top run 12, `make check-utilization CHECKS_STAGE=final`) | tile_09_useful_skew (eee35e8), top_12_band_margins (003e105) |
 | size | about 190,000 placed cells and 20 SRAMs | 8 x 24,177 routed tile cells + 47,765 routed top cells = 241,181 at `TAPS` = 8 | tile_09_useful_skew (eee35e8), top_12_band_margins (route of the flow of 0b99816, repair stage of 003e105; counted by `scripts/unit_sizes.py`) |
 
 `TAPS` is 8, the smallest value the specification allows, because the tile's trial at 12 taps gave 32,088
