@@ -180,7 +180,7 @@ block's tree reaches every flop of the top and of the eight tiles, so the DSP an
 ``core_clk`` flops against the arrivals below. The limits are 595 ps of insertion and 100 ps of skew at every flop
 of all nine instances, at SS and FF with the 5% derates.
 
-.. list-table:: Insertion and skew with derates (Own checks, section Final parasitics)
+.. list-table:: Insertion and skew with derates (``make check-clocks CHECKS_STAGE=final`` on tile run 09 and top run 12, run record Top run 12)
    :header-rows: 1
 
    * - instance
@@ -190,25 +190,25 @@ of all nine instances, at SS and FF with the 5% derates.
      - insertion at FF
      - skew at FF
    * - top
-     - 5,211
-     - 499.0 to 574.9 ps
-     - 119.6 ps
-     - 314.8 to 382.2 ps
-     - 90.3 ps
+     - 5,319
+     - 427.7 to 483.0 ps
+     - 93.9 ps
+     - 271.7 to 316.4 ps
+     - 67.2 ps
    * - each tile
      - 1,212
-     - 486.0 to 542.4 ps
+     - 450.5 to 499.9 ps
      - 62.2 ps
-     - 326.8 to 364.5 ps
-     - 35.3 to 37.8 ps
+     - 298.0 to 330.7 ps
+     - 34.7 to 37.2 ps
    * - all nine
-     - 14,907
-     - 486.0 to 574.9 ps
-     - 128.2 ps
-     - 314.8 to 382.2 ps
-     - 90.3 ps
+     - 15,015
+     - 427.7 to 499.9 ps
+     - 110.3 ps
+     - 271.7 to 330.7 ps
+     - 78.8 ps
 
-Insertion is inside its limit at both corners. Skew at SS is 28.2 ps over its limit and stands among the open
+Insertion is inside its limit at both corners. Skew at SS is 10.3 ps over its limit and stands among the open
 items. The port budgets count from the mean arrival at the block's port registers, which sign-off measures as
 follows.
 

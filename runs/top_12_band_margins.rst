@@ -324,3 +324,22 @@ Own checks on the routed levels:
      - PASS, 49 of 49 chains shift 64 bits through 15,061 flops (355 s)
    * - ``make check-utilization CHECKS_STAGE=final``
      - PASS, top 52.4% at the floorplan and 55.3% routed, SLVT 11.1%; tile 64.6% routed, SLVT 20.9%
+   * - ``make check-clocks CHECKS_STAGE=final``
+     - FAIL on skew at SS: 110.3 ps over all flops (limit 100 ps), 78.8 ps at FF; insertion 499.9 ps at SS and
+       330.7 ps at FF (limit 595 ps); the top's registers 427.7 to 483.0 ps and the tiles' flops 450.5 to 499.9 ps
+       at SS, each tile 62.2 ps alone
+
+The clock report's final figures, with sign-off's parasitics and the derates of 0.95 and 1.05::
+
+   instance   corner  flops   min ps   max ps  mean ps  skew ps
+   top        SS       5319    427.7    483.0    456.9     93.9
+   top        FF       5319    271.7    316.4    288.3     67.2
+   u_tile0    SS       1212    455.7    496.4    473.2     62.2
+   u_tile4    SS       1212    450.5    491.2    468.0     62.2
+   u_tile7    SS       1212    459.3    499.9    476.8     62.2
+   all        SS      15015    427.7    499.9    467.4    110.3
+   all        FF      15015    271.7    330.7    303.9     78.8
+   clock_report: FAIL 1 faults (SS skew 110.3 ps), limits 595 and 100 ps, SS insertion 499.9 ps skew 110.3 ps, FF insertion 330.7 ps skew 78.8 ps, final inputs
+
+The tree-stage report of the same run, with placement parasitics, had read 612.2 ps of insertion and 139.4 ps of
+skew: that estimate is pessimistic against the routed tree by about 110 ps of insertion and 30 ps of skew.

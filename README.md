@@ -27,8 +27,8 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 | add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | +3.5 ps in each of `u_tile0` to `u_tile7`, timed flat on both routed levels with sign-off parasitics (`make check-flat-timing`) | own_checks (ae6e5f9) |
 | hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top run 12 routed -1.0 ps after its detailed route and +4.0 ps after its repair stage (final report); top run 13 +5.1 ps at global route; top run 05's sign-off -19.1 ps | tile_09_useful_skew (eee35e8, repeated at f6596fe and 0b99816), top_12_band_margins (003e105), top_13_clock_feeds (cc999c8), top_05_routed (aa2ad50) |
 | throughput | at least 6.0 symbols per cycle | 6.0 (`FIGURE symbols_per_cycle`, bench `+test=workload`) | sign-off bench check in `make ci` (bfb102c) |
-| clock insertion | at most 595 ps at every flop of all nine instances | 574.9 ps at SS, 382.2 ps at FF, with derates, on the routed tile and top run 05 (`make check-clocks`); top run 12 routed, the final report without derates: top registers 428.1 to 483.4 ps, memories 392.9 to 401.5 ps at SS; tree stage with placement parasitics and derates (own check): 612.2 ps at SS in run 12, 597.8 ps in run 13 | own_checks (ae6e5f9), top_12_band_margins (003e105), top_13_clock_feeds (cc999c8) |
-| clock skew | at most 100 ps at every flop of all nine instances | 128.2 ps at SS (a miss), 90.3 ps at FF, on the routed tile and top run 05; top run 12 routed, without derates: top registers spread 55.2 ps at SS; tree stage with placement parasitics and derates (own check): 139.4 ps at SS in run 12, 124.9 ps in run 13 (tile clock drivers, register taps in the strip, leaf steps) | own_checks (ae6e5f9), top_12_band_margins (003e105), top_13_clock_feeds (cc999c8) |
+| clock insertion | at most 595 ps at every flop of all nine instances | 499.9 ps at SS and 330.7 ps at FF, with derates, on the routed tile of tile run 09 and top run 12 with sign-off's parasitics (`make check-clocks CHECKS_STAGE=final`); tree stage with placement parasitics (own check, pessimistic against the routed figure): 612.2 ps in run 12, 597.8 ps in run 13 | top_12_band_margins (run of 7b50784), top_13_clock_feeds (cc999c8) |
+| clock skew | at most 100 ps at every flop of all nine instances | 110.3 ps at SS (a miss by 10.3 ps) and 78.8 ps at FF over all flops on the routed tile and top run 12, with derates and sign-off's parasitics; the top's registers alone 93.9 ps, each tile 62.2 ps at SS; top run 05 read 128.2 ps; run 13's clock change lowers the tree-stage estimate from 139.4 to 124.9 ps and is not routed | top_12_band_margins (run of 7b50784), top_13_clock_feeds (cc999c8) |
 | outline | twice as wide as tall, at most 60,469 um2 (top) and 4,844 um2 (tile) since RTL freeze | 347.76 x 173.88 um (60,468.5 um2), kept by the floorplan since the coefficient stages would derive 348.192 x 174.150 um; tile 79.38 x 61.02 um (4,843.8 um2, sign-off goal passed) | top_03_placement_timing (7a79830), top_06_unit_places (92b128d) |
 | tile utilization | starts at 58% | 58% at the floorplan, 64.6% routed | tile_08_routed (661bbd1) |
 | top utilization | starts at 52% | 52.4% at the floorplan, 55.3% routed (top run 12, `make check-utilization CHECKS_STAGE=final`) | top_12_band_margins (003e105) |
