@@ -537,30 +537,35 @@ The top is not signed off. Each item below stands in the project's list of open 
      - source
      - meaning for integration
    * - slack
-     - setup -292.0 ps at SS on ``echo_err_data[11]`` (output budget) and -196.7 ps from the advance register
-       to a traceback clock gate's enable, 77 of 12,480 endpoints, and hold -19.1 ps at FF on 60 endpoints
-     - sign-off run of top run 05
-     - the echo error output needs more than its budget until this closes
+     - setup -139.3 ps at SS from the error path's clamp registers in column 2 to ``echo_err_data[14]``'s
+       register, through a net that the repair stage routed round 237.7 um; hold +4.0 ps at FF
+     - final report of top run 12
+     - the echo error output register is reached late inside the block; the port budget itself is not the path
    * - electrical
-     - slew over its limit at 1,074 pins at SS, worst 1.606 ns at the traceback clock gates' test enables on the
-       ``scan_mode`` net (limit 0.32 ns), and 3 pins over capacitance, worst 97.3 fF against 92.16 fF
-     - sign-off run of top run 05
-     - none at the ports
-   * - routing
-     - 263 router markers, 252 of them on the double-width clock trunk nets
-     - sign-off run of top run 05
+     - pins over the slew limit after the repair stage (up to 1,129 ps against 320 ps at SS)
+     - final report of top run 12
+     - none at the ports known
+   * - routing, drc and lvs
+     - 1,156 router markers after the repair stage, mostly at the pin edge of ``u_decision_mem1_1`` and over the
+       memory row on M6, and 31 shorts in the traced layout
+     - run record Top run 12 and its sign-off run
      - the layout is not clean
-   * - drc
-     - 192 markers in rules that stock blocks never break, all on the double-width clock trunk nets
-     - sign-off run of top run 05
-     - the layout is not clean
+   * - clock slew
+     - 94.6 ps at TT at 8 clock pins below the dealer's gate copy in column 1 (limit 60 ps)
+     - sign-off run of top run 12
+     - internal to the block
+   * - RTL comparison
+     - 1,055 registers' next states differ from the RTL in the sign-off's comparison, while the bench passes on
+       the final netlist; the cause is not yet read
+     - sign-off run of top run 12
+     - the netlist's match to the RTL is not proved
    * - flat timing
-     - setup -309.6 ps at SS at ``u_tile7/coef_data_q[6]`` (coefficient broadcast from the top), hold -19.5 ps at
-       FF at ``u_dealer.g_tile[5].shift[18]``, with the add-compare-select loop at +3.5 ps in each tile
+     - on top run 05: setup -309.6 ps at SS at ``u_tile7/coef_data_q[6]`` (coefficient broadcast, since
+       pipelined), hold -19.5 ps at FF, with the add-compare-select loop at +3.5 ps in each tile
      - Own checks, section Final parasitics
      - internal to the block
    * - clock skew
-     - 128.2 ps at SS over the 100 ps limit, with insertion 574.9 ps at SS and 382.2 ps at FF and skew 90.3 ps at
+     - 110.3 ps at SS over the 100 ps limit, with insertion 499.9 ps at SS and 330.7 ps at FF and skew 78.8 ps at
        FF inside their limits
-     - Own checks, section Final parasitics
-     - the DSP and PCS balance against a spread of 486.0 to 574.9 ps at SS until this closes
+     - run record Top run 12
+     - the DSP and PCS balance against a spread of 427.7 to 499.9 ps at SS until this closes
