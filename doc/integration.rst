@@ -560,9 +560,9 @@ The top is not signed off. Each item below stands in the project's list of open 
      - sign-off run of top run 12
      - the netlist's match to the RTL is not proved
    * - flat timing
-     - on top run 05: setup -309.6 ps at SS at ``u_tile7/coef_data_q[6]`` (coefficient broadcast, since
-       pipelined), hold -19.5 ps at FF, with the add-compare-select loop at +3.5 ps in each tile
-     - Own checks, section Final parasitics
+     - setup -140.1 ps at SS at the echo-error register (the path above), hold -1.8 ps at FF at
+       ``u_tile7/reset_q``, with the add-compare-select loop at +3.5 ps or more in each tile
+     - run record Top run 12
      - internal to the block
    * - clock skew
      - 110.3 ps at SS over the 100 ps limit, with insertion 499.9 ps at SS and 330.7 ps at FF and skew 78.8 ps at

@@ -343,3 +343,32 @@ The clock report's final figures, with sign-off's parasitics and the derates of 
 
 The tree-stage report of the same run, with placement parasitics, had read 612.2 ps of insertion and 139.4 ps of
 skew: that estimate is pessimistic against the routed tree by about 110 ps of insertion and 30 ps of skew.
+
+``make check-flat-timing CHECKS_STAGE=final`` on the same inputs (sessions of 770, 328, 243 s and one more) failed
+on three faults::
+
+   flat_timing: func SS worst setup slack -140.1 ps at u_control.u_error_path.echo_err_data[14]$_SDFF_PN0_/D
+   flat_timing: func FF worst hold slack -1.8 ps at u_tile7/reset_q$_DFF_P_/D
+   flat_timing: shift SS worst setup slack 408.4 ps at u_control.u_working_set.working_taps[72]$_SDFFE_PP0P_/D
+   flat_timing: shift FF worst hold slack -1.8 ps at u_tile7/reset_q$_DFF_P_/D
+   instance   registers  slack ps  worst path
+   u_tile0          488       3.5  u_tile0/g_acs[6].u_acs.chosen$_DFF_P_/QN -> u_tile0/g_acs[4].u_acs.residual[13]$_DFF_P_/D
+   u_tile4          488       3.6  u_tile4/g_acs[6].u_acs.chosen$_DFF_P_/QN -> u_tile4/g_acs[4].u_acs.residual[13]$_DFF_P_/D
+   flat_timing: FAIL 3 faults (func SS setup -140.1 ps; func FF hold -1.8 ps; shift FF hold -1.8 ps), worst loop 3.5 ps, final inputs
+
+The add-compare-select loop's worst setup slack per instance, timed flat in place, with no exception:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - loop registers
+     - worst setup slack at SS
+   * - ``u_tile0``, ``u_tile1``, ``u_tile2``, ``u_tile3``, ``u_tile5``, ``u_tile6``, ``u_tile7``
+     - 488 each
+     - +3.5 ps
+   * - ``u_tile4``
+     - 488
+     - +3.6 ps
+
+The coefficient broadcast, which missed by 309.6 ps on top run 05, is no longer among the misses.

@@ -24,7 +24,7 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top run 12 routed -29.2 ps after its detailed route and -139.3 ps after its repair stage (the flow's final report on extracted parasitics; the repair's new long-wire buffer and a detoured net on the error path); top run 13 (clock change) +18.5 ps at global route after repair; the last whole sign-off run of the top, run 05, read -292.0 ps | tile_09_useful_skew (eee35e8, repeated at f6596fe and 0b99816), top_12_band_margins (route of the flow of 0b99816, repair stage of 003e105, recorded in 003e105), top_13_clock_feeds (cc999c8), top_05_routed (aa2ad50) |
-| add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | +3.5 ps in each of `u_tile0` to `u_tile7`, timed flat on both routed levels with sign-off parasitics (`make check-flat-timing`) | own_checks (ae6e5f9) |
+| add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | +3.5 ps in each of `u_tile0` to `u_tile7` (+3.6 ps in `u_tile4`), timed flat on the routed tile of tile run 09 and top run 12 with sign-off's parasitics (`make check-flat-timing CHECKS_STAGE=final`); flat setup elsewhere -140.1 ps at the top's echo-error register and hold -1.8 ps at `u_tile7/reset_q` | top_12_band_margins (run of 04248a4) |
 | hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top run 12 routed -1.0 ps after its detailed route and +4.0 ps after its repair stage (final report); top run 13 +5.1 ps at global route; top run 05's sign-off -19.1 ps | tile_09_useful_skew (eee35e8, repeated at f6596fe and 0b99816), top_12_band_margins (003e105), top_13_clock_feeds (cc999c8), top_05_routed (aa2ad50) |
 | throughput | at least 6.0 symbols per cycle | 6.0 (`FIGURE symbols_per_cycle`, bench `+test=workload`) | sign-off bench check in `make ci` (bfb102c) |
 | clock insertion | at most 595 ps at every flop of all nine instances | 499.9 ps at SS and 330.7 ps at FF, with derates, on the routed tile of tile run 09 and top run 12 with sign-off's parasitics (`make check-clocks CHECKS_STAGE=final`); tree stage with placement parasitics (own check, pessimistic against the routed figure): 612.2 ps in run 12, 597.8 ps in run 13 | top_12_band_margins (run of 7b50784), top_13_clock_feeds (cc999c8) |
@@ -119,8 +119,7 @@ parasitics), with the global route at +18.5 ps setup and +5.1 ps hold after repa
 
 Open, each with its figure and cause in `signoff/pending`: the top's setup after its repair stage, slew, the
 router's and DRC markers, the clock skew over the nine instances, and flat timing across both levels. The tile's
-loop, timed flat in place, was +3.5 ps in every tile on top run 05, the last top for which flat timing ran. The
-design is not signed off.
+loop, timed flat in place on top run 12, is +3.5 ps or more in every tile. The design is not signed off.
 
 Release 1.0 has not been made. Its run starts from an empty build folder and rebuilds both levels; with the tile
 (2 to 3.5 hours on this machine), the top's stages to its detailed route (about 2.5 hours), its repair stage
