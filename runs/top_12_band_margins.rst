@@ -344,7 +344,7 @@ The clock report's final figures, with sign-off's parasitics and the derates of 
 The tree-stage report of the same run, with placement parasitics, had read 612.2 ps of insertion and 139.4 ps of
 skew: that estimate is pessimistic against the routed tree by about 110 ps of insertion and 30 ps of skew.
 
-``make check-flat-timing CHECKS_STAGE=final`` on the same inputs (sessions of 770, 328, 243 s and one more) failed
+``make check-flat-timing CHECKS_STAGE=final`` on the same inputs (sessions of 770, 328, 243 and 320 s, beside the sign-off run and a detailed route) failed
 on three faults::
 
    flat_timing: func SS worst setup slack -140.1 ps at u_control.u_error_path.echo_err_data[14]$_SDFF_PN0_/D
