@@ -372,3 +372,28 @@ The add-compare-select loop's worst setup slack per instance, timed flat in plac
      - +3.6 ps
 
 The coefficient broadcast, which missed by 309.6 ps on top run 05, is no longer among the misses.
+
+The whole sign-off run took about 45 minutes beside the own checks and run 13's route (its drc check ended at
+2,724 s) and printed::
+
+   OPEN  electrical   1 of 13 items passed, 286 s
+           fail slew/func/SS: 56 pins over; worst _62707_/B 1.138 ns (at most 0.32), ...
+           fail capacitance/func/SS: 4 pins over; worst u_control.u_lms_accumulator.single[56]$_DFF_P_/QN 63.44 fF (at most 46.08), ...
+   OPEN  slack        38 of 39 items passed, 290 s
+           fail setup/func/SS: -0.13932 ns (at least 0), u_control.u_error_path.clamped[13]$_SDFF_PN1_/QN to u_control.u_error_path.echo_err_data[14]$_SDFF_PN0_/D; 16 of 12695 endpoints miss, by 0.9552 ns in all
+   FAIL  clocks       14 of 16 items passed, 739 s
+           fail slew/func/TT: 94.623 ps (at most 60), u_dealer.g_tile[7].shift[3]$_SDFF_PP0_/CLK; 8 of 5375 pins over
+   FAIL  lvs          6 of 7 items passed, 936 s
+           fail shorts: 31 shorts: VDD to echo_err_data[25] to sample_in_data[21] to sample_in_data[36], VSS to _05082_ to _05181_ to _22156_, ...
+   OPEN  routing      4 of 28 items passed, 1183 s
+   FAIL  rtl          5 of 6 items passed, 1336 s
+           fail registers: 1055 of 5435 registers' next states differ from the RTL: u_dealer.adapt_index_pipe[0], u_traceback0.history[0], ...
+   OPEN  drc          3 of 13 items passed, 2724 s
+   SIGNOFF FAIL rsse_top (not signed off): 22 passed; failed: rtl, lvs, clocks; open: routing, drc, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Routing lists 300 markers in 23 rule classes (130 M6 shorts), drc 58 in 10 rule classes that stock blocks never
+break, both from the router's markers. Reset recovery at the synchronizers is +392.9 ps at SS, and the port
+registers of ``core_clk`` lie within 16.4 ps of their mean arrival (425.2 ps at SS; limit 53.3 ps). The checks
+clocks, lvs and rtl, which run 05's whole run had passed, now stand in ``signoff/pending``. The rtl check's cause
+is not yet read: equiv proves the final netlist equal to the synthesized one and gatesim runs the bench on both
+in the same run.
