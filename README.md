@@ -11,9 +11,10 @@ adaptation unit and the register ring node around a band of 20 SRAMs.
 ![Routed top (top run 12, after its repair stage): tiles in two rows around the SRAM band](doc/images/rsse_top_layout.png)
 
 The design is **not signed off**. The tile is signed off: its whole sign-off run on the routed GDS reads
-SIGNOFF PASS (tile run 09). The top is routed to GDS with the current flow (top run 12) and misses on routing
-and DRC markers at the memories' pin edges and on setup (-139.3 ps at SS after its repair stage). Every miss stands
-in `signoff/pending` with its figure.
+SIGNOFF PASS (tile run 09). The top is routed to GDS with the current flow (top run 12), and its whole sign-off
+run reads SIGNOFF FAIL with 22 checks passed: routing (300 markers) and DRC (58) at the memories' pin edges, LVS
+(31 shorts from the same markers), setup (-139.3 ps at SS after its repair stage), slew, clock slew at 8 pins and
+the RTL comparison miss. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -118,7 +119,10 @@ skew over all flops from 139.4 to 124.9 ps and the insertion from 612.2 to 597.8
 parasitics), with the global route at +18.5 ps setup and +5.1 ps hold after repair. Run 13 is not routed in detail.
 
 Open, each with its figure and cause in `signoff/pending`: the top's setup after its repair stage, slew, the
-router's and DRC markers, the clock skew over the nine instances, and flat timing across both levels. The tile's
+router's, DRC and LVS markers, clock slew at 8 pins, the RTL comparison (cause not yet read), the clock skew over
+the nine instances (110.3 ps at SS against 100 ps) and flat timing across both levels (setup -140.1 ps, hold
+-1.8 ps). The own checks on the routed levels (reset, scan shift, utilization, flat timing, clock report) and the
+sign-off run are recorded in `runs/top_12_band_margins.rst`. The tile's
 loop, timed flat in place on top run 12, is +3.5 ps or more in every tile. The design is not signed off.
 
 Release 1.0 has not been made. Its run starts from an empty build folder and rebuilds both levels; with the tile
