@@ -212,7 +212,7 @@ Insertion is inside its limit at both corners. Skew at SS is 10.3 ps over its li
 items. The port budgets count from the mean arrival at the block's port registers, which sign-off measures as
 follows.
 
-.. list-table:: Mean clock arrival at the port registers (sign-off run of top run 05)
+.. list-table:: Mean clock arrival at the port registers (sign-off run of top run 12)
    :header-rows: 1
 
    * - clock
@@ -220,15 +220,15 @@ follows.
      - TT
      - FF
      - largest distance of a port register from the mean
-   * - ``core_clk``, 183 port registers
-     - 488.5 ps
-     - 376.8 ps
-     - 313.8 ps
-     - 33.3 ps at SS (limit 53.3 ps)
+   * - ``core_clk``, 187 port registers
+     - 425.2 ps
+     - 325.8 ps
+     - 269.4 ps
+     - 18.6 ps at FF (limit 53.3 ps)
    * - ``ring_clk``, 47 port registers
-     - 149.5 ps
-     - 105.8 ps
-     - 83.4 ps
+     - 151.5 ps
+     - 103.6 ps
+     - 78.3 ps
      - 1.1 ps
 
 The Liberty views carry a clock tree path for each clock pin as the model writer computes it from the routed
