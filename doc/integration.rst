@@ -276,8 +276,8 @@ access to a core register during a core reset is answered with status 1.
      - a ring word at the 4th rising edge of ``ring_clk``
 
 In mode ``func`` both pins have an input delay of 0 from the mean arrival of their clock, a bound of 1,066.7 ps
-to every register and no hold or removal check. Sign-off reads a recovery slack of +397.0 ps at SS at the
-synchronizers (sign-off run of top run 05). In scan shift the tester holds both resets high.
+to every register and no hold or removal check. Sign-off reads a recovery slack of +392.9 ps at SS at the
+synchronizers (sign-off run of top run 12). In scan shift the tester holds both resets high.
 
 Port budgets
 ============
