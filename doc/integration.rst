@@ -334,23 +334,25 @@ late, and 0.90 and 1.10 on the memories.
 Every functional port meets a register inside the block, and the timing views have no combinational arc. Sign-off
 reads the following at the ports.
 
-.. list-table:: Port slack in mode ``func`` (sign-off run of top run 05)
+.. list-table:: Port slack in mode ``func`` (sign-off run of top run 12)
    :header-rows: 1
 
    * - check
      - SS
      - TT
      - FF
-   * - output setup, worst at ``echo_err_data[11]``
-     - -292.0 ps (3 of 151 outputs miss)
-     - -196.2 ps
-     - -136.2 ps
-   * - output hold, worst at ``sym_out_data[6]``
-     - +117.0 ps
-     - +76.2 ps
-     - +51.6 ps
+   * - output setup, worst at ``scan_out[1]``
+     - +182.4 ps
+     - +287.7 ps
+     - +345.6 ps
+   * - output hold, worst at ``echo_err_data[0]``
+     - +102.7 ps
+     - +70.2 ps
+     - +51.5 ps
 
-The output setup miss is an open item. Until it closes, ``echo_err_data`` needs 292 ps more than its budget at SS.
+Every output meets its budget at every corner. Top run 05 missed the output setup of ``echo_err_data`` by 292.0 ps;
+since the echo-error registers are held beside their pins, the miss lies inside the block (``clamped`` to
+``echo_err_data[14]``'s register, -139.3 ps at SS, an open item).
 
 Test
 ====
