@@ -389,17 +389,17 @@ pin straight through its synchronizer, so the tester controls both resets. ``sca
 every scan flop. In functional operation both are low. Only shift is timed as a test mode. No mode of the
 constraints times a capture cycle with ``scan_mode`` high and ``scan_en`` low.
 
-.. list-table:: Shift timing (sign-off run of top run 05)
+.. list-table:: Shift timing (sign-off run of top run 12)
    :header-rows: 1
 
    * - check
      - slack
    * - setup at SS
-     - +406.3 ps
+     - +408.4 ps
    * - ``scan_out`` output setup at SS
-     - +5,346.9 ps
+     - +5,542.4 ps
    * - hold at FF
-     - -19.1 ps, the dealer's path that also misses in ``func``
+     - +4.0 ps, on a chain link between two traceback units
 
 Power
 =====
