@@ -466,8 +466,8 @@ there.
      - value
      - source
    * - power of the block on the sustained workload, mode ``func``, TT
-     - 141.2 mW
-     - sign-off run of top run 05
+     - 140.6 mW
+     - sign-off run of top run 12
    * - of which the eight tiles, each at its own run's figure
      - 8 x 6.988 mW
      - sign-off run of tile run 09
@@ -475,8 +475,8 @@ there.
      - 123.1 mW
      - sign-off run of top run 05
    * - static drop of the top grid, from the bumps to the band's cells and the tiles' pins
-     - ``VDD`` 0.733% (5.13 mV, worst at ``u_tile7``), ``VSS`` 0.459% (3.21 mV, worst at ``u_tile4``)
-     - sign-off run of top run 05
+     - ``VDD`` 0.772% (5.40 mV) and ``VSS`` 0.791% (5.54 mV), both worst at ``clock_tap_0`` in the band
+     - sign-off run of top run 12
    * - static drop inside a tile
      - 0.097% (0.68 mV)
      - sign-off run of tile run 09
@@ -496,7 +496,7 @@ derates, since the top derates them. ``make handoff`` collects them with the lay
 routed netlist, its parasitics and one constraint file for each mode (README, section Use). Times are in ps and
 loads in fF.
 
-.. list-table:: Corners (sign-off runs of top run 05 and tile run 09)
+.. list-table:: Corners (sign-off runs of top run 12 and tile run 09)
    :header-rows: 1
 
    * - view
@@ -507,17 +507,17 @@ loads in fF.
    * - ``_ss.lib``
      - 0.63 V, 100 C
      - setup
-     - -292.0 ps, +11.2 ps
+     - -139.3 ps, +11.4 ps
      - +3.5 ps, +16.1 ps
    * - ``_tt.lib``
      - 0.70 V, 25 C
      - power and static drop
-     - -196.2 ps, -5.8 ps
+     - +141.3 ps, +9.3 ps
      - +265.9 ps, +15.0 ps
    * - ``_ff.lib``
      - 0.77 V, 0 C
      - hold
-     - -136.2 ps, -19.1 ps
+     - +234.2 ps, +4.0 ps
      - +297.8 ps, +7.6 ps
 
 The memory ``fakeregfile_128x64`` has a single typical view (0.70 V, 25 C), which every corner uses with a derate
