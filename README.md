@@ -34,7 +34,7 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 | tile utilization | starts at 58% | 58% at the floorplan, 64.6% routed | tile_08_routed (661bbd1) |
 | top utilization | starts at 52% | 52.4% at the floorplan, 55.3% routed (top run 12, `make check-utilization CHECKS_STAGE=final`) | top_12_band_margins (003e105) |
 | channels between tiles | at most 12 um | 8.08 um, 10 um in the middle of the south row | top_03_placement_timing (7a79830) |
-| static IR drop | at most 2.5% per rail (0.5% tile, 2.0% top) | tile 0.097%, top 0.73% (5.13 mV), both sign-off's, with the memories' power an estimate; top run 11's tree stage with half the band's M5 straps, own check (`make top-ir`): VDD 1.871%, VSS 1.600%; top run 12's tree stage: VDD 1.857%, VSS 1.557% | tile_08_routed (661bbd1), top_05_routed (059f016), top_11_placement_modes (flow and record landed in 8c4a041), top_12_band_margins (flow in 94753a1 and d284cd2, figures recorded in 422e56a, 30c8aaf and 660a8fd) |
+| static IR drop | at most 2.5% per rail (0.5% tile, 2.0% top) | tile 0.097% (sign-off, tile run 09); top VDD 0.772% (5.40 mV) and VSS 0.791% (5.54 mV), sign-off's on top run 12 from its bumps, with the memories' power an estimate | tile_08_routed (661bbd1), top_12_band_margins (run of 7b50784) |
 | SLVT share | at most 32% of cells | tile 20.9% routed, top 11.1% routed (top run 12, `make check-utilization CHECKS_STAGE=final`) | tile_09_useful_skew (eee35e8), top_12_band_margins (003e105) |
 | size | about 190,000 placed cells and 20 SRAMs | 8 x 24,177 routed tile cells + 47,765 routed top cells = 241,181 at `TAPS` = 8 | tile_09_useful_skew (eee35e8), top_12_band_margins (route of the flow of 0b99816, repair stage of 003e105; counted by `scripts/unit_sizes.py`) |
 
