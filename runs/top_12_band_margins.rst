@@ -397,3 +397,17 @@ registers of ``core_clk`` lie within 16.4 ps of their mean arrival (425.2 ps at 
 clocks, lvs and rtl, which run 05's whole run had passed, now stand in ``signoff/pending``. The rtl check's cause
 is not yet read: equiv proves the final netlist equal to the synthesized one and gatesim runs the bench on both
 in the same run.
+
+Hand-off set
+============
+
+``make handoff-collect`` on the same build (run 12's top, tile run 09) wrote the hand-off set and its manifest
+(``handoff_manifest: PASS 20 files, 301,610,014 bytes, commit b1eb84c``). The top's files from the manifest::
+
+   rsse_top/rsse_top.gds            114695524  b913a17347069b532b1c0a7aa83016089179bb68b2349b429302edf09b36d18e
+   rsse_top/rsse_top.lef                81610  fc0e2ea97fb96b56d83bb710111742ed6a6f88054c8a603471df749d3d33e34e
+   rsse_top/rsse_top_ss.lib            236716  d8dc71df9e69160f02139cd480c8236d126355709ee5f91f5e1d3c2223975d8a
+   rsse_top/rsse_top.v                7850583  544456810f70d7335a607a9b35e37faa1743ad2937c25d2921ce34e0dc3d36be
+   rsse_top/rsse_top.spef            99915523  945d66ce6a47500e44126b8209a6693449041c6a256275b9a76e595bcbe11f09
+
+The set is that of a top that is not signed off; the open items above go with it.
