@@ -305,8 +305,9 @@ Sign-off run and own checks
 ===========================
 
 The fifth run's build (route of the flow of commit 0b99816, repair stage of commit 003e105) was copied into the
-project's build folder, and ``signoff run signoff/rsse_top.toml -j 7 --record`` ran on it at commit 6b8ace1,
-beside the own checks below. The tile's whole sign-off run at commit 0b99816 read SIGNOFF PASS with 27 checks
+project's build folder, and ``signoff run signoff/rsse_top.toml -j 7 --record`` ran on it while the project
+stood at commit 9a55c88, beside the own checks below. The RTL, bench, constraints and sign-off configuration that
+it reads are the same at the later commits of this record, but for the pending list. The tile's whole sign-off run at commit 0b99816 read SIGNOFF PASS with 27 checks
 passed, as before.
 
 Own checks on the routed levels:
