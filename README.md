@@ -32,10 +32,10 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 | clock skew | at most 100 ps at every flop of all nine instances | 110.3 ps at SS (a miss by 10.3 ps) and 78.8 ps at FF over all flops on the routed tile and top run 12, with derates and sign-off's parasitics; the top's registers alone 93.9 ps, each tile 62.2 ps at SS; top run 05 read 128.2 ps; run 13's clock change lowers the tree-stage estimate from 139.4 to 124.9 ps and is not routed | top_12_band_margins (clock report run at f362838, recorded in 7ae07e0), top_13_clock_feeds (cc999c8) |
 | outline | twice as wide as tall, at most 60,469 um2 (top) and 4,844 um2 (tile) since RTL freeze | 347.76 x 173.88 um (60,468.5 um2), kept by the floorplan since the coefficient stages would derive 348.192 x 174.150 um; tile 79.38 x 61.02 um (4,843.8 um2, sign-off goal passed) | top_03_placement_timing (7a79830), top_06_unit_places (92b128d) |
 | tile utilization | starts at 58% | 58% at the floorplan, 64.6% routed | tile_08_routed (661bbd1) |
-| top utilization | starts at 52% | 52.4% at the floorplan, 55.3% routed (top run 12, `make check-utilization CHECKS_STAGE=final`) | top_12_band_margins (003e105) |
+| top utilization | starts at 52% | 52.4% at the floorplan, 55.3% routed (top run 12, `make check-utilization CHECKS_STAGE=final`) | top_12_band_margins (utilization check run at f362838, recorded in 7b50784) |
 | channels between tiles | at most 12 um | 8.08 um, 10 um in the middle of the south row | top_03_placement_timing (7a79830) |
 | static IR drop | at most 2.5% per rail (0.5% tile, 2.0% top) | tile 0.097% (sign-off, tile run 09); top VDD 0.772% (5.40 mV) and VSS 0.791% (5.54 mV), sign-off's on top run 12 from its bumps, with the memories' power an estimate | tile_08_routed (661bbd1), top_12_band_margins (sign-off run recorded in 9aa2e8c) |
-| SLVT share | at most 32% of cells | tile 20.9% routed, top 11.1% routed (top run 12, `make check-utilization CHECKS_STAGE=final`) | tile_09_useful_skew (eee35e8), top_12_band_margins (003e105) |
+| SLVT share | at most 32% of cells | tile 20.9% routed, top 11.1% routed (top run 12, `make check-utilization CHECKS_STAGE=final`) | tile_09_useful_skew (eee35e8), top_12_band_margins (utilization check run at f362838, recorded in 7b50784) |
 | size | about 190,000 placed cells and 20 SRAMs | 8 x 24,177 routed tile cells + 47,765 routed top cells = 241,181 at `TAPS` = 8 | tile_09_useful_skew (eee35e8), top_12_band_margins (route of the flow of 0b99816, repair stage of 003e105; counted by `scripts/unit_sizes.py`) |
 
 `TAPS` is 8, the smallest value the specification allows, because the tile's trial at 12 taps gave 32,088
