@@ -26,6 +26,12 @@ select -set kept a:keep %ci1 t:\$dff t:\$adff %u %i
 simplemap @kept
 setattr -set keep 1 a:keep %ci1 t:\$_*DFF* %i
 
+# unpacked arrays
+# Each element of an array becomes registers of its own before synth, which would merge the write ports and widen
+# the array into one word named after element 0, so that the flops no longer say which element they hold.
+memory_collect
+memory_map
+
 # generic synthesis
 # modules are mapped to gates apart and each register is named after the signal it drives in its own module,
 # before flattening gives that signal other names, so that every flop keeps its rtl name
