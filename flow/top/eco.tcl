@@ -41,25 +41,44 @@ set violations [regexp -all {\(VIOLATED\)} $text]
 if {$violations && ![dict size $long_nets]} { error "eco: $violations electrical violations read, no net found" }
 puts "eco: $violations pins over slew or capacitance on [dict size $long_nets] nets"
 
-# cells before the repair
+# cells before the repair, by footprint, so that a threshold swap counts as unchanged
+proc footprint {inst} {
+  return [list [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] ""] [$inst getLocation] [$inst getOrient]]
+}
 set block [ord::get_db_block]
 set before {}
+set masters {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getName] [footprint $inst]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # repair
+# Threshold swaps come first, since a cell's flavours share one layout and its wires stay as routed. On top
+# run 12's route, 18 swaps took setup from -29.2 to +0.3 ps.
 global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap -skip_last_gasp
+puts [format "eco: setup %.1f ps after threshold swaps" [worst_slack -max]]
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap -skip_last_gasp
+if {[worst_slack -max] < 0.0} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+set swaps 0
+dict for {name master} $masters {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] eq $master} continue
+  if {[dict get $before $name] eq [footprint $inst]} { incr swaps }
+}
+puts "eco: $swaps threshold swaps"
 
 # Only new and resized cells move, so that the rest of the routing stands.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-  if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+  if {[dict get $before $name] ne [footprint $inst]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -72,9 +91,8 @@ global_connect
 # wires of every net on a new, resized or moved cell are routed again
 set nets {}
 foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue

@@ -12,6 +12,7 @@
 #   make top-grt         global route and repair on its parasitics (5_1_grt.odb)
 #   make top-route       filler and detailed route (5_2_route.odb)
 #   make top-eco         slew, setup and hold repair on extracted parasitics, its nets routed again (5_3_eco.odb)
+#   make top-swap        threshold swaps for setup on the repaired route's parasitics (5_4_swap.odb)
 #   make top-final       final database, DEF, netlist and extracted timing (6_final.odb)
 #   make top-gds         stream with the tile's and the kit's cells (6_final.gds)
 #   make top-views       abstract LEF, Liberty at SS, TT and FF and the functional SDC of the routed top (views/)
@@ -72,7 +73,7 @@ TOP_ENV := BUILD_DIR=$(TOP) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TH
   GRT_REPAIR=$(TOP_GRT_REPAIR) LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT)
 
 .PHONY: top-synth top-floorplan top-pdn top-gp top-place top-check top-picture top-clean ci \
-  top-clock top-cts top-ir top-grt top-route top-eco top-final top-gds top-views signoff
+  top-clock top-cts top-ir top-grt top-route top-eco top-swap top-final top-gds top-views signoff
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/2_pdn.odb
@@ -83,6 +84,7 @@ top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_2_route.odb
 top-eco: $(TOP)/5_3_eco.odb
+top-swap: $(TOP)/5_4_swap.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 top-views: $(TOP)/views/rsse_top_ss.lib $(TOP)/views/rsse_top_tt.lib $(TOP)/views/rsse_top_ff.lib
@@ -196,8 +198,18 @@ $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
 	$(TOP_ENV) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) THREADS=$(TOP_ROUTE_THREADS) ROUTE_ROUNDS=$(TOP_ROUTE_ROUNDS) \
 	  taskset -c $(TOP_ROUTE_CPUS) $(NICE) $(OPENROAD) -no_init -exit flow/top/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log | grep -E '^eco|^tns|Error'
 
+# threshold swaps on the repair stage's extracted parasitics
+$(TOP)/stamps/swap: $(TOP)/5_3_eco.spef FORCE
+	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_SETUP_MARGIN) $(TOP_LAYER_ADJUSTMENT)" \
+	  $(TOP)/5_3_eco.odb $< $(OPENROAD_COMMON) flow/top/corners.tcl flow/top/layers.tcl flow/top/swap.tcl \
+	  constraints/rsse_top.sdc
+
+$(TOP)/5_4_swap.odb: $(TOP)/stamps/swap
+	$(TOP_ENV) SETUP_MARGIN=$(TOP_SETUP_MARGIN) $(TOP_RUN) $(OPENROAD) -no_init -exit flow/top/swap.tcl 2>&1 \
+	  | tee $(TOP)/logs/5_4_swap.log | grep -E '^swap|^tns|Error'
+
 # final database, netlist and stream
-$(TOP)/stamps/final: $(TOP)/5_3_eco.odb FORCE
+$(TOP)/stamps/final: $(TOP)/5_4_swap.odb FORCE
 	$(STAMP) $@ "$(TOOLS)" $< $(OPENROAD_COMMON) flow/top/corners.tcl flow/top/finish.tcl constraints/rsse_top.sdc
 
 $(TOP)/6_final.odb: $(TOP)/stamps/final
