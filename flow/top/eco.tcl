@@ -64,7 +64,15 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap -skip_
 if {[worst_slack -max] < 0.0} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 }
+
+# hold into the tiles
+# The tile's timing view reads hold at its inputs up to 11 ps better than flat timing does (top run 12:
+# u_tile7/reset_in +9.3 ps at the top, -1.8 ps flat), so the repair times the tiles' clock pins with 10 ps more.
+set_clock_uncertainty -hold 18 [get_pins u_tile*/core_clk]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+set_clock_uncertainty -hold 8 [get_pins u_tile*/core_clk]
+puts [format "eco: setup %.1f ps, hold %.1f ps after repair" [worst_slack -max] [worst_slack -min]]
+
 set swaps 0
 dict for {name master} $masters {
   set inst [$block findInst $name]
