@@ -53,10 +53,43 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+global_route -start_incremental
+
+# clock slew
+# The tree builder can leave registers far from their leaf buffer, whose wire then slews their clock over the
+# limit (top run 12: u_dealer.g_tile[7].shift[3], 98 ps at SS and 95 ps at TT, where 60 ps is allowed). Such
+# registers on one net take a buffer of their own, placed among them. The memories' clock pins are slow at SS by
+# their own load and stay as they are.
+set clock_slew_limit 60.0
+set slow_clocks {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $clock_slew_limit} continue
+  set cell [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+  if {[string match fakeregfile* $cell] || $cell eq "rsse_tile"} continue
+  dict lappend slow_clocks [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set index 0
+dict for {name pins} $slow_clocks {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $name] -load_pins $pins -location $location \
+    -buffer_name clock_slew_${index}_ -net_name clock_slew_${index}_net
+  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+  incr index
+}
+puts "eco: $index clock nets over $clock_slew_limit ps at registers, each given a buffer"
+
 # repair
 # Threshold swaps come first, since a cell's flavours share one layout and its wires stay as routed. On top
 # run 12's route, 18 swaps took setup from -29.2 to +0.3 ps.
-global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap -skip_last_gasp
 puts [format "eco: setup %.1f ps after threshold swaps" [worst_slack -max]]
 repair_design
