@@ -1,0 +1,49 @@
+=====================================================================
+Top run 14: register names, threshold swaps and the repair stage
+=====================================================================
+
+Run 14 is the first top built from synthesis with the register names of commit 6ef224f, and the first to pass
+through the repair stage of commits 0307f73, 92ad963 and f16b622. It was started from synthesis in a scratch
+build at commit 0307f73, on tile run 09's views, and moved to commit f16b622 before its repair stage; the flow
+files of the stages up to the detailed route are the same at both commits.
+
+RTL comparison
+==============
+
+Top run 12's sign-off run failed the ``rtl`` check with 1,055 of 5,435 registers unpaired or different, while
+``equiv`` and ``gatesim`` passed. Its points file and the synthesized netlist show one cause. ``read_slang`` takes
+each small unpacked array as a memory: ``adapt_index_pipe`` in the dealer, ``history`` and ``address_pipe`` in each
+traceback unit. Inside ``synth``, the memory passes merged each array's write ports and widened it into one word,
+and ``memory_map`` named that word after element 0. The flops came out as ``history[0][0]`` to ``history[0][11]``,
+where bits 4 to 11 hold the RTL's ``history[1]`` and ``history[2]``, and as ``adapt_index_pipe[0][0]`` to
+``[0][5]``. The check paired ``history[0]`` by name with a 4-bit RTL register and found it different, found no
+partner for the other elements, and then none for the registers that they feed: the dealer's ring (512), the
+reliability bits of ``collect`` and, through the ring, the adaptation unit's sums and carries.
+
+Synthesis now maps the arrays element by element before ``synth`` (``memory_collect`` and ``memory_map``). Every
+flop then carries its element's name, ``history[1][3]`` and ``adapt_index_pipe[1][0]`` for example, and their D
+inputs were read to hold what the names say. The tile's netlist is unchanged (same sha256). The top's has the same
+5,375 flops, 115 of them renamed, and 42,206 cells against 42,416, since ABC maps the flat design a little
+differently. The ``rtl`` check, run on an unplaced database of the new netlist in a scratch configuration, passed:
+5,571 registers proved, 16 bits of ``address_pipe`` that nothing reads dropped by synthesis, and 4 undecided bits
+(``u_coefficient_stageK.index_q[3]``) left to the random runs.
+
+Repair stage
+============
+
+Top run 12's repair stage took setup from -29.2 to -139.3 ps and the router's markers from 484 to 1,156. Its
+worst path ran through a long-wire buffer that ``repair_design`` had added and a connection of 52 um that its
+router laid round 237.7 um. Three changes, each tried on run 12's databases with scratch scripts:
+
+- Setup is repaired first by threshold swaps (``repair_timing -sequence vt_swap``). The three flavours of a cell
+  share one layout and differ only in their implant layers, so a swap leaves every wire as it is. On run 12's
+  route, 18 swaps took setup from -29.2 to +0.3 ps. The full repair runs only where swaps leave a miss.
+- A swap stage (``make top-swap``) runs the same swaps on the extracted parasitics of the repaired route, and the
+  final database is written from it. On run 12's repaired route, 89 swaps took setup from -139.3 to -97.0 ps,
+  with no new route. Without ``-skip_last_gasp`` the repair also resized 4 cells, which would need new wires.
+- Hold into the tiles is repaired with 10 ps more uncertainty at the tiles' clock pins. On run 12's final
+  database the top read +9.3 ps at ``u_tile7/reset_in`` through the tile's view, and flat timing read -1.8 ps at
+  ``u_tile7/reset_q`` on the same path.
+- Registers whose clock slews over 60 ps at SS take a buffer of their own, placed among them on their leaf net.
+  On run 12's route this gave 3 nets with 17 registers a buffer (``u_dealer.g_tile[7].shift[3]`` from 98.3 to
+  16.1 ps), which arrived 0.4 to 21 ps later. The 40 memory clock pins over 60 ps at SS are left out.
