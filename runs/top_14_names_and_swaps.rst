@@ -47,3 +47,57 @@ router laid round 237.7 um. Three changes, each tried on run 12's databases with
 - Registers whose clock slews over 60 ps at SS take a buffer of their own, placed among them on their leaf net.
   On run 12's route this gave 3 nets with 17 registers a buffer (``u_dealer.g_tile[7].shift[3]`` from 98.3 to
   16.1 ps), which arrived 0.4 to 21 ps later. The 40 memory clock pins over 60 ps at SS are left out.
+
+Route
+=====
+
+The stages up to the global route ran as the flow stands; only the netlist was new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top run 12
+     - top run 14
+   * - synthesis: cells, flops, SLVT
+     - 42,416, 5,375, 12.0%
+     - 42,206, 5,375, 11.6%
+   * - legal placement: setup before repair
+     - -206.4 ps
+     - -289.0 ps
+   * - tree stage: setup and hold after repair
+     - +12.5 ps, +4.3 ps
+     - +18.7 ps, +8.2 ps
+   * - tree stage: top registers, tiles at SS (no derates)
+     - 443.9 to 505.5 ps, 499.9 to 509.6 ps
+     - 455.4 to 492.1 ps, 496.8 to 500.6 ps
+   * - global route: wire, overflow
+     - 558,686 um, none
+     - 550,502 um, none
+   * - global route: setup and hold after repair
+     - +19.8 ps, +5.3 ps
+     - +6.9 ps, +5.0 ps
+   * - detailed route: markers after rounds 1 to 9
+     - 36,554, 11,446, 9,623, 1,922, 1,324, 839, 662, 527, 484
+     - 37,377, 11,211, 8,896, 1,844, 977, 826, 683, 637, 559
+   * - detailed route: wire, vias, time on 14 threads
+     - 480,891 um, 614,163, 1 h 58 min
+     - 474,935 um, 607,202, 2 h 19 min
+   * - extracted after the route: setup, hold
+     - -29.2 ps, -1.0 ps
+     - -32.6 ps, -0.2 ps
+
+The own clock report on the tree stage (``make check-clocks``, placement parasitics, derates) read 116.1 ps of
+skew and 603.9 ps of insertion at SS, and 107.6 ps of skew at FF. Run 12 read 139.4 ps, 612.2 ps and 126.4 ps,
+and run 13 (same clock flow, run 12's placement) 124.9 ps, 597.8 ps and 112.5 ps.
+
+Of the route's 559 markers, 393 lie in one box of 9 x 11 um, x = 127.7 to 136.9 um and y = 80.3 to 91.0 um, over
+``u_decision_mem1_1`` next to its pin edge (``scripts/route_map.py``, picture
+``doc/images/rsse_top_run14_markers.png``). They are M6 shorts and end-of-line spacing on M5, M6 and V5, on the
+tile's decision data (``decision_data[85]``, ``[93]``, ``[103]`` and others) and on two clock root nets. The tree
+builder put the root buffers of two column-1 trees (``clkbuf_0_clock_band_1_net`` and
+``clkbuf_0_u_control.datapath_clk_column1_1_net``) and the column's datapath gate copy at x = 126.0 to 127.0 um,
+y = 86.7 to 87.5 um, at the centre of their registers in both strips. That spot is in the pair gap, 1.2 um from
+the memory's pins, and their children stand on the far side of the memory at x = 137.7 to 142.4 um. Their nets,
+with the root nets' double spacing, cross the memory on M6, the only layer that runs east to west over it, at the
+height where the data pins are reached. Run 12's markers were at the same place (x = 128 to 137 um).
