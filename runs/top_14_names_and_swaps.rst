@@ -101,3 +101,11 @@ y = 86.7 to 87.5 um, at the centre of their registers in both strips. That spot 
 the memory's pins, and their children stand on the far side of the memory at x = 137.7 to 142.4 um. Their nets,
 with the root nets' double spacing, cross the memory on M6, the only layer that runs east to west over it, at the
 height where the data pins are reached. Run 12's markers were at the same place (x = 128 to 137 um).
+
+A trial moved the gate copies and the tree builder's inner buffers (those that drive other buffers) out of the
+memory row, into the strip on the side of their loads, before the branch balance. On run 14's placement it moved
+143 inner buffers, and the tree stage's own report then read the top's registers at 482.9 to 523.5 ps, the
+memories over 18.9 ps and the tiles over 17.9 ps at SS, against 458.0 to 493.9 ps, 9.5 ps and 3.9 ps. The moved
+gate copies arrived up to 29 ps behind the target with no delay step to take out, so the balance moved them up to
+the h-tree branches, whose added load then delayed the tile drivers unevenly. The trial was stopped at the tree
+stage and is not in the flow.
