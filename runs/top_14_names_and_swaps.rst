@@ -109,3 +109,59 @@ memories over 18.9 ps and the tiles over 17.9 ps at SS, against 458.0 to 493.9 p
 gate copies arrived up to 29 ps behind the target with no delay step to take out, so the balance moved them up to
 the h-tree branches, whose added load then delayed the tile drivers unevenly. The trial was stopped at the tree
 stage and is not in the flow.
+
+Repair stage and final database
+===============================
+
+Run 12's column is its repair stage as it ran then (commit 003e105), and its swap figure is the scratch trial
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - top run 12
+     - top run 14
+   * - repair stage: pins over slew or capacitance at SS
+     - 447 on 115 nets
+     - 351 on 74 nets
+   * - clock nets given a buffer
+     - (no such step)
+     - 1
+   * - setup after threshold swaps
+     - (no such step)
+     - -0.5 ps (25 swaps)
+   * - repair
+     - 144 buffers in 113 nets, 21 resized, 1 swap for setup, 19 hold buffers
+     - 100 buffers in 76 nets, 6 resized, 40 hold buffers
+   * - setup and hold after repair, on the global route's estimate for changed nets
+     - +23.5 ps, +5.1 ps
+     - +5.4 ps, +5.0 ps
+   * - nets routed again
+     - 320
+     - 256
+   * - router markers by round
+     - 4,269, 883, stopped in the third round by DRT-1231 and started again: 5,113, 1,728, 1,670, 1,288,
+       1,216, 1,181, 1,162, 1,157, 1,156
+     - 3,490, 1,115, 1,073, 543, 521, 504, 495, 495, 494; no DRT-1231
+   * - router time on 14 threads
+     - about 2 h 26 min: 47 min to the stop and 1 h 39 min after it
+     - 1 h 38 min
+   * - extracted after the repair stage: setup
+     - -139.3 ps, TNS -955.2 ps
+     - -20.1 ps, TNS -107.2 ps
+   * - swap stage
+     - -97.0 ps after 89 swaps (trial)
+     - +6.6 ps after 11 swaps, TNS 0
+   * - final report on extracted parasitics: setup, hold
+     - -139.3 ps, +4.0 ps
+     - +10.0 ps, +5.4 ps
+   * - final report: slew violations at SS
+     - 56 pins (sign-off's count)
+     - 23 pins, worst 363.1 ps at ``_41332_/Y`` against 320 ps
+   * - final report: top registers, memories, tiles at SS (no derates)
+     - 427.7 to 483.0 ps (own check, with derates)
+     - 435.8 to 496.3 ps, 380.4 to 390.5 ps, 473.6 to 479.9 ps
+
+The swap stage's setup (+6.6 ps) and the final report's (+10.0 ps) differ because the final report extracts the
+database again. Neither was read further.
