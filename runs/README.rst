@@ -168,10 +168,21 @@ reaches routing. Area is the standard-cell area without taps.
      - see record
    * - top_13_clock_feeds
      - top, tile clock drivers, register taps in the south strip and leaf steps, from run 12's legal placement to
-       the global route
+       the global route; its detailed route was started twice and stopped both times, by a session's end and for
+       run 14
      - +18.5 (global-route parasitics, after repair)
      - 0.0
      - +5.1
      - 0
-     - not routed in detail
+     - 36,618 router markers after the first round, 11,684 after the second, 997 after the fifth; not finished
+     - see record
+   * - top_14_names_and_swaps
+     - top, synthesis with the arrays mapped element by element, from synthesis to GDS and views, with the repair
+       stage's threshold swaps, clock slew buffers and tile hold margin, and the swap stage
+     - +6.9 (global-route parasitics, after repair); -32.6 extracted after the route; -20.1 after the repair
+       stage; +10.0 in the final report after the swap stage
+     - 0.0 in the final report
+     - +5.0 at global route; -0.2 after the route; +5.4 in the final report
+     - 0
+     - 37,377 router markers after the first round, 559 after the ninth; 494 after the repair stage
      - see record
