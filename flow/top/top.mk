@@ -209,7 +209,7 @@ $(TOP)/5_4_swap.odb: $(TOP)/stamps/swap
 	  | tee $(TOP)/logs/5_4_swap.log | grep -E '^swap|^tns|Error'
 
 # final database, netlist and stream
-$(TOP)/stamps/final: $(TOP)/5_4_swap.odb FORCE
+$(TOP)/stamps/final: $(TOP)/5_3_eco.odb FORCE
 	$(STAMP) $@ "$(TOOLS)" $< $(OPENROAD_COMMON) flow/top/corners.tcl flow/top/finish.tcl constraints/rsse_top.sdc
 
 $(TOP)/6_final.odb: $(TOP)/stamps/final
