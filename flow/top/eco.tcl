@@ -88,8 +88,9 @@ dict for {name pins} $slow_clocks {
 puts "eco: $index clock nets over $clock_slew_limit ps at registers, each given a buffer"
 
 # repair
-# Threshold swaps come first, since a cell's flavours share one layout and its wires stay as routed. On top
-# run 12's route, 18 swaps took setup from -29.2 to +0.3 ps.
+# Threshold swaps come first, since a cell's flavours share one layout and nothing moves. On top run 12's route,
+# 18 swaps took setup from -29.2 to +0.3 ps. With the global router's incremental state loaded, a swap takes out
+# the wires of the cell's nets, and the router below lays them again.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap -skip_last_gasp
 puts [format "eco: setup %.1f ps after threshold swaps" [worst_slack -max]]
 repair_design

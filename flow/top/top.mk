@@ -12,7 +12,7 @@
 #   make top-grt         global route and repair on its parasitics (5_1_grt.odb)
 #   make top-route       filler and detailed route (5_2_route.odb)
 #   make top-eco         slew, setup and hold repair on extracted parasitics, its nets routed again (5_3_eco.odb)
-#   make top-swap        threshold swaps for setup on the repaired route's parasitics (5_4_swap.odb)
+#   make top-swap        threshold swaps on the repaired route's parasitics (5_4_swap.odb, not used: nets left unrouted)
 #   make top-final       final database, DEF, netlist and extracted timing (6_final.odb)
 #   make top-gds         stream with the tile's and the kit's cells (6_final.gds)
 #   make top-views       abstract LEF, Liberty at SS, TT and FF and the functional SDC of the routed top (views/)
