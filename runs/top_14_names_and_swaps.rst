@@ -150,18 +150,33 @@ above.
    * - extracted after the repair stage: setup
      - -139.3 ps, TNS -955.2 ps
      - -20.1 ps, TNS -107.2 ps
-   * - swap stage
+   * - swap stage (see below: its database was not sound)
      - -97.0 ps after 89 swaps (trial)
      - +6.6 ps after 11 swaps, TNS 0
-   * - final report on extracted parasitics: setup, hold
+   * - final report on extracted parasitics, from the repair stage's database: setup, hold
      - -139.3 ps, +4.0 ps
-     - +10.0 ps, +5.4 ps
-   * - final report: slew violations at SS
-     - 56 pins (sign-off's count)
-     - 23 pins, worst 363.1 ps at ``_41332_/Y`` against 320 ps
+     - -20.1 ps, +5.4 ps
    * - final report: top registers, memories, tiles at SS (no derates)
      - 427.7 to 483.0 ps (own check, with derates)
-     - 435.8 to 496.3 ps, 380.4 to 390.5 ps, 473.6 to 479.9 ps
+     - 435.8 to 496.5 ps, 380.4 to 390.5 ps, 473.6 to 479.9 ps
 
-The swap stage's setup (+6.6 ps) and the final report's (+10.0 ps) differ because the final report extracts the
-database again. Neither was read further.
+The swap stage's database was not sound. A first whole sign-off run on it (scratch build, stopped before its
+DRC) failed ``parasitics`` with 33 of 48,947 loaded nets without parasitics, and its LVS and routing checks found
+the same 33 nets open (``_11259_``: ``_42869_/Y`` on M1 does not reach ``_42904_/A``). Read in the databases,
+each of these nets has wires in ``5_3_eco.odb`` and none in ``5_4_swap.odb``: they are the nets of the 11 swapped
+cells. With the global router's incremental state loaded, ``swapMaster`` takes out the wires of the cell's nets.
+The repair stage's router lays such nets again, so its own swaps are harmless, but the swap stage routes nothing,
+and its final report's +10.0 ps came from a database with 33 unrouted nets.
+
+The final database is therefore made from the repair stage's database again (commit ec1ab60), and run 14's final
+database, GDS and views were made that way. Its final report reads setup -20.1 ps (TNS -107.2 ps) and hold
++5.4 ps at SS and FF on extracted parasitics. A scratch trial then applied the same 11 swaps to ``5_3_eco.odb`` in
+a session of its own, with no global router loaded: every swapped cell's nets kept their wires, and a fresh
+extraction of that database read setup +6.6 ps, TNS 0 and hold +5.4 ps. The swap stage in two sessions (swaps
+chosen in one, applied in another) is the next change; it is not in the flow yet.
+
+Rewriting a comment in ``eco.tcl`` after the repair stage had run (commit b86276a) changed the stage's stamp, and
+``make`` started the repair stage again. It was stopped within a minute, before it wrote its database, but its
+log was overwritten; the figures above were read from it before. The stamp's date was then set back by hand, so
+that the final database was made from the repair stage's database of commit f16b622, whose ``eco.tcl`` differs
+from b86276a's only in that comment.
