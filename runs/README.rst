@@ -178,10 +178,11 @@ reaches routing. Area is the standard-cell area without taps.
      - see record
    * - top_14_names_and_swaps
      - top, synthesis with the arrays mapped element by element, from synthesis to GDS and views, with the repair
-       stage's threshold swaps, clock slew buffers and tile hold margin, and the swap stage
+       stage's threshold swaps, clock slew buffers and tile hold margin; the swap stage's database left 33 nets
+       unrouted, so the final database was made from the repair stage's
      - +6.9 (global-route parasitics, after repair); -32.6 extracted after the route; -20.1 after the repair
-       stage; +10.0 in the final report after the swap stage
-     - 0.0 in the final report
+       stage and in the final report
+     - -107.2 in the final report
      - +5.0 at global route; -0.2 after the route; +5.4 in the final report
      - 0
      - 37,377 router markers after the first round, 559 after the ninth; 494 after the repair stage
