@@ -180,3 +180,72 @@ Rewriting a comment in ``eco.tcl`` after the repair stage had run (commit b86276
 log was overwritten; the figures above were read from it before. The stamp's date was then set back by hand, so
 that the final database was made from the repair stage's database of commit f16b622, whose ``eco.tcl`` differs
 from b86276a's only in that comment.
+
+Sign-off and own checks
+=======================
+
+``signoff run signoff/rsse_top.toml -j 7 --record`` ran on the final database (repair stage's) in the scratch
+build at commit b86276a, with tile run 09's sign-off run beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top run 12
+     - top run 14
+   * - rtl
+     - 1,055 registers unpaired or different
+     - passes (4 of 19,883 compare points rest on 20,000 random cycles: ``u_coefficient_stageK.index_q[3]``)
+   * - clocks
+     - clock slew 94.6 ps at TT at 8 pins
+     - passes
+   * - slack
+     - setup -139.3 ps, 16 endpoints
+     - setup -20.1 ps, 7 endpoints, 107.1 ps in all; hold met
+   * - electrical
+     - 56 slew pins at SS, worst 1.138 ns; 4 over capacitance
+     - 27 slew pins at SS, worst 363.1 ps
+   * - routing
+     - 300 markers in 23 classes
+     - 486 markers in 21 classes, 405 over ``u_decision_mem1_1``
+   * - lvs
+     - 31 shorts
+     - 19 shorts, no opens
+   * - drc
+     - 10 classes, 58 markers
+     - 9 classes, 74 markers on 126 of 630 windows
+   * - ir
+     - VDD 0.772%, VSS 0.791%
+     - VDD 0.70%, VSS 0.84%
+   * - verdict
+     - SIGNOFF FAIL, 22 passed
+     - SIGNOFF FAIL, 21 passed; rtl and clocks failed only on their pending rows, which are now removed; open:
+       routing, drc, lvs, slack, electrical
+
+The own checks ran in the same build (``CHECKS_STAGE=final`` for all but the reset simulation):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - utilization
+     - PASS, top 55.2% routed, SLVT 10.8%
+   * - scan shift
+     - PASS, 49 chains, 64 bits through 15,061 flops
+   * - reset simulation
+     - PASS, no unknown control output from the reset on
+   * - flat timing
+     - FAIL, func SS setup -20.1 ps at ``echo_err_data[40]``; hold +5.4 ps (func FF) and +6.9 ps (shift FF);
+       the add-compare-select loop +3.6 ps in each tile
+   * - clock report
+     - FAIL, skew 100.6 ps at SS (70.7 ps at FF), insertion 496.5 ps at SS
+
+The clock report's latest flops are the 15 registers that the repair stage's clock slew buffer drives, 14 of them
+in ``u_coefficient_stage1``, at 496.5 ps against the earliest top register at 435.8 ps. The buffer took their clock
+pins under the slew limit and added its own delay to them. How much of the 0.6 ps miss it accounts for was not
+computed. Taking the buffer's delay out of the branch above it is the next change to the step.
+
+The hand-off set was collected again from run 14 and tile run 09 (``make handoff-collect`` in the scratch build):
+20 files, manifest PASS at commit b86276a, with ``runs/signoff.csv`` changed in the tree by the sign-off run's
+figures.

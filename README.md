@@ -8,13 +8,14 @@ adapts its own tail taps by LMS. Eight hardened tiles (`rsse_tile`) each decode 
 an 8-state trellis. The top (`rsse_top`) holds the window dealer, eight traceback units, the reorder stage, the
 adaptation unit and the register ring node around a band of 20 SRAMs.
 
-![Routed top (top run 12, after its repair stage): tiles in two rows around the SRAM band](doc/images/rsse_top_layout.png)
+![Routed top (top run 14, after its repair stage): tiles in two rows around the SRAM band](doc/images/rsse_top_layout.png)
 
 The design is **not signed off**. The tile is signed off: its whole sign-off run on the routed GDS reads
-SIGNOFF PASS (tile run 09). The top is routed to GDS with the current flow (top run 12), and its whole sign-off
-run reads SIGNOFF FAIL with 22 checks passed: routing (300 markers) and DRC (58) at the memories' pin edges, LVS
-(31 shorts from the same markers), setup (-139.3 ps at SS after its repair stage), slew, clock slew at 8 pins and
-the RTL comparison miss. Every miss stands in `signoff/pending` with its figure.
+SIGNOFF PASS (tile run 09). The best routed top is top run 14. Its whole sign-off run passes the RTL comparison,
+the clock checks, gate-level simulation, equivalence, parasitics, IR drop and power, and misses setup (-20.1 ps at
+SS on 7 endpoints of the echo-error path), slew (27 pins at SS), routing (486 markers, 405 of them over one
+memory's pin edge), DRC (74 markers in 9 classes) and LVS (19 shorts from the same markers). The own clock report
+misses skew by 0.6 ps (100.6 ps at SS). Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -24,19 +25,19 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top run 12 routed -29.2 ps after its detailed route and -139.3 ps after its repair stage (the flow's final report on extracted parasitics; the repair's new long-wire buffer and a detoured net on the error path); top run 13 (clock change) +18.5 ps at global route after repair; the last whole sign-off run of the top, run 05, read -292.0 ps | tile_09_useful_skew (eee35e8, repeated at f6596fe and 0b99816), top_12_band_margins (route of the flow of 0b99816, repair stage of 003e105, recorded in 003e105), top_13_clock_feeds (cc999c8), top_05_routed (aa2ad50) |
-| add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | +3.5 ps in each of `u_tile0` to `u_tile7` (+3.6 ps in `u_tile4`), timed flat on the routed tile of tile run 09 and top run 12 with sign-off's parasitics (`make check-flat-timing CHECKS_STAGE=final`); flat setup elsewhere -140.1 ps at the top's echo-error register and hold -1.8 ps at `u_tile7/reset_q` | top_12_band_margins (flat timing run at f362838, recorded in bfd69dc) |
-| hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top run 12 routed -1.0 ps after its detailed route and +4.0 ps after its repair stage (final report); top run 13 +5.1 ps at global route; top run 05's sign-off -19.1 ps | tile_09_useful_skew (eee35e8, repeated at f6596fe and 0b99816), top_12_band_margins (003e105), top_13_clock_feeds (cc999c8), top_05_routed (aa2ad50) |
+| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top run 14 routed -20.1 ps at SS on 7 endpoints (sign-off, echo-error path), -32.6 ps after its detailed route; 11 threshold swaps on that database read +6.6 ps in a scratch trial, not yet in the flow; top run 12 read -139.3 ps after its repair stage | tile_09_useful_skew (eee35e8, repeated at f6596fe and 0b99816), top_14_names_and_swaps (flow of f16b622, final database and sign-off run at b86276a), top_12_band_margins (003e105) |
+| add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | +3.6 ps in each of `u_tile0` to `u_tile7`, timed flat on the routed tile of tile run 09 and top run 14 with sign-off's parasitics (`make check-flat-timing CHECKS_STAGE=final`); flat setup elsewhere -20.1 ps at the top's echo-error register, flat hold +5.4 ps (func) and +6.9 ps (shift) at FF | top_14_names_and_swaps (flow of f16b622, final database and sign-off run at b86276a) |
+| hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top run 14 met at sign-off, +5.4 ps in the final report and in flat timing; top run 12 flat -1.8 ps into `u_tile7` | tile_09_useful_skew (eee35e8, repeated at f6596fe and 0b99816), top_14_names_and_swaps (flow of f16b622, final database and sign-off run at b86276a), top_12_band_margins (003e105) |
 | throughput | at least 6.0 symbols per cycle | 6.0 (`FIGURE symbols_per_cycle`, bench `+test=workload`) | sign-off bench check in `make ci` (bfb102c) |
-| clock insertion | at most 595 ps at every flop of all nine instances | 499.9 ps at SS and 330.7 ps at FF, with derates, on the routed tile of tile run 09 and top run 12 with sign-off's parasitics (`make check-clocks CHECKS_STAGE=final`); tree stage with placement parasitics (own check, pessimistic against the routed figure): 612.2 ps in run 12, 597.8 ps in run 13 | top_12_band_margins (clock report run at f362838, recorded in 7ae07e0), top_13_clock_feeds (cc999c8) |
-| clock skew | at most 100 ps at every flop of all nine instances | 110.3 ps at SS (a miss by 10.3 ps) and 78.8 ps at FF over all flops on the routed tile and top run 12, with derates and sign-off's parasitics; the top's registers alone 93.9 ps, each tile 62.2 ps at SS; top run 05 read 128.2 ps; run 13's clock change lowers the tree-stage estimate from 139.4 to 124.9 ps and is not routed | top_12_band_margins (clock report run at f362838, recorded in 7ae07e0), top_13_clock_feeds (cc999c8) |
+| clock insertion | at most 595 ps at every flop of all nine instances | 496.5 ps at SS and 327.4 ps at FF, with derates, on the routed tile of tile run 09 and top run 14 with sign-off's parasitics (`make check-clocks CHECKS_STAGE=final`) | top_14_names_and_swaps (flow of f16b622, final database and sign-off run at b86276a) |
+| clock skew | at most 100 ps at every flop of all nine instances | 100.6 ps at SS (a miss by 0.6 ps) and 70.7 ps at FF over all flops on the routed tile and top run 14, with derates and sign-off's parasitics; the latest flops are the 15 registers (14 of `u_coefficient_stage1`) behind the repair stage's clock slew buffer; each tile 62.2 ps at SS; top run 12 read 110.3 ps | top_14_names_and_swaps (flow of f16b622, final database and sign-off run at b86276a), top_12_band_margins (7ae07e0) |
 | outline | twice as wide as tall, at most 60,469 um2 (top) and 4,844 um2 (tile) since RTL freeze | 347.76 x 173.88 um (60,468.5 um2), kept by the floorplan since the coefficient stages would derive 348.192 x 174.150 um; tile 79.38 x 61.02 um (4,843.8 um2, sign-off goal passed) | top_03_placement_timing (7a79830), top_06_unit_places (92b128d) |
 | tile utilization | starts at 58% | 58% at the floorplan, 64.6% routed | tile_08_routed (661bbd1) |
-| top utilization | starts at 52% | 52.4% at the floorplan, 55.3% routed (top run 12, `make check-utilization CHECKS_STAGE=final`) | top_12_band_margins (utilization check run at f362838, recorded in 7b50784) |
+| top utilization | starts at 52% | 52.3% at the floorplan, 55.2% routed (top run 14, `make check-utilization CHECKS_STAGE=final`) | top_14_names_and_swaps (flow of f16b622, final database and sign-off run at b86276a) |
 | channels between tiles | at most 12 um | 8.08 um, 10 um in the middle of the south row | top_03_placement_timing (7a79830) |
-| static IR drop | at most 2.5% per rail (0.5% tile, 2.0% top) | tile 0.097% (sign-off, tile run 09); top VDD 0.772% (5.40 mV) and VSS 0.791% (5.54 mV), sign-off's on top run 12 from its bumps, with the memories' power an estimate | tile_08_routed (661bbd1), top_12_band_margins (sign-off run recorded in 9aa2e8c) |
-| SLVT share | at most 32% of cells | tile 20.9% routed, top 11.1% routed (top run 12, `make check-utilization CHECKS_STAGE=final`) | tile_09_useful_skew (eee35e8), top_12_band_margins (utilization check run at f362838, recorded in 7b50784) |
-| size | about 190,000 placed cells and 20 SRAMs | 8 x 24,177 routed tile cells + 47,765 routed top cells = 241,181 at `TAPS` = 8 | tile_09_useful_skew (eee35e8), top_12_band_margins (route of the flow of 0b99816, repair stage of 003e105; counted by `scripts/unit_sizes.py`) |
+| static IR drop | at most 2.5% per rail (0.5% tile, 2.0% top) | tile 0.097% (sign-off, tile run 09); top VDD 0.70% and VSS 0.84%, sign-off's on top run 14 from its bumps, with the memories' power an estimate | tile_08_routed (661bbd1), top_14_names_and_swaps (flow of f16b622, final database and sign-off run at b86276a) |
+| SLVT share | at most 32% of cells | tile 20.9% routed, top 10.8% routed (top run 14, `make check-utilization CHECKS_STAGE=final`) | tile_09_useful_skew (eee35e8), top_14_names_and_swaps (flow of f16b622, final database and sign-off run at b86276a) |
+| size | about 190,000 placed cells and 20 SRAMs | 8 x 24,177 routed tile cells + 47,661 routed top cells = 241,077 at `TAPS` = 8 (top run 14; the specification's size table by unit is from top run 12, 47,765 cells) | tile_09_useful_skew (eee35e8), top_14_names_and_swaps (flow of f16b622, final database and sign-off run at b86276a), top_12_band_margins (003e105) |
 
 `TAPS` is 8, the smallest value the specification allows, because the tile's trial at 12 taps gave 32,088
 placed cells (tile run 03 in `runs/`). Even at 8 the design stays above the planned 190,000 cells, and the
