@@ -107,26 +107,30 @@ the sign-off reports: commit 4b3b9bf pipelines the coefficient bus through a reg
 after flat timing missed the tile's input budget by 309.6 ps at `u_tile7/coef_data_q[6]`. Its review is in the
 design review's table (P2 and B1 to B8). Every later RTL change needs such a reason.
 
-The top is routed to GDS with the current flow: top run 12 (`runs/top_12_band_margins.rst`), whose floorplan gives
-the band's cell strips the die's north and south margins. Its detailed route ends after nine rounds at 484 markers
-with setup -29.2 ps and hold -1.0 ps on extracted parasitics. The repair stage on those parasitics fixes hold
-(+4.0 ps) and most slew, but its router restarts after a pin loses its access point (DRT-1231) and ends at 1,156
-markers, and a net that it reroutes round a 237.7 um detour leaves setup at -139.3 ps. Its database is the best
-routed top, and the hand-off views come from it. The markers gather at the pin edge of `u_decision_mem1_1`, with
-M6 shorts over the memory row, where the clock's tap and branch nets also crossed.
+The top is routed to GDS with the current flow: top run 14 (`runs/top_14_names_and_swaps.rst`), the first from
+the netlist whose flops keep their array elements' names, so that the RTL comparison passes. Its detailed route
+ends after nine rounds at 559 markers with setup -32.6 ps on extracted parasitics. The repair stage takes setup
+first by threshold swaps, gives slow register clocks a buffer, repairs hold into the tiles with 10 ps more
+margin, and its router ends at 494 markers. Its final database reads setup -20.1 ps and hold +5.4 ps, and it is
+the best routed top; the hand-off views and set come from it. A stage that swaps flavours on the repaired route
+left the swapped cells' nets without wires, so it stands outside the chain; applied in a session of its own, the
+same 11 swaps keep every wire and read +6.6 ps (scratch trial). Of the route's markers, 405 of sign-off's 486
+gather over `u_decision_mem1_1` next to its pin edge, where two column-1 clock roots sit in the pair gap.
 
-The clock tree stage now gives each column's tiles a driver of their own, moves the register taps into the south
-strip and steps the early leaves (`runs/top_13_clock_feeds.rst`). On run 12's placement this lowers the tree-stage
-skew over all flops from 139.4 to 124.9 ps and the insertion from 612.2 to 597.8 ps at SS (own check, placement
-parasitics), with the global route at +18.5 ps setup and +5.1 ps hold after repair. Run 13 is not routed in detail.
+The clock tree stage gives each column's tiles a driver of their own, puts the register taps in the south strip and
+steps the early leaves (`runs/top_13_clock_feeds.rst`). On the routed top run 14 the skew over all flops is 100.6
+ps at SS, against 110.3 ps on run 12, and the latest flops are those behind the repair stage's clock slew buffer.
 
-Open, each with its figure and cause in `signoff/pending`: the top's setup after its repair stage, slew, the
-router's, DRC and LVS markers, clock slew at 8 pins, the RTL comparison (cause not yet read), the clock skew over
-the nine instances (110.3 ps at SS against 100 ps) and flat timing across both levels (setup -140.1 ps, hold
--1.8 ps). The own checks on the routed levels (reset, scan shift, utilization, flat timing, clock report) and the
-sign-off run are recorded in `runs/top_12_band_margins.rst`. The tile's
-loop, timed flat in place on top run 12, is +3.5 ps or more in every tile. The design is not signed off.
+Open, each with its figure and cause in `signoff/pending`: the top's setup, slew at 27 pins, the router's, DRC
+and LVS markers at the memory's pin edge, the clock skew over the nine instances (100.6 ps at SS against 100 ps)
+and flat setup (-20.1 ps). Flat hold is met, and the add-compare-select loop, timed flat in place on top run 14,
+is +3.6 ps in every tile. The own checks on the routed levels and the sign-off run are recorded in
+`runs/top_14_names_and_swaps.rst`. The design is not signed off.
 
 Release 1.0 has not been made. Its run starts from an empty build folder and rebuilds both levels; with the tile
 (2 to 3.5 hours on this machine), the top's stages to its detailed route (about 2.5 hours), its repair stage
-(about 1.5 hours) and both sign-off runs, it takes longer than one working session here.
+(about 1.5 hours) and both sign-off runs, it takes longer than one working session here. A `make signoff` in a
+clean clone with an empty build folder was started at commit 0307f73 and moved to b86276a before its top stages,
+whose flow files at the two commits differ only in the repair and final stages; it had reached the tile's
+detailed route when it was stopped. Since each stage is redone only when its inputs' content changes, it can be
+resumed at the same commit.
