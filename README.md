@@ -131,6 +131,6 @@ Release 1.0 has not been made. Its run starts from an empty build folder and reb
 (2 to 3.5 hours on this machine), the top's stages to its detailed route (about 2.5 hours), its repair stage
 (about 1.5 hours) and both sign-off runs, it takes longer than one working session here. A `make signoff` in a
 clean clone with an empty build folder was started at commit 0307f73 and moved to b86276a before its top stages,
-whose flow files at the two commits differ only in the repair and final stages; it had reached the tile's
-detailed route when it was stopped. Since each stage is redone only when its inputs' content changes, it can be
+whose flow files at the two commits differ only in the top's repair and final stages. At the last record here it
+was in the tile's detailed route. Since each stage is redone only when its inputs' content changes, it can be
 resumed at the same commit.
