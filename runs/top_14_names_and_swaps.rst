@@ -33,14 +33,16 @@ Repair stage
 
 Top run 12's repair stage took setup from -29.2 to -139.3 ps and the router's markers from 484 to 1,156. Its
 worst path ran through a long-wire buffer that ``repair_design`` had added and a connection of 52 um that its
-router laid round 237.7 um. Three changes, each tried on run 12's databases with scratch scripts:
+router laid round 237.7 um. Four changes, each tried on run 12's databases with scratch scripts:
 
 - Setup is repaired first by threshold swaps (``repair_timing -sequence vt_swap``). The three flavours of a cell
-  share one layout and differ only in their implant layers, so a swap leaves every wire as it is. On run 12's
-  route, 18 swaps took setup from -29.2 to +0.3 ps. The full repair runs only where swaps leave a miss.
+  share one layout and differ only in their implant layers, so a swap moves nothing. On run 12's route, 18 swaps
+  took setup from -29.2 to +0.3 ps. The full repair runs only where swaps leave a miss. With the global router's
+  incremental state loaded, a swap takes out the wires of the cell's nets (found in run 14, below), and the
+  stage's router lays them again.
 - A swap stage (``make top-swap``) runs the same swaps on the extracted parasitics of the repaired route, and the
-  final database is written from it. On run 12's repaired route, 89 swaps took setup from -139.3 to -97.0 ps,
-  with no new route. Without ``-skip_last_gasp`` the repair also resized 4 cells, which would need new wires.
+  final database is written from it. On run 12's repaired route, 89 swaps took setup from -139.3 to -97.0 ps
+  on that route's extraction. Run 14 showed that this stage left the swapped cells' nets without wires (below). Without ``-skip_last_gasp`` the repair also resized 4 cells, which would need new wires.
 - Hold into the tiles is repaired with 10 ps more uncertainty at the tiles' clock pins. On run 12's final
   database the top read +9.3 ps at ``u_tile7/reset_in`` through the tile's view, and flat timing read -1.8 ps at
   ``u_tile7/reset_q`` on the same path.
