@@ -41,8 +41,10 @@ router laid round 237.7 um. Four changes, each tried on run 12's databases with 
   incremental state loaded, a swap takes out the wires of the cell's nets (found in run 14, below), and the
   stage's router lays them again.
 - A swap stage (``make top-swap``) runs the same swaps on the extracted parasitics of the repaired route, and the
-  final database is written from it. On run 12's repaired route, 89 swaps took setup from -139.3 to -97.0 ps
-  on that route's extraction. Run 14 showed that this stage left the swapped cells' nets without wires (below). Without ``-skip_last_gasp`` the repair also resized 4 cells, which would need new wires.
+  final database was written from it. On run 12's repaired route, 89 swaps took setup from -139.3 to -97.0 ps
+  on that route's extraction. Without ``-skip_last_gasp`` the repair also resized 4 cells, which would need new
+  wires. Run 14 showed that this stage left the swapped cells' nets without wires, and it now stands outside
+  the chain (below).
 - Hold into the tiles is repaired with 10 ps more uncertainty at the tiles' clock pins. On run 12's final
   database the top read +9.3 ps at ``u_tile7/reset_in`` through the tile's view, and flat timing read -1.8 ps at
   ``u_tile7/reset_q`` on the same path.
