@@ -58,8 +58,13 @@ global_route -start_incremental
 # clock slew
 # The tree builder can leave registers far from their leaf buffer, whose wire then slews their clock over the
 # limit (top run 12: u_dealer.g_tile[7].shift[3], 98 ps at SS and 95 ps at TT, where 60 ps is allowed). Such
-# registers on one net take a buffer of their own, placed among them. The memories' clock pins are slow at SS by
-# their own load and stay as they are.
+# registers on one net are moved to a copy of their leaf buffer, placed among them and fed from the leaf
+# buffer's own input, so that they keep the tree's count of stages. A buffer added below the leaf buffer instead
+# made them the latest flops of the top (top run 14: u_coefficient_stage1's 14 registers from 455.6-463.0 ps to
+# 493.5-496.5 ps at SS, against the next latest top register at 471.2 ps). On the same route, with the changed
+# nets timed on global-route estimates, the copy put them 23 to 25 ps earlier than the buffer. Where the net's
+# driver is not a buffer (a clock gate), the registers take a buffer of their own as before. The memories' clock
+# pins are slow at SS by their own load and stay as they are.
 set clock_slew_limit 60.0
 set slow_clocks {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
@@ -69,7 +74,8 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_cl
   if {[string match fakeregfile* $cell] || $cell eq "rsse_tile"} continue
   dict lappend slow_clocks [get_full_name [get_nets -of_objects $pin]] $pin
 }
-set index 0
+set copies 0
+set buffers 0
 dict for {name pins} $slow_clocks {
   set xs {}
   set ys {}
@@ -78,14 +84,41 @@ dict for {name pins} $slow_clocks {
     lappend xs $x
     lappend ys $y
   }
-  set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}] \
-    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $name] -load_pins $pins -location $location \
-    -buffer_name clock_slew_${index}_ -net_name clock_slew_${index}_net
-  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-  incr index
+  # the registers' old wires go with the net's route
+  dict set long_nets $name 1
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set driver [[$block findNet $name] getFirstOutput]
+  set leaf [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+  if {$leaf ne "NULL" && [string match BUF* [[$leaf getMaster] getName]] && [$leaf findITerm A] ne "NULL"} {
+    set input [[$leaf findITerm A] getNet]
+    set copy [odb::dbInst_create $block [$leaf getMaster] clock_copy_${copies}_]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $input
+    set net [odb::dbNet_create $block clock_copy_${copies}_net]
+    $net setSigType CLOCK
+    [$copy findITerm Y] connect $net
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts [format "eco: %d registers of %s moved to a copy of %s at %.1f %.1f um" [llength $pins] $name \
+      [$leaf getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    incr copies
+  } else {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $name] -load_pins $pins \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name clock_slew_${buffers}_ -net_name clock_slew_${buffers}_net
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    puts [format "eco: %d registers of %s given a buffer at %.1f %.1f um" [llength $pins] $name \
+      [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    incr buffers
+  }
 }
-puts "eco: $index clock nets over $clock_slew_limit ps at registers, each given a buffer"
+puts "eco: [dict size $slow_clocks] clock nets over $clock_slew_limit ps at registers, $copies leaf buffers copied,\
+  $buffers buffers added"
 
 # repair
 # Threshold swaps come first, since a cell's flavours share one layout and nothing moves. On top run 12's route,

@@ -12,7 +12,8 @@
 #   make top-grt         global route and repair on its parasitics (5_1_grt.odb)
 #   make top-route       filler and detailed route (5_2_route.odb)
 #   make top-eco         slew, setup and hold repair on extracted parasitics, its nets routed again (5_3_eco.odb)
-#   make top-swap        threshold swaps on the repaired route's parasitics (5_4_swap.odb, not used: nets left unrouted)
+#   make top-swap        threshold swaps on the repaired route's parasitics, chosen in one session and made in
+#                        another (5_4_swap.txt, 5_4_swap.odb)
 #   make top-final       final database, DEF, netlist and extracted timing (6_final.odb)
 #   make top-gds         stream with the tile's and the kit's cells (6_final.gds)
 #   make top-views       abstract LEF, Liberty at SS, TT and FF and the functional SDC of the routed top (views/)
@@ -202,14 +203,16 @@ $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
 $(TOP)/stamps/swap: $(TOP)/5_3_eco.spef FORCE
 	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_SETUP_MARGIN) $(TOP_LAYER_ADJUSTMENT)" \
 	  $(TOP)/5_3_eco.odb $< $(OPENROAD_COMMON) flow/top/corners.tcl flow/top/layers.tcl flow/top/swap.tcl \
-	  constraints/rsse_top.sdc
+	  flow/top/swap_apply.tcl constraints/rsse_top.sdc
 
 $(TOP)/5_4_swap.odb: $(TOP)/stamps/swap
 	$(TOP_ENV) SETUP_MARGIN=$(TOP_SETUP_MARGIN) $(TOP_RUN) $(OPENROAD) -no_init -exit flow/top/swap.tcl 2>&1 \
 	  | tee $(TOP)/logs/5_4_swap.log | grep -E '^swap|^tns|Error'
+	$(TOP_ENV) $(TOP_RUN) $(OPENROAD) -no_init -exit flow/top/swap_apply.tcl 2>&1 \
+	  | tee $(TOP)/logs/5_4_swap_apply.log | grep -E '^swap|Error'
 
 # final database, netlist and stream
-$(TOP)/stamps/final: $(TOP)/5_3_eco.odb FORCE
+$(TOP)/stamps/final: $(TOP)/5_4_swap.odb FORCE
 	$(STAMP) $@ "$(TOOLS)" $< $(OPENROAD_COMMON) flow/top/corners.tcl flow/top/finish.tcl constraints/rsse_top.sdc
 
 $(TOP)/6_final.odb: $(TOP)/stamps/final

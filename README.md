@@ -74,8 +74,8 @@ both levels and `signoff run --early` on every level. `.ci/run` installs what is
 `make signoff` rebuilds both levels from a clean checkout to GDS and views, runs the whole sign-off at each level
 and the project's own checks on the final netlists and parasitics, and fails at the end if any of them failed. It
 takes hours. Other targets: the stages `make tile-place` to `tile-final` and `top-place` to `top-gds` (the top's
-include `top-eco`, a repair round on the routed top's extracted parasitics; `top-swap`, threshold swaps on the
-repaired route's parasitics, stands outside the chain, since its swaps leave the swapped cells' nets unrouted),
+include `top-eco`, a repair round on the routed top's extracted parasitics, and `top-swap`, threshold swaps chosen
+on the repaired route's parasitics in one session and made on its database in another, so that every wire stands),
 `make tile-views` and `top-views` (LEF, Liberty at SS, TT and FF in a session each, SDC), `make top-picture`, and
 the own checks `make check-reset` (four-state reset simulation in Icarus), `check-scan-tile` and `check-scan-top`
 (scan shift through every chain), `check-flat-timing`, `check-clocks` and `check-utilization`. A stage is rebuilt
