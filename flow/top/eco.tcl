@@ -35,7 +35,7 @@ set long_nets {}
 foreach line [split $text "\n"] {
   if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin]} continue
   set net [get_nets -of_objects [get_pins $pin]]
-  if {$net ne ""} { dict set long_nets [get_full_name $net] 1 }
+  if {$net ne ""} { dict set long_nets [[sta::sta_to_db_net $net] getName] 1 }
 }
 set violations [regexp -all {\(VIOLATED\)} $text]
 if {$violations && ![dict size $long_nets]} { error "eco: $violations electrical violations read, no net found" }
@@ -56,78 +56,113 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # clock slew
-# The tree builder can leave registers far from their leaf buffer, whose wire then slews their clock over the
-# limit (top run 12: u_dealer.g_tile[7].shift[3], 98 ps at SS and 95 ps at TT, where 60 ps is allowed). Such
-# registers on one net are moved to a copy of their leaf buffer, placed among them and fed from the leaf
-# buffer's own input, so that they keep the tree's count of stages. A buffer added below the leaf buffer instead
-# made them the latest flops of the top (top run 14: u_coefficient_stage1's 14 registers from 455.6-463.0 ps to
-# 493.5-496.5 ps at SS, against the next latest top register at 471.2 ps). On the same route, with the changed
-# nets timed on global-route estimates, the copy put them 23 to 25 ps earlier than the buffer. Where the net's
-# driver is not a buffer (a clock gate), the registers take a buffer of their own as before. The memories' clock
-# pins are slow at SS by their own load and stay as they are.
+# The tree builder can leave a leaf buffer far from its registers, whose wire then slews their clock over the
+# limit (top run 12: u_dealer.g_tile[7].shift[3], 98 ps at SS and 95 ps at TT, where 60 ps is allowed). Such a
+# leaf buffer moves to the middle of its registers, so that they keep the tree's count of stages. On top run 14's
+# route, clkbuf_2_3__f_clock_band_1_net stood 20 um west of all its 18 registers (u_coefficient_stage1 and
+# u_advance), 15 of them at 59 to 76 ps. A buffer added among them instead made them the latest flops of the
+# top (455.6-463.0 ps to 493.5-496.5 ps at SS, against the next latest top register at 471.2 ps; clock skew
+# 100.6 ps at sign-off). A copy of the leaf buffer, made in the database, left the resizer's parasitics
+# inconsistent (EST-0104). Where the net's driver is not a buffer (a clock gate), the registers take a buffer of
+# their own. The memories' clock pins are slow at SS by their own load and stay as they are.
 set clock_slew_limit 60.0
 set slow_clocks {}
+set clock_nets {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
   set slew [get_property $pin slew_max]
   if {$slew eq "" || $slew <= $clock_slew_limit} continue
   set cell [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
   if {[string match fakeregfile* $cell] || $cell eq "rsse_tile"} continue
-  dict lappend slow_clocks [get_full_name [get_nets -of_objects $pin]] $pin
+  set net [get_nets -of_objects $pin]
+  dict lappend slow_clocks [get_full_name $net] $pin
+  dict set clock_nets [get_full_name $net] $net
 }
-set copies 0
+set moves 0
 set buffers 0
 dict for {name pins} $slow_clocks {
-  set xs {}
-  set ys {}
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  # the registers' old wires go with the net's route
-  dict set long_nets $name 1
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set driver [[$block findNet $name] getFirstOutput]
+  set dbnet [sta::sta_to_db_net [dict get $clock_nets $name]]
+  set driver [$dbnet getFirstOutput]
   set leaf [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
-  if {$leaf ne "NULL" && [string match BUF* [[$leaf getMaster] getName]] && [$leaf findITerm A] ne "NULL"} {
-    set input [[$leaf findITerm A] getNet]
-    set copy [odb::dbInst_create $block [$leaf getMaster] clock_copy_${copies}_]
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect $input
-    set net [odb::dbNet_create $block clock_copy_${copies}_net]
-    $net setSigType CLOCK
-    [$copy findITerm Y] connect $net
-    foreach pin $pins {
-      set iterm [sta::sta_to_db_pin $pin]
-      $iterm disconnect
-      $iterm connect $net
+  if {$leaf ne "NULL" && [string match BUF* [[$leaf getMaster] getName]]} {
+    # the middle of every register of the net
+    set xs {}
+    set ys {}
+    foreach iterm [$dbnet getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
     }
-    puts [format "eco: %d registers of %s moved to a copy of %s at %.1f %.1f um" [llength $pins] $name \
-      [$leaf getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-    incr copies
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$leaf getLocation] x0 y0
+    $leaf setLocation $x $y
+    puts [format "eco: %s moved from %.1f %.1f to %.1f %.1f um, the middle of its %d registers (%d over the limit)" \
+      [$leaf getName] [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
+      [llength $xs] [llength $pins]]
+    incr moves
   } else {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $name] -load_pins $pins \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name clock_slew_${buffers}_ -net_name clock_slew_${buffers}_net
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [dict get $clock_nets $name] -load_pins $pins \
+      -location $location -buffer_name clock_slew_${buffers}_ -net_name clock_slew_${buffers}_net
     [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-    puts [format "eco: %d registers of %s given a buffer at %.1f %.1f um" [llength $pins] $name \
-      [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    puts "eco: [llength $pins] registers of $name given a buffer at $location um"
     incr buffers
   }
 }
-puts "eco: [dict size $slow_clocks] clock nets over $clock_slew_limit ps at registers, $copies leaf buffers copied,\
+puts "eco: [dict size $slow_clocks] clock nets over $clock_slew_limit ps at registers, $moves leaf buffers moved,\
   $buffers buffers added"
 
 # repair
-# Threshold swaps come first, since a cell's flavours share one layout and nothing moves. On top run 12's route,
-# 18 swaps took setup from -29.2 to +0.3 ps. With the global router's incremental state loaded, a swap takes out
-# the wires of the cell's nets, and the router below lays them again.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap -skip_last_gasp
-puts [format "eco: setup %.1f ps after threshold swaps" [worst_slack -max]]
+# Threshold swaps are left to the swap stage, which makes them without the global router's state. With that state
+# loaded, a swap takes out the wires of the cell's nets, and on top run 14's route the repair after such swaps
+# stopped on a net whose global route then reached 1 of its 10 pins (RSZ-0074).
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap -skip_last_gasp
+
+# long nets over the slew limit on their extracted parasitics
+# The resizer times a net that it has not changed on its own estimate, which takes a long wire at the layers'
+# average resistance. On top run 14's route, repair_design left _41332_/Y at 360 ps at SS: an INVx2 whose
+# 200 um net to u_tile7 holds 53.6 fF of wire on the route. 27 pins stayed over the limit at sign-off. Each net
+# still over the limit on the timer's own figures takes a buffer halfway between its driver and its loads.
+tee -variable text -quiet {report_check_types -max_slew -violators}
+set slow_nets {}
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin]} continue
+  set net [get_nets -of_objects [get_pins $pin]]
+  if {$net eq ""} { error "eco: no net on $pin" }
+  set dbnet [sta::sta_to_db_net $net]
+  if {[$dbnet getSigType] eq "CLOCK" || [$dbnet getFirstOutput] eq "NULL"} continue
+  dict set slow_nets [get_full_name $net] [list $net $dbnet]
+}
+set halfway 0
+dict for {name nets} $slow_nets {
+  lassign $nets net dbnet
+  set xs {}
+  set ys {}
+  foreach iterm [$dbnet getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  lassign [[$dbnet getFirstOutput] getAvgXY] found x0 y0
+  set x [expr {($x0 + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2000.0}]
+  set y [expr {($y0 + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2000.0}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -location [list $x $y] \
+    -buffer_name slew_${halfway}_ -net_name slew_${halfway}_net
+  incr halfway
+}
+puts [format "eco: %d pins over slew after repair_design, %d nets given a buffer halfway" \
+  [regexp -all {\(VIOLATED\)} $text] $halfway]
 if {[worst_slack -max] < 0.0} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 }
@@ -174,6 +209,7 @@ foreach inst [$block getInsts] {
     dict set nets [$net getName] $net
   }
 }
+# by the database's names, in which a bus bit's brackets are escaped; a net that the repair took out is gone
 dict for {name flag} $long_nets {
   set net [$block findNet $name]
   if {$net ne "NULL"} { dict set nets $name $net }
