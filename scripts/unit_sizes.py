@@ -23,7 +23,7 @@ detail = False
 ADDED = [
     ("clock tree buffers", re.compile(r"clkbuf_|clkload\d|delaybuf_|clock_|skew_delay_\d+$|.*_delay\d+$")),
     ("hold buffers", re.compile(r"hold\d+$")),
-    ("repair buffers", re.compile(r"(place|wire|load_slew|rebuffer|clone|split|max_length)\d+$")),
+    ("repair buffers", re.compile(r"(place|wire|load_slew|rebuffer|clone|split|max_length)\d+$|slew_\d+_\d+$")),
     ("port buffers", re.compile(r"(input|output)\d+$|(scan_en|scan_mode)_buffer\d*$")),
 ]
 TIE = "tie cells"
