@@ -187,3 +187,13 @@ reaches routing. Area is the standard-cell area without taps.
      - 0
      - 37,377 router markers after the first round, 559 after the ninth; 494 after the repair stage
      - see record
+   * - top_15_leaf_clock_and_slew
+     - top, run 14's detailed route through the repair stage of commit 0125b16 (leaf clock buffer moved, halfway
+       slew buffers, no swaps), the swap stage in two sessions, the final stages and the whole sign-off run
+     - -32.6 extracted after the route; -11.8 after the repair stage; +5.8 after 5 swaps and in the final report
+       and sign-off
+     - 0.0 in the final report
+     - -0.2 after the route; +1.7 in the final report and sign-off
+     - 0
+     - 504 router markers after the repair stage; 494 at sign-off
+     - see record

@@ -8,14 +8,20 @@ adapts its own tail taps by LMS. Eight hardened tiles (`rsse_tile`) each decode 
 an 8-state trellis. The top (`rsse_top`) holds the window dealer, eight traceback units, the reorder stage, the
 adaptation unit and the register ring node around a band of 20 SRAMs.
 
-![Routed top (top run 14, after its repair stage): tiles in two rows around the SRAM band](doc/images/rsse_top_layout.png)
+![Routed top (top run 15, final database): tiles in two rows around the SRAM band](doc/images/rsse_top_layout.png)
 
 The design is **not signed off**. The tile is signed off: its whole sign-off run on the routed GDS reads
-SIGNOFF PASS (tile run 09). The best routed top is top run 14. Its whole sign-off run passes the RTL comparison,
-the clock checks, gate-level simulation, equivalence, parasitics, IR drop and power, and misses setup (-20.1 ps at
-SS on 7 endpoints of the echo-error path), slew (27 pins at SS), routing (486 markers, 405 of them over one
-memory's pin edge), DRC (74 markers in 9 classes) and LVS (19 shorts from the same markers). The own clock report
-misses skew by 0.6 ps (100.6 ps at SS). Every miss stands in `signoff/pending` with its figure and cause.
+SIGNOFF PASS (tile run 09, and again in the release run's tile stages, which rebuilt the same netlist and DEF).
+The best routed top is top run 15, run 14's detailed route taken through the repair, swap and final stages of
+commit 0125b16. Its whole sign-off run passes setup and hold (+5.8 ps at SS, +1.7 ps at FF), the RTL comparison,
+the clock checks, gate-level simulation, equivalence, parasitics, IR drop and power, and misses slew (53 pins at
+SS), routing (494 markers, most over one memory), DRC (87 markers in 9 classes) and LVS (21 shorts from the same
+markers). Flat timing passes. The own clock report misses skew by 0.1 ps (100.1 ps at SS). Every miss stands in
+`signoff/pending` with its figure and cause.
+
+The release run was started from a clean clone with an empty build folder. At the time of the last commit its
+tile had passed its whole sign-off run, its top had reached the same final database as top run 15 (same netlist,
+setup +5.8 ps, hold +1.7 ps) and its top's sign-off run was in progress. Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -25,19 +31,19 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top run 14 routed -20.1 ps at SS on 7 endpoints (sign-off, echo-error path), -32.6 ps after its detailed route; 11 threshold swaps on that database read +6.6 ps in a scratch trial, not yet in the flow; top run 12 read -139.3 ps after its repair stage | tile_09_useful_skew (eee35e8, repeated at f6596fe and 0b99816), top_14_names_and_swaps (flow of f16b622, final database and sign-off run at b86276a), top_12_band_margins (003e105) |
-| add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | +3.6 ps in each of `u_tile0` to `u_tile7`, timed flat on the routed tile of tile run 09 and top run 14 with sign-off's parasitics (`make check-flat-timing CHECKS_STAGE=final`); flat setup elsewhere -20.1 ps at the top's echo-error register, flat hold +5.4 ps (func) and +6.9 ps (shift) at FF | top_14_names_and_swaps (flow of f16b622, final database and sign-off run at b86276a) |
-| hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top run 14 met at sign-off, +5.4 ps in the final report and in flat timing; top run 12 flat -1.8 ps into `u_tile7` | tile_09_useful_skew (eee35e8, repeated at f6596fe and 0b99816), top_14_names_and_swaps (flow of f16b622, final database and sign-off run at b86276a), top_12_band_margins (003e105) |
+| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top run 15 routed +5.8 ps at SS (sign-off, TNS 0), -32.6 ps after its detailed route, -11.8 ps after its repair stage and +5.8 ps after 5 threshold swaps of its swap stage; top run 14 read -20.1 ps | tile_09_useful_skew (eee35e8, repeated at f6596fe and 0b99816), top_15_leaf_clock_and_slew (flow of 0125b16, scratch build), top_14_names_and_swaps (flow of f16b622) |
+| add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | +3.6 ps in each of `u_tile0` to `u_tile7`, timed flat on the routed tile of tile run 09 and top run 15 with sign-off's parasitics (`make check-flat-timing CHECKS_STAGE=final`, PASS); flat hold +1.7 ps (func) and +9.1 ps (shift) at FF | top_15_leaf_clock_and_slew (flow of 0125b16, scratch build) |
+| hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top run 15 +1.7 ps at FF (sign-off and flat timing); top run 14 read +5.4 ps | tile_09_useful_skew (eee35e8, repeated at f6596fe and 0b99816), top_15_leaf_clock_and_slew (flow of 0125b16, scratch build) |
 | throughput | at least 6.0 symbols per cycle | 6.0 (`FIGURE symbols_per_cycle`, bench `+test=workload`) | sign-off bench check in `make ci` (bfb102c) |
-| clock insertion | at most 595 ps at every flop of all nine instances | 496.5 ps at SS and 327.4 ps at FF, with derates, on the routed tile of tile run 09 and top run 14 with sign-off's parasitics (`make check-clocks CHECKS_STAGE=final`) | top_14_names_and_swaps (flow of f16b622, final database and sign-off run at b86276a) |
-| clock skew | at most 100 ps at every flop of all nine instances | 100.6 ps at SS (a miss by 0.6 ps) and 70.7 ps at FF over all flops on the routed tile and top run 14, with derates and sign-off's parasitics; the latest flops are the 15 registers (14 of `u_coefficient_stage1`) behind the repair stage's clock slew buffer; each tile 62.2 ps at SS; top run 12 read 110.3 ps | top_14_names_and_swaps (flow of f16b622, final database and sign-off run at b86276a), top_12_band_margins (7ae07e0) |
+| clock insertion | at most 595 ps at every flop of all nine instances | 496.0 ps at SS and 327.5 ps at FF, with derates, on the routed tile of tile run 09 and top run 15 with sign-off's parasitics (`make check-clocks CHECKS_STAGE=final`) | top_15_leaf_clock_and_slew (flow of 0125b16, scratch build) |
+| clock skew | at most 100 ps at every flop of all nine instances | 100.1 ps at SS (a miss by 0.1 ps) and 70.7 ps at FF over all flops on the routed tile and top run 15, with derates and sign-off's parasitics, between the earliest top register (435.8 ps) and the latest flops of `u_tile1` and `u_tile5` (496.0 ps); the top's own registers 74.3 ps, each tile 62.2 ps at SS; top run 14 read 100.6 ps | top_15_leaf_clock_and_slew (flow of 0125b16, scratch build), top_14_names_and_swaps (flow of f16b622) |
 | outline | twice as wide as tall, at most 60,469 um2 (top) and 4,844 um2 (tile) since RTL freeze | 347.76 x 173.88 um (60,468.5 um2), kept by the floorplan since the coefficient stages would derive 348.192 x 174.150 um; tile 79.38 x 61.02 um (4,843.8 um2, sign-off goal passed) | top_03_placement_timing (7a79830), top_06_unit_places (92b128d) |
 | tile utilization | starts at 58% | 58% at the floorplan, 64.6% routed | tile_08_routed (661bbd1) |
-| top utilization | starts at 52% | 52.3% at the floorplan, 55.2% routed (top run 14, `make check-utilization CHECKS_STAGE=final`) | top_14_names_and_swaps (flow of f16b622, final database and sign-off run at b86276a) |
+| top utilization | starts at 52% | 52.3% at the floorplan, 55.2% routed (top run 15, `make check-utilization CHECKS_STAGE=final`) | top_15_leaf_clock_and_slew (flow of 0125b16, scratch build) |
 | channels between tiles | at most 12 um | 8.08 um, 10 um in the middle of the south row | top_03_placement_timing (7a79830) |
-| static IR drop | at most 2.5% per rail (0.5% tile, 2.0% top) | tile 0.097% (sign-off, tile run 09); top VDD 0.70% and VSS 0.84%, sign-off's on top run 14 from its bumps, with the memories' power an estimate | tile_08_routed (661bbd1), top_14_names_and_swaps (flow of f16b622, final database and sign-off run at b86276a) |
-| SLVT share | at most 32% of cells | tile 20.9% routed, top 10.8% routed (top run 14, `make check-utilization CHECKS_STAGE=final`) | tile_09_useful_skew (eee35e8), top_14_names_and_swaps (flow of f16b622, final database and sign-off run at b86276a) |
-| size | about 190,000 placed cells and 20 SRAMs | 8 x 24,177 routed tile cells + 47,661 routed top cells = 241,077 at `TAPS` = 8 (top run 14; the specification's size table by unit is from top run 12, 47,765 cells) | tile_09_useful_skew (eee35e8), top_14_names_and_swaps (flow of f16b622, final database and sign-off run at b86276a), top_12_band_margins (003e105) |
+| static IR drop | at most 2.5% per rail (0.5% tile, 2.0% top) | tile 0.097% (sign-off, tile run 09); top 0.84% worst rail, sign-off's on top run 15 from its bumps, with the memories' power an estimate; top run 14 read VDD 0.70% and VSS 0.84% | tile_08_routed (661bbd1), top_15_leaf_clock_and_slew (flow of 0125b16, scratch build), top_14_names_and_swaps (flow of f16b622) |
+| SLVT share | at most 32% of cells | tile 20.9% routed, top 10.7% routed (top run 15, `make check-utilization CHECKS_STAGE=final`) | tile_09_useful_skew (eee35e8), top_15_leaf_clock_and_slew (flow of 0125b16, scratch build) |
+| size | about 190,000 placed cells and 20 SRAMs | 8 x 24,177 routed tile cells + 47,664 routed top cells = 241,080 at `TAPS` = 8 (top run 15; the specification's size table by unit is from top run 12, 47,765 cells) | tile_09_useful_skew (eee35e8), top_15_leaf_clock_and_slew (flow of 0125b16, scratch build), top_12_band_margins (003e105) |
 
 `TAPS` is 8, the smallest value the specification allows, because the tile's trial at 12 taps gave 32,088
 placed cells (tile run 03 in `runs/`). Even at 8 the design stays above the planned 190,000 cells, and the
@@ -107,30 +113,36 @@ the sign-off reports: commit 4b3b9bf pipelines the coefficient bus through a reg
 after flat timing missed the tile's input budget by 309.6 ps at `u_tile7/coef_data_q[6]`. Its review is in the
 design review's table (P2 and B1 to B8). Every later RTL change needs such a reason.
 
-The top is routed to GDS with the current flow: top run 14 (`runs/top_14_names_and_swaps.rst`), the first from
-the netlist whose flops keep their array elements' names, so that the RTL comparison passes. Its detailed route
-ends after nine rounds at 559 markers with setup -32.6 ps on extracted parasitics. The repair stage takes setup
-first by threshold swaps, gives slow register clocks a buffer, repairs hold into the tiles with 10 ps more
-margin, and its router ends at 494 markers. Its final database reads setup -20.1 ps and hold +5.4 ps, and it is
-the best routed top; the hand-off views and set come from it. A stage that swaps flavours on the repaired route
-left the swapped cells' nets without wires, so it stands outside the chain; applied in a session of its own, the
-same 11 swaps keep every wire and read +6.6 ps (scratch trial). Of the route's markers, 405 of sign-off's 486
-gather over `u_decision_mem1_1` next to its pin edge, where two column-1 clock roots sit in the pair gap.
+The top is routed to GDS with the current flow: top run 15 (`runs/top_15_leaf_clock_and_slew.rst`), run 14's
+detailed route (`runs/top_14_names_and_swaps.rst`, 559 markers, setup -32.6 ps on extracted parasitics) taken
+through the repair, swap and final stages of commit 0125b16. The repair stage moves a leaf clock buffer that stands
+far from its registers to their middle, buffers halfway along each net still over the slew limit after
+`repair_design`, repairs hold into the tiles with 10 ps more margin, and its router ends at 504 markers. The swap
+stage chooses threshold swaps on the extracted parasitics in one session and makes them in another, so that
+every wire stands: 5 swaps took setup from -11.8 to +5.8 ps. The final database reads setup +5.8 ps and hold
++1.7 ps, and it is the best routed top. The hand-off set in the scratch build was last collected from run 14.
+
+Most router markers gather over `u_decision_mem1_1`. Read by place on run 14's route, M6 over that memory carries
+411 nets, 88% of its capacity at global route with 26 full gcell rows and no overflow reported: tile 1's write
+interface arrives east of the memory while the pair's pins face west, the pair's traceback and control logic
+straddles the memory, and the column-1 clock cells stand at the height of its write-data pins. The record of run
+15 gives the figures and the changes that follow from them.
 
 The clock tree stage gives each column's tiles a driver of their own, puts the register taps in the south strip and
-steps the early leaves (`runs/top_13_clock_feeds.rst`). On the routed top run 14 the skew over all flops is 100.6
-ps at SS, against 110.3 ps on run 12, and the latest flops are those behind the repair stage's clock slew buffer.
+steps the early leaves (`runs/top_13_clock_feeds.rst`). On the routed top run 15 the skew over all flops is 100.1
+ps at SS, between the earliest top register and the latest flops of two tiles, whose own spread of 62.2 ps comes
+from the tile's useful skew.
 
-Open, each with its figure and cause in `signoff/pending`: the top's setup, slew at 27 pins, the router's, DRC
-and LVS markers at the memory's pin edge, the clock skew over the nine instances (100.6 ps at SS against 100 ps)
-and flat setup (-20.1 ps). Flat hold is met, and the add-compare-select loop, timed flat in place on top run 14,
-is +3.6 ps in every tile. The own checks on the routed levels and the sign-off run are recorded in
-`runs/top_14_names_and_swaps.rst`. The design is not signed off.
+Open, each with its figure and cause in `signoff/pending`: slew at 53 pins, the router's, DRC and LVS markers over
+the memory, and the clock skew over the nine instances (100.1 ps at SS against 100 ps). Flat timing passes, and
+the add-compare-select loop, timed flat in place on top run 15, is +3.6 ps in every tile. The own checks on the
+routed levels and the sign-off run are recorded in `runs/top_15_leaf_clock_and_slew.rst`. The design is not
+signed off.
 
-Release 1.0 has not been made. Its run starts from an empty build folder and rebuilds both levels; with the tile
-(2 to 3.5 hours on this machine), the top's stages to its detailed route (about 2.5 hours), its repair stage
-(about 1.5 hours) and both sign-off runs, it takes longer than one working session here. A `make signoff` in a
-clean clone with an empty build folder was started at commit 0307f73 and moved to b86276a before its top stages,
-whose flow files at the two commits differ only in the top's repair and final stages. At the last record here it
-was in the tile's detailed route. Since each stage is redone only when its inputs' content changes, it can be
-resumed at the same commit.
+Release 1.0 has not been made. Its run starts from an empty build folder and rebuilds both levels, which takes
+longer than one working session here. A `make signoff` in a clean clone with an empty build folder was started at
+commit 0307f73 and resumed at bf77b1e, 384efd1 and 0125b16 before the stages that those commits change. Its tile
+stages rebuilt tile run 09's netlist and DEF exactly and passed the tile's whole sign-off run. Its top stages, all
+run at 0125b16, repeated run 14's detailed route round by round (37,377 markers after the first round, 559 after the
+ninth) and reached the same final netlist as run 15. At the last commit its top's sign-off run was in progress.
+Since each stage is redone only when its inputs' content changes, it can be resumed at the same commit.
