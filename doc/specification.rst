@@ -829,7 +829,7 @@ Size by unit
 ------------
 
 The plan estimated 22,000 cells for a tile and 15,000 cells, 3,000 of them registers, for the top's own logic.
-The tables below count the cells of tile run 09 and top run 12 by unit, as ``scripts/unit_sizes.py`` reads them
+The tables below count the cells of tile run 09 and top run 15 by unit, as ``scripts/unit_sizes.py`` reads them
 from each level's synthesized netlist (``1_synth.v``) and final database (``6_final.odb``). The script runs under
 ``openroad -python -no_init -exit``, and ``--detail`` gives a row for each RTL instance. Placed cells leave out
 taps, fill and decaps, and their totals equal sign-off's count of placed cells at both levels.
@@ -884,57 +884,57 @@ the clock tree 285 cells, one of them the delay buffer of tile run 09. The ports
      - registers
      - placed
    * - dealer and sample buffer
-     - 8,616
+     - 8,611
      - 1,679
-     - 8,624
+     - 8,618
    * - traceback unit 0
-     - 665
+     - 664
      - 147
      - 666
    * - traceback unit 1
+     - 665
+     - 147
+     - 666
+   * - traceback unit 2
      - 666
      - 147
-     - 668
-   * - traceback unit 2
      - 667
-     - 147
-     - 668
    * - traceback unit 3
-     - 665
+     - 666
      - 147
-     - 665
+     - 666
    * - traceback unit 4
-     - 669
+     - 666
      - 147
-     - 671
+     - 667
    * - traceback unit 5
-     - 667
+     - 669
      - 147
-     - 668
+     - 670
    * - traceback unit 6
-     - 667
+     - 663
      - 147
-     - 667
+     - 664
    * - traceback unit 7
-     - 669
+     - 667
      - 147
-     - 669
+     - 667
    * - reorder
      - 1,295
      - 212
      - 1,295
    * - adaptation
-     - 25,289
+     - 25,107
      - 1,902
-     - 25,296
+     - 25,116
    * - registers and ring node
-     - 1,340
+     - 1,327
      - 253
-     - 1,340
+     - 1,327
    * - advance and core reset
-     - 322
+     - 321
      - 53
-     - 322
+     - 321
    * - coefficient stages of the tile columns, and the buffers on the top's own scan outputs
      - 217
      - 100
@@ -946,31 +946,31 @@ the clock tree 285 cells, one of them the delay buffer of tile run 09. The ports
    * - clock tree buffers
      - 0
      - 0
-     - 1,275
+     - 1,238
    * - hold buffers
      - 0
      - 0
-     - 1,339
+     - 1,481
    * - repair buffers
      - 0
      - 0
-     - 1,133
+     - 1,136
    * - port buffers
      - 0
      - 0
      - 272
    * - top's own logic, against the plan's 15,000
-     - 42,416
+     - 42,206
      - 5,375
-     - 47,765
+     - 47,664
 
-The top synthesizes to 42,416 cells, 27,416 over the plan, and the adaptation unit alone is larger than the
+The top synthesizes to 42,206 cells, 27,206 over the plan, and the adaptation unit alone is larger than the
 whole estimate. Its error path forms six errors per beat, each a sum of the main cursor term and eight tap
-terms followed by its clamp and its weighting by the reliability (10,053 cells in the ``--detail`` count). Its
+terms followed by its clamp and its weighting by the reliability (9,931 cells in the ``--detail`` count). Its
 LMS accumulator sums six products per beat for every tap over a block of 16 beats, in carry-save form at 25
-bits, and then shifts and clamps each update (14,159 cells). The working taps, the coefficient broadcast and the
-datapath clock gate take 1,054 cells. The detail count draws the shared cells differently, so these parts add
-to 25,266. Among the dealer's 1,679 registers are the eight tiles' byte shift registers of 15 - t bytes (736
+bits, and then shifts and clamps each update (14,107 cells). The working taps, the coefficient broadcast and the
+datapath clock gate take 1,048 cells. The detail count draws the shared cells differently, so these parts add
+to 25,086. Among the dealer's 1,679 registers are the eight tiles' byte shift registers of 15 - t bytes (736
 flops), the ring of 64 delayed samples for the adaptation unit (512 flops), which is written a word at a time
 and read six samples at a running pointer, and the two read data registers of the sample buffer (128 flops).
 Each traceback unit registers its read word and collects its symbol word, 48 flops each. The registers and ring
@@ -979,15 +979,16 @@ coefficient stages that pipeline the tap bus along the tile columns (commit 4b3b
 the hierarchy and hold its 100 registers there; the same row holds 17 buffers that drive the top's own chain
 outputs low in the RTL, which the stitched chains replace.
 
-The top places 5,349 cells more than it synthesizes. A tie cell stands beside each of its loads, which gives
-1,289 ``TIEHI`` cells, 1,280 of them at the memories' write masks, and 38 ``TIELO`` cells. The clock tree holds 16
-hand-built trunk, branch, tap, band and memory buffers, 681 buffers that the tree tool built below the band
-buffers and the gate copies, 502 balancing loads and 76 delay buffers ahead of the band buffers and the gates.
-Hold repair adds 1,339 buffers, repair of slew, capacitance and long wires 1,101, setup repair 10 buffers and
-22 clones, and the ports 272 buffers. The count by name was read from top run 12's final database (scratch
-script); the 1,280 tie cells at the write masks are top run 05's reading.
+The top places 5,458 cells more than it synthesizes. A tie cell stands beside each of its loads, which gives
+1,289 ``TIEHI`` cells, 1,280 of them at the memories' write masks, and 38 ``TIELO`` cells. The clock tree holds 20
+hand-built trunk, branch, tap, band, tile and memory buffers, 690 buffers that the tree tool built below the band
+buffers and the gate copies, 468 balancing loads and 60 delay buffers ahead of the band buffers and the gates.
+Hold repair adds 1,481 buffers. Repair of slew, capacitance and long wires adds 1,063 buffers (854 long-wire,
+201 slew and 8 halfway along routed nets over the slew limit), setup repair 26 buffers and 47 clones, and the
+ports 272 buffers. The count by name was read from top run 15's final netlist (scratch script); the 1,280 tie
+cells at the write masks are top run 05's reading.
 
-The whole design is therefore 8 x 21,125 + 42,416 = 211,416 synthesized and 8 x 24,177 + 47,765 = 241,181
+The whole design is therefore 8 x 21,125 + 42,206 = 211,206 synthesized and 8 x 24,177 + 47,664 = 241,080
 placed cells with 20 SRAMs, against the plan's 190,000. Nothing was padded or cut to approach that figure.
 
 Clocks

@@ -43,7 +43,7 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 | channels between tiles | at most 12 um | 8.08 um, 10 um in the middle of the south row | top_03_placement_timing (7a79830) |
 | static IR drop | at most 2.5% per rail (0.5% tile, 2.0% top) | tile 0.097% (sign-off, tile run 09); top 0.84% worst rail, sign-off's on top run 15 from its bumps, with the memories' power an estimate; top run 14 read VDD 0.70% and VSS 0.84% | tile_08_routed (661bbd1), top_15_leaf_clock_and_slew (flow of 0125b16, scratch build), top_14_names_and_swaps (flow of f16b622) |
 | SLVT share | at most 32% of cells | tile 20.9% routed, top 10.7% routed (top run 15, `make check-utilization CHECKS_STAGE=final`) | tile_09_useful_skew (eee35e8), top_15_leaf_clock_and_slew (flow of 0125b16, scratch build) |
-| size | about 190,000 placed cells and 20 SRAMs | 8 x 24,177 routed tile cells + 47,664 routed top cells = 241,080 at `TAPS` = 8 (top run 15; the specification's size table by unit is from top run 12, 47,765 cells) | tile_09_useful_skew (eee35e8), top_15_leaf_clock_and_slew (flow of 0125b16, scratch build), top_12_band_margins (003e105) |
+| size | about 190,000 placed cells and 20 SRAMs | 8 x 24,177 routed tile cells + 47,664 routed top cells = 241,080 at `TAPS` = 8 (top run 15, also in the specification's size table by unit) | tile_09_useful_skew (eee35e8), top_15_leaf_clock_and_slew (flow of 0125b16, scratch build), top_12_band_margins (003e105) |
 
 `TAPS` is 8, the smallest value the specification allows, because the tile's trial at 12 taps gave 32,088
 placed cells (tile run 03 in `runs/`). Even at 8 the design stays above the planned 190,000 cells, and the
