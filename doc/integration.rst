@@ -8,11 +8,11 @@ and delivers symbols to the PCS at its east edge. Its core clock and core reset 
 and the register ring, its reset and the test pins sit in one group in the middle of the south edge. The block
 draws its supply from bumps on its own M9 straps.
 
-The figures below are those of the latest routed database of each level: top run 12 (its route with the flow of
-commit 0b99816 and its repair stage of commit 003e105) and tile run 09. Figures that need a whole sign-off run or
-the own checks on both routed levels come from the last such runs, which each table names: for the top that is
-still top run 05 where this document says so. Each table names the run that made its figures. The top is not
-signed off.
+The figures below are those of the latest routed database of each level: top run 15 (the detailed route of top
+run 14 taken through the repair, swap and final stages of commit 0125b16) and tile run 09. Figures that need a
+whole sign-off run or the own checks on both routed levels come from the last such runs, which each table names:
+for the top that is still top run 05 where this document says so. Each table names the run that made its figures.
+The top is not signed off.
 
 Outline
 =======
@@ -25,19 +25,19 @@ Outline
      - source
    * - outline, origin at the lower left corner
      - 347.76 x 173.88 um (60,468.5 um2), LEF class ``BLOCK``
-     - top run 12, LEF
+     - top run 15, LEF
    * - tile outline, eight instances inside
      - 79.38 x 61.02 um
      - tile run 09, LEF
    * - signal layers of the block
      - M1 to M7
-     - top run 12
+     - top run 15
    * - supply layers of the block
      - M1 to M9, with M8 and M9 for supplies alone
-     - top run 12
+     - top run 15
    * - obstruction in the abstract view
      - M1 to M9 and the threshold implant layers over the whole outline
-     - top run 12, LEF
+     - top run 15, LEF
 
 The chip routes nothing over the block, because the abstract view obstructs every layer. The tiles stand in two
 rows of four, ``u_tile0`` to ``u_tile3`` in the north row and ``u_tile4`` to ``u_tile7`` in the south row, with the
@@ -51,7 +51,7 @@ on M6 and 0.024 um on M4, and pins on the south edge 0.032 um on M7 and 0.024 um
 between the two layers of their edge. Coordinates are pin centres from the block's origin. The north edge has no
 pin.
 
-.. list-table:: Top pins (top run 12, LEF)
+.. list-table:: Top pins (top run 15, LEF)
    :header-rows: 1
 
    * - pin
@@ -180,7 +180,7 @@ block's tree reaches every flop of the top and of the eight tiles, so the DSP an
 ``core_clk`` flops against the arrivals below. The limits are 595 ps of insertion and 100 ps of skew at every flop
 of all nine instances, at SS and FF with the 5% derates.
 
-.. list-table:: Insertion and skew with derates (``make check-clocks CHECKS_STAGE=final`` on tile run 09 and top run 12, run record Top run 12)
+.. list-table:: Insertion and skew with derates (``make check-clocks CHECKS_STAGE=final`` on tile run 09 and top run 15, run record Top run 15)
    :header-rows: 1
 
    * - instance
@@ -191,28 +191,28 @@ of all nine instances, at SS and FF with the 5% derates.
      - skew at FF
    * - top
      - 5,319
-     - 427.7 to 483.0 ps
-     - 93.9 ps
-     - 271.7 to 316.4 ps
-     - 67.2 ps
+     - 435.8 to 474.6 ps
+     - 74.3 ps
+     - 279.4 to 311.4 ps
+     - 54.2 ps
    * - each tile
      - 1,212
-     - 450.5 to 499.9 ps
+     - 447.8 to 496.0 ps
      - 62.2 ps
-     - 298.0 to 330.7 ps
-     - 34.7 to 37.2 ps
+     - 298.8 to 327.5 ps
+     - 34.7 to 35.6 ps
    * - all nine
      - 15,015
-     - 427.7 to 499.9 ps
-     - 110.3 ps
-     - 271.7 to 330.7 ps
-     - 78.8 ps
+     - 435.8 to 496.0 ps
+     - 100.1 ps
+     - 279.4 to 327.5 ps
+     - 70.7 ps
 
-Insertion is inside its limit at both corners. Skew at SS is 10.3 ps over its limit and stands among the open
+Insertion is inside its limit at both corners. Skew at SS is 0.1 ps over its limit and stands among the open
 items. The port budgets count from the mean arrival at the block's port registers, which sign-off measures as
 follows.
 
-.. list-table:: Mean clock arrival at the port registers (sign-off run of top run 12)
+.. list-table:: Mean clock arrival at the port registers (sign-off run of top run 15)
    :header-rows: 1
 
    * - clock
@@ -221,22 +221,22 @@ follows.
      - FF
      - largest distance of a port register from the mean
    * - ``core_clk``, 187 port registers
-     - 425.2 ps
-     - 325.8 ps
-     - 269.4 ps
-     - 18.6 ps at FF (limit 53.3 ps)
+     - 420.7 ps
+     - 324.4 ps
+     - 269.9 ps
+     - 16.4 ps at SS (limit 53.3 ps)
    * - ``ring_clk``, 47 port registers
-     - 151.5 ps
-     - 103.6 ps
-     - 78.3 ps
-     - 1.1 ps
+     - 122.7 ps
+     - 85.9 ps
+     - 65.5 ps
+     - 6.6 ps at SS
 
 The Liberty views carry a clock tree path for each clock pin as the model writer computes it from the routed
-tree. In top run 12's view at SS, rising, ``core_clk`` has 247.3 ps as its ``max_clock_tree_path`` and 321.2 ps as
-its ``min_clock_tree_path``, below the registers' arrivals that the final report gives (428.1 to 483.4 ps without
+tree. In top run 15's view at SS, rising, ``core_clk`` has 245.8 ps as its ``max_clock_tree_path`` and 308.3 ps as
+its ``min_clock_tree_path``, below the registers' arrivals that the final report gives (435.8 to 474.6 ps without
 derates). Top run 05's view read 378.1 to 508.1 ps. The figures above, not those of the views, are the ones to
-balance the DSP and the PCS against. The memories' clock pins arrive 393.3 to 401.9 ps at SS without derates (top
-run 12, final report), an estimate since it rests on the memory's typical-only view.
+balance the DSP and the PCS against. The memories' clock pins arrive 380.5 to 390.5 ps at SS without derates (top
+run 15, final report), an estimate since it rests on the memory's typical-only view.
 
 Ring clock and handshake
 ========================
@@ -276,8 +276,8 @@ access to a core register during a core reset is answered with status 1.
      - a ring word at the 4th rising edge of ``ring_clk``
 
 In mode ``func`` both pins have an input delay of 0 from the mean arrival of their clock, a bound of 1,066.7 ps
-to every register and no hold or removal check. Sign-off reads a recovery slack of +392.9 ps at SS at the
-synchronizers (sign-off run of top run 12). In scan shift the tester holds both resets high.
+to every register and no hold or removal check. Sign-off reads a recovery slack of +461.0 ps at SS at the
+synchronizers (sign-off run of top run 15). In scan shift the tester holds both resets high.
 
 Port budgets
 ============
@@ -334,25 +334,26 @@ late, and 0.90 and 1.10 on the memories.
 Every functional port meets a register inside the block, and the timing views have no combinational arc. Sign-off
 reads the following at the ports.
 
-.. list-table:: Port slack in mode ``func`` (sign-off run of top run 12)
+.. list-table:: Port slack in mode ``func`` (sign-off run of top run 15)
    :header-rows: 1
 
    * - check
      - SS
      - TT
      - FF
-   * - output setup, worst at ``scan_out[1]``
-     - +182.4 ps
-     - +287.7 ps
-     - +345.6 ps
+   * - output setup, worst at ``sym_out_data[31]``
+     - +147.9 ps
+     - +266.1 ps
+     - +333.8 ps
    * - output hold, worst at ``echo_err_data[0]``
-     - +102.7 ps
-     - +70.2 ps
-     - +51.5 ps
+     - +101.3 ps
+     - +67.9 ps
+     - +48.6 ps
 
-Every output meets its budget at every corner. Top run 05 missed the output setup of ``echo_err_data`` by 292.0 ps;
-since the echo-error registers are held beside their pins, the miss lies inside the block (``clamped`` to
-``echo_err_data[14]``'s register, -139.3 ps at SS, an open item).
+Every output meets its budget at every corner. Top run 05 missed the output setup of ``echo_err_data`` by 292.0 ps.
+The echo-error registers are held beside their pins. The worst setup path of the block ends at
+``echo_err_data[22]``'s register, from the error path's ``reliability`` registers, and meets setup by 5.8 ps at SS
+(sign-off run of top run 15).
 
 Test
 ====
@@ -360,7 +361,7 @@ Test
 Every flop but the synchronizers is a scan flop ``SDFHx1``, whose only output is the inverted ``QN``. A bit that
 passes an odd number of flops therefore leaves its chain complemented. A chain never mixes clocks.
 
-.. list-table:: Scan chains (``make check-scan-top`` on top run 12 with tile run 09, run record Top run 12)
+.. list-table:: Scan chains (``make check-scan-top`` on top run 15 with tile run 09)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bits
@@ -389,17 +390,17 @@ pin straight through its synchronizer, so the tester controls both resets. ``sca
 every scan flop. In functional operation both are low. Only shift is timed as a test mode. No mode of the
 constraints times a capture cycle with ``scan_mode`` high and ``scan_en`` low.
 
-.. list-table:: Shift timing (sign-off run of top run 12)
+.. list-table:: Shift timing (sign-off run of top run 15)
    :header-rows: 1
 
    * - check
      - slack
    * - setup at SS
-     - +408.4 ps
+     - +434.9 ps
    * - ``scan_out`` output setup at SS
-     - +5,542.4 ps
+     - +5,548.5 ps
    * - hold at FF
-     - +4.0 ps, on a chain link between two traceback units
+     - +1.7 ps, on a chain link from the error path's ``samples`` registers to ``u_coefficient_stage0``
 
 Power
 =====
@@ -428,7 +429,7 @@ M9 straps and the bump points are in the layout and in the tables below.
      - 10.800 um, ``VDD`` from x = 2.0 um and ``VSS`` 2.6 um east of it
      - whole die, carrying the bumps
 
-.. list-table:: Supply bumps on M9 (sign-off configuration of the top, top run 12 floorplan)
+.. list-table:: Supply bumps on M9 (sign-off configuration of the top, top run 15 floorplan)
    :header-rows: 1
 
    * - row
@@ -467,24 +468,24 @@ there.
      - source
    * - power of the block on the sustained workload, mode ``func``, TT
      - 140.6 mW
-     - sign-off run of top run 12
+     - sign-off run of top run 15
    * - of which the eight tiles, each at its own run's figure
      - 8 x 6.988 mW
      - sign-off run of tile run 09
    * - memories and tiles together
      - 123.1 mW
-     - sign-off run of top run 05
+     - sign-off run of top run 15
    * - static drop of the top grid, from the bumps to the band's cells and the tiles' pins
-     - ``VDD`` 0.772% (5.40 mV) and ``VSS`` 0.791% (5.54 mV), both worst at ``clock_tap_0`` in the band
-     - sign-off run of top run 12
+     - ``VDD`` 0.705% (4.93 mV), worst at ``u_tile7``, and ``VSS`` 0.838% (5.87 mV), worst at a cell in the band
+     - sign-off run of top run 15
    * - static drop inside a tile
      - 0.097% (0.68 mV)
      - sign-off run of tile run 09
 
 The static drop is analysed at TT with ideal supplies at the bumps, and each memory counts with the power of its
 Liberty's clock pins plus 2.0 mW. The block takes at most 2.5% of each rail (17.5 mV at 0.70 V) from its bumps to
-its cells, 2.0% in the top's grid and 0.5% in a tile's, and the two levels' figures add to about 0.83% on
-``VDD``. Any drop ahead of the bumps is the chip's.
+its cells, 2.0% in the top's grid and 0.5% in a tile's, and the two levels' figures add to about 0.80% on
+``VDD`` and 0.93% on ``VSS``. Any drop ahead of the bumps is the chip's.
 
 Timing views
 ============
@@ -496,7 +497,7 @@ derates, since the top derates them. ``make handoff`` collects them with the lay
 routed netlist, its parasitics and one constraint file for each mode (README, section Use). Times are in ps and
 loads in fF.
 
-.. list-table:: Corners (sign-off runs of top run 12 and tile run 09)
+.. list-table:: Corners (sign-off runs of top run 15 and tile run 09)
    :header-rows: 1
 
    * - view
@@ -507,17 +508,17 @@ loads in fF.
    * - ``_ss.lib``
      - 0.63 V, 100 C
      - setup
-     - -139.3 ps, +11.4 ps
+     - +5.8 ps, +8.2 ps
      - +3.5 ps, +16.1 ps
    * - ``_tt.lib``
      - 0.70 V, 25 C
      - power and static drop
-     - +141.3 ps, +9.3 ps
+     - +207.7 ps, +8.3 ps
      - +265.9 ps, +15.0 ps
    * - ``_ff.lib``
      - 0.77 V, 0 C
      - hold
-     - +234.2 ps, +4.0 ps
+     - +286.8 ps, +1.7 ps
      - +297.8 ps, +7.6 ps
 
 The memory ``fakeregfile_128x64`` has a single typical view (0.70 V, 25 C), which every corner uses with a derate
@@ -529,7 +530,8 @@ holds no memory. In the layout the memories are empty cells, since the kit has n
 Open items
 ==========
 
-The top is not signed off. Each item below stands in the project's list of open items with its figure.
+The top is not signed off. Setup and hold in both modes, flat timing, clock slew and the comparison with the RTL
+pass on top run 15. Each item below stands in the project's list of open items with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -538,36 +540,19 @@ The top is not signed off. Each item below stands in the project's list of open 
      - figure
      - source
      - meaning for integration
-   * - slack
-     - setup -139.3 ps at SS from the error path's clamp registers in column 2 to ``echo_err_data[14]``'s
-       register, through a net that the repair stage routed round 237.7 um; hold +4.0 ps at FF
-     - final report of top run 12
-     - the echo error output register is reached late inside the block; the port budget itself is not the path
    * - electrical
-     - pins over the slew limit after the repair stage (up to 1,129 ps against 320 ps at SS)
-     - final report of top run 12
-     - none at the ports known
+     - 53 pins over the slew limit at SS, worst 359.1 ps at ``_40995_/A`` against 320 ps, among them scan-enable
+       nets of ``u_traceback0``, ``u_traceback2`` and ``u_traceback6``
+     - sign-off run of top run 15
+     - none at the ports
    * - routing, drc and lvs
-     - 1,156 router markers after the repair stage, mostly at the pin edge of ``u_decision_mem1_1`` and over the
-       memory row on M6, and 31 shorts in the traced layout
-     - run record Top run 12 and its sign-off run
+     - 504 router markers after the repair stage and 494 in sign-off's route check (20 rule classes, 189 of them
+       M6 shorts), most over ``u_decision_mem1_1`` next to its pin edge, 87 DRC markers in 9 rule classes, and
+       21 shorts in the traced layout
+     - run record Top run 15 and its sign-off run
      - the layout is not clean
-   * - clock slew
-     - 94.6 ps at TT at 8 clock pins below the dealer's gate copy in column 1 (limit 60 ps)
-     - sign-off run of top run 12
-     - internal to the block
-   * - RTL comparison
-     - 1,055 registers' next states differ from the RTL in the sign-off's comparison, while the bench passes on
-       the final netlist; the cause is not yet read
-     - sign-off run of top run 12
-     - the netlist's match to the RTL is not proved
-   * - flat timing
-     - setup -140.1 ps at SS at the echo-error register (the path above), hold -1.8 ps at FF at
-       ``u_tile7/reset_q``, with the add-compare-select loop at +3.5 ps or more in each tile
-     - run record Top run 12
-     - internal to the block
    * - clock skew
-     - 110.3 ps at SS over the 100 ps limit, with insertion 499.9 ps at SS and 330.7 ps at FF and skew 78.8 ps at
+     - 100.1 ps at SS over the 100 ps limit, with insertion 496.0 ps at SS and 327.5 ps at FF and skew 70.7 ps at
        FF inside their limits
-     - run record Top run 12
-     - the DSP and PCS balance against a spread of 427.7 to 499.9 ps at SS until this closes
+     - run record Top run 15
+     - the DSP and PCS balance against a spread of 435.8 to 496.0 ps at SS until this closes

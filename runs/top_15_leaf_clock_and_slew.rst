@@ -137,7 +137,7 @@ Both runs start from the same detailed route (559 markers, setup -32.6 ps and ho
    * - final, extracted: setup, hold
      - -20.1 ps (7 endpoints), +5.4 ps
      - +5.8 ps (TNS 0), +1.7 ps
-   * - final: top registers at SS (no derates)
+   * - final: top registers at SS
      - 435.8 to 496.5 ps
      - 435.8 to 474.6 ps
    * - final: tiles at SS
