@@ -221,6 +221,12 @@ parasitics and run 15's:
    * - utilization, SLVT share
      - 55.2%, 10.8%
      - 55.2%, 10.7%
+   * - scan shift
+     - PASS, 49 chains, 15,061 flops
+     - PASS, 49 chains, 64 bits through 15,061 flops
+   * - reset simulation
+     - PASS
+     - PASS, no unknown control output from the reset on
 
 Moving the leaf buffer took the top's latest registers from 496.5 to 474.6 ps, but the skew over all flops fell by
 0.5 ps only. It is now set by the earliest top register (435.8 ps) and the latest flops of ``u_tile1`` and
