@@ -233,6 +233,9 @@ Moving the leaf buffer took the top's latest registers from 496.5 to 474.6 ps, b
 ``u_tile5`` (496.0 ps), whose tiles spread 62.2 ps inside from the tile's useful skew. The skew is 0.1 ps over the
 limit. Closing it needs the earliest top branches later or the tiles' drivers earlier by a few picoseconds.
 
+The hand-off set was collected from run 15 and tile run 09 in the same build (``make handoff-collect``): 20 files,
+manifest PASS at commit 5f3bf54.
+
 Open after this run
 ===================
 

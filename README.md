@@ -120,7 +120,8 @@ far from its registers to their middle, buffers halfway along each net still ove
 `repair_design`, repairs hold into the tiles with 10 ps more margin, and its router ends at 504 markers. The swap
 stage chooses threshold swaps on the extracted parasitics in one session and makes them in another, so that
 every wire stands: 5 swaps took setup from -11.8 to +5.8 ps. The final database reads setup +5.8 ps and hold
-+1.7 ps, and it is the best routed top. The hand-off set in the scratch build was last collected from run 14.
++1.7 ps, and it is the best routed top. The hand-off set was collected from it in the scratch build (`make
+handoff-collect`: 20 files, manifest PASS at commit 5f3bf54).
 
 Most router markers gather over `u_decision_mem1_1`. Read by place on run 14's route, M6 over that memory carries
 411 nets, 88% of its capacity at global route with 26 full gcell rows and no overflow reported: tile 1's write
