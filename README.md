@@ -143,7 +143,10 @@ signed off.
 Release 1.0 has not been made. Its run starts from an empty build folder and rebuilds both levels, which takes
 longer than one working session here. A `make signoff` in a clean clone with an empty build folder was started at
 commit 0307f73 and resumed at bf77b1e, 384efd1 and 0125b16 before the stages that those commits change. Its tile
-stages rebuilt tile run 09's netlist and DEF exactly and passed the tile's whole sign-off run. Its top stages, all
-run at 0125b16, repeated run 14's detailed route round by round (37,377 markers after the first round, 559 after the
-ninth) and reached the same final netlist as run 15. At the last commit its top's sign-off run was in progress.
-Since each stage is redone only when its inputs' content changes, it can be resumed at the same commit.
+stages rebuilt tile run 09's netlist and DEF exactly, and the tile's whole sign-off run reads SIGNOFF PASS. Its
+top stages, all run at 0125b16, repeated run 14's detailed route round by round (37,377 markers after the first
+round, 559 after the ninth) and reached the same final netlist as run 15. The top's whole sign-off run reads
+SIGNOFF FAIL with 23 checks passed and the same figures as run 15's; it failed slack only on the pending row that
+still stood at 0125b16, and routing, DRC, LVS and slew stay open. Its own checks of reset, scan shift at both
+levels, utilization and flat timing pass. `signoff run --release` at both levels and the release record remain
+to be done, from this build.
