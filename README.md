@@ -149,5 +149,6 @@ round, 559 after the ninth) and reached the same final netlist as run 15. The to
 SIGNOFF FAIL with 23 checks passed and the same figures as run 15's; it failed slack only on the pending row that
 still stood at 0125b16, and routing, DRC, LVS and slew stay open. Its own checks of reset, scan shift at both
 levels, utilization and flat timing pass, and its clock report misses skew by 0.1 ps (100.1 ps at SS), as on
-run 15. The run ended there, so `make signoff` failed. `signoff run --release` at both levels and the release
-record remain to be done, from this build.
+run 15. The run ended there, so `make signoff` failed. `signoff run signoff/rsse_tile.toml --release` in the same
+build reads SIGNOFF PASS with 27 checks passed (the lock check not applicable there, since the clone has no lock
+folder beside it). The top's release run and the release record remain to be done, from this build.
