@@ -8,11 +8,13 @@ and delivers symbols to the PCS at its east edge. Its core clock and core reset 
 and the register ring, its reset and the test pins sit in one group in the middle of the south edge. The block
 draws its supply from bumps on its own M9 straps.
 
-The figures below are those of the latest routed database of each level: top run 15 (the detailed route of top
-run 14 taken through the repair, swap and final stages of commit 0125b16) and tile run 09. Figures that need a
-whole sign-off run or the own checks on both routed levels come from the last such runs, which each table names:
-for the top that is still top run 05 where this document says so. Each table names the run that made its figures.
-The top is not signed off.
+The figures below are those of release 1.0 (runs record Release 1.0), made from the best routed database of each
+level: top run 15 (the detailed route of top run 14 taken through the repair, swap and final stages of commit
+0125b16) and tile run 09. The release run rebuilt both levels from an empty build folder, reached the same final
+netlists and gave the same sign-off and own-check figures, so the tables name the runs 15 and 09 that first made
+them. Figures that need a whole sign-off run or the own checks on both routed levels come from the last such runs,
+which each table names: for the top that is still top run 05 where this document says so. The top is not signed
+off.
 
 Outline
 =======

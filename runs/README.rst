@@ -197,3 +197,13 @@ reaches routing. Area is the standard-cell area without taps.
      - 0
      - 504 router markers after the repair stage; 494 at sign-off
      - see record
+   * - release_1_0
+     - both levels from a clean clone with an empty build folder (``make signoff``, top stages at commit 0125b16),
+       then ``signoff run --release`` at both levels at commit 2760e9a; final netlists identical to tile run 09's
+       and top run 15's
+     - +5.8 at sign-off (top); +3.5 (tile)
+     - 0.0
+     - +1.7 at sign-off (top); +7.6 (tile)
+     - 0
+     - 494 route markers and 87 DRC markers at sign-off (top); 0 (tile)
+     - 6,376 (top, sign-off's cell area)

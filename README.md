@@ -10,8 +10,9 @@ adaptation unit and the register ring node around a band of 20 SRAMs.
 
 ![Routed top (top run 15, final database): tiles in two rows around the SRAM band](doc/images/rsse_top_layout.png)
 
-The design is **not signed off**. The tile is signed off: its whole sign-off run on the routed GDS reads
-SIGNOFF PASS (tile run 09, and again in the release run's tile stages, which rebuilt the same netlist and DEF).
+The design is **not signed off**. Release 1.0 is made at commit 2760e9a from the best routed database
+(`runs/release_1_0.rst`). The tile is signed off: its whole sign-off run on the routed GDS reads SIGNOFF PASS
+(tile run 09, and again in the release run, which rebuilt the same netlist and DEF, and at the release bars).
 The best routed top is top run 15, run 14's detailed route taken through the repair, swap and final stages of
 commit 0125b16. Its whole sign-off run passes setup and hold (+5.8 ps at SS, +1.7 ps at FF), the RTL comparison,
 the clock checks, gate-level simulation, equivalence, parasitics, IR drop and power, and misses slew (53 pins at
@@ -19,9 +20,11 @@ SS), routing (494 markers, most over one memory), DRC (87 markers in 9 classes) 
 markers). Flat timing passes. The own clock report misses skew by 0.1 ps (100.1 ps at SS). Every miss stands in
 `signoff/pending` with its figure and cause.
 
-The release run was started from a clean clone with an empty build folder. At the time of the last commit its
-tile had passed its whole sign-off run, its top had reached the same final database as top run 15 (same netlist,
-setup +5.8 ps, hold +1.7 ps) and its top's sign-off run was in progress. Release 1.0 has not been made.
+Release 1.0: `make signoff` in a clean clone with an empty build folder rebuilt both levels to the same final
+netlists as tile run 09 and top run 15. At the release bars (`signoff run signoff/NAME.toml --release`, commit
+2760e9a) the tile reads SIGNOFF PASS with 28 checks passed, and the top SIGNOFF FAIL with 26 passed and routing,
+DRC, LVS and slew failed. Its own checks pass except the clock report's skew (100.1 ps at SS against 100 ps). The
+open items, each with its best figure and cause, are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -31,19 +34,19 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top run 15 routed +5.8 ps at SS (sign-off, TNS 0), -32.6 ps after its detailed route, -11.8 ps after its repair stage and +5.8 ps after 5 threshold swaps of its swap stage; top run 14 read -20.1 ps | tile_09_useful_skew (eee35e8, repeated at f6596fe and 0b99816), top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10), top_14_names_and_swaps (flow of f16b622) |
-| add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | +3.6 ps in each of `u_tile0` to `u_tile7`, timed flat on the routed tile of tile run 09 and top run 15 with sign-off's parasitics (`make check-flat-timing CHECKS_STAGE=final`, PASS); flat hold +1.7 ps (func) and +9.1 ps (shift) at FF | top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10) |
-| hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top run 15 +1.7 ps at FF (sign-off and flat timing); top run 14 read +5.4 ps | tile_09_useful_skew (eee35e8, repeated at f6596fe and 0b99816), top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10) |
+| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top run 15 routed +5.8 ps at SS (sign-off, TNS 0), -32.6 ps after its detailed route, -11.8 ps after its repair stage and +5.8 ps after 5 threshold swaps of its swap stage; top run 14 read -20.1 ps | tile_09_useful_skew (eee35e8, repeated at f6596fe and 0b99816), release_1_0 (2760e9a), with the figures of top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10), top_14_names_and_swaps (flow of f16b622) |
+| add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | +3.6 ps in each of `u_tile0` to `u_tile7`, timed flat on the routed tile of tile run 09 and top run 15 with sign-off's parasitics (`make check-flat-timing CHECKS_STAGE=final`, PASS); flat hold +1.7 ps (func) and +9.1 ps (shift) at FF | release_1_0 (2760e9a), with the figures of top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10) |
+| hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top run 15 +1.7 ps at FF (sign-off and flat timing); top run 14 read +5.4 ps | tile_09_useful_skew (eee35e8, repeated at f6596fe and 0b99816), release_1_0 (2760e9a), with the figures of top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10) |
 | throughput | at least 6.0 symbols per cycle | 6.0 (`FIGURE symbols_per_cycle`, bench `+test=workload`) | sign-off bench check in `make ci` (bfb102c) |
-| clock insertion | at most 595 ps at every flop of all nine instances | 496.0 ps at SS and 327.5 ps at FF, with derates, on the routed tile of tile run 09 and top run 15 with sign-off's parasitics (`make check-clocks CHECKS_STAGE=final`) | top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10) |
-| clock skew | at most 100 ps at every flop of all nine instances | 100.1 ps at SS (a miss by 0.1 ps) and 70.7 ps at FF over all flops on the routed tile and top run 15, with derates and sign-off's parasitics, between the earliest top register (435.8 ps) and the latest flops of `u_tile1` and `u_tile5` (496.0 ps); the top's own registers 74.3 ps, each tile 62.2 ps at SS; top run 14 read 100.6 ps | top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10), top_14_names_and_swaps (flow of f16b622) |
+| clock insertion | at most 595 ps at every flop of all nine instances | 496.0 ps at SS and 327.5 ps at FF, with derates, on the routed tile of tile run 09 and top run 15 with sign-off's parasitics (`make check-clocks CHECKS_STAGE=final`) | release_1_0 (2760e9a), with the figures of top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10) |
+| clock skew | at most 100 ps at every flop of all nine instances | 100.1 ps at SS (a miss by 0.1 ps) and 70.7 ps at FF over all flops on the routed tile and top run 15, with derates and sign-off's parasitics, between the earliest top register (435.8 ps) and the latest flops of `u_tile1` and `u_tile5` (496.0 ps); the top's own registers 74.3 ps, each tile 62.2 ps at SS; top run 14 read 100.6 ps | release_1_0 (2760e9a), with the figures of top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10), top_14_names_and_swaps (flow of f16b622) |
 | outline | twice as wide as tall, at most 60,469 um2 (top) and 4,844 um2 (tile) since RTL freeze | 347.76 x 173.88 um (60,468.5 um2), kept by the floorplan since the coefficient stages would derive 348.192 x 174.150 um; tile 79.38 x 61.02 um (4,843.8 um2, sign-off goal passed) | top_03_placement_timing (7a79830), top_06_unit_places (92b128d) |
 | tile utilization | starts at 58% | 58% at the floorplan, 64.6% routed | tile_08_routed (661bbd1) |
-| top utilization | starts at 52% | 52.3% at the floorplan, 55.2% routed (top run 15, `make check-utilization CHECKS_STAGE=final`) | top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10) |
+| top utilization | starts at 52% | 52.3% at the floorplan, 55.2% routed (top run 15, `make check-utilization CHECKS_STAGE=final`) | release_1_0 (2760e9a), with the figures of top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10) |
 | channels between tiles | at most 12 um | 8.08 um, 10 um in the middle of the south row | top_03_placement_timing (7a79830) |
-| static IR drop | at most 2.5% per rail (0.5% tile, 2.0% top) | tile 0.097% (sign-off, tile run 09); top 0.84% worst rail, sign-off's on top run 15 from its bumps, with the memories' power an estimate; top run 14 read VDD 0.70% and VSS 0.84% | tile_08_routed (661bbd1), top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10), top_14_names_and_swaps (flow of f16b622) |
-| SLVT share | at most 32% of cells | tile 20.9% routed, top 10.7% routed (top run 15, `make check-utilization CHECKS_STAGE=final`) | tile_09_useful_skew (eee35e8), top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10) |
-| size | about 190,000 placed cells and 20 SRAMs | 8 x 24,177 routed tile cells + 47,664 routed top cells = 241,080 at `TAPS` = 8 (top run 15, also in the specification's size table by unit) | tile_09_useful_skew (eee35e8), top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10), top_12_band_margins (003e105) |
+| static IR drop | at most 2.5% per rail (0.5% tile, 2.0% top) | tile 0.097% (sign-off, tile run 09); top 0.84% worst rail, sign-off's on top run 15 from its bumps, with the memories' power an estimate; top run 14 read VDD 0.70% and VSS 0.84% | tile_08_routed (661bbd1), release_1_0 (2760e9a), with the figures of top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10), top_14_names_and_swaps (flow of f16b622) |
+| SLVT share | at most 32% of cells | tile 20.9% routed, top 10.7% routed (top run 15, `make check-utilization CHECKS_STAGE=final`) | tile_09_useful_skew (eee35e8), release_1_0 (2760e9a), with the figures of top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10) |
+| size | about 190,000 placed cells and 20 SRAMs | 8 x 24,177 routed tile cells + 47,664 routed top cells = 241,080 at `TAPS` = 8 (top run 15, also in the specification's size table by unit) | tile_09_useful_skew (eee35e8), release_1_0 (2760e9a), with the figures of top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10), top_12_band_margins (003e105) |
 
 `TAPS` is 8, the smallest value the specification allows, because the tile's trial at 12 taps gave 32,088
 placed cells (tile run 03 in `runs/`). Even at 8 the design stays above the planned 190,000 cells, and the
@@ -140,15 +143,23 @@ the add-compare-select loop, timed flat in place on top run 15, is +3.6 ps in ev
 routed levels and the sign-off run are recorded in `runs/top_15_leaf_clock_and_slew.rst`. The design is not
 signed off.
 
-Release 1.0 has not been made. Its run starts from an empty build folder and rebuilds both levels, which takes
-longer than one working session here. A `make signoff` in a clean clone with an empty build folder was started at
-commit 0307f73 and resumed at bf77b1e, 384efd1 and 0125b16 before the stages that those commits change. Its tile
-stages rebuilt tile run 09's netlist and DEF exactly, and the tile's whole sign-off run reads SIGNOFF PASS. Its
-top stages, all run at 0125b16, repeated run 14's detailed route round by round (37,377 markers after the first
-round, 559 after the ninth) and reached the same final netlist as run 15. The top's whole sign-off run reads
-SIGNOFF FAIL with 23 checks passed and the same figures as run 15's; it failed slack only on the pending row that
-still stood at 0125b16, and routing, DRC, LVS and slew stay open. Its own checks of reset, scan shift at both
-levels, utilization and flat timing pass, and its clock report misses skew by 0.1 ps (100.1 ps at SS), as on
-run 15. The run ended there, so `make signoff` failed. `signoff run signoff/rsse_tile.toml --release` in the same
-build reads SIGNOFF PASS with 27 checks passed (the lock check not applicable there, since the clone has no lock
-folder beside it). The top's release run and the release record remain to be done, from this build.
+Release 1.0 is recorded in `runs/release_1_0.rst` with both verdicts, every own check, the final loop-slack and
+clock tables and the wall time of each stage. Its `make signoff` ran in a clean clone with an empty build folder:
+started at commit 0307f73, the clone was moved forward between stages to b86276a, bf77b1e, 384efd1 and 0125b16,
+and each stage ran again when its inputs' content changed. The tile stages rebuilt tile run 09's netlist and DEF
+exactly, and every top stage ran at 0125b16 and reached run 15's final netlist. Its whole sign-off runs read
+SIGNOFF PASS for the tile and SIGNOFF FAIL for the top (23 passed; slack failed only on the pending row that still
+stood at 0125b16; routing, DRC, LVS and slew open), so `make signoff` failed, as it must while items are open. The
+clone was then moved to 2760e9a, which changes no stage's input, and `signoff run --release` gave SIGNOFF PASS for
+the tile (28 passed, 18 min at `-j 6`) and SIGNOFF FAIL for the top (26 passed; routing, drc, lvs and electrical
+failed; 37 min at `-j 8`).
+
+Open in release 1.0, each with its best figure and cause in `signoff/pending`:
+
+| item | best figure | cause |
+|---|---|---|
+| electrical | 53 pins over the 320 ps slew limit at SS, worst 359.1 ps at `_40995_/A` (top run 15) | nets that the repair stage changed or routed again, timed on its estimates, came out over the limit on their extraction, among them scan-enable nets of three traceback units |
+| routing | 494 markers in 20 rule classes, 189 of them M6 shorts (top run 15) | M6 over `u_decision_mem1_1` filled to 88% at global route: tile 1's write interface arrives east of the memory while the pair's pins face west, the traceback logic straddles it, and column-1 clock cells stand at its write-data rows |
+| drc | 87 markers in 9 rule classes (top run 15) | the same hot spot, and the west pins |
+| lvs | 21 shorts (top run 15) | the router's shorts over `u_decision_mem1_1` and `u_decision_mem2_1` |
+| clock skew | 100.1 ps at SS against 100 ps (top run 15) | the earliest top registers (435.8 ps) against the tiles' latest flops (496.0 ps), whose own spread is the tile's useful skew |
