@@ -543,8 +543,8 @@ pass on top run 15. Each item below stands in the project's list of open items w
      - source
      - meaning for integration
    * - electrical
-     - 53 pins over the slew limit at SS, worst 359.1 ps at ``_40995_/A`` against 320 ps, among them scan-enable
-       nets of ``u_traceback0``, ``u_traceback2`` and ``u_traceback6``
+     - 53 pins over the slew limit at SS, worst 359.1 ps at ``_40995_/A`` against 320 ps: 36 on the scan-enable
+       net of the traceback units' symbol registers behind one repair buffer, 17 on four nets that flops drive
      - sign-off run of top run 15
      - none at the ports
    * - routing, drc and lvs

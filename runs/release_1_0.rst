@@ -246,8 +246,10 @@ Each stands in ``signoff/pending`` with its figure and cause, and in the README'
      - cause
    * - electrical
      - 53 pins over the 320 ps slew limit at SS, worst 359.1 ps at ``_40995_/A``
-     - nets that the repair stage changed or routed again, timed on its estimates, came out over the limit on their
-       extraction, among them scan-enable nets of ``u_traceback0``, ``u_traceback2`` and ``u_traceback6``
+     - 36 pins on ``net10667``, where a buffer that the repair stage put halfway along a long net (a BUFx4 after a
+       BUFx24) drives the 85 scan-enable pins of the traceback units' symbol registers beside the reorder stage; 17
+       pins on four nets that flops drive (two of the dealer's shift registers, a tile start register and a sum
+       register of the adaptation unit), which the repair stage did not repair
    * - routing
      - 494 markers in 20 rule classes, 189 of them M6 shorts
      - M6 over ``u_decision_mem1_1`` at 88% of its capacity at global route, with 26 of 57 gcell rows full: tile

@@ -158,7 +158,7 @@ Open in release 1.0, each with its best figure and cause in `signoff/pending`:
 
 | item | best figure | cause |
 |---|---|---|
-| electrical | 53 pins over the 320 ps slew limit at SS, worst 359.1 ps at `_40995_/A` (top run 15) | nets that the repair stage changed or routed again, timed on its estimates, came out over the limit on their extraction, among them scan-enable nets of three traceback units |
+| electrical | 53 pins over the 320 ps slew limit at SS, worst 359.1 ps at `_40995_/A` (top run 15) | 36 pins on one net, where a buffer that the repair stage put halfway along a long net (a BUFx4) drives the 85 scan-enable pins of the traceback units' symbol registers; 17 on four nets that flops drive, which the repair stage did not repair |
 | routing | 494 markers in 20 rule classes, 189 of them M6 shorts (top run 15) | M6 over `u_decision_mem1_1` filled to 88% at global route: tile 1's write interface arrives east of the memory while the pair's pins face west, the traceback logic straddles it, and column-1 clock cells stand at its write-data rows |
 | drc | 87 markers in 9 rule classes (top run 15) | the same hot spot, and the west pins |
 | lvs | 21 shorts (top run 15) | the router's shorts over `u_decision_mem1_1` and `u_decision_mem2_1` |
