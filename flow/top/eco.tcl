@@ -163,6 +163,15 @@ dict for {name nets} $slow_nets {
 }
 puts [format "eco: %d pins over slew after repair_design, %d nets given a buffer halfway" \
   [regexp -all {\(VIOLATED\)} $text] $halfway]
+# A halfway buffer takes every load of its net. On top run 15 one of them, a BUFx4 after a BUFx24, took the 85
+# scan-enable pins of the traceback units' symbol registers beside the reorder stage, and sign-off read 36 of its
+# pins at up to 333 ps. The buffers' new nets are therefore repaired once more, on their estimates (top run 16,
+# whose repairs both aimed 10% under the limits: 2 halfway buffers, and no pin over the limit after this repair).
+if {$halfway} {
+  repair_design
+  tee -variable text -quiet {report_check_types -max_slew -violators}
+  puts [format "eco: %d pins over slew after the halfway buffers' repair" [regexp -all {\(VIOLATED\)} $text]]
+}
 if {[worst_slack -max] < 0.0} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 }

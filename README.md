@@ -120,7 +120,8 @@ The top is routed to GDS with the current flow: top run 15 (`runs/top_15_leaf_cl
 detailed route (`runs/top_14_names_and_swaps.rst`, 559 markers, setup -32.6 ps on extracted parasitics) taken
 through the repair, swap and final stages of commit 0125b16. The repair stage moves a leaf clock buffer that stands
 far from its registers to their middle, buffers halfway along each net still over the slew limit after
-`repair_design`, repairs hold into the tiles with 10 ps more margin, and its router ends at 504 markers. The swap
+`repair_design` and repairs those buffers' nets once more (added after run 15, whose halfway buffer on one net
+drove 85 scan-enable pins), repairs hold into the tiles with 10 ps more margin, and its router ends at 504 markers. The swap
 stage chooses threshold swaps on the extracted parasitics in one session and makes them in another, so that
 every wire stands: 5 swaps took setup from -11.8 to +5.8 ps. The final database reads setup +5.8 ps and hold
 +1.7 ps, and it is the best routed top. The hand-off set was collected from it in the scratch build (`make
