@@ -116,7 +116,9 @@ the sign-off reports: commit 4b3b9bf pipelines the coefficient bus through a reg
 after flat timing missed the tile's input budget by 309.6 ps at `u_tile7/coef_data_q[6]`. Its review is in the
 design review's table (P2 and B1 to B8). Every later RTL change needs such a reason.
 
-The top is routed to GDS with the current flow: top run 15 (`runs/top_15_leaf_clock_and_slew.rst`), run 14's
+The top is routed to GDS with the flow of commit 0125b16, which differs from the current one only by the repair
+stage's second repair of its halfway buffers' nets (commit 3d647ff, not yet used by a whole run): top run 15
+(`runs/top_15_leaf_clock_and_slew.rst`), run 14's
 detailed route (`runs/top_14_names_and_swaps.rst`, 559 markers, setup -32.6 ps on extracted parasitics) taken
 through the repair, swap and final stages of commit 0125b16. The repair stage moves a leaf clock buffer that stands
 far from its registers to their middle, buffers halfway along each net still over the slew limit after
