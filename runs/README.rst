@@ -207,3 +207,14 @@ reaches routing. Area is the standard-cell area without taps.
      - 0
      - 494 route markers and 87 DRC markers at sign-off (top); 0 (tile)
      - 6,376 (top, sign-off's cell area)
+   * - top_16_read_side_guides
+     - top from the power grid of run 15 with the traceback units' read side held in the pin gaps, late-leaning
+       leaf clock steps and a repair stage 10% under the limits (flow of 2760e9a with ``runs/top_16_flow.diff``,
+       not landed), through sign-off and the own clock report
+     - -39.2 extracted after the route; +10.7 after 1 swap, in the final report and sign-off
+     - 0.0 in the final report
+     - -1.0 after the route; +3.3 in the final report and sign-off
+     - 0
+     - 657 router markers after the route, 526 after the repair stage; 521 route markers and 69 DRC markers at
+       sign-off
+     - 6,413 (sign-off's cell area)

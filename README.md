@@ -135,6 +135,15 @@ interface arrives east of the memory while the pair's pins face west, the pair's
 straddles the memory, and the column-1 clock cells stand at the height of its write-data pins. The record of run
 15 gives the figures and the changes that follow from them.
 
+Top run 16 (`runs/top_16_read_side_guides.rst`, flow changes not landed) held each traceback unit's read side in
+its decision pair's pin gap, let the leaf clock steps lean late and ran the repair stage 10% under the limits. M6
+over `u_decision_mem1_1` fell from 88% to 78% at global route, but `u_decision_mem2_1` rose from 68% to 83% and the
+routed top got worse (521 markers and 37 shorts at sign-off). Read by unit, the largest M6 load over every hot
+memory is the adaptation unit in `u_control`, which takes samples from the west end and decided symbols from the
+east end. Run 16 passed setup (+10.7 ps), hold (+3.3 ps) and the own clock report (skew 94.1 ps), had 13 slew pins
+at SS but 14 at TT and 23 at FF, and is not the best routed top. Only the repair stage's second repair of its
+halfway buffers' nets was landed from it.
+
 The clock tree stage gives each column's tiles a driver of their own, puts the register taps in the south strip and
 steps the early leaves (`runs/top_13_clock_feeds.rst`). On the routed top run 15 the skew over all flops is 100.1
 ps at SS, between the earliest top register and the latest flops of two tiles, whose own spread of 62.2 ps comes
