@@ -381,6 +381,11 @@ arrive 4.2 ps earlier, with their clock pins (469.9 to 476.2 ps against 473.8 to
 earliest registers 4.2 ps earlier too, so the late-leaning leaves did not act on the earliest registers as
 planned.
 
+.. figure:: ../doc/images/rsse_top_run16.png
+
+   Top run 16, final database (``make top-picture``'s script, ``scripts/layout_picture.py``, on the run's final
+   DEF): tiles, memories, flops and logic. The release's picture, of top run 15, is ``rsse_top_layout.png``.
+
 Outcome
 =======
 
