@@ -777,11 +777,12 @@ Pins
      - M5
    * - top
      - ``sample_in_valid``, ``sample_in_data``, ``echo_err_data``
-     - west edge, spread over the band from 1 um above its foot to 1 um below its top
+     - west edge, spread over the band from 1 um above its foot to 1 um below its top, each on the free track
+       nearest its even place (below)
      - M4 and M6 in turn
    * - top
      - ``sym_out_valid``, ``sym_out_data``
-     - east edge, spread over the band 2 um in from each end
+     - east edge, spread over the band 2 um in from each end, each on the free track nearest its even place
      - M4 and M6 in turn
    * - top
      - ``ring_rst_n``, ``ring_clk``, ``ring_in_*``, ``ring_out_*``, ``scan_mode``, ``scan_en``, ``scan_in``,
@@ -824,6 +825,13 @@ Routing layers
 
 A tile therefore leaves M7 to M9 over its outline to the top. The floorplan check of each level holds the pins,
 the supply wires and the routing setting to these layers.
+
+A west or east pin of the top keeps clear of the power grid beside its track. An M4 pin stands at least 0.06 um
+from the centre of an M2 rail, since the M5 strap pair at the west edge stacks vias from every rail with M4 pads
+0.104 um wide, and an M6 pin stands at least one track clear of every M6 strap, where the power grid would
+otherwise cut the strap short beside the pin. In top run 15, whose pins took the even spread's nearest track, these
+gave 26 of sign-off's DRC markers at the west edge (M4 and M6 spacing at x = 0.24 to 0.35 um). The floorplan check
+holds both distances.
 
 Size by unit
 ------------
@@ -1035,9 +1043,11 @@ the branch is long. Every branch is measured, the steps are placed and legalized
 again, up to five times. A branch more than half a step off its target gains or loses a step, and one that would
 undo its last change keeps it. A branch that is late with no step left to take out is moved up to the h-tree
 branch ahead of its tap and takes steps from there. After the branches, each leaf buffer of the tree builder
-whose registers arrive more than half a step ahead of the target gains steps ahead of its input, since below one
-branch the leaves spread over up to 37 ps by the length of their wires from the level above (top run 12). A late
-leaf stays as it is. Most of the insertion delay is put in the shared trunk, because only the unshared part of
+whose registers arrive more than three tenths of a step ahead of the target gains steps ahead of its input, since
+below one branch the leaves spread over up to 37 ps by the length of their wires from the level above (top run 12).
+A late leaf stays as it is. The rounding leans late, because the skew over the nine instances is set by the
+earliest top registers against the tiles' latest flops (top run 15: 435.8 ps against 496.0 ps at SS), so that a
+leaf half a step early now stands up to seven tenths of a step late, inside the tiles' window. Most of the insertion delay is put in the shared trunk, because only the unshared part of
 the tree is derated apart.
 
 Trunk, h-tree, tile drivers, taps, band buffers and SRAM branch buffers stand on fixed sites, the free legal site nearest their
@@ -1170,7 +1180,7 @@ M8 east to west. A pitch in the table is that of each supply net's straps.
    * - top, band and channels
      - M5
      - 0.120 um
-     - 3.456 um
+     - 3.456 um, with the pairs near an SRAM's halo moved over its body (below)
      - straps over the SRAMs and cells, joined to the SRAMs' M4 supply pins
    * - top, band and channels
      - M6
@@ -1201,7 +1211,12 @@ M8 east to west. A pitch in the table is that of each supply net's straps.
 The M5 pitch of the tile was chosen in tile run 03, where most of the tile's drop was found in the rails and in
 the vias between two M5 straps. The band's M5 pitch was doubled from 1.728 um in top run 11, since the stacked vias
 from the rails to each strap pair block M3 and M4 in the cell strips, where the router's markers crowded; the own
-drop check then reads VDD 1.871% and VSS 1.600% against the top's share of 2.0%. The supply bumps stand on the M9 straps, VDD on the straps from x = 2.0 um and VSS
+drop check then reads VDD 1.871% and VSS 1.600% against the top's share of 2.0%. An M5 strap pair that would stand
+in an SRAM's east or west halo, which the keep-outs keep free of the band's straps, or within 0.3 um of its pin
+edge moves over the SRAM's body on the same track grid. In top runs 14 and 15 pairs stood in 13 SRAM halos, one of
+them over the pin column of ``u_decision_mem1_1``, where the detailed router left most of its markers, and two more
+pairs stood within 0.3 um of a pin edge; the power grid stage now moves these 15 pairs. Every
+gap of the SRAM row keeps a pair across its rows, and the floorplan check holds both. The supply bumps stand on the M9 straps, VDD on the straps from x = 2.0 um and VSS
 2.6 um east of them. One row runs along the middle of the band with a bump at every strap, and one row runs along
 the middle of each tile row with a bump at every second strap, so a row over the band has twice as many bumps as
 a row over the tiles. The power grid stage prints these points, and the sign-off configuration states the same

@@ -221,6 +221,63 @@ def check_settings(settings, level):
         fault(f"setting {prefix}_ROUTING_LAYERS = {layers}, target up to M{TOP_SIGNAL_LAYER[level]}")
 
 
+def supply_shapes(design, layer_name):
+    shapes = []
+    for net in design.block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                if not shape.isVia() and shape.getTechLayer().getName() == layer_name:
+                    shapes.append([design.um(shape.xMin()), design.um(shape.yMin()),
+                                   design.um(shape.xMax()), design.um(shape.yMax())])
+    return shapes
+
+
+def check_grid(design, placed):
+    """The band's M5 straps keep out of the memories' east and west halos, every gap of the memory row keeps a strap
+    pair across its rows, and the west and east pins keep off the grid's shapes beside their tracks."""
+    m5 = supply_shapes(design, "M5")
+    m6 = supply_shapes(design, "M6")
+    rails = supply_shapes(design, "M2")
+    if not m5 or not m6 or not rails:
+        fault(f"power grid not found: {len(m5)} M5, {len(m6)} M6 and {len(rails)} M2 shapes")
+        return
+    for _, name, _, box in placed:
+        for halo in ([box[0] - MEMORY_HALO[0], box[1], box[0], box[3]],
+                     [box[2], box[1], box[2] + MEMORY_HALO[0], box[3]]):
+            inside = [shape for shape in m5 if overlaps(shape, halo)]
+            if inside:
+                fault(f"{len(inside)} M5 straps stand in a halo of {name}, at x = {inside[0][0]:.3f} um")
+    row = placed[0][3]
+    edges = [design.die[0]] + [edge for item in placed for edge in (item[3][0] - MEMORY_HALO[0],
+                                                                     item[3][2] + MEMORY_HALO[0])] + [design.die[2]]
+    for low, high in zip(edges[0::2], edges[1::2]):
+        crossing = [shape for shape in m5 if shape[0] >= low and shape[2] <= high
+                    and shape[1] <= row[1] and shape[3] >= row[3]]
+        if len(crossing) < 2:
+            fault(f"the gap at x = {low:.3f} to {high:.3f} um has {len(crossing)} M5 straps across the memory row")
+    near = 0
+    for bterm in design.block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        side, along, layer = pin_side(design, bterm)
+        if side not in ("west", "east"):
+            continue
+        x = design.die[0] if side == "west" else design.die[2]
+        local = [shape for shape in (rails if layer == "M4" else m6) if shape[0] - 1.0 <= x <= shape[2] + 1.0]
+        for shape in local:
+            if layer == "M4" and abs(along - (shape[1] + shape[3]) / 2) < 0.059:
+                fault(f"pin {bterm.getName()} on M4 stands {abs(along - (shape[1] + shape[3]) / 2):.3f} um from a rail")
+                near += 1
+                break
+            if layer == "M6" and max(shape[1] - along, along - shape[3]) < 0.064 + 0.016:
+                fault(f"pin {bterm.getName()} on M6 stands within a track of an M6 strap at y = {shape[1]:.3f} um")
+                near += 1
+                break
+    print(f"check_floorplan: {len(m5)} M5 strap shapes, {near} west or east pins beside the grid's shapes")
+
+
 def check_top(design):
     tiles = sorted(design.macros("rsse_tile"), key=lambda inst: inst.getName())
     memories = design.macros("fakeregfile_128x64")
@@ -299,6 +356,8 @@ def check_top(design):
         fault(f"{strays} cells stand outside the band")
     if intruders:
         fault(f"{intruders} cells stand in a halo")
+
+    check_grid(design, placed)
 
     # pins
     west = boxes[0][0]

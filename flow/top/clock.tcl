@@ -448,9 +448,13 @@ for {set pass 0} {$pass < 5} {incr pass} {
 
 # leaves
 # Below a branch the tree builder's leaf buffers spread over up to 37 ps at SS (top run 12, tree stage), because
-# their wires from the level above differ in length. A leaf whose registers arrive more than half a step ahead of
-# the target gains delay steps ahead of its input, placed at the leaf. A late leaf stays as it is, since nothing
-# ahead of it can be taken out without moving its whole branch.
+# their wires from the level above differ in length. A leaf whose registers arrive more than three tenths of a step
+# ahead of the target gains delay steps ahead of its input, placed at the leaf. A late leaf stays as it is, since
+# nothing ahead of it can be taken out without moving its whole branch. The rounding leans late because the skew
+# over all nine instances is set by the earliest top registers against the tiles' latest flops: in top run 15 the
+# top's registers arrived at 435.8 to 474.6 ps at SS and the tiles' flops at 448 to 496 ps, and the skew was
+# 100.1 ps. A leaf that stood half a step early now stands up to seven tenths of a step late, inside the tiles'
+# own window.
 proc leaf_buffers {} {
   # buffers of core_clk's network that drive a register clock pin, found from the clock port down, so that the
   # ring clock's tree stays out
@@ -496,10 +500,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
     lassign $leaf iterm net
     lassign [sink_mean $net] mean count
     if {!$count} continue
-    set steps [expr {int(round(($target - $mean) / $step_delay))}]
+    set steps [expr {int(round(($target - $mean) / $step_delay + 0.2))}]
     if {$steps > 0} { lappend moves [list $iterm $steps] }
   }
-  puts [format "clock: leaf pass %d, %d of %d leaves more than half a step ahead of %.1f ps" $pass \
+  puts [format "clock: leaf pass %d, %d of %d leaves more than three tenths of a step ahead of %.1f ps" $pass \
     [llength $moves] [llength $leaves] $target]
   if {![llength $moves]} break
   foreach move $moves { delay_ahead {*}$move }

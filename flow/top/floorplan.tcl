@@ -198,15 +198,54 @@ proc port_bits {pattern} {
 }
 
 set tracks {M4 {0.012 0.048 0.024} M5 {0.012 0.048 0.024} M6 {0.016 0.064 0.032} M7 {0.016 0.064 0.032}}
+# A west or east pin keeps off the power grid's shapes beside its track. The M5 strap pair at x = 0.24 to 0.55 um
+# stacks vias from every M2 rail, whose M4 pads stood 0.018 um from the M4 pins on the tracks next to a rail, and
+# the power grid cut its M6 straps short where an M6 pin stood on one (top run 15: 26 of sign-off's DRC markers at
+# x = 0.24 to 0.35 um). An M4 pin therefore stands at least 0.06 um from a rail's centre, and an M6 pin one track
+# clear of every M6 strap.
+source flow/top/grid.tcl
+proc track_free {layer along} {
+  global grid_row_height grid_m6
+  switch $layer {
+    M4 {
+      set rail [expr {$grid_row_height * round($along / $grid_row_height)}]
+      return [expr {abs($along - $rail) >= 0.059}]
+    }
+    M6 {
+      dict with grid_m6 {
+        set low [expr {$offset - $width / 2.0 - 0.08}]
+        set high [expr {$offset + 1.5 * $width + $spacing + 0.08}]
+        set phase [expr {$along - $pitch * floor(($along - $low) / $pitch)}]
+        return [expr {$phase > $high}]
+      }
+    }
+  }
+  return 1
+}
 proc place_side_pins {names edge low high layers} {
   global die_width tracks
   set step [expr {($high - $low) / max(1, [llength $names] - 1)}]
   set index 0
+  set used {}
   foreach name $names {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
     lassign [dict get $tracks $layer] offset pitch width
-    set along [expr {$offset + $pitch * round(($low + $index * $step - $offset) / $pitch)}]
+    set track [expr {round(($low + $index * $step - $offset) / $pitch)}]
     incr index
+    if {$edge in {west east}} {
+      # the nearest free track, searched outward from the even spread's own
+      for {set shift 0} {$shift < 40} {incr shift} {
+        set found 0
+        foreach candidate [list [expr {$track + $shift}] [expr {$track - $shift}]] {
+          if {[dict exists $used $layer,$candidate]} continue
+          if {[track_free $layer [expr {$offset + $pitch * $candidate}]]} { set track $candidate; set found 1; break }
+        }
+        if {$found} break
+      }
+      if {!$found} { error "floorplan: no free $layer track for pin $name" }
+    }
+    dict set used $layer,$track 1
+    set along [expr {$offset + $pitch * $track}]
     switch $edge {
       west { set location [list 0.1 $along]; set size [list 0.2 $width] }
       east { set location [list [expr {$die_width - 0.1}] $along]; set size [list 0.2 $width] }

@@ -42,8 +42,49 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # M5 strap pairs stand every 3.456 um, half as dense as first built. At 1.728 um the detailed router's markers in
 # the cell strips were 1.56 times as frequent under the pairs, where the stacked vias from the M2 rails block M3
 # and M4 (run 10); at 3.456 um the own drop check reads VDD 1.871% and VSS 1.600% of the top's 2.0% (run 11).
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 3.456 -offset 0.300
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# A pair that would stand in a memory's east or west halo, which the specification keeps free of the band's power
+# straps, or within 0.3 um of its pin edge moves over the memory's body, on the same track grid. In top runs 14 and
+# 15 a pair stood over the pin column of u_decision_mem1_1 (x = 128.11 to 128.42 um), where the router left most of
+# its markers, and one stood inside the west halo of u_decision_mem4_1. Every gap keeps a pair that crosses its rows.
+source flow/top/grid.tcl
+set zones {}
+foreach inst [$block getInsts] {
+  if {![string match fakeregfile* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set x0 [expr {double([$box xMin]) / $dbu}]
+  set x1 [expr {double([$box xMax]) / $dbu}]
+  # the pins face west unless the memory is mirrored about the y axis
+  set west_inside [expr {[$inst getOrient] eq "R0" ? 0.3 : 0.0}]
+  set east_inside [expr {[$inst getOrient] eq "R0" ? 0.0 : 0.3}]
+  lappend zones [list [expr {$x0 - 1.05}] [expr {$x0 + $west_inside}] [expr {$x0 + max(0.05, $west_inside)}] 1]
+  lappend zones [list [expr {$x1 - $east_inside}] [expr {$x1 + 1.05}] [expr {$x1 - max(0.05, $east_inside)}] -1]
+}
+dict with grid_m5 {
+  set extent [expr {$width / 2.0 + $spacing + $width}]
+  set moved 0
+  for {set centre $offset} {$centre + $extent < $die_width} {set centre [expr {$centre + $pitch}]} {
+    set place $centre
+    foreach zone $zones {
+      lassign $zone low high edge direction
+      if {$place - $width / 2.0 >= $high || $place + $extent <= $low} continue
+      # over the body: the pair's near edge at the zone's inner edge, rounded onto the strap's track grid
+      if {$direction > 0} {
+        set place [expr {$centre + 0.048 * ceil(($edge + $width / 2.0 - $centre) / 0.048 - 1e-6)}]
+      } else {
+        set place [expr {$centre - 0.048 * ceil(($centre + $extent - $edge) / 0.048 - 1e-6)}]
+      }
+      puts [format "pdn: M5 pair at x = %.3f um moved to %.3f um, clear of a memory's halo and pins" $centre $place]
+      incr moved
+      break
+    }
+    add_pdn_stripe -grid top -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $place \
+      -number_of_straps 1
+  }
+  puts "pdn: $moved M5 pairs moved over memories"
+}
+dict with grid_m6 {
+  add_pdn_stripe -grid top -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -116,7 +116,7 @@ $(TOP)/1_synth.v: $(TOP)/stamps/synth $(KIT_LIB_DIR)/unpacked
 # floorplan
 $(TOP)/stamps/floorplan: $(TOP)/1_synth.v FORCE
 	$(STAMP) $@ "$(TOOLS) $(TOP_UTILIZATION) $(TOP_DIE_WIDTH)" $< $(TOP_TILE_LEF) $(OPENROAD_COMMON) flow/common/scan.tcl \
-	  flow/top/floorplan.tcl
+	  flow/top/grid.tcl flow/top/floorplan.tcl
 
 $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
 	$(TOP_ENV) UTILIZATION=$(TOP_UTILIZATION) DIE_WIDTH=$(TOP_DIE_WIDTH) \
@@ -124,7 +124,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
 
 # power grid
 $(TOP)/stamps/pdn: $(TOP)/2_floorplan.odb FORCE
-	$(STAMP) $@ "$(TOOLS)" $< $(OPENROAD_COMMON) flow/top/pdn.tcl
+	$(STAMP) $@ "$(TOOLS)" $< $(OPENROAD_COMMON) flow/top/grid.tcl flow/top/pdn.tcl
 
 $(TOP)/2_pdn.odb: $(TOP)/stamps/pdn
 	$(TOP_ENV) $(TOP_RUN) $(OPENROAD) -no_init -exit flow/top/pdn.tcl 2>&1 | tee $(TOP)/logs/2_pdn.log | grep -E '^pdn|Error'
