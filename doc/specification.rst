@@ -1047,7 +1047,10 @@ whose registers arrive more than three tenths of a step ahead of the target gain
 below one branch the leaves spread over up to 37 ps by the length of their wires from the level above (top run 12).
 A late leaf stays as it is. The rounding leans late, because the skew over the nine instances is set by the
 earliest top registers against the tiles' latest flops (top run 15: 435.8 ps against 496.0 ps at SS), so that a
-leaf half a step early now stands up to seven tenths of a step late, inside the tiles' window. Most of the insertion delay is put in the shared trunk, because only the unshared part of
+leaf half a step early now stands up to seven tenths of a step late, inside the tiles' window. Registers that the
+tree builder hung on a net that also drives buffers are measured apart from the subtree below it and take steps on
+a chain of their own: in top run 17's tree stage one such register arrived 32 ps ahead of every other top register
+while its net's mean stood on the target, and 36 such groups took steps in the first leaf pass. Most of the insertion delay is put in the shared trunk, because only the unshared part of
 the tree is derated apart.
 
 Trunk, h-tree, tile drivers, taps, band buffers and SRAM branch buffers stand on fixed sites, the free legal site nearest their

@@ -485,6 +485,47 @@ proc leaf_buffers {} {
   }
   return $found
 }
+# A register that the tree builder hung on a net that also drives buffers is measured apart from the subtree below
+# the net, whose mean hides it. In top run 17's tree stage u_advance.advance_column_q[0] hung on such a net with nine
+# buffers and arrived at 432.5 ps at SS, 32 ps ahead of every other top register, while the net's mean stood on the
+# target. Such registers take their steps on a chain of their own; the buffers below the net are leaves themselves.
+proc direct_registers {net} {
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set cell [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $cell] || [string match ICG* $cell] || [string match INV* $cell]} {
+      incr buffers
+    } elseif {$cell ne "rsse_tile" && ![string match fakeregfile* $cell]} {
+      lappend registers $iterm
+    }
+  }
+  return [expr {$buffers ? $registers : {}}]
+}
+proc delay_registers {net iterms steps} {
+  # a chain of delay buffers from a net to some of its register clock pins, placed among the registers
+  global delay_cell delay_index dbu
+  set xs 0.0
+  set ys 0.0
+  foreach iterm $iterms {
+    lassign [location [$iterm getInst]] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  set x [expr {$xs / [llength $iterms]}]
+  set y [expr {$ys / [llength $iterms]}]
+  for {set step 0} {$step < $steps} {incr step} {
+    set name "[$net getName]_registers_delay[incr delay_index]"
+    set buffer_net [new_net "${name}_clock"]
+    clock_buffer [string map {. _} $name] $delay_cell $x $y $net $buffer_net
+    set net $buffer_net
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
 for {set pass 0} {$pass < 3} {incr pass} {
   detailed_placement
   estimate_parasitics -placement
@@ -495,18 +536,30 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
   set target [expr {$tile_pins / 8.0 + $tile_window}]
   set moves {}
+  set register_moves {}
   set leaves [leaf_buffers]
   foreach leaf $leaves {
     lassign $leaf iterm net
+    set direct [direct_registers $net]
+    if {[llength $direct]} {
+      set sum 0.0
+      foreach register $direct {
+        set sum [expr {$sum + [arrival [[$register getInst] getName]/[[$register getMTerm] getName]]}]
+      }
+      set steps [expr {int(round(($target - $sum / [llength $direct]) / $step_delay + 0.2))}]
+      if {$steps > 0} { lappend register_moves [list $net $direct $steps] }
+      continue
+    }
     lassign [sink_mean $net] mean count
     if {!$count} continue
     set steps [expr {int(round(($target - $mean) / $step_delay + 0.2))}]
     if {$steps > 0} { lappend moves [list $iterm $steps] }
   }
-  puts [format "clock: leaf pass %d, %d of %d leaves more than three tenths of a step ahead of %.1f ps" $pass \
-    [llength $moves] [llength $leaves] $target]
-  if {![llength $moves]} break
+  puts [format "clock: leaf pass %d, %d of %d leaves and %d register groups on inner nets more than three tenths of a step ahead of %.1f ps" \
+    $pass [llength $moves] [llength $leaves] [llength $register_moves] $target]
+  if {![llength $moves] && ![llength $register_moves]} break
   foreach move $moves { delay_ahead {*}$move }
+  foreach move $register_moves { delay_registers {*}$move }
 }
 
 # placement of the new cells
