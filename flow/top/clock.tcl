@@ -504,7 +504,9 @@ proc direct_registers {net} {
   return [expr {$buffers ? $registers : {}}]
 }
 proc delay_registers {net iterms steps} {
-  # a chain of delay buffers from a net to some of its register clock pins, placed among the registers
+  # a chain of delay buffers from a net to some of its register clock pins, placed among the registers; the last
+  # step drives the registers and is a leaf buffer's size, since in top run 17 a BUFx2 there drove 11 to 18
+  # registers and the repair stage read their clock slew over 60 ps at SS
   global delay_cell delay_index dbu
   set xs 0.0
   set ys 0.0
@@ -518,7 +520,8 @@ proc delay_registers {net iterms steps} {
   for {set step 0} {$step < $steps} {incr step} {
     set name "[$net getName]_registers_delay[incr delay_index]"
     set buffer_net [new_net "${name}_clock"]
-    clock_buffer [string map {. _} $name] $delay_cell $x $y $net $buffer_net
+    set cell [expr {$step == $steps - 1 ? ([llength $iterms] > 16 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L") : $delay_cell}]
+    clock_buffer [string map {. _} $name] $cell $x $y $net $buffer_net
     set net $buffer_net
   }
   foreach iterm $iterms {
