@@ -1050,7 +1050,8 @@ earliest top registers against the tiles' latest flops (top run 15: 435.8 ps aga
 leaf half a step early now stands up to seven tenths of a step late, inside the tiles' window. Registers that the
 tree builder hung on a net that also drives buffers are measured apart from the subtree below it and take steps on
 a chain of their own: in top run 17's tree stage one such register arrived 32 ps ahead of every other top register
-while its net's mean stood on the target, and 36 such groups took steps in the first leaf pass. Most of the insertion delay is put in the shared trunk, because only the unshared part of
+while its net's mean stood on the target, and 36 such groups took steps in the first leaf pass. The last step of
+such a chain drives the registers and is a BUFx4, or a BUFx8 above 16 registers. Most of the insertion delay is put in the shared trunk, because only the unshared part of
 the tree is derated apart.
 
 Trunk, h-tree, tile drivers, taps, band buffers and SRAM branch buffers stand on fixed sites, the free legal site nearest their

@@ -218,3 +218,15 @@ reaches routing. Area is the standard-cell area without taps.
      - 657 router markers after the route, 526 after the repair stage; 521 route markers and 69 DRC markers at
        sign-off
      - 6,413 (sign-off's cell area)
+   * - top_17_grid_and_register_steps
+     - top from synthesis (run 14's netlist) with the west and east pins off the grid's conflicts, M5 straps out of
+       the SRAM halos and pin edges, late-leaning leaf steps and registers on inner clock nets stepped apart (flow of
+       0da3a2e), through the final stage; no sign-off run
+     - +7.4 after the global route's repair; -37.4 extracted after the route; +5.8 after 1 swap, in the final
+       report
+     - 0.0 in the final report
+     - +5.2 after the global route's repair; +2.0 after the route; -0.9 in the final report
+     - 0
+     - 737 router markers after the route; 4,700 after the repair stage, whose router restarted twice on a pin
+       without an access point
+     - 6,373 (cells of the final database without taps, fill and decaps; run 15's by the same count: 6,376)

@@ -116,8 +116,10 @@ the sign-off reports: commit 4b3b9bf pipelines the coefficient bus through a reg
 after flat timing missed the tile's input budget by 309.6 ps at `u_tile7/coef_data_q[6]`. Its review is in the
 design review's table (P2 and B1 to B8). Every later RTL change needs such a reason.
 
-The top is routed to GDS with the flow of commit 0125b16, which differs from the current one only by the repair
-stage's second repair of its halfway buffers' nets (commit 3d647ff, not yet used by a whole run): top run 15
+The best routed top was made with the flow of commit 0125b16. The current flow differs from it by the repair
+stage's second repair of its halfway buffers' nets (commit 3d647ff), the pins, strap and leaf-step changes of
+commits 0e37554 and 0da3a2e, and the sized last step of the register chains (commit 0e5342e); top run 17 used all
+of these but the last, and no run has used the current flow whole. The best routed top is top run 15
 (`runs/top_15_leaf_clock_and_slew.rst`), run 14's
 detailed route (`runs/top_14_names_and_swaps.rst`, 559 markers, setup -32.6 ps on extracted parasitics) taken
 through the repair, swap and final stages of commit 0125b16. The repair stage moves a leaf clock buffer that stands
@@ -143,6 +145,27 @@ memory is the adaptation unit in `u_control`, which takes samples from the west 
 east end. Run 16 passed setup (+10.7 ps), hold (+3.3 ps) and the own clock report (skew 94.1 ps), had 13 slew pins
 at SS but 14 at TT and 23 at FF, and is not the best routed top. Only the repair stage's second repair of its
 halfway buffers' nets was landed from it.
+
+Top run 17 (`runs/top_17_grid_and_register_steps.rst`, flow of commit 0da3a2e, through the final stage in a
+scratch build, no sign-off run) moved the west and east pins off the grid's conflicts behind run 15's 26 DRC
+markers at the west pins, moved 15 M5 strap pairs out of the SRAM halos and pin edges, and stepped registers that
+the tree builder had hung on inner clock nets apart from the subtree below them (one stood 32 ps ahead of every
+other top register at the tree stage). The floorplan check holds the new rules and fails on run 15's placement. The
+strap moves left M6 over `u_decision_mem1_1` as it was (89% and 28 full rows at global route) and the route ended
+at 737 markers, worse than run 14's 559, with a new hot spot at `u_decision_mem0_1`. The repair stage's router then
+restarted twice on a scan-enable pin without an access point and ended at 4,700 markers, so run 17 is not fit for
+sign-off. Its final report reads setup +5.8 ps, hold -0.9 ps and 33 slew pins at SS on that route, and its top
+registers span 61.2 ps at SS, so it gives no skew gain either. The last step of each register chain was a BUFx2
+and gave 123 registers over 60 ps of clock slew at the tree stage; commit 0e5342e sizes it (43.2 ps at most on the
+same placement, in a scratch tree stage).
+
+Routing, DRC and LVS have now been missed by three different, well-founded routed attempts at their cause: top run
+12 gave the die's north and south margins to the band's cell strips, top run 16 held the traceback units' read
+side in the memory pin gaps and tried an M6 reserve over the memories, and top run 17 cleared the grid from the
+memory halos and pin edges. They stay in `signoff/pending` with top run 15's figures and their cause: over an SRAM
+only M6 runs east to west, and where the global route fills 13 or more gcell rows of it over an R0 memory (tile 1's
+write interface arriving east of its pair, the adaptation unit's wiring along the band), the detailed router
+leaves 200 to 400 markers.
 
 The clock tree stage gives each column's tiles a driver of their own, puts the register taps in the south strip and
 steps the early leaves (`runs/top_13_clock_feeds.rst`). On the routed top run 15 the skew over all flops is 100.1
@@ -171,7 +194,7 @@ Open in release 1.0, each with its best figure and cause in `signoff/pending`:
 | item | best figure | cause |
 |---|---|---|
 | electrical | 53 pins over the 320 ps slew limit at SS, worst 359.1 ps at `_40995_/A` (top run 15) | 36 pins on one net, where a buffer that the repair stage put halfway along a long net (a BUFx4) drives the 85 scan-enable pins of the traceback units' symbol registers; 17 on four nets that flops drive, which the repair stage did not repair |
-| routing | 494 markers in 20 rule classes, 189 of them M6 shorts (top run 15) | M6 over `u_decision_mem1_1` filled to 88% at global route: tile 1's write interface arrives east of the memory while the pair's pins face west, the traceback logic straddles it, and column-1 clock cells stand at its write-data rows |
-| drc | 87 markers in 9 rule classes (top run 15) | the same hot spot, and the west pins |
-| lvs | 21 shorts (top run 15) | the router's shorts over `u_decision_mem1_1` and `u_decision_mem2_1` |
+| routing | 494 markers in 20 rule classes, 189 of them M6 shorts (top run 15); missed by three routed attempts at the cause (top runs 12, 16 and 17) | M6 over `u_decision_mem1_1` filled to 88% at global route: tile 1's write interface arrives east of the memory while the pair's pins face west, the traceback logic straddles it, and column-1 clock cells stand at its write-data rows; the adaptation unit's wiring along the band loads every hot memory |
+| drc | 87 markers in 9 rule classes (top run 15); missed by the same three attempts | the same hot spot, and the west pins, whose cause (pins beside the grid's via stacks and M6 straps) the flow removes since commit 0e37554, not yet judged on a route with a sign-off run |
+| lvs | 21 shorts (top run 15); missed by the same three attempts | the router's shorts over `u_decision_mem1_1` and `u_decision_mem2_1` |
 | clock skew | 100.1 ps at SS against 100 ps (top run 15) | the earliest top registers (435.8 ps) against the tiles' latest flops (496.0 ps), whose own spread is the tile's useful skew |
