@@ -269,10 +269,44 @@ report on the final database's own extraction reads setup +5.8 ps, hold -0.9 ps,
 468.9 to 473.1 ps (run 15: 435.8 to 474.6 ps and 473.8 to 480.0 ps). Both figures rest on a route with 4,700
 markers, 1,908 of them shorts.
 
-Neither the whole sign-off run nor the own checks were run on this database: its route is not fit for hand-off, and
-its extraction stands on shorted wires. The top's registers alone span 61.2 ps at SS in the final report, more than
-the 60.2 ps from run 15's earliest to its latest flop that gave its skew of 100.1 ps, so the clock report would not
-have read a smaller skew than run 15's.
+No whole sign-off run was made of this database, since its route is not fit for hand-off. A partial run (``signoff
+run signoff/rsse_top.toml --only drc,parasitics,slack,clocks,electrical -j 12`` in the scratch build, with the
+pending list of commit 26555a4) and the own clock report (``make check-clocks CHECKS_STAGE=final``, on its netlist
+and parasitics and tile run 09's) read, on a route with 4,700 markers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 15 (release 1.0)
+     - run 17
+   * - parasitics
+     - PASS
+     - PASS
+   * - slack: setup at SS, hold at FF
+     - +5.8 ps, +1.7 ps
+     - PASS at SS; hold -0.9 ps at FF on 2 endpoints (``u_control.u_coefficient_broadcast.coef_index[3]`` to
+       ``u_coefficient_stage0.data_q[10]``'s scan input)
+   * - electrical: pins over the slew limit
+     - 53 at SS; none at TT and FF
+     - 33 at SS (worst 355.6 ps at ``_41336_/A``); none at TT and FF
+   * - clocks: clock slew at TT
+     - PASS (50.3 ps at most)
+     - FAIL: 13 pins over 60 ps, worst 66.5 ps at ``u_advance.reset_tile_q[1]``
+   * - own clock report: skew at SS, insertion at SS
+     - 100.1 ps, 496.0 ps
+     - FAIL: 101.3 ps, 496.1 ps; 69.1 ps and 321.4 ps at FF
+   * - top registers, tiles' flops at SS (own clock report)
+     - 435.8 to 474.6 ps; 447.8 to 496.0 ps
+     - 434.9 to 496.1 ps; 443.4 to 489.0 ps
+
+The clock report's latest flops are the 13 registers (12 of ``u_coefficient_stage1``, 1 of ``u_advance``; 493.2 to
+496.1 ps)
+behind ``clknet_2_1__leaf_clock_band_1_net_registers_delay144``, one of the register chains' BUFx2 last steps, which
+the repair stage had moved for their clock slew; the same pins fail the clock slew check. Commit 0e5342e sizes that
+step. The earliest top register is ``u_dealer.line_samples[5]`` (434.9 ps). The tiles' flops arrive 4 to 7 ps earlier
+than in run 15, so the skew over the nine instances is the top's own. The DRC check of the same run was still
+running when this record was written; its figures are not in it.
 
 Outcome
 =======
@@ -283,8 +317,9 @@ Outcome
   (379 after the route) stand as in run 14. The route ended at 737 markers, worse than run 14's 559, with a new hot
   spot at ``u_decision_mem0_1`` where the placement's spread filled 13 rows.
 - The register steps removed the early register of the tree stage (432.5 ps to at least 461.4 ps at SS) and put the
-  top's earliest register 7 ps later than run 14's at global route, but the final report's earliest top register
-  stands where run 15's did (434.9 ps against 435.8 ps), and its latest stands later.
+  top's earliest register 7 ps later than run 14's at global route, but at sign-off the earliest top register stands
+  where run 15's did (434.9 ps against 435.8 ps), and the chains' undersized last step made the latest (496.1 ps)
+  and failed the clock slew check: skew 101.3 ps.
 - The repair stage's restarts on a pin without an access point are a cause of failure of their own: two restarts
   left 4,700 markers.
 - Best routed top: top run 15 stays the best routed database (release 1.0).

@@ -154,10 +154,11 @@ other top register at the tree stage). The floorplan check holds the new rules a
 strap moves left M6 over `u_decision_mem1_1` as it was (89% and 28 full rows at global route) and the route ended
 at 737 markers, worse than run 14's 559, with a new hot spot at `u_decision_mem0_1`. The repair stage's router then
 restarted twice on a scan-enable pin without an access point and ended at 4,700 markers, so run 17 is not fit for
-sign-off. Its final report reads setup +5.8 ps, hold -0.9 ps and 33 slew pins at SS on that route, and its top
-registers span 61.2 ps at SS, so it gives no skew gain either. The last step of each register chain was a BUFx2
-and gave 123 registers over 60 ps of clock slew at the tree stage; commit 0e5342e sizes it (43.2 ps at most on the
-same placement, in a scratch tree stage).
+hand-off. A partial sign-off run on that route read setup passed, hold -0.9 ps at FF on 2 endpoints, 33 slew pins
+at SS, and clock slew over 60 ps at TT on 13 pins; the own clock report read skew 101.3 ps at SS. Those 13 pins are
+the latest flops, behind a register chain's last step, a BUFx2 driving 13 registers. That step gave 123 registers
+over 60 ps of clock slew at the tree stage; commit 0e5342e sizes it (43.2 ps at most on the same placement, in a
+scratch tree stage).
 
 Routing, DRC and LVS have now been missed by three different, well-founded routed attempts at their cause: top run
 12 gave the die's north and south margins to the band's cell strips, top run 16 held the traceback units' read
