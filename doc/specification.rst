@@ -830,7 +830,8 @@ A west or east pin of the top keeps clear of the power grid beside its track. An
 from the centre of an M2 rail, since the M5 strap pair at the west edge stacks vias from every rail with M4 pads
 0.104 um wide, and an M6 pin stands at least one track clear of every M6 strap, where the power grid would
 otherwise cut the strap short beside the pin. In top run 15, whose pins took the even spread's nearest track, these
-gave 26 of sign-off's DRC markers at the west edge (M4 and M6 spacing at x = 0.24 to 0.35 um). The floorplan check
+gave 22 of the 87 DRC markers that sign-off judged, and 6 in classes that it does not judge, at the west edge
+(M4 and M6 spacing at x = 0.24 to 0.35 um); on top run 17 sign-off judged none there. The floorplan check
 holds both distances.
 
 Size by unit

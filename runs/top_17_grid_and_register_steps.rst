@@ -8,8 +8,8 @@ passed the floorplan check, and those of 0da3a2e after its second tree stage, be
 current flow differs from it by commit 0e5342e (below). It puts into one run the changes that run 15's sign-off run
 and run 16's record justify:
 
-- Pins. Sign-off read 26 of run 15's DRC markers at the west pins (``M4.S.1``, ``M4.S.3``, ``M4.AUX.3``, ``M6.S.2``,
-  ``M6.S.3`` and ``V3.S.2`` at x = 0.24 to 0.35 um). The GDS shows their cause: the M5 strap pair at x = 0.24 to
+- Pins. Sign-off judged 22 of run 15's 87 DRC markers at the west pins, and 6 more there in classes that it does
+  not judge (``M4.S.1``, ``M4.S.3``, ``M4.AUX.3``, ``M6.S.2``, ``M6.S.3`` and ``V3.S.2`` at x = 0.24 to 0.35 um). The GDS shows their cause: the M5 strap pair at x = 0.24 to
   0.55 um stacks vias from every M2 rail, and their M4 pads (0.104 um wide) stood 0.018 um from the M4 pins on the
   track next to a rail; where an M6 pin stood on an M6 strap, the power grid cut the strap short beside it. A west or
   east pin now takes the free track nearest its even place: an M4 pin at least 0.06 um from a rail's centre, an M6
@@ -293,6 +293,10 @@ and parasitics and tile run 09's) read, on a route with 4,700 markers:
    * - clocks: clock slew at TT
      - PASS (50.3 ps at most)
      - FAIL: 13 pins over 60 ps, worst 66.5 ps at ``u_advance.reset_tile_q[1]``
+   * - drc: rule classes that stock blocks never break, markers (126 of 630 windows)
+     - 9, 87, 22 of them at the west pins
+     - 9, 74, none at the west pins; 42 over ``u_decision_mem1_1`` (x = 128.7 to 136.5 um), the others at
+       ``u_decision_mem0_1`` and ``u_decision_mem2_1``'s pin edges
    * - own clock report: skew at SS, insertion at SS
      - 100.1 ps, 496.0 ps
      - FAIL: 101.3 ps, 496.1 ps; 69.1 ps and 321.4 ps at FF
@@ -305,14 +309,15 @@ The clock report's latest flops are the 13 registers (12 of ``u_coefficient_stag
 behind ``clknet_2_1__leaf_clock_band_1_net_registers_delay144``, one of the register chains' BUFx2 last steps, which
 the repair stage had moved for their clock slew; the same pins fail the clock slew check. Commit 0e5342e sizes that
 step. The earliest top register is ``u_dealer.line_samples[5]`` (434.9 ps). The tiles' flops arrive 4 to 7 ps earlier
-than in run 15, so the skew over the nine instances is the top's own. The DRC check of the same run was still
-running when this record was written; its figures are not in it.
+than in run 15, so the skew over the nine instances is the top's own. The DRC deck found no marker of a judged
+class at the west pins, where run 15 had 22, and 2 there in a class that it does not judge (``M4.S.3``), where run 15
+had 6.
 
 Outcome
 =======
 
-- The pin rule removes the cause of run 15's 26 DRC markers at the west pins. No routed top with sign-off has
-  judged it yet.
+- The pin rule removed run 15's 22 judged DRC markers at the west pins: sign-off's deck judged none there on run
+  17.
 - The strap moves did not relieve ``u_decision_mem1_1``: its global-route load (89%, 28 full rows) and its markers
   (379 after the route) stand as in run 14. The route ended at 737 markers, worse than run 14's 559, with a new hot
   spot at ``u_decision_mem0_1`` where the placement's spread filled 13 rows.

@@ -200,9 +200,9 @@ proc port_bits {pattern} {
 set tracks {M4 {0.012 0.048 0.024} M5 {0.012 0.048 0.024} M6 {0.016 0.064 0.032} M7 {0.016 0.064 0.032}}
 # A west or east pin keeps off the power grid's shapes beside its track. The M5 strap pair at x = 0.24 to 0.55 um
 # stacks vias from every M2 rail, whose M4 pads stood 0.018 um from the M4 pins on the tracks next to a rail, and
-# the power grid cut its M6 straps short where an M6 pin stood on one (top run 15: 26 of sign-off's DRC markers at
-# x = 0.24 to 0.35 um). An M4 pin therefore stands at least 0.06 um from a rail's centre, and an M6 pin one track
-# clear of every M6 strap.
+# the power grid cut its M6 straps short where an M6 pin stood on one (top run 15: 22 of the 87 DRC markers that
+# sign-off judged, and 6 in classes that it does not judge, at x = 0.24 to 0.35 um). An M4 pin therefore stands at
+# least 0.06 um from a rail's centre, and an M6 pin one track clear of every M6 strap.
 source flow/top/grid.tcl
 proc track_free {layer along} {
   global grid_row_height grid_m6

@@ -147,8 +147,8 @@ at SS but 14 at TT and 23 at FF, and is not the best routed top. Only the repair
 halfway buffers' nets was landed from it.
 
 Top run 17 (`runs/top_17_grid_and_register_steps.rst`, flow of commit 0da3a2e, through the final stage in a
-scratch build, no sign-off run) moved the west and east pins off the grid's conflicts behind run 15's 26 DRC
-markers at the west pins, moved 15 M5 strap pairs out of the SRAM halos and pin edges, and stepped registers that
+scratch build, no sign-off run) moved the west and east pins off the grid's conflicts behind 22 of run 15's 87
+DRC markers, those at the west pins (none there on run 17), moved 15 M5 strap pairs out of the SRAM halos and pin edges, and stepped registers that
 the tree builder had hung on inner clock nets apart from the subtree below them (one stood 32 ps ahead of every
 other top register at the tree stage). The floorplan check holds the new rules and fails on run 15's placement. The
 strap moves left M6 over `u_decision_mem1_1` as it was (89% and 28 full rows at global route) and the route ended
@@ -196,6 +196,6 @@ Open in release 1.0, each with its best figure and cause in `signoff/pending`:
 |---|---|---|
 | electrical | 53 pins over the 320 ps slew limit at SS, worst 359.1 ps at `_40995_/A` (top run 15) | 36 pins on one net, where a buffer that the repair stage put halfway along a long net (a BUFx4) drives the 85 scan-enable pins of the traceback units' symbol registers; 17 on four nets that flops drive, which the repair stage did not repair |
 | routing | 494 markers in 20 rule classes, 189 of them M6 shorts (top run 15); missed by three routed attempts at the cause (top runs 12, 16 and 17) | M6 over `u_decision_mem1_1` filled to 88% at global route: tile 1's write interface arrives east of the memory while the pair's pins face west, the traceback logic straddles it, and column-1 clock cells stand at its write-data rows; the adaptation unit's wiring along the band loads every hot memory |
-| drc | 87 markers in 9 rule classes (top run 15); missed by the same three attempts | the same hot spot, and the west pins, whose cause (pins beside the grid's via stacks and M6 straps) the flow removes since commit 0e37554, not yet judged on a route with a sign-off run |
+| drc | 87 markers in 9 rule classes (top run 15); missed by the same three attempts | the same hot spot, and the west pins, whose cause (pins beside the grid's via stacks and M6 straps) the flow removes since commit 0e37554: on top run 17 sign-off's deck judged 74 markers in 9 classes, none of them at the west pins |
 | lvs | 21 shorts (top run 15); missed by the same three attempts | the router's shorts over `u_decision_mem1_1` and `u_decision_mem2_1` |
 | clock skew | 100.1 ps at SS against 100 ps (top run 15) | the earliest top registers (435.8 ps) against the tiles' latest flops (496.0 ps), whose own spread is the tile's useful skew |
