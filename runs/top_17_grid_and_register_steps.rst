@@ -328,3 +328,8 @@ Outcome
 - The repair stage's restarts on a pin without an access point are a cause of failure of their own: two restarts
   left 4,700 markers.
 - Best routed top: top run 15 stays the best routed database (release 1.0).
+
+.. figure:: ../doc/images/rsse_top_run17.png
+
+   Top run 17, final database (``make top-picture``'s script, ``scripts/layout_picture.py``, on the run's final
+   DEF): tiles, memories, flops and logic. The release's picture, of top run 15, is ``rsse_top_layout.png``.

@@ -34,12 +34,12 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top run 15 routed +5.8 ps at SS (sign-off, TNS 0), -32.6 ps after its detailed route, -11.8 ps after its repair stage and +5.8 ps after 5 threshold swaps of its swap stage; top run 14 read -20.1 ps; top run 16, whose flow changes were not landed, +10.7 ps at sign-off | tile_09_useful_skew (eee35e8, repeated at f6596fe and 0b99816), release_1_0 (2760e9a), with the figures of top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10), top_14_names_and_swaps (flow of f16b622), top_16_read_side_guides (flow of 2760e9a with runs/top_16_flow.diff, recorded at 208c354) |
+| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top run 15 routed +5.8 ps at SS (sign-off, TNS 0), -32.6 ps after its detailed route, -11.8 ps after its repair stage and +5.8 ps after 5 threshold swaps of its swap stage; top run 14 read -20.1 ps; top run 16, whose flow changes were not landed, +10.7 ps at sign-off; top run 17 +5.8 ps (partial sign-off on a route with 4,700 markers, not fit for hand-off) | tile_09_useful_skew (eee35e8, repeated at f6596fe and 0b99816), release_1_0 (2760e9a), with the figures of top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10), top_14_names_and_swaps (flow of f16b622), top_16_read_side_guides (flow of 2760e9a with runs/top_16_flow.diff, recorded at 208c354), top_17_grid_and_register_steps (flow of 0da3a2e, recorded at 48cbc7f) |
 | add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | +3.6 ps in each of `u_tile0` to `u_tile7`, timed flat on the routed tile of tile run 09 and top run 15 with sign-off's parasitics (`make check-flat-timing CHECKS_STAGE=final`, PASS); flat hold +1.7 ps (func) and +9.1 ps (shift) at FF | release_1_0 (2760e9a), with the figures of top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10) |
-| hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top run 15 +1.7 ps at FF (sign-off and flat timing); top run 14 read +5.4 ps; top run 16, not landed, +3.3 ps | tile_09_useful_skew (eee35e8, repeated at f6596fe and 0b99816), release_1_0 (2760e9a), with the figures of top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10), top_16_read_side_guides (flow of 2760e9a with runs/top_16_flow.diff, recorded at 208c354) |
+| hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top run 15 +1.7 ps at FF (sign-off and flat timing); top run 14 read +5.4 ps; top run 16, not landed, +3.3 ps; top run 17 -0.9 ps on 2 endpoints (partial sign-off, route with 4,700 markers) | tile_09_useful_skew (eee35e8, repeated at f6596fe and 0b99816), release_1_0 (2760e9a), with the figures of top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10), top_16_read_side_guides (flow of 2760e9a with runs/top_16_flow.diff, recorded at 208c354), top_17_grid_and_register_steps (flow of 0da3a2e, recorded at 48cbc7f) |
 | throughput | at least 6.0 symbols per cycle | 6.0 (`FIGURE symbols_per_cycle`, bench `+test=workload`) | sign-off bench check in `make ci` (bfb102c) |
 | clock insertion | at most 595 ps at every flop of all nine instances | 496.0 ps at SS and 327.5 ps at FF, with derates, on the routed tile of tile run 09 and top run 15 with sign-off's parasitics (`make check-clocks CHECKS_STAGE=final`) | release_1_0 (2760e9a), with the figures of top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10) |
-| clock skew | at most 100 ps at every flop of all nine instances | 100.1 ps at SS (a miss by 0.1 ps) and 70.7 ps at FF over all flops on the routed tile and top run 15, with derates and sign-off's parasitics, between the earliest top register (435.8 ps) and the latest flops of `u_tile1` and `u_tile5` (496.0 ps); the top's own registers 74.3 ps, each tile 62.2 ps at SS; top run 14 read 100.6 ps; top run 16, whose flow changes were not landed, read 94.1 ps at SS (PASS) with the same 60.2 ps span | release_1_0 (2760e9a), with the figures of top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10), top_14_names_and_swaps (flow of f16b622), top_16_read_side_guides (flow of 2760e9a with runs/top_16_flow.diff, recorded at 208c354) |
+| clock skew | at most 100 ps at every flop of all nine instances | 100.1 ps at SS (a miss by 0.1 ps) and 70.7 ps at FF over all flops on the routed tile and top run 15, with derates and sign-off's parasitics, between the earliest top register (435.8 ps) and the latest flops of `u_tile1` and `u_tile5` (496.0 ps); the top's own registers 74.3 ps, each tile 62.2 ps at SS; top run 14 read 100.6 ps; top run 16, whose flow changes were not landed, read 94.1 ps at SS (PASS) with the same 60.2 ps span; top run 17 read 101.3 ps at SS, its latest flops behind one register chain's BUFx2 last step (partial sign-off, route with 4,700 markers) | release_1_0 (2760e9a), with the figures of top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10), top_14_names_and_swaps (flow of f16b622), top_16_read_side_guides (flow of 2760e9a with runs/top_16_flow.diff, recorded at 208c354), top_17_grid_and_register_steps (flow of 0da3a2e, recorded at 48cbc7f) |
 | outline | twice as wide as tall, at most 60,469 um2 (top) and 4,844 um2 (tile) since RTL freeze | 347.76 x 173.88 um (60,468.5 um2), kept by the floorplan since the coefficient stages would derive 348.192 x 174.150 um; tile 79.38 x 61.02 um (4,843.8 um2, sign-off goal passed) | top_03_placement_timing (7a79830), top_06_unit_places (92b128d) |
 | tile utilization | starts at 58% | 58% at the floorplan, 64.6% routed | tile_08_routed (661bbd1) |
 | top utilization | starts at 52% | 52.3% at the floorplan, 55.2% routed (top run 15, `make check-utilization CHECKS_STAGE=final`) | release_1_0 (2760e9a), with the figures of top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10) |
