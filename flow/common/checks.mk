@@ -1,6 +1,7 @@
 # own checks beside the sign-off
 #
 #   make check-reset       four-state reset simulation of rsse_top in Icarus (build/checks/reset)
+#   make check-ring-split  ring node service across a core reset that reaches its flops apart (build/checks/ring_split)
 #   make check-scan-tile   scan shift through every chain of the placed tile (build/checks/scan)
 #   make check-scan-top    the same for the top, through the tiles' chains (build/checks/scan)
 #   make check-flat-timing flat setup, hold and each tile's loop, top and tiles linked (build/own_checks/flat_timing)
@@ -14,9 +15,12 @@ CHECKS_PYTHON ?= python3
 CHECKS_NICE ?= nice -n 10
 CHECKS_THREADS ?= 2
 
-.PHONY: check-reset check-scan-tile check-scan-top check-flat-timing check-clocks check-utilization
+.PHONY: check-reset check-ring-split check-scan-tile check-scan-top check-flat-timing check-clocks check-utilization
 check-reset:
 	$(CHECKS_NICE) $(CHECKS_PYTHON) scripts/reset_sim.py --build build/checks/reset
+
+check-ring-split:
+	$(CHECKS_NICE) $(CHECKS_PYTHON) scripts/ring_split_sim.py --build build/checks/ring_split
 
 check-scan-tile:
 	$(CHECKS_NICE) $(CHECKS_PYTHON) scripts/scan_shift.py --design rsse_tile --threads $(CHECKS_THREADS) \

@@ -264,6 +264,7 @@ TOP_EARLY_VIEWS = $(if $(wildcard $(TILE)/views/rsse_tile_tt.lib),,-D tile_views
 
 ci:
 	signoff run signoff/rsse_top.toml --only lock,design,bench,coverage,mutants -j 6
+	$(MAKE) check-ring-split
 	signoff run signoff/rsse_tile.toml --only lock,design,bench
 	$(MAKE) tile-gp
 	$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py rsse_tile $(TILE)/3_1_place_gp.odb Makefile
@@ -284,7 +285,7 @@ signoff:
 	status=0; \
 	signoff run signoff/rsse_tile.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	signoff run signoff/rsse_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	for check in check-reset check-scan-tile check-scan-top check-utilization check-flat-timing check-clocks; do \
+	for check in check-reset check-ring-split check-scan-tile check-scan-top check-utilization check-flat-timing check-clocks; do \
 	  $(MAKE) $$check CHECKS_STAGE=final || status=1; \
 	done; \
 	exit $$status

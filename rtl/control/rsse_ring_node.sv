@@ -29,6 +29,7 @@ module rsse_ring_node (
   logic         ring_reset_delayed;
   logic         ring_reset;
   logic         core_active;
+  logic         core_ready;
   logic         acknowledge_seen;
 
   serve_state_t state;
@@ -58,6 +59,13 @@ module rsse_ring_node (
     .test_mode(scan_mode),
     .rst_n_out(core_active)
   );
+
+  // The core reset's synchronizer falls with the pin, between edges, and the service logic is not cleared by
+  // that reset. It reads the reset through one more register, so that every flop of it sees the fall at one edge.
+  // A fall at the edge can leave this register metastable, with a whole ring_clk period to settle.
+  always_ff @(posedge ring_clk) begin
+    core_ready <= core_active;
+  end
 
   // one more stage so that the first word is taken at the fourth edge after the release
   always_ff @(posedge ring_clk) begin
@@ -123,7 +131,7 @@ module rsse_ring_node (
           end
         end
         READY: begin
-          if (!core_active) begin
+          if (!core_ready) begin
             out_data <= reset_header;
             out_valid <= 1'b1;
             state <= SENDING;
@@ -133,7 +141,7 @@ module rsse_ring_node (
           end
         end
         WAITING: begin
-          if (!core_active) begin
+          if (!core_ready) begin
             request <= 1'b0;
             out_data <= reset_header;
             out_valid <= 1'b1;
