@@ -13,9 +13,11 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # test controls
 if {$mode eq "shift"} {
-  # scan shift holds every clock gate open and selects the scan input of every flop
-  set_case_analysis 1 [get_ports scan_mode]
+  # scan shift selects the scan input of every flop
   set_case_analysis 1 [get_ports scan_en]
+  # scan_mode is left free here, though the tester holds it at 1. With a constant 1 on an ICG's SE pin the timer
+  # keeps only the cell's conditional arcs, which pass no rising edge, so every gated register would go untimed.
+  # Free, the gates pass the clock as when they are open, and scan_mode keeps the input delay below.
 } elseif {$mode eq "func"} {
   # functional operation keeps both test controls low
   set_case_analysis 0 [get_ports scan_mode]

@@ -20,8 +20,11 @@ set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # test controls
 if {$mode eq "shift"} {
-  # shift mode opens every clock gate and routes the resets around their synchronizers
-  set_case_analysis 1 [get_ports {scan_en scan_mode}]
+  # shift mode selects the scan input of every flop
+  set_case_analysis 1 [get_ports scan_en]
+  # scan_mode is left free here, though the tester holds it at 1. With a constant 1 on an ICG's SE pin the timer
+  # keeps only the cell's conditional arcs, which pass no rising edge, so every gated register would go untimed.
+  # Free, the gates pass the clock as when they are open, and scan_mode gets the scan inputs' budget below.
   # the tester holds both resets released while it shifts
   set_case_analysis 1 [get_ports {core_rst_n ring_rst_n}]
 } elseif {$mode eq "func"} {
@@ -36,11 +39,12 @@ if {$mode eq "flow"} {
   set_false_path -hold -from [get_ports {scan_en scan_mode}]
   # scan_mode and the raw ring_rst_n reach ring_out_valid only through the reset bypass, which holds it low
   # during a ring reset in test mode, and the reset's bound leaves nothing of the output's 4.0 ns budget.
-  # Sign-off holds scan_mode constant in both modes, where the path does not exist.
+  # Mode func holds scan_mode low, where the path does not exist, and mode shift times it at 100 MHz.
   set_false_path -from [get_ports {scan_mode ring_rst_n}] -to [get_ports ring_out_valid]
-  # The raw core_rst_n reaches the band's registers only through the core reset synchronizer's bypass, which
-  # scan_mode selects. Across the die, the reset's bound leaves about 540 ps for it. Mode func holds the bypass
-  # off, and mode shift holds the reset released, so sign-off times no such path.
+  # The raw core_rst_n reaches the band's data pins through the core reset synchronizer's bypass, which scan_mode
+  # selects, and through the clear arcs of the synchronizer's flops, which pass only the assertion. Across the die,
+  # the reset's bound leaves about 540 ps for the bypass. Mode func holds the bypass off and bounds the assertion
+  # below, and mode shift holds the reset released.
   set bypass_ends {}
   foreach pin [all_registers -edge_triggered -data_pins] {
     if {![string match *_reset_sync.* [get_full_name $pin]]} { lappend bypass_ends $pin }
@@ -107,6 +111,14 @@ set_input_delay {*}$ring_outside -max $ring_scan_budget [get_ports "scan_in\[$ri
 set_input_delay {*}$ring_outside -min 0 [get_ports "scan_in\[$ring_chain\]"]
 set_output_delay {*}$ring_outside -max $ring_scan_budget [get_ports "scan_out\[$ring_chain\]"]
 set_output_delay {*}$ring_outside -min 0 [get_ports "scan_out\[$ring_chain\]"]
+if {$mode eq "shift"} {
+  # scan_mode selects the reset bypass in both clock domains and takes the scan inputs' budget on core_clk
+  set_input_delay {*}$core_outside -max $core_scan_budget [get_ports scan_mode]
+  set_input_delay {*}$core_outside -min 0 [get_ports scan_mode]
+  # It is set before shifting starts and held, so its paths into the ring domain take a whole ring_clk period in
+  # place of the handshake's bound between the clocks below.
+  set_max_delay -ignore_clock_latency -from [get_ports scan_mode] -to [get_clocks ring_clk] $ring_period
+}
 
 # ring handshake between core_clk and ring_clk
 # every path between the clocks ends in a two-flop synchronizer or carries data held steady until a synchronized
@@ -123,8 +135,9 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 if {$mode ne "shift"} {
-  # both resets assert asynchronously and are released through a reset synchronizer in each clock domain, so
-  # the raw pins need only a bound
+  # Both resets assert asynchronously and are released through a reset synchronizer in each clock domain. The
+  # assertion passes the synchronizers' clear arcs into logic that the same reset clears, and into the ring
+  # node's service logic only through one more ring_clk register, so the raw pins need only a bound.
   set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}] 1066.7
   # and no removal or hold check against either clock
   set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

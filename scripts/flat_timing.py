@@ -14,7 +14,8 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 KIT_LIB_DIR = REPOSITORY / "build/kit/lib"
 TILES = [f"u_tile{index}" for index in range(8)]
 LOOP_REGISTERS = "g_acs*u_acs.*"
-SESSIONS = [("func", "SS", "setup"), ("func", "FF", "hold"), ("shift", "SS", "setup"), ("shift", "FF", "hold")]
+SESSIONS = [("func", "SS", "setup"), ("func", "SS", "hold"), ("func", "FF", "hold"),
+            ("shift", "SS", "setup"), ("shift", "SS", "hold"), ("shift", "FF", "hold")]
 # the latest database before routing stands for the placed stage
 STAGES = {"placed": ["4_cts.odb", "3_place.odb"], "final": ["6_final.odb"]}
 
@@ -82,6 +83,18 @@ proc name_of {object} { return [get_full_name $object] }
 """
 
 TIMING_TCL = r"""
+# registers whose clock pin no clock reaches, such as those behind a gate that the mode's constants close
+set clocked [dict create]
+foreach cell [all_registers -cells -clock [all_clocks]] { dict set clocked [name_of $cell] 1 }
+set unclocked 0
+foreach cell [all_registers -cells -edge_triggered] {
+  if {![dict exists $clocked [name_of $cell]]} {
+    incr unclocked
+    if {$unclocked <= 3} { puts "FLAT unclocked_register [name_of $cell]" }
+  }
+}
+puts "FLAT registers [dict size $clocked] $unclocked"
+
 set check $::env(CHECK)
 set side [expr {$check eq "setup" ? "max" : "min"}]
 set worst ""
@@ -230,7 +243,7 @@ def sessions_run(arguments, inputs, body, jobs, name):
 
     def one(job):
         mode, corner, check = job
-        folder = Path(arguments.build) / f"{mode}_{corner}"
+        folder = Path(arguments.build) / f"{mode}_{corner}_{check}"
         folder.mkdir(parents=True, exist_ok=True)
         script = folder / "session.tcl"
         script.write_text(LOAD_TCL + body)
@@ -258,16 +271,16 @@ def sessions_run(arguments, inputs, body, jobs, name):
             errors = [line for line in text.splitlines() if re.match(r"(Error|Warning( \d+)?: .*not found)", line)
                       and ".spef line" not in line]
             if code is None:
-                faults.append(f"{mode} {corner} session timed out after {arguments.timeout} s")
+                faults.append(f"{mode} {corner} {check} session timed out after {arguments.timeout} s")
             elif code != 0 or not any(line[:1] == ["done"] for line in lines):
-                faults.append(f"{mode} {corner} session stopped (exit {code}), see {log}")
+                faults.append(f"{mode} {corner} {check} session stopped (exit {code}), see {log}")
             elif errors:
-                faults.append(f"{mode} {corner}: {len(errors)} errors or names not found, such as "
+                faults.append(f"{mode} {corner} {check}: {len(errors)} errors or names not found, such as "
                               f"'{errors[0].strip()}' ({log})")
             if faults:
                 stop_sessions()
                 continue
-            print(f"{name}: {mode} {corner} session {seconds:.0f} s")
+            print(f"{name}: {mode} {corner} {check} session {seconds:.0f} s")
             results[job] = lines
     if faults:
         fail_message(name, faults[0])
@@ -330,9 +343,14 @@ def main():
         for line in lines:
             if line[0] == "annotation":
                 unannotated, loaded = int(line[1]), int(line[2])
-                print(f"{name}: {mode} {corner} drivers without parasitics {unannotated}, with loads {loaded}")
+                print(f"{name}: {mode} {corner} {check} drivers without parasitics {unannotated}, with loads {loaded}")
                 if loaded:
-                    faults.append(f"{mode} {corner}: {loaded} loaded nets have no parasitics")
+                    faults.append(f"{mode} {corner} {check}: {loaded} loaded nets have no parasitics")
+            elif line[0] == "registers":
+                clocked, unclocked = int(line[1]), int(line[2])
+                print(f"{name}: {mode} {corner} {check} registers clocked {clocked}, without a clock {unclocked}")
+                if unclocked or not clocked:
+                    faults.append(f"{mode} {corner} {check}: {unclocked} registers without a clock")
             elif line[0] == "worst":
                 if line[2] == "none":
                     faults.append(f"{mode} {corner}: no {check} path found")
@@ -343,13 +361,13 @@ def main():
                     faults.append(f"{mode} {corner} {check} {slack:.1f} ps")
             elif line[0] == "loop":
                 loops[line[1]] = line[2:]
-            elif line[0] not in ("instances", "exported", "done", "unannotated_load"):
+            elif line[0] not in ("instances", "exported", "done", "unannotated_load", "unclocked_register"):
                 fail_message(name, f"unparsed session line: {' '.join(line)}")
-        for section in ("annotation", "worst"):
+        for section in ("annotation", "registers", "worst"):
             if not any(line[0] == section for line in lines):
-                fail_message(name, f"{mode} {corner} session printed no {section} line")
+                fail_message(name, f"{mode} {corner} {check} session printed no {section} line")
         if mode == "func" and check == "setup":
-            sdc_file = Path(arguments.build) / f"{mode}_{corner}" / "constraints.sdc"
+            sdc_file = Path(arguments.build) / f"{mode}_{corner}_{check}" / "constraints.sdc"
             if not sdc_file.exists():
                 fail_message(name, f"{sdc_file} was not written")
             covering = loop_exceptions(sdc_file.read_text())

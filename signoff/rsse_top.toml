@@ -44,13 +44,19 @@ output_ns = [0.0, 0.48]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "asynchronous pin, released through a reset synchronizer in each clock domain"
+reason = "asynchronous pin, released through a reset synchronizer in each clock domain; its assertion reaches only logic that it clears, and the ring node's service logic through one more ring_clk register"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous pin, released through the ring node's reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode"]
+modes = ["shift"]
+reason = "test control, set to 1 before the clocks start and held through scan shift"
 
 [[crossing]]
 scheme = "qualified"
