@@ -509,6 +509,13 @@ module rsse_tb;
     if (replied && ring_latency > ring_latency_max) begin
       ring_latency_max = ring_latency;
     end
+    // At the rated clocks a reply that the core gives has its header on ring_out in the 5th cycle after the
+    // data word, which is 4 edges after the edge that takes the data word.
+    if (replied && core_period_ps == 1067 && header[15:12] == 4'd0 && reply_header[12] &&
+        reply_header[10:9] != STATUS_IN_RESET && ring_latency != 4) begin
+      fail($sformatf("reply %h to request %h came %0d ring_clk cycles after the data word, expected 5", reply_header,
+                     header, ring_latency + 1));
+    end
     ring_busy = 1'b0;
   endtask
 
