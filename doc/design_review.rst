@@ -142,8 +142,8 @@ Findings
      - serious
      - After its reset the core side accepts a request only after it has seen the request low.
      - ``+test=core_reset +seed=1`` (core reset in each cycle of a ring transfer, no write answered with status 1
-       performed). The run also passes without the wait, because the ring side lowers its request at the first
-       ``ring_clk`` edge of the reset, and no reset of legal length can show it. A build copy of the bench with
+       performed). The run also passes without the wait, because the ring side lowers its request at the 2nd
+       ``ring_clk`` edge of the reset (the 3rd for a fall just before the 1st), and no reset of legal length can show it. A build copy of the bench with
        2 ns resets shows three such writes performed without the wait (``runs/review_cases.rst``).
    * - S4
      - The hold is released during a pause while an apply with taps is pending, so the tap load and an LMS update
@@ -198,7 +198,7 @@ Findings
        fifth stage, or one more register on the bus inside the tile, would need ``TAPS`` of 15 or less.
      - bench runs of the build copies, which are not kept, because the cases are generated for the built ``TAPS``
    * - B3
-     - A core reset while stages hold words of a set. The reset copies rise at the first edge after
+     - A core reset while stages hold words of a set. The reset copies rise by the second edge after
        ``core_rst_n`` falls, for a pulse of any length, and fall at the 6th edge after the release, while the
        advance copies stay low. ``valid_q`` is cleared and index and data hold. A word left in a stage is at a
        tile's pins in advance cycle 3 at the latest and is rewritten by the set of boundary 0 before the first

@@ -252,17 +252,17 @@ check no hold between them. The chip needs no constraint of its own between the 
 
 At most one frame may be outstanding on the whole ring. The ring master sends the next frame only once the
 previous frame, or its reply, has come back to it. A frame that arrives while the node is serving a request
-breaks this rule, and its fate is not specified. A reply header leaves 4 or 5 ``ring_clk`` cycles after the
-request's data word entered, depending on the phase of the two clocks, and a master should allow 20 cycles. The
-frame format and the registers are given in the interface specification, section Register ring.
+breaks this rule, and its fate is not specified. The frame format, the reply times and the registers are given in
+the interface specification, section Register ring.
 
 Resets
 ======
 
 Both resets are active low, asserted asynchronously and released inside the block by a two-flop reset
 synchronizer in each clock domain that they clear. Neither reset depends on the other, so they may be released in
-either order or together. A reset of one domain alone leaves the other domain's registers as they are, and a ring
-access to a core register during a core reset is answered with status 1.
+either order or together. A reset of one domain alone leaves the other domain's registers as they are. The
+interface specification, section Resets, gives the ring accesses to core registers that are answered with status 1
+during and shortly after a core reset.
 
 .. list-table:: Resets (interface specification, section Resets)
    :header-rows: 1
@@ -272,7 +272,8 @@ access to a core register during a core reset is answered with status 1.
      - first accepted transfer after the release
    * - ``core_rst_n``
      - 40 ns, and at least 4 ``ring_clk`` periods and 16 ``core_clk`` periods
-     - a beat at the 8th rising edge of ``core_clk``
+     - a beat at the 8th rising edge of ``core_clk``, and a request to a core register whose header enters at the
+       4th rising edge of ``ring_clk``
    * - ``ring_rst_n``
      - 40 ns, and at least 4 ``ring_clk`` periods and 16 ``core_clk`` periods
      - a ring word at the 4th rising edge of ``ring_clk``
@@ -403,6 +404,11 @@ constraints times a capture cycle with ``scan_mode`` high and ``scan_en`` low.
      - +5,548.5 ps
    * - hold at FF
      - +1.7 ps, on a chain link from the error path's ``samples`` registers to ``u_coefficient_stage0``
+
+These shift figures cover only the registers outside clock gates. The constraints of that run held ``scan_mode`` at
+1 in mode ``shift``, and with a constant 1 on a clock gate's test enable the timer passes no rising edge through the
+gate. The current constraints leave ``scan_mode`` free in that mode, so that every register is timed. No layout has
+been timed with them yet.
 
 Power
 =====

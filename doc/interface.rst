@@ -109,6 +109,7 @@ Symbol output
 The ``q``-th cycle with ``sym_out_valid`` high carries symbols ``6q`` to ``6q + 5``, which are the decisions for line
 samples ``6q`` to ``6q + 5``. It follows the beat that completes the data for them, so the symbols of the last beats
 of a stream leave only when later beats enter. ``sym_out_data`` holds its last value while ``sym_out_valid`` is low.
+A core reset may change it.
 
 Echo error output
 -----------------
@@ -150,16 +151,19 @@ The ring carries 16-bit words from node to node on ``ring_clk``. A frame is two 
 
 The node passes a reply unchanged, and a request with ``HOP`` not zero with ``HOP`` decreased by one, one
 ``ring_clk`` cycle later. It takes a request with ``HOP`` equal to zero off the ring, performs it, and sends the reply
-frame: the request's header with ``REPLY`` set and ``STATUS`` filled in, then the read data, or for a write the data
-that was written. Nothing is sent on ``ring_out`` while a request is served.
+frame: the request's header with ``REPLY`` set and ``STATUS`` filled in, then a data word. The data word is the
+register's value for a read answered with status 0, the request's data word as received for a write, and free for
+any other read. Nothing is sent on ``ring_out`` while a request is served.
 
 Only one frame may be outstanding on the whole ring. The master sends the next frame only after the previous frame,
 or its reply, has come back to it. A frame that arrives while the node is serving a request is outside this rule, and
 its fate is not specified.
 
 An access to a core register crosses into the core domain by a four-phase request and acknowledge handshake through
-two-flop synchronizers. The reply header leaves 4 or 5 ``ring_clk`` cycles after the request's data word entered,
-depending on the phase of the two clocks, and a master should allow 20 cycles.
+two-flop synchronizers. Reply times are counted in the ``ring_clk`` cycles in which words are on ``ring_in`` and
+``ring_out``, with the cycle of the request's data word on ``ring_in`` as cycle 0. At the rated clock frequencies
+the header of every reply with status 0, 2 or 3 is on ``ring_out`` in cycle 5. A reply with status 1, which the node
+makes itself, can come earlier, from cycle 2 on. A master should allow 20 cycles for the reply header.
 
 Registers
 =========
@@ -230,8 +234,8 @@ A write that sets a shadow register also sets its written flag. A write to ``CTR
 ``STATUS`` bit 1 is set is refused as a whole, so a tap that has been written can only be applied with the
 adaptation held. A refused write changes nothing and replies with status 2. An access to
 an address that is not listed, or a write to a read-only register, replies with status 3. ``CTRL`` takes effect in
-the core cycle after the one in which the write is performed. During a core reset every address replies with status
-1. To make the beat of a change of ``HOLD`` or ``ENABLE`` predictable,
+the core cycle after the one in which the write is performed. An access during a core reset replies with status 1,
+as given in section Resets. To make the beat of a change of ``HOLD`` or ``ENABLE`` predictable,
 change them while the input is paused.
 
 Resets
@@ -248,18 +252,23 @@ synchronizer.
      - first accepted transfer after release
    * - ``core_rst_n``
      - 40 ns, and at least 4 ``ring_clk`` periods and 16 ``core_clk`` periods
-     - a beat at the 8th rising edge of ``core_clk`` after ``core_rst_n`` rises
+     - a beat at the 8th rising edge of ``core_clk`` after ``core_rst_n`` rises, and a request to a core register
+       whose header enters at the 4th rising edge of ``ring_clk`` after ``core_rst_n`` rises
    * - ``ring_rst_n``
      - 40 ns, and at least 4 ``ring_clk`` periods and 16 ``core_clk`` periods
      - a ring word at the 4th rising edge of ``ring_clk`` after ``ring_rst_n`` rises
 
+A request to a core register whose header enters earlier may be answered with status 1, and is then not performed.
+
 A core reset returns the whole core domain to its reset state: data path, configuration and status registers. The
 next accepted beat is beat 0 of a new stream, and window 0's lead-in is zero again. ``sym_out_valid`` is low and
-``echo_err_data`` zero from the first rising edge of ``core_clk`` after the assertion of the reset until the
-outputs of the new stream appear. The ring node keeps
-forwarding frames, and a request to a core register that is in flight or arrives during the core reset is answered
-with status 1. After the release the core side of the handshake waits until it sees the ring side's request low
-before it accepts a request, so that a request answered with status 1 is never performed.
+``echo_err_data`` zero from the second rising edge of ``core_clk`` after the assertion of the reset until the
+outputs of the new stream appear. Their values in the cycle between the first and the second edge are free, because
+the reset falls asynchronously and a fall shortly before the first edge can be missed at that edge or taken by some
+bits only. The ring node keeps forwarding frames. Every reply to a core register whose header the node sends from
+the 3rd rising edge of ``ring_clk`` after ``core_rst_n`` falls until the release carries status 1. After the release
+the core side of the handshake waits until it sees the ring side's request low before it accepts a request, so that
+a request answered with status 1 is never performed.
 
 A ring reset returns the ring node to its reset state. ``ring_out_valid`` is low during the reset, and a frame in
 flight is lost, so the master repeats it after a time-out. The core domain keeps every register. A handshake in

@@ -296,11 +296,12 @@ taken is the one at the 8th rising edge of ``core_clk`` after ``core_rst_n`` ris
    * - 8
      - first beat taken; the next cycle is advance cycle 0
 
-The synchronized core reset rises, and every advance register is cleared, at the first edge after ``core_rst_n``
-falls. The advance and the core reset are each registered in 23 copies, loaded from the same inputs at the same edge:
-one for each tile, one for each traceback unit with its tile's decision memories, one for each coefficient stage,
-and one each for the dealer, the reorder stage and the adaptation unit. Because the copies have the same inputs,
-synthesis must be told to keep every copy as a separate register.
+The synchronized core reset is high, and every advance register is clear, from the second edge after ``core_rst_n``
+falls. Because ``core_rst_n`` falls asynchronously, a fall shortly before the first edge can be missed at that edge or
+taken by some registers only. The advance and the core reset are each registered in 23 copies, loaded from the
+same inputs at the same edge: one for each tile, one for each traceback unit with its tile's decision memories, one
+for each coefficient stage, and one each for the dealer, the reorder stage and the adaptation unit. Because the
+copies have the same inputs, synthesis must be told to keep every copy as a separate register.
 
 The 48-bit input register at the west edge is loaded at every edge without a clock gate, at the same edge as the
 advance, and is read only in advance cycles.
@@ -506,10 +507,10 @@ Every word is read at least 17 advance cycles after it was written and is replac
 it was read, so a read and a write never meet on one address. The 17 cycles are the slack left in ``L_S``.
 
 ``sym_out_valid`` is an ungated register. It is set at the end of every advance cycle ``t >= 287`` and cleared at
-every other edge, including the first edge after ``core_rst_n`` falls, because the reset synchronizer's output is
-one of its inputs. The RTL asserts that ``sym_out_valid`` is high only in a cycle that follows an advance cycle, that
-at most one traceback unit offers a word in a cycle and only in its own slot, and that every sample buffer read uses
-the memory of its frame.
+every other edge, including the second edge after ``core_rst_n`` falls, because the reset synchronizer's output is
+one of its inputs. Its value in the cycle after the first edge is free. The RTL asserts that ``sym_out_valid`` is
+high only in a cycle that follows an advance cycle, that at most one traceback unit offers a word in a cycle and only
+in its own slot, and that every sample buffer read uses the memory of its frame.
 
 Floorplan
 =========
@@ -1131,9 +1132,11 @@ Reset synchronizers
 
 Each reset is asserted asynchronously and released through a two-flop reset synchronizer in every clock domain
 that it clears. ``core_rst_n`` has one in the core domain, followed by the release pipeline given under Advance and
-reset, and one in the ring domain, which lets the ring node answer a request during a core reset. ``ring_rst_n``
-has one in the ring domain. In scan mode each synchronizer passes its reset pin straight to its output. In mode
-``func`` the reset pins are bounded to one core period and have no hold or removal check.
+reset, and one in the ring domain, which lets the ring node answer a request during a core reset. The ring node's
+service logic reads that synchronizer through one more ``ring_clk`` register, so that every flop of it sees the
+assertion at the same edge. ``ring_rst_n`` has one in the ring domain. In scan mode each synchronizer passes its
+reset pin straight to its output. In mode ``func`` the reset pins are bounded to one core period and have no hold or
+removal check.
 
 State of the clock trees
 ------------------------
@@ -1336,13 +1339,15 @@ operation both are low.
 
 In mode ``shift`` both clocks run at 100 MHz, ``scan_en`` and ``scan_mode`` are high, and the tester holds both
 resets released. The scan inputs and outputs each take 40% of the period of their chain's clock (4.0 ns) outside
-the block. A tile's scan inputs are not registered at its pins.
+the block. The constraints of both levels hold ``scan_en`` at 1 in this mode but leave ``scan_mode`` free, because
+with a constant 1 on a clock gate's test enable the timer passes no rising edge through the gate and every register
+behind it would go untimed. ``scan_mode`` takes the scan inputs' budget instead, at the top from each clock. A tile's scan inputs are not registered at its pins.
 
 The implementation flow times a third mode, ``flow``, in which both test controls are free. Their nets, about
 5,300 scan enable pins and 64 test enable pins at the top, then get buffer trees, and the shift paths get hold
 repair together with the functional paths. At the top ``scan_mode`` and the raw ``ring_rst_n`` reach
-``ring_out_valid`` through the ring node's reset bypass, a path that exists only in test mode and that no mode of
-sign-off times, so the flow excepts it.
+``ring_out_valid`` through the ring node's reset bypass, a path that exists only in test mode. Mode ``shift``
+times it at 100 MHz, and the flow excepts it.
 
 The project's scan shift simulation shifts a pattern through every chain of a placed netlist and expects it at
 ``scan_out`` after exactly the chain's length, complemented when the chain's inversions are odd. The run record

@@ -197,7 +197,8 @@ Every check runs in every cycle of every run, from the first rising edge at whic
        every other cycle, frozen cycles included. A beat is accepted when ``sample_in_valid`` is high at a rising
        edge of ``core_clk`` at which ``core_rst_n`` is high, from the 8th rising edge after its release on. A cycle
        whose launching edge sees ``core_rst_n`` low carries no output, and a reset asserted within a cycle may
-       clear its output.
+       clear its output. This is stricter than the interface specification, which leaves the cycle after the first
+       edge free, and holds in simulation because every register there takes the fall at the same edge.
    * - C2
      - ``echo_err_data`` is zero in every cycle that does not follow the advance cycle of a beat ``t >= 291``, and
        in every cycle while ``CTRL.ENABLE`` is known to be clear.
@@ -218,8 +219,9 @@ Every check runs in every cycle of every run, from the first rising edge at whic
    * - C8
      - A request with ``HOP`` zero gets one reply frame of two words on consecutive cycles, whose header is the
        request's header with ``REPLY`` set, ``STATUS`` filled in and bit 8 zero, and whose header arrives at most
-       40 ``ring_clk`` cycles after the request's data word. The reply to a write with status 0 carries the data
-       written.
+       40 ``ring_clk`` cycles after the request's data word. At the rated clock periods a reply with status 0, 2
+       or 3 has its header on ``ring_out`` in the 5th cycle after the request's data word. The reply to a write
+       with status 0 carries the data written.
    * - C9
      - No word appears on ``ring_out`` without an outstanding request or a word to forward, so a frame lost in a
        ring reset is never answered later.
@@ -237,8 +239,12 @@ Behaviour the bench assumes
 Where the interface specification leaves a detail open, the bench takes the reading below.
 
 * A ring access at the first ``ring_clk`` edge after the release of the core reset may be answered with status 0
-  or 1. With status 1 it must not be performed. An access from the 4th ``ring_clk`` edge and the 8th
+  or 1, and with status 1 it must not be performed. An access from the 4th ``ring_clk`` edge and the 8th
   ``core_clk`` edge after the release must be answered with status 0.
+* The generated cases send their first frame in cycle 2, so its header enters at the 2nd or 3rd ``ring_clk`` edge
+  after the initial release of the core reset, and they expect status 0. The interface specification allows status
+  1 there. The design answers with status 0 because the ring side sees the release by the 3rd edge when, as in the
+  bench, the release does not fall within a flop's setup time of a ``ring_clk`` edge.
 * Beats offered between the release of the core reset and the 8th rising edge after it are never driven, because
   their fate is not specified.
 * ``sym_out_data`` may change while the core reset acts. Elsewhere it holds its value whenever ``sym_out_valid``
@@ -256,8 +262,41 @@ leaves no trace in the path metrics after step 1. A decision word written before
 that the tile's ninth window overwrites in full before any read. The internal core reset may end a few edges
 earlier than the release pipeline allows without effect, because no beat is taken before the 8th edge and at
 the core period of 1.0667 ns no ring request reaches the core before the reset ends. An acknowledge held high
-through a core reset delays only the first reply after the release, by one ring cycle, which stays within the 4
-or 5 cycles that the interface specification gives. The core side of the handshake is disarmed only while a
-request stays high from the start of a core reset to its release, and the ring side drops its request within one
-ring cycle of the assertion, well inside the minimum reset length, so an acknowledge given without the arming
-is never seen.
+through a core reset is lowered in the first core cycles after the release, once the core side sees the request
+low, and the ring side raises no request before the 4th ``ring_clk`` edge after the release, so no reply is
+delayed. A copy of the RTL that holds the acknowledge high through the reset passed every reset run with C8's
+check of the 5th cycle. The core side of the handshake is disarmed only while a request stays high from the
+start of a core reset to its release, and the ring side drops its request within two ring cycles of the
+assertion, well inside the minimum reset length, so an acknowledge given without the arming is never seen.
+
+Core reset split across the ring node
+=====================================
+
+A core reset falls asynchronously, so in the layout its assertion reaches the flops that read it at different
+times. Simulation gives every flop the same edge, so the bench cannot show a fault that needs the fall to be taken
+by some flops at an edge and not by others. A second bench, ``tests/ring/rsse_ring_split_tb.sv``, models that
+spread at the ring node. It reaches inside ``dut``, so it is run by the project's own check
+``make check-ring-split`` (``scripts/ring_split_sim.py``, Verilator), in CI and in ``make signoff``, and not by the
+sign-off command.
+
+The bench reads ``MAIN`` (header ``0x0002``, data word ``0x0000``) and asserts ``core_rst_n`` 20 ps before the
+2nd ``ring_clk`` edge after the edge that takes the data word, while the node waits for the core, and in a second
+pass 20 ps before the 1st such edge, at which the request rises. The fall is modelled as arriving after that edge at the request
+register alone: after the edge, the register is forced for 1 ps to the value that it takes with the reset still
+high, and then released. The reset is held for 40 ns. The checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - expected frame on ``ring_out``, within 40 ``ring_clk`` cycles
+   * - the cut read
+     - ``0x1202 0x0000``
+   * - read of ``MAIN``, twice, from the 4th edge after the release
+     - ``0x1002 0x0080``
+   * - read of ``CTRL``
+     - ``0x1000 0x0003``
+   * - frame for the next node, ``0x2003 0x0000``
+     - ``0x0003 0x0000``
+
+The node's own assertions must hold throughout.

@@ -26,6 +26,13 @@ netlists as tile run 09 and top run 15. At the release bars (`signoff run signof
 DRC, LVS and slew failed. Its own checks pass except the clock report's skew (100.1 ps at SS against 100 ps). The
 open items, each with its best figure and cause, are listed below and in `signoff/pending`.
 
+Since release 1.0 the RTL and the constraints have changed, and no layout of them has been signed off yet. The
+ring node now reads the core reset through one more `ring_clk` register, so that a core reset that meets a
+register access can no longer leave the node's request high and stop the ring (`make check-ring-split` shows the
+fault on the RTL of release 1.0). Mode `shift` now times every register at both levels, where the release's
+constraints timed only those outside clock gates. The figures below are of release 1.0 unless a row says
+otherwise.
+
 ## Targets and results
 
 Figures name the run record in `runs/` that made them and the commit that landed it. Placed timing is at SS
@@ -35,7 +42,7 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top run 15 routed +5.8 ps at SS (sign-off, TNS 0), -32.6 ps after its detailed route, -11.8 ps after its repair stage and +5.8 ps after 5 threshold swaps of its swap stage; top run 14 read -20.1 ps; top run 16, whose flow changes were not landed, +10.7 ps at sign-off; top run 17 +5.8 ps (partial sign-off on a route with 4,700 markers, not fit for hand-off) | tile_09_useful_skew (eee35e8, repeated at f6596fe and 0b99816), release_1_0 (2760e9a), with the figures of top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10), top_14_names_and_swaps (flow of f16b622), top_16_read_side_guides (flow of 2760e9a with runs/top_16_flow.diff, recorded at 208c354), top_17_grid_and_register_steps (flow of 0da3a2e, recorded at 48cbc7f) |
-| add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | +3.6 ps in each of `u_tile0` to `u_tile7`, timed flat on the routed tile of tile run 09 and top run 15 with sign-off's parasitics (`make check-flat-timing CHECKS_STAGE=final`, PASS); flat hold +1.7 ps (func) and +9.1 ps (shift) at FF | release_1_0 (2760e9a), with the figures of top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10) |
+| add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | +3.6 ps in each of `u_tile0` to `u_tile7`, timed flat on the routed tile of tile run 09 and top run 15 with sign-off's parasitics (`make check-flat-timing CHECKS_STAGE=final`, PASS); flat hold +1.7 ps (func) and +9.1 ps (shift, registers outside clock gates only) at FF | release_1_0 (2760e9a), with the figures of top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10) |
 | hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top run 15 +1.7 ps at FF (sign-off and flat timing); top run 14 read +5.4 ps; top run 16, not landed, +3.3 ps; top run 17 -0.9 ps on 2 endpoints (partial sign-off, route with 4,700 markers) | tile_09_useful_skew (eee35e8, repeated at f6596fe and 0b99816), release_1_0 (2760e9a), with the figures of top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10), top_16_read_side_guides (flow of 2760e9a with runs/top_16_flow.diff, recorded at 208c354), top_17_grid_and_register_steps (flow of 0da3a2e, recorded at 48cbc7f) |
 | throughput | at least 6.0 symbols per cycle | 6.0 (`FIGURE symbols_per_cycle`, bench `+test=workload`) | sign-off bench check in `make ci` (bfb102c) |
 | clock insertion | at most 595 ps at every flop of all nine instances | 496.0 ps at SS and 327.5 ps at FF, with derates, on the routed tile of tile run 09 and top run 15 with sign-off's parasitics (`make check-clocks CHECKS_STAGE=final`) | release_1_0 (2760e9a), with the figures of top_15_leaf_clock_and_slew (flow of 0125b16, recorded at c393d10) |
@@ -86,7 +93,8 @@ takes hours. Other targets: the stages `make tile-place` to `tile-final` and `to
 include `top-eco`, a repair round on the routed top's extracted parasitics, and `top-swap`, threshold swaps chosen
 on the repaired route's parasitics in one session and made on its database in another, so that every wire stands),
 `make tile-views` and `top-views` (LEF, Liberty at SS, TT and FF in a session each, SDC), `make top-picture`, and
-the own checks `make check-reset` (four-state reset simulation in Icarus), `check-scan-tile` and `check-scan-top`
+the own checks `make check-reset` (four-state reset simulation in Icarus), `check-ring-split` (the ring node across
+a core reset that reaches its flops apart), `check-scan-tile` and `check-scan-top`
 (scan shift through every chain), `check-flat-timing`, `check-clocks` and `check-utilization`. A stage is rebuilt
 when the content of its inputs changes. `build/` holds every result.
 
