@@ -223,6 +223,14 @@ dict for {name flag} $long_nets {
   set net [$block findNet $name]
   if {$net ne "NULL"} { dict set nets $name $net }
 }
+# pins that an earlier attempt of this stage found without an access point, by their database names
+foreach pin [split [string trim $::env(RETRY_PINS)] " "] {
+  if {$pin eq ""} continue
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} { error "eco: pin $pin of an earlier attempt not found" }
+  set net [$iterm getNet]
+  dict set nets [$net getName] $net
+}
 
 # The nets in the route's markers are left as the route laid them. In top run 12 they were taken out too, 263 of
 # the 583 nets laid again, and the stage's router ended at 1,229 markers, against the route's 484.
@@ -234,16 +242,16 @@ puts "eco: [dict size $nets] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
 
 # The router can stop on a pin left without an access point by a neighbour's new wires (DRT-1231), on a net that
-# the repair never touched. That net's wires are taken out too, and the route starts again.
+# the repair never touched. The stage then ends with the pin's name, and make runs it again from its inputs with
+# that net's wires taken out too. In top run 17 the router went on from the state that the stopped one had left,
+# and ended at 4,700 markers after two such restarts.
 # tee runs its command as given, without substitution, so the command is built as a list first.
 set route_command [list detailed_route -output_drc $reports/5_3_eco_drc.rpt \
   -droute_end_iter [expr {$::env(ROUTE_ROUNDS) - 1}] -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -variable route_log $route_command} message]} break
-  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} { error $message }
-  set net [[$block findITerm $pin] getNet]
-  puts "eco: no access point on $pin, net [$net getName] routed again"
-  odb::dbWire_destroy [$net getWire]
+if {[catch {tee -variable route_log $route_command} message]} {
+  if {![regexp {Pin (\S+) does not have access point} $route_log -> pin]} { error $message }
+  puts "eco: no access point on $pin"
+  exit 3
 }
 set markers [llength [regexp -all -inline -line {^violation type} [read [open $reports/5_3_eco_drc.rpt]]]]
 puts "eco: $markers markers after detailed route"

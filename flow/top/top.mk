@@ -195,9 +195,22 @@ $(TOP)/stamps/eco: $(TOP)/5_2_route.spef FORCE
 	  $(TOP_LAYER_ADJUSTMENT)" \
 	  $(TOP)/5_2_route.odb $< $(OPENROAD_COMMON) flow/top/corners.tcl flow/top/layers.tcl flow/top/eco.tcl constraints/rsse_top.sdc
 
+# The stage ends with status 3 on a pin that its router finds without an access point, and is run again from its
+# inputs with that pin's net taken out as well, at most four times in all.
 $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
-	$(TOP_ENV) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) THREADS=$(TOP_ROUTE_THREADS) ROUTE_ROUNDS=$(TOP_ROUTE_ROUNDS) \
-	  taskset -c $(TOP_ROUTE_CPUS) $(NICE) $(OPENROAD) -no_init -exit flow/top/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log | grep -E '^eco|^tns|Error'
+	pins=""; \
+	for attempt in 1 2 3 4; do \
+	  status=0; \
+	  $(TOP_ENV) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) THREADS=$(TOP_ROUTE_THREADS) \
+	    ROUTE_ROUNDS=$(TOP_ROUTE_ROUNDS) RETRY_PINS="$$pins" taskset -c $(TOP_ROUTE_CPUS) $(NICE) \
+	    $(OPENROAD) -no_init -exit flow/top/eco.tcl > $(TOP)/logs/5_3_eco.log 2>&1 || status=$$?; \
+	  grep -E '^eco|^tns|Error' $(TOP)/logs/5_3_eco.log || true; \
+	  [ $$status -eq 0 ] && break; \
+	  pin=$$(sed -n 's/^eco: no access point on //p' $(TOP)/logs/5_3_eco.log); \
+	  if [ $$status -ne 3 ] || [ -z "$$pin" ] || [ $$attempt -eq 4 ]; then exit 1; fi; \
+	  cp $(TOP)/logs/5_3_eco.log $(TOP)/logs/5_3_eco_attempt$$attempt.log; \
+	  pins="$$pins $$pin"; \
+	done
 
 # threshold swaps on the repair stage's extracted parasitics
 $(TOP)/stamps/swap: $(TOP)/5_3_eco.spef FORCE
