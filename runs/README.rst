@@ -230,3 +230,12 @@ reaches routing. Area is the standard-cell area without taps.
      - 737 router markers after the route; 4,700 after the repair stage, whose router restarted twice on a pin
        without an access point
      - 6,373 (cells of the final database without taps, fill and decaps; run 15's by the same count: 6,376)
+   * - ring_core_reset_split
+     - tile, every stage after synthesis again with the shift constraints that time every register (the layout of
+       tile run 09 rebuilt), and its whole sign-off run; the top's RTL and constraints changed, no top layout
+     - +3.5 (tile, sign-off)
+     - 0.0
+     - +7.6 (tile, sign-off)
+     - 0
+     - 0 (tile)
+     - 2,937.5 (tile)

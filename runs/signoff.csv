@@ -5,7 +5,7 @@ rsse_tile,cell_area_um2,2937.46
 rsse_tile,core_area_um2,4545.17
 rsse_tile,die_area_um2,4843.77
 rsse_tile,excepted_endpoints,0
-rsse_tile,exceptions,4
+rsse_tile,exceptions,3
 rsse_tile,hold_slack_ns,0.007585
 rsse_tile,period_ns,1.0667
 rsse_tile,power_mw,6.98821
