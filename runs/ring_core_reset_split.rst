@@ -123,8 +123,8 @@ The stages took 2 h 4 min of wall time (synthesis started at 00:42, the final re
 
 The tile's whole sign-off run (``signoff run signoff/rsse_tile.toml -j 6``) then passed 27 checks and failed
 ``record`` alone: ``exceptions: 3, recorded as 4``, since mode ``shift`` no longer holds ``scan_mode`` by case
-analysis. ``--only exceptions --record`` renewed that figure in ``runs/signoff.csv``, and a second whole run at
-commit 926b5b2 printed::
+analysis. ``--only exceptions --record`` renewed that figure in ``runs/signoff.csv``, and a second whole run on the
+files of commit 848514b printed::
 
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS rsse_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults

@@ -14,7 +14,7 @@ The design is **not signed off**. Release 1.0 is made at commit 2760e9a from the
 (`runs/release_1_0.rst`). The tile is signed off: its whole sign-off run on the routed GDS reads SIGNOFF PASS
 (tile run 09, and again in the release run, which rebuilt the same netlist and DEF, and at the release bars). The
 same layout, rebuilt again, passes its whole sign-off run with the current constraints as well
-(`runs/ring_core_reset_split.rst`, commit 926b5b2).
+(`runs/ring_core_reset_split.rst`, files of commit 848514b).
 The best routed top is top run 15, run 14's detailed route taken through the repair, swap and final stages of
 commit 0125b16. Its whole sign-off run passes setup and hold (+5.8 ps at SS, +1.7 ps at FF), the RTL comparison,
 the clock checks, gate-level simulation, equivalence, parasitics, IR drop and power, and misses slew (53 pins at
