@@ -83,18 +83,6 @@ proc name_of {object} { return [get_full_name $object] }
 """
 
 TIMING_TCL = r"""
-# registers whose clock pin no clock reaches, such as those behind a gate that the mode's constants close
-set clocked [dict create]
-foreach cell [all_registers -cells -clock [all_clocks]] { dict set clocked [name_of $cell] 1 }
-set unclocked 0
-foreach cell [all_registers -cells -edge_triggered] {
-  if {![dict exists $clocked [name_of $cell]]} {
-    incr unclocked
-    if {$unclocked <= 3} { puts "FLAT unclocked_register [name_of $cell]" }
-  }
-}
-puts "FLAT registers [dict size $clocked] $unclocked"
-
 set check $::env(CHECK)
 set side [expr {$check eq "setup" ? "max" : "min"}]
 set worst ""
@@ -107,6 +95,21 @@ if {$worst eq ""} {
   puts [format "FLAT worst %s %.1f %s" $check [get_property $worst slack] [name_of [$worst pin]]]
 }
 report_checks -path_delay $side -digits 1 -group_path_count 3 > $::env(REPORT_DIR)/$check.txt
+
+# Registers whose clock pin no rising edge reaches, such as those behind a clock gate whose test enable the
+# mode holds at 1: the timer still counts them in the clock's registers, so the arrival is read instead.
+set clocked 0
+set unclocked 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "INF" || $arrival eq "-INF"} {
+    incr unclocked
+    if {$unclocked <= 3} { puts "FLAT unclocked_register [name_of $pin]" }
+  } else {
+    incr clocked
+  }
+}
+puts "FLAT registers $clocked $unclocked"
 
 # every exception of the session as written back, for the loop's exception check
 write_sdc -no_timestamp $::env(REPORT_DIR)/constraints.sdc
