@@ -239,3 +239,14 @@ reaches routing. Area is the standard-cell area without taps.
      - 0
      - 0 (tile)
      - 2,937.5 (tile)
+   * - top_18_core_reset_mend
+     - top from synthesis with the ring node's fix and the shift constraints (flow of 926b5b2, the first whole run
+       of the current flow), through the whole sign-off run and the own checks
+     - +21.3 after the global route's repair; -16.3 extracted after the route; +17.6 after the repair stage, in
+       the final report and sign-off
+     - 0.0 in the final report
+     - +5.3 after the global route's repair; +3.8 in the final report and sign-off
+     - 0
+     - 968 router markers after the route, 481 after the repair stage; 477 route markers and 35 DRC markers at
+       sign-off
+     - 6,367.7 (sign-off's cell area)

@@ -384,7 +384,7 @@ planned.
 .. figure:: ../doc/images/rsse_top_run16.png
 
    Top run 16, final database (``make top-picture``'s script, ``scripts/layout_picture.py``, on the run's final
-   DEF): tiles, memories, flops and logic. The release's picture, of top run 15, is ``rsse_top_layout.png``.
+   DEF): tiles, memories, flops and logic. The release's picture, of top run 15, is ``rsse_top_run15.png``.
 
 Outcome
 =======

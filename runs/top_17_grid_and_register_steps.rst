@@ -332,4 +332,4 @@ Outcome
 .. figure:: ../doc/images/rsse_top_run17.png
 
    Top run 17, final database (``make top-picture``'s script, ``scripts/layout_picture.py``, on the run's final
-   DEF): tiles, memories, flops and logic. The release's picture, of top run 15, is ``rsse_top_layout.png``.
+   DEF): tiles, memories, flops and logic. The release's picture, of top run 15, is ``rsse_top_run15.png``.
