@@ -407,8 +407,8 @@ constraints times a capture cycle with ``scan_mode`` high and ``scan_en`` low.
 
 These shift figures cover only the registers outside clock gates. The constraints of that run held ``scan_mode`` at
 1 in mode ``shift``, and with a constant 1 on a clock gate's test enable the timer passes no rising edge through the
-gate. The current constraints leave ``scan_mode`` free in that mode, so that every register is timed. No layout has
-been timed with them yet.
+gate. The current constraints leave ``scan_mode`` free in that mode, so that every register is timed. On top run 18
+they read setup +443.4 ps at SS and hold +4.3 ps at SS and +3.8 ps at FF in mode ``shift``.
 
 Power
 =====

@@ -133,8 +133,14 @@ In mode ``shift`` the tile's worst setup path is now ``scan_mode`` into the cloc
 (+3,628.3 ps at SS), and its worst hold path runs from ``coef_data_in[3]`` into the gated register
 ``coef_data_q[3]`` (+16.1 ps at SS, +7.6 ps at FF), the same figures as mode ``func``.
 
-Not run yet
-===========
+Top
+===
 
-A layout of the top with the new RTL and constraints, and with it the top's whole sign-off run and the own checks
-on the final netlists (flat timing with its new sessions among them).
+The top with the new RTL and constraints is laid out as top run 18, whose record gives its whole sign-off run and
+the own checks on its final netlists (``runs/top_18_core_reset_mend.rst``).
+
+The flat-timing check's count of registers without a clock first read ``all_registers -clock``, which counts a
+register behind a closed clock gate as clocked: on the placed top of run 18 it found none with the release's
+constraints either. It now reads the arrival of a rising edge at each register's clock pin (commit 61089dc). On the
+same placed top the release's constraints then leave 14,422 of 15,092 registers without a clock in each shift
+session, and the check fails on them; the current constraints clock all 15,092.
