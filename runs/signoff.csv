@@ -23,7 +23,7 @@ rsse_top,exceptions,10
 rsse_top,hold_slack_ns,0.003762
 rsse_top,max_delays_ns,11.0667
 rsse_top,period_ns,1.0667
-rsse_top,power_mw,84.9251
+rsse_top,power_mw,140.831
 rsse_top,setup_slack_ns,0.017636
 rsse_top,synth_cells,41899
 rsse_top,timed_endpoints,25780

@@ -62,8 +62,18 @@ Sign-off
    SIGNOFF FAIL rsse_top (not signed off): 24 passed; failed: levels; open: routing, drc, lvs, electrical
 
 ``levels`` failed because the tile's whole run had been written to a folder of its own. After a whole run of the
-tile in its default folder (SIGNOFF PASS, 28 passed), ``--only levels`` passed (1 of 1). Every other failed check
-is on the pending list.
+tile in its default folder (SIGNOFF PASS, 28 passed), a second whole run of the top (``-j 8``, without
+``--record``) printed::
+
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  record       16 of 17 items passed, 0 s
+           fail power_mw: 140.83, recorded as 84.925 (within 1.7)
+   SIGNOFF FAIL rsse_top (not signed off): 25 passed; failed: record; open: routing, drc, lvs, electrical
+
+The first run's power, 84.9 mW, had left out the tiles, whose power the top takes from the tile's run in its
+default folder (140.83 = 84.93 + 8 x 6.99 mW; release 1.0 read 140.59 mW). ``--only power --record`` renewed the
+figure in ``runs/signoff.csv``. Every other failed check is on the pending list. No whole run has been made since
+the renewal.
 
 .. list-table::
    :header-rows: 1
