@@ -72,8 +72,9 @@ tile in its default folder (SIGNOFF PASS, 28 passed), a second whole run of the 
 
 The first run's power, 84.9 mW, had left out the tiles, whose power the top takes from the tile's run in its
 default folder (140.83 = 84.93 + 8 x 6.99 mW; release 1.0 read 140.59 mW). ``--only power --record`` renewed the
-figure in ``runs/signoff.csv``. Every other failed check is on the pending list. No whole run has been made since
-the renewal.
+figure in ``runs/signoff.csv``. A third whole run, on the files of commit 640149f, printed::
+
+   SIGNOFF OPEN rsse_top (not signed off): 26 passed; open: routing, drc, lvs, electrical; not applicable: frozen, antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1

@@ -21,9 +21,9 @@ The tile is signed off: its whole sign-off run on the routed GDS reads SIGNOFF P
 (28 checks). Top run 18's whole sign-off run passes setup and hold in both modes (+17.6 ps at SS and +3.8 ps at FF
 in mode `func`), the clock checks, the RTL comparison, gate-level simulation, equivalence, crossings, parasitics,
 IR drop and power, and misses slew (28 pins at SS), routing (477 markers, most over two memories), DRC (35 markers
-in 6 classes) and LVS (38 shorts from the same markers). A second whole run, after the tile's run in its own folder, passes
-`levels` too and fails only `record`, on the power that the first run had recorded without the tiles (84.9 mW
-against 140.8 mW), which is now renewed; every other miss is pending. Flat timing passes. The own clock
+in 6 classes) and LVS (38 shorts from the same markers). The latest whole run (files of commit 640149f) reads SIGNOFF OPEN
+with 26 checks passed: every miss is on the pending list. An earlier run had recorded the power without the
+tiles' share (84.9 mW against 140.8 mW), since the tile's run then stood in another folder. Flat timing passes. The own clock
 report misses skew by 1.0 ps (101.0 ps at SS). Every miss stands in `signoff/pending` with its figure and cause.
 
 Release 1.0 is made at commit 2760e9a from top run 15, with the RTL and constraints before these changes
