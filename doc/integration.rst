@@ -8,12 +8,9 @@ and delivers symbols to the PCS at its east edge. Its core clock and core reset 
 and the register ring, its reset and the test pins sit in one group in the middle of the south edge. The block
 draws its supply from bumps on its own M9 straps.
 
-The figures below are those of release 1.0 (runs record Release 1.0), made from the best routed database of each
-level: top run 15 (the detailed route of top run 14 taken through the repair, swap and final stages of commit
-0125b16) and tile run 09. The release run rebuilt both levels from an empty build folder, reached the same final
-netlists and gave the same sign-off and own-check figures, so the tables name the runs 15 and 09 that first made
-them. Figures that need a whole sign-off run or the own checks on both routed levels come from the last such runs,
-which each table names: for the top that is still top run 05 where this document says so. The top is not signed
+The figures below are those of top run 18, the layout from which the hand-off set is collected: the current RTL
+and constraints laid out by the flow of commit 926b5b2 (runs record Top run 18), with sign-off's whole run and the
+own checks on its final database and on tile run 09, rebuilt with the current constraints. The top is not signed
 off.
 
 Outline
@@ -27,19 +24,19 @@ Outline
      - source
    * - outline, origin at the lower left corner
      - 347.76 x 173.88 um (60,468.5 um2), LEF class ``BLOCK``
-     - top run 15, LEF
+     - top run 18, LEF
    * - tile outline, eight instances inside
      - 79.38 x 61.02 um
      - tile run 09, LEF
    * - signal layers of the block
      - M1 to M7
-     - top run 15
+     - top run 18
    * - supply layers of the block
      - M1 to M9, with M8 and M9 for supplies alone
-     - top run 15
+     - top run 18
    * - obstruction in the abstract view
      - M1 to M9 and the threshold implant layers over the whole outline
-     - top run 15, LEF
+     - top run 18, LEF
 
 The chip routes nothing over the block, because the abstract view obstructs every layer. The tiles stand in two
 rows of four, ``u_tile0`` to ``u_tile3`` in the north row and ``u_tile4`` to ``u_tile7`` in the south row, with the
@@ -53,7 +50,7 @@ on M6 and 0.024 um on M4, and pins on the south edge 0.032 um on M7 and 0.024 um
 between the two layers of their edge. Coordinates are pin centres from the block's origin. The north edge has no
 pin.
 
-.. list-table:: Top pins (top run 15, LEF)
+.. list-table:: Top pins (top run 18, LEF)
    :header-rows: 1
 
    * - pin
@@ -75,11 +72,11 @@ pin.
    * - ``sample_in_data[47:0]``
      - west
      - M4, M6
-     - bit 0 at y = 63.056 um to bit 47 at y = 86.940 um
+     - bit 0 at y = 63.056 um to bit 47 at y = 87.036 um
    * - ``echo_err_data[47:0]``
      - west
      - M4, M6
-     - bit 0 at y = 87.440 um to bit 47 at y = 111.372 um
+     - bit 0 at y = 87.568 um to bit 47 at y = 111.372 um
    * - ``sym_out_valid``
      - east
      - M4
@@ -182,7 +179,7 @@ block's tree reaches every flop of the top and of the eight tiles, so the DSP an
 ``core_clk`` flops against the arrivals below. The limits are 595 ps of insertion and 100 ps of skew at every flop
 of all nine instances, at SS and FF with the 5% derates.
 
-.. list-table:: Insertion and skew with derates (``make check-clocks CHECKS_STAGE=final`` on tile run 09 and top run 15, run record Top run 15)
+.. list-table:: Insertion and skew with derates (``make check-clocks CHECKS_STAGE=final`` on tile run 09 and top run 18, run record Top run 18)
    :header-rows: 1
 
    * - instance
@@ -193,28 +190,28 @@ of all nine instances, at SS and FF with the 5% derates.
      - skew at FF
    * - top
      - 5,319
-     - 435.8 to 474.6 ps
-     - 74.3 ps
-     - 279.4 to 311.4 ps
-     - 54.2 ps
+     - 440.0 to 498.6 ps
+     - 101.0 ps
+     - 277.1 to 310.4 ps
+     - 56.9 ps
    * - each tile
      - 1,212
-     - 447.8 to 496.0 ps
+     - 444.7 to 496.8 ps
      - 62.2 ps
-     - 298.8 to 327.5 ps
-     - 34.7 to 35.6 ps
+     - 296 to 329 ps
+     - 35 to 36 ps
    * - all nine
      - 15,015
-     - 435.8 to 496.0 ps
-     - 100.1 ps
-     - 279.4 to 327.5 ps
-     - 70.7 ps
+     - 440.0 to 498.6 ps
+     - 101.0 ps
+     - 277.1 to 328.6 ps
+     - 75.1 ps
 
-Insertion is inside its limit at both corners. Skew at SS is 0.1 ps over its limit and stands among the open
+Insertion is inside its limit at both corners. Skew at SS is 1.0 ps over its limit and stands among the open
 items. The port budgets count from the mean arrival at the block's port registers, which sign-off measures as
 follows.
 
-.. list-table:: Mean clock arrival at the port registers (sign-off run of top run 15)
+.. list-table:: Mean clock arrival at the port registers (sign-off run of top run 18)
    :header-rows: 1
 
    * - clock
@@ -223,22 +220,22 @@ follows.
      - FF
      - largest distance of a port register from the mean
    * - ``core_clk``, 187 port registers
-     - 420.7 ps
-     - 324.4 ps
-     - 269.9 ps
-     - 16.4 ps at SS (limit 53.3 ps)
-   * - ``ring_clk``, 47 port registers
-     - 122.7 ps
-     - 85.9 ps
-     - 65.5 ps
-     - 6.6 ps at SS
+     - 421.3 ps
+     - 324.0 ps
+     - 269.1 ps
+     - 20.9 ps at SS (limit 53.3 ps)
+   * - ``ring_clk``, 48 port registers
+     - 129.6 ps
+     - 89.2 ps
+     - 67.4 ps
+     - 1.6 ps at SS
 
 The Liberty views carry a clock tree path for each clock pin as the model writer computes it from the routed
-tree. In top run 15's view at SS, rising, ``core_clk`` has 245.8 ps as its ``max_clock_tree_path`` and 308.3 ps as
-its ``min_clock_tree_path``, below the registers' arrivals that the final report gives (435.8 to 474.6 ps without
-derates). Top run 05's view read 378.1 to 508.1 ps. The figures above, not those of the views, are the ones to
-balance the DSP and the PCS against. The memories' clock pins arrive 380.5 to 390.5 ps at SS without derates (top
-run 15, final report), an estimate since it rests on the memory's typical-only view.
+tree. In top run 18's view at SS, rising, ``core_clk`` has 434.9 ps as its ``max_clock_tree_path`` and 303.9 ps as
+its ``min_clock_tree_path``, below the registers' arrivals that the clock report gives (440.0 to 498.6 ps with
+derates). The figures above, not those of the views, are the ones to balance the DSP and the PCS against. The
+memories' clock pins arrive 376.1 to 389.3 ps at SS without derates (top run 18, final report), an estimate since
+it rests on the memory's typical-only view.
 
 Ring clock and handshake
 ========================
@@ -279,8 +276,8 @@ during and shortly after a core reset.
      - a ring word at the 4th rising edge of ``ring_clk``
 
 In mode ``func`` both pins have an input delay of 0 from the mean arrival of their clock, a bound of 1,066.7 ps
-to every register and no hold or removal check. Sign-off reads a recovery slack of +461.0 ps at SS at the
-synchronizers (sign-off run of top run 15). In scan shift the tester holds both resets high.
+to every register and no hold or removal check. Sign-off reads a recovery slack of +409.2 ps at SS at the
+synchronizers (sign-off run of top run 18). In scan shift the tester holds both resets high.
 
 Port budgets
 ============
@@ -337,26 +334,25 @@ late, and 0.90 and 1.10 on the memories.
 Every functional port meets a register inside the block, and the timing views have no combinational arc. Sign-off
 reads the following at the ports.
 
-.. list-table:: Port slack in mode ``func`` (sign-off run of top run 15)
+.. list-table:: Port slack in mode ``func`` (sign-off run of top run 18)
    :header-rows: 1
 
    * - check
      - SS
      - TT
      - FF
-   * - output setup, worst at ``sym_out_data[31]``
-     - +147.9 ps
-     - +266.1 ps
-     - +333.8 ps
-   * - output hold, worst at ``echo_err_data[0]``
-     - +101.3 ps
-     - +67.9 ps
-     - +48.6 ps
+   * - output setup, worst at ``scan_out[1]`` from ``u_tile0``
+     - +188.8 ps
+     - +293.3 ps
+     - +351.8 ps
+   * - output hold, worst at ``sym_out_valid``
+     - +94.1 ps
+     - +60.8 ps
+     - +42.1 ps
 
-Every output meets its budget at every corner. Top run 05 missed the output setup of ``echo_err_data`` by 292.0 ps.
-The echo-error registers are held beside their pins. The worst setup path of the block ends at
-``echo_err_data[22]``'s register, from the error path's ``reliability`` registers, and meets setup by 5.8 ps at SS
-(sign-off run of top run 15).
+Every output meets its budget at every corner. The echo-error registers are held beside their pins. The worst
+setup path of the block ends at ``echo_err_data[40]``'s register, from the error path's ``reliability``
+registers, and meets setup by 17.6 ps at SS (sign-off run of top run 18).
 
 Test
 ====
@@ -364,7 +360,7 @@ Test
 Every flop but the synchronizers is a scan flop ``SDFHx1``, whose only output is the inverted ``QN``. A bit that
 passes an odd number of flops therefore leaves its chain complemented. A chain never mixes clocks.
 
-.. list-table:: Scan chains (``make check-scan-top`` on top run 15 with tile run 09)
+.. list-table:: Scan chains (``make check-scan-top`` on top run 18 with tile run 09)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bits
@@ -382,9 +378,9 @@ passes an odd number of flops therefore leaves its chain complemented. A chain n
    * - 48
      - one of the ring domain
      - ``ring_clk``
-     - 50
+     - 51
 
-All 49 chains shift 64 bits through 15,061 flops in the project's own simulation of the routed netlists.
+All 49 chains shift 64 bits through 15,062 flops in the project's own simulation of the routed netlists.
 
 In scan shift (mode ``shift``) both clocks run at 100 MHz (10 ns), ``scan_en`` and ``scan_mode`` are high and the
 tester holds ``core_rst_n`` and ``ring_rst_n`` high. The scan inputs and outputs each take 4.0 ns, 40% of the
@@ -393,22 +389,19 @@ pin straight through its synchronizer, so the tester controls both resets. ``sca
 every scan flop. In functional operation both are low. Only shift is timed as a test mode. No mode of the
 constraints times a capture cycle with ``scan_mode`` high and ``scan_en`` low.
 
-.. list-table:: Shift timing (sign-off run of top run 15)
+.. list-table:: Shift timing, every register timed (sign-off run of top run 18)
    :header-rows: 1
 
    * - check
      - slack
    * - setup at SS
-     - +434.9 ps
-   * - ``scan_out`` output setup at SS
-     - +5,548.5 ps
+     - +443.4 ps, from the ring node's ``request_address`` registers to ``u_control.u_working_set``
+   * - output setup at SS
+     - +1,150.6 ps, worst from ``scan_mode`` to ``ring_out_valid``
+   * - hold at SS
+     - +4.3 ps, from ``scan_in[42]`` to ``u_coefficient_stage0``
    * - hold at FF
-     - +1.7 ps, on a chain link from the error path's ``samples`` registers to ``u_coefficient_stage0``
-
-These shift figures cover only the registers outside clock gates. The constraints of that run held ``scan_mode`` at
-1 in mode ``shift``, and with a constant 1 on a clock gate's test enable the timer passes no rising edge through the
-gate. The current constraints leave ``scan_mode`` free in that mode, so that every register is timed. On top run 18
-they read setup +443.4 ps at SS and hold +4.3 ps at SS and +3.8 ps at FF in mode ``shift``.
+     - +3.8 ps, on a chain link from ``u_traceback1``'s ``window_base`` registers to ``u_traceback5``'s
 
 Power
 =====
@@ -418,7 +411,7 @@ M9 straps, and the sign-off configuration of the top states the same points as t
 view gives ``VDD`` and ``VSS`` only as the ends of the M1, M2, M6 and M8 wires at the west and east edges. The
 M9 straps and the bump points are in the layout and in the tables below.
 
-.. list-table:: Upper supply straps (top run 05, power grid stage)
+.. list-table:: Upper supply straps (top run 18, final database)
    :header-rows: 1
 
    * - layer
@@ -437,7 +430,7 @@ M9 straps and the bump points are in the layout and in the tables below.
      - 10.800 um, ``VDD`` from x = 2.0 um and ``VSS`` 2.6 um east of it
      - whole die, carrying the bumps
 
-.. list-table:: Supply bumps on M9 (sign-off configuration of the top, top run 15 floorplan)
+.. list-table:: Supply bumps on M9 (sign-off configuration of the top, top run 18 floorplan)
    :header-rows: 1
 
    * - row
@@ -475,17 +468,18 @@ there.
      - value
      - source
    * - power of the block on the sustained workload, mode ``func``, TT
-     - 140.6 mW
-     - sign-off run of top run 15
+     - 140.8 mW
+     - sign-off run of top run 18
    * - of which the eight tiles, each at its own run's figure
      - 8 x 6.988 mW
      - sign-off run of tile run 09
    * - memories and tiles together
      - 123.1 mW
-     - sign-off run of top run 15
+     - sign-off run of top run 18
    * - static drop of the top grid, from the bumps to the band's cells and the tiles' pins
-     - ``VDD`` 0.705% (4.93 mV), worst at ``u_tile7``, and ``VSS`` 0.838% (5.87 mV), worst at a cell in the band
-     - sign-off run of top run 15
+     - ``VDD`` 0.705% (4.94 mV), worst at ``u_tile7``, and ``VSS`` 0.764% (5.35 mV), worst at a clock cell in the
+       band
+     - sign-off run of top run 18
    * - static drop inside a tile
      - 0.097% (0.68 mV)
      - sign-off run of tile run 09
@@ -493,7 +487,7 @@ there.
 The static drop is analysed at TT with ideal supplies at the bumps, and each memory counts with the power of its
 Liberty's clock pins plus 2.0 mW. The block takes at most 2.5% of each rail (17.5 mV at 0.70 V) from its bumps to
 its cells, 2.0% in the top's grid and 0.5% in a tile's, and the two levels' figures add to about 0.80% on
-``VDD`` and 0.93% on ``VSS``. Any drop ahead of the bumps is the chip's.
+``VDD`` and 0.86% on ``VSS``. Any drop ahead of the bumps is the chip's.
 
 Timing views
 ============
@@ -505,7 +499,7 @@ derates, since the top derates them. ``make handoff`` collects them with the lay
 routed netlist, its parasitics and one constraint file for each mode (README, section Use). Times are in ps and
 loads in fF.
 
-.. list-table:: Corners (sign-off runs of top run 15 and tile run 09)
+.. list-table:: Corners (sign-off runs of top run 18 and tile run 09)
    :header-rows: 1
 
    * - view
@@ -516,17 +510,17 @@ loads in fF.
    * - ``_ss.lib``
      - 0.63 V, 100 C
      - setup
-     - +5.8 ps, +8.2 ps
+     - +17.6 ps, +4.3 ps
      - +3.5 ps, +16.1 ps
    * - ``_tt.lib``
      - 0.70 V, 25 C
      - power and static drop
-     - +207.7 ps, +8.3 ps
+     - +181.9 ps, +6.9 ps
      - +265.9 ps, +15.0 ps
    * - ``_ff.lib``
      - 0.77 V, 0 C
      - hold
-     - +286.8 ps, +1.7 ps
+     - +259.9 ps, +3.8 ps
      - +297.8 ps, +7.6 ps
 
 The memory ``fakeregfile_128x64`` has a single typical view (0.70 V, 25 C), which every corner uses with a derate
@@ -538,8 +532,9 @@ holds no memory. In the layout the memories are empty cells, since the kit has n
 Open items
 ==========
 
-The top is not signed off. Setup and hold in both modes, flat timing, clock slew and the comparison with the RTL
-pass on top run 15. Each item below stands in the project's list of open items with its figure.
+The top is not signed off. Setup and hold in both modes, flat timing, the clock checks of sign-off and the
+comparison with the RTL pass on top run 18. Each item below stands in the project's list of open items with its
+figure.
 
 .. list-table::
    :header-rows: 1
@@ -549,18 +544,18 @@ pass on top run 15. Each item below stands in the project's list of open items w
      - source
      - meaning for integration
    * - electrical
-     - 53 pins over the slew limit at SS, worst 359.1 ps at ``_40995_/A`` against 320 ps: 36 on the scan-enable
-       net of the traceback units' symbol registers behind one repair buffer, 17 on four nets that flops drive
-     - sign-off run of top run 15
+     - 28 pins over the slew limit at SS, worst 351.3 ps at ``_54045_/B`` against 320 ps: 19 on three nets that
+       ``u_control.u_lms_accumulator``'s flops drive through their ``QN``, none at TT or FF
+     - sign-off run of top run 18
      - none at the ports
    * - routing, drc and lvs
-     - 504 router markers after the repair stage and 494 in sign-off's route check (20 rule classes, 189 of them
-       M6 shorts), most over ``u_decision_mem1_1`` next to its pin edge, 87 DRC markers in 9 rule classes, and
-       21 shorts in the traced layout
-     - run record Top run 15 and its sign-off run
+     - 481 router markers after the repair stage and 477 in sign-off's route check (166 of them M6 shorts), most
+       over ``u_decision_mem1_1``'s pin edge and over ``u_decision_mem2_1`` and the rows north of it, 35 DRC
+       markers in 6 rule classes, and 38 shorts in the traced layout
+     - run record Top run 18 and its sign-off run
      - the layout is not clean
    * - clock skew
-     - 100.1 ps at SS over the 100 ps limit, with insertion 496.0 ps at SS and 327.5 ps at FF and skew 70.7 ps at
+     - 101.0 ps at SS over the 100 ps limit, with insertion 498.6 ps at SS and 328.6 ps at FF and skew 75.1 ps at
        FF inside their limits
-     - run record Top run 15
-     - the DSP and PCS balance against a spread of 435.8 to 496.0 ps at SS until this closes
+     - run record Top run 18
+     - the DSP and PCS balance against a spread of 440.0 to 498.6 ps at SS until this closes

@@ -22,8 +22,8 @@ The tile is signed off: its whole sign-off run on the routed GDS reads SIGNOFF P
 in mode `func`), the clock checks, the RTL comparison, gate-level simulation, equivalence, crossings, parasitics,
 IR drop and power, and misses slew (28 pins at SS), routing (477 markers, most over two memories), DRC (35 markers
 in 6 classes) and LVS (38 shorts from the same markers). The latest whole run (files of commit 640149f) reads SIGNOFF OPEN
-with 26 checks passed: every miss is on the pending list. An earlier run had recorded the power without the
-tiles' share (84.9 mW against 140.8 mW), since the tile's run then stood in another folder. Flat timing passes. The own clock
+with 26 checks passed: every miss is on the pending list. The block's power on the sustained workload is 140.8 mW at TT, the tiles'
+share included. Flat timing passes. The own clock
 report misses skew by 1.0 ps (101.0 ps at SS). Every miss stands in `signoff/pending` with its figure and cause.
 
 Release 1.0 is made at commit 2760e9a from top run 15, with the RTL and constraints before these changes
