@@ -65,17 +65,59 @@ global_route -start_incremental
 # 100.6 ps at sign-off). A copy of the leaf buffer, made in the database, left the resizer's parasitics
 # inconsistent (EST-0104). Where the net's driver is not a buffer (a clock gate), the registers take a buffer of
 # their own. The memories' clock pins are slow at SS by their own load and stay as they are.
+#
+# A leaf buffer takes with it the buffers that drive it one load each, the steps that the clock stage put ahead of
+# it, so that the longer wire that the move makes is driven by the branch's buffer and not by a step sized for a
+# short one. On top run 18's route, clkbuf_3_2_0_u_dealer.gated_clk_column1_0_net (BUFx12f) moved 33 um alone and
+# left its BUFx2 step driving a 45 um wire into it; its 14 registers became the latest of the top, 498.6 ps at
+# SS against 480.6 ps for the next, and the clock report read 101.0 ps of skew. With the placement's estimates on
+# that route, the registers stood at 493.8 ps where they were, 511.8 ps with the leaf buffer moved alone, and
+# 486.4 ps with its step moved too. The timer keeps the route's extraction for a moved cell's nets, so the move's
+# effect is read on the stage's own extraction and in the clock report, not here.
 set clock_slew_limit 60.0
 set slow_clocks {}
 set clock_nets {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
-  set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew <= $clock_slew_limit} continue
   set cell [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
   if {[string match fakeregfile* $cell] || $cell eq "rsse_tile"} continue
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $clock_slew_limit} continue
   set net [get_nets -of_objects $pin]
   dict lappend slow_clocks [get_full_name $net] $pin
   dict set clock_nets [get_full_name $net] $net
+}
+# the chain of buffers that drives a cell one load each, nearest first
+proc leaf_steps {inst} {
+  set chain {}
+  while 1 {
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { set input $iterm }
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} break
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads != 1 || $driver eq "NULL"} break
+    set step [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$step getMaster] getName]]} break
+    lappend chain $step
+    set inst $step
+  }
+  return $chain
+}
+proc latest_arrival {pins} {
+  set latest ""
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} { error "eco: no clock arrival at [get_full_name $pin]" }
+    if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+  }
+  return $latest
 }
 set moves 0
 set buffers 0
@@ -95,11 +137,14 @@ dict for {name pins} $slow_clocks {
     }
     set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
     set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set steps [leaf_steps $leaf]
     lassign [$leaf getLocation] x0 y0
-    $leaf setLocation $x $y
-    puts [format "eco: %s moved from %.1f %.1f to %.1f %.1f um, the middle of its %d registers (%d over the limit)" \
-      [$leaf getName] [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
-      [llength $xs] [llength $pins]]
+    foreach inst [concat [list $leaf] $steps] { $inst setLocation $x $y }
+    puts [format "eco: %s moved from %.1f %.1f to %.1f %.1f um, the middle of its %d registers (%d over the limit),\
+      with %d steps (%s), latest register clock %.1f ps on the route" [$leaf getName] [expr {$x0 / 1000.0}] \
+      [expr {$y0 / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $xs] [llength $pins] [llength $steps] \
+      [join [lmap step $steps {[$step getMaster] getName}] ", "] \
+      [latest_arrival [get_pins -of_objects [dict get $clock_nets $name] -filter "direction==input"]]]
     incr moves
   } else {
     set xs {}
