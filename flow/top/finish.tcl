@@ -4,7 +4,7 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 
 read_top_corners
-read_db $build/5_5_shorts.odb
+read_db $build/5_4_swap.odb
 set_kit_rc
 set ::clock_tree_built 1
 read_constraints constraints/rsse_top.sdc

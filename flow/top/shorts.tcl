@@ -4,7 +4,8 @@ source flow/top/layers.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
 
-# Short repair on the routed top, after the threshold swaps, which change no shape.
+# Short repair on the routed top, after the repair stage and ahead of the threshold swaps, which then recover the
+# setup that its new wires cost: on top run 19, with the stage after the swaps, the final report read -4.6 ps.
 #
 # Each short that the repair stage's router leaves joins two nets, and the traced layout counts every set of nets
 # so joined as one short. On top run 19's repair stage, 13 of its 34 such sets lay in one cluster of
@@ -20,7 +21,7 @@ set reports $build/reports
 # input stands, and the log says so.
 
 read_top_corners
-read_db $build/5_4_swap.odb
+read_db $build/5_3_eco.odb
 set_kit_rc
 set ::clock_tree_built 1
 read_constraints constraints/rsse_top.sdc
@@ -192,23 +193,23 @@ dict for {name net} $nets {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "shorts: $moved gates moved, [dict size $nets] nets laid again"
-global_route -end_incremental -congestion_report_file $reports/5_5_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/5_3_shorts_congestion.rpt
 
-set route_command [list detailed_route -output_drc $reports/5_5_shorts_drc.rpt \
+set route_command [list detailed_route -output_drc $reports/5_3_shorts_drc.rpt \
   -droute_end_iter [expr {$::env(ROUTE_ROUNDS) - 1}] -verbose 1]
 if {[catch {tee -variable route_log $route_command} message]} {
   if {![regexp {Pin (\S+) does not have access point} $route_log -> pin]} { error $message }
   puts "shorts: no access point on $pin"
   exit 3
 }
-set markers [read_markers $reports/5_5_shorts_drc.rpt]
+set markers [read_markers $reports/5_3_shorts_drc.rpt]
 set left [short_sets $markers]
 puts "shorts: [llength $markers] markers and $left sets of shorted nets after detailed route"
 if {$left < $given} {
-  write_db $build/5_5_shorts.odb
+  write_db $build/5_3_shorts.odb
   puts "shorts: result kept"
 } else {
-  file copy -force $build/5_4_swap.odb $build/5_5_shorts.odb
-  file copy -force $given_report $reports/5_5_shorts_drc.rpt
-  puts "shorts: result not kept, the swap stage's database stands"
+  file copy -force $build/5_3_eco.odb $build/5_3_shorts.odb
+  file copy -force $given_report $reports/5_3_shorts_drc.rpt
+  puts "shorts: result not kept, the repair stage's database stands"
 }

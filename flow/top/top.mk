@@ -12,9 +12,9 @@
 #   make top-grt         global route and repair on its parasitics (5_1_grt.odb)
 #   make top-route       filler and detailed route (5_2_route.odb)
 #   make top-eco         slew, setup and hold repair on extracted parasitics, its nets routed again (5_3_eco.odb)
+#   make top-shorts      short repair on the repaired route (5_3_shorts.odb)
 #   make top-swap        threshold swaps on the repaired route's parasitics, chosen in one session and made in
 #                        another (5_4_swap.txt, 5_4_swap.odb)
-#   make top-shorts      short repair on the swapped route (5_5_shorts.odb)
 #   make top-final       final database, DEF, netlist and extracted timing (6_final.odb)
 #   make top-gds         stream with the tile's and the kit's cells (6_final.gds)
 #   make top-views       abstract LEF, Liberty at SS, TT and FF and the functional SDC of the routed top (views/)
@@ -87,7 +87,7 @@ top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_2_route.odb
 top-eco: $(TOP)/5_3_eco.odb
 top-swap: $(TOP)/5_4_swap.odb
-top-shorts: $(TOP)/5_5_shorts.odb
+top-shorts: $(TOP)/5_3_shorts.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 top-views: $(TOP)/views/rsse_top_ss.lib $(TOP)/views/rsse_top_tt.lib $(TOP)/views/rsse_top_ff.lib
@@ -214,10 +214,21 @@ $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
 	  pins="$$pins $$pin"; \
 	done
 
-# threshold swaps on the repair stage's extracted parasitics
-$(TOP)/stamps/swap: $(TOP)/5_3_eco.spef FORCE
+# short repair: the gates beside the repair stage's shorts on the lower layers spread, and the shorted nets laid
+# again; the stage keeps its route only if it leaves fewer sets of shorted nets
+$(TOP)/stamps/shorts: $(TOP)/5_3_eco.spef FORCE
+	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_THREADS) $(TOP_ROUTE_ROUNDS) \
+	  $(TOP_LAYER_ADJUSTMENT)" $(TOP)/5_3_eco.odb $< $(TOP)/reports/5_3_eco_drc.rpt $(OPENROAD_COMMON) \
+	  flow/top/corners.tcl flow/top/layers.tcl flow/top/shorts.tcl constraints/rsse_top.sdc
+
+$(TOP)/5_3_shorts.odb: $(TOP)/stamps/shorts
+	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_ROUNDS=$(TOP_ROUTE_ROUNDS) taskset -c $(TOP_ROUTE_CPUS) $(NICE) \
+	  $(OPENROAD) -no_init -exit flow/top/shorts.tcl 2>&1 | tee $(TOP)/logs/5_3_shorts.log | grep -E '^shorts|Error'
+
+# threshold swaps on the short-repair stage's extracted parasitics
+$(TOP)/stamps/swap: $(TOP)/5_3_shorts.spef FORCE
 	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_SETUP_MARGIN) $(TOP_LAYER_ADJUSTMENT)" \
-	  $(TOP)/5_3_eco.odb $< $(OPENROAD_COMMON) flow/top/corners.tcl flow/top/layers.tcl flow/top/swap.tcl \
+	  $(TOP)/5_3_shorts.odb $< $(OPENROAD_COMMON) flow/top/corners.tcl flow/top/layers.tcl flow/top/swap.tcl \
 	  flow/top/swap_apply.tcl constraints/rsse_top.sdc
 
 $(TOP)/5_4_swap.odb: $(TOP)/stamps/swap
@@ -226,19 +237,8 @@ $(TOP)/5_4_swap.odb: $(TOP)/stamps/swap
 	$(TOP_ENV) $(TOP_RUN) $(OPENROAD) -no_init -exit flow/top/swap_apply.tcl 2>&1 \
 	  | tee $(TOP)/logs/5_4_swap_apply.log | grep -E '^swap|Error'
 
-# short repair: the gates beside the repair stage's shorts on the lower layers spread, and the shorted nets laid
-# again; the stage keeps its route only if it leaves fewer sets of shorted nets
-$(TOP)/stamps/shorts: $(TOP)/5_4_swap.odb FORCE
-	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_THREADS) $(TOP_ROUTE_ROUNDS) \
-	  $(TOP_LAYER_ADJUSTMENT)" $< $(TOP)/5_3_eco.spef $(TOP)/reports/5_3_eco_drc.rpt $(OPENROAD_COMMON) \
-	  flow/top/corners.tcl flow/top/layers.tcl flow/top/shorts.tcl constraints/rsse_top.sdc
-
-$(TOP)/5_5_shorts.odb: $(TOP)/stamps/shorts
-	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_ROUNDS=$(TOP_ROUTE_ROUNDS) taskset -c $(TOP_ROUTE_CPUS) $(NICE) \
-	  $(OPENROAD) -no_init -exit flow/top/shorts.tcl 2>&1 | tee $(TOP)/logs/5_5_shorts.log | grep -E '^shorts|Error'
-
 # final database, netlist and stream
-$(TOP)/stamps/final: $(TOP)/5_5_shorts.odb FORCE
+$(TOP)/stamps/final: $(TOP)/5_4_swap.odb FORCE
 	$(STAMP) $@ "$(TOOLS)" $< $(OPENROAD_COMMON) flow/top/corners.tcl flow/top/finish.tcl constraints/rsse_top.sdc
 
 $(TOP)/6_final.odb: $(TOP)/stamps/final
