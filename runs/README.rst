@@ -250,3 +250,13 @@ reaches routing. Area is the standard-cell area without taps.
      - 968 router markers after the route, 481 after the repair stage; 477 route markers and 35 DRC markers at
        sign-off
      - 6,367.7 (sign-off's cell area)
+   * - top_19_leaf_steps_and_shorts
+     - top run 18's route through the repair stage of 6c029f3 and the short repair of 3a37af7, then swaps and
+       final by hand in the order of 95fc81c; LVS and the clock report only
+     - -16.3 extracted after the route; +5.4 after the first swaps; -4.6 after the short repair; +4.6 after the
+       second swaps, in the final report
+     - 0.0 in the final report
+     - +3.6 in the final report
+     - 0
+     - 429 router markers after the repair stage, 337 after the short repair; 26 LVS shorts
+     -

@@ -26,6 +26,13 @@ with 26 checks passed: every miss is on the pending list. The block's power on t
 share included. Flat timing passes. The own clock
 report misses skew by 1.0 ps (101.0 ps at SS). Every miss stands in `signoff/pending` with its figure and cause.
 
+Top run 19 (`runs/top_19_leaf_steps_and_shorts.rst`, partial) took top run 18's detailed route through the
+repair stage of commit 6c029f3, whose leaf clock buffers move with their step buffers, and the short-repair stage
+of commits 3a37af7 and 95fc81c. On its final database the own clock report passes (skew 99.5 ps at SS) and
+sign-off's LVS check reads 26 shorts (top run 18: 38); setup is +4.6 ps and hold +3.6 ps in the final report. No
+whole sign-off run has judged it, so the figures above and the hand-off set stay top run 18's. The flow in the
+tree puts the short repair ahead of the threshold swaps, an order that has run only by hand on run 19's route.
+
 Release 1.0 is made at commit 2760e9a from top run 15, with the RTL and constraints before these changes
 (`runs/release_1_0.rst`). `make signoff` in a clean clone rebuilt both levels to the same final netlists as tile
 run 09 and top run 15. At the release bars the tile read SIGNOFF PASS with 28 checks passed, and the top SIGNOFF
