@@ -83,6 +83,10 @@ The GDS was streamed by hand with the flow's command. On that final database:
 
 No other sign-off check and no other own check ran on this layout.
 
+.. figure:: ../doc/images/rsse_top_run19.png
+
+   Top run 19's final database (reordered swaps and final, run by hand), drawn by ``scripts/layout_picture.py``.
+
 Outcome
 =======
 
