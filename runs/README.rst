@@ -260,3 +260,14 @@ reaches routing. Area is the standard-cell area without taps.
      - 0
      - 429 router markers after the repair stage, 337 after the short repair; 26 LVS shorts
      -
+   * - top_20_reordered_flow
+     - top run 18's route through the repair stage, the short repair, the swaps and the final stage of 95fc81c by
+       make (the first whole run of that flow), through the whole sign-off run and the own checks
+     - +17.6 after the repair stage on its estimates; -62.4 extracted after the short repair; +4.6 after the
+       swaps, in the final report and sign-off
+     - 0.0 in the final report
+     - +3.6 in the final report and sign-off
+     - 0
+     - 429 router markers after the repair stage, 337 after the short repair; 333 route markers, 28 DRC markers
+       and 26 LVS shorts at sign-off
+     - 6,367.7 (sign-off's cell area)

@@ -26,12 +26,16 @@ with 26 checks passed: every miss is on the pending list. The block's power on t
 share included. Flat timing passes. The own clock
 report misses skew by 1.0 ps (101.0 ps at SS). Every miss stands in `signoff/pending` with its figure and cause.
 
-Top run 19 (`runs/top_19_leaf_steps_and_shorts.rst`, partial) took top run 18's detailed route through the
-repair stage of commit 6c029f3, whose leaf clock buffers move with their step buffers, and the short-repair stage
-of commits 3a37af7 and 95fc81c. On its final database the own clock report passes (skew 99.5 ps at SS) and
-sign-off's LVS check reads 26 shorts (top run 18: 38); setup is +4.6 ps and hold +3.6 ps in the final report. No
-whole sign-off run has judged it, so the figures above and the hand-off set stay top run 18's. The flow in the
-tree puts the short repair ahead of the threshold swaps, an order that has run only by hand on run 19's route.
+Top run 20 (`runs/top_20_reordered_flow.rst`) is the first whole run of the flow in the tree (commit 95fc81c)
+from top run 18's detailed route. Its repair stage moves each moved leaf clock buffer together with its step
+buffers (commit 6c029f3), and a short-repair stage ahead of the threshold swaps spreads the gates beside the
+router's shorts on the lower layers and lays every shorted net again (commits 3a37af7 and 95fc81c). Its whole
+sign-off run reads SIGNOFF OPEN with 25 checks passed and the same four open. Against top run 18 the own clock
+report passes (skew 99.5 ps at SS), and the router markers fall to 333, the judged DRC markers to 28 and the LVS
+shorts to 26. Slew misses at 58 pins at SS and 37 at TT and FF, on nets that the repair stage's router took round
+the hot spot over `u_decision_mem1_1`, and setup is +4.6 ps. Its slew and setup fall below release 1.0's figures,
+so top run 18 stays the layout of the figures above and of the hand-off set, while the flow in the tree builds
+top run 20.
 
 Release 1.0 is made at commit 2760e9a from top run 15, with the RTL and constraints before these changes
 (`runs/release_1_0.rst`). `make signoff` in a clean clone rebuilt both levels to the same final netlists as tile
@@ -52,7 +56,7 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 | hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top run 18 +3.8 ps at FF (sign-off and flat timing), +4.3 ps at SS (sign-off); top run 15 (release 1.0) read +1.7 ps | ring_core_reset_split (848514b), top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee), release_1_0 (2760e9a) |
 | throughput | at least 6.0 symbols per cycle | 6.0 (`FIGURE symbols_per_cycle`, bench `+test=workload`) | sign-off bench check in `make ci` (bfb102c) |
 | clock insertion | at most 595 ps at every flop of all nine instances | 498.6 ps at SS and 328.6 ps at FF, with derates, on the routed tile and top run 18 with sign-off's parasitics (`make check-clocks CHECKS_STAGE=final`) | top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee) |
-| clock skew | at most 100 ps at every flop of all nine instances | 101.0 ps at SS (a miss by 1.0 ps) and 75.1 ps at FF over all flops on the routed tile and top run 18, with derates and sign-off's parasitics, between the earliest top registers (`u_control.u_error_path.echo_err_data`, 440.0 ps) and the latest (`u_dealer.g_tile[5]`'s shift registers, 498.6 ps, behind a leaf buffer that the repair stage moved for clock slew); each tile 62.2 ps at SS; top run 15 (release 1.0) read 100.1 ps; top run 19 (partial, last stages run by hand in the order of 95fc81c, no whole sign-off run) reads 99.5 ps at SS, the clock report's PASS | top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee), top_19_leaf_steps_and_shorts (flow of 95fc81c, recorded at 09354a8) |
+| clock skew | at most 100 ps at every flop of all nine instances | 101.0 ps at SS (a miss by 1.0 ps) and 75.1 ps at FF over all flops on the routed tile and top run 18, with derates and sign-off's parasitics, between the earliest top registers (`u_control.u_error_path.echo_err_data`, 440.0 ps) and the latest (`u_dealer.g_tile[5]`'s shift registers, 498.6 ps, behind a leaf buffer that the repair stage moved for clock slew); each tile 62.2 ps at SS; top run 15 (release 1.0) read 100.1 ps; top run 20 (flow of 95fc81c, whole run, not the layout of record) reads 99.5 ps at SS, the clock report's PASS, its latest flops `u_tile1`'s at 496.5 ps | top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee), top_20_reordered_flow (flow of 95fc81c) |
 | outline | twice as wide as tall, at most 60,469 um2 (top) and 4,844 um2 (tile) since RTL freeze | 347.76 x 173.88 um (60,468.5 um2), kept by the floorplan since the coefficient stages would derive 348.192 x 174.150 um; tile 79.38 x 61.02 um (4,843.8 um2, sign-off goal passed) | top_03_placement_timing (7a79830), top_06_unit_places (92b128d) |
 | tile utilization | starts at 58% | 58% at the floorplan, 64.6% routed | tile_08_routed (661bbd1) |
 | top utilization | starts at 52% | 52.2% at the floorplan, 55.2% routed (top run 18, `make check-utilization CHECKS_STAGE=final`) | top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee) |
@@ -176,8 +180,8 @@ Open items, each with its figure and cause in `signoff/pending`:
 
 | item | figure (top run 18; release 1.0 in brackets) | cause |
 |---|---|---|
-| electrical | 28 pins over the 320 ps slew limit at SS, worst 351.3 ps at `_54045_/B` (53) | 19 on three nets of 10 pins that `u_control.u_lms_accumulator` flops drive through an `SDFHx1`'s QN, which the repair stage read under the limit on its own parasitics |
+| electrical | 28 pins over the 320 ps slew limit at SS, worst 351.3 ps at `_54045_/B` (53) | 19 on three nets of 10 pins that `u_control.u_lms_accumulator` flops drive through an `SDFHx1`'s QN, which the repair stage read under the limit on its own parasitics; top run 20 reads 58 pins at SS and 37 at TT and FF, on buffer nets that the repair stage's router took round the hot spot over `u_decision_mem1_1` |
 | routing | 477 markers in 26 rule classes, 166 of them M6 shorts (494); missed by three routed attempts at the cause (top runs 12, 16 and 17) | M6 over `u_decision_mem1_1` (283 markers) and `u_decision_mem2_1` with the strip north of it (149), the only layer that crosses the SRAM row |
 | drc | 35 markers in 6 rule classes (87 in 9); missed by the same three attempts | the same hot spots |
-| lvs | 38 shorts (21); missed by the same three attempts | the router's shorts at the same hot spots |
-| clock skew | 101.0 ps at SS against 100 ps (100.1 ps) | the echo error registers beside the west pins (440.0 ps) against dealer registers behind a leaf buffer that the repair stage moved for clock slew (498.6 ps) |
+| lvs | 38 shorts (21); missed by the same three attempts; top run 20, with the short-repair stage, reads 26 | the router's shorts at the same hot spots |
+| clock skew | 101.0 ps at SS against 100 ps (100.1 ps) | the echo error registers beside the west pins (440.0 ps) against dealer registers behind a leaf buffer that the repair stage moved for clock slew (498.6 ps); since commit 6c029f3 the buffer moves with its step buffers, and top run 20 reads 99.5 ps |
