@@ -145,7 +145,10 @@ On the final netlists with sign-off's parasitics (``CHECKS_STAGE=final``):
 - ``check-utilization``: PASS, tile 64.6% and 20.9% SLVT, top 55.2% and 10.5% SLVT.
 - ``check-clocks``: PASS, skew 99.5 ps at SS and 75.2 ps at FF, insertion 496.5 ps at SS and 328.1 ps at FF. Top
   registers 440.9 to 479.5 ps at SS (skew 81.4 ps among them); the latest flops are ``u_tile1``'s at 496.5 ps.
-- ``check-flat-timing``: see below.
+- ``check-flat-timing``: PASS. The add-compare-select loop reads +3.5 ps in ``u_tile1`` and ``u_tile5`` and
+  +3.6 ps in the other six. Setup +3.5 ps at SS (the tiles' loop), hold +13.4 ps at SS and +3.6 ps at FF in mode
+  ``func``; setup +443.9 ps at SS, hold +13.4 ps at SS and +3.6 ps at FF in mode ``shift``; all 15,092 registers
+  clocked in every session.
 
 .. figure:: ../doc/images/rsse_top_run20.png
 
