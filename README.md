@@ -100,9 +100,11 @@ both levels and `signoff run --early` on every level. `.ci/run` installs what is
 `make signoff` rebuilds both levels from a clean checkout to GDS and views, runs the whole sign-off at each level
 and the project's own checks on the final netlists and parasitics, and fails at the end if any of them failed. It
 takes hours. Other targets: the stages `make tile-place` to `tile-final` and `top-place` to `top-gds` (the top's
-include `top-eco`, a repair round on the routed top's extracted parasitics, and `top-swap`, threshold swaps chosen
-on the repaired route's parasitics in one session and made on its database in another, so that every wire stands),
-`make tile-views` and `top-views` (LEF, Liberty at SS, TT and FF in a session each, SDC), `make top-picture`, and
+include `top-eco`, a repair round on the routed top's extracted parasitics, `top-shorts`, which spreads the gates
+beside the repair round's shorts on the lower layers and lays the shorted nets again, and `top-swap`, threshold
+swaps chosen on the short repair's parasitics in one session and made on its database in another, so that every
+wire stands), `make tile-views` and `top-views` (LEF, Liberty at SS, TT and FF in a session each, SDC),
+`make top-picture`, and
 the own checks `make check-reset` (four-state reset simulation in Icarus), `check-ring-split` (the ring node across
 a core reset that reaches its flops apart), `check-scan-tile` and `check-scan-top`
 (scan shift through every chain), `check-flat-timing`, `check-clocks` and `check-utilization`. A stage is rebuilt
