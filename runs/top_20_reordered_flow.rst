@@ -124,14 +124,16 @@ through ``wire10460``'s net (61.4 fF), which the repair stage's router took roun
 raise it.
 
 The slew pins are new. The worst sit on the nets of ``BUFx6f`` buffers that ``repair_design`` put in the repair
-stage (for example ``load_slew10435`` at x = 107.1 um driving ``net10417`` to ``_56781_`` at x = 138.2 um,
-y = 106.9 um): their loads lie 20 to 35 um east, in the strip north of ``u_decision_mem1_0`` and
-``u_decision_mem1_1``, and the stage's router took the nets round the hot spot over ``u_decision_mem1_1``. A probe
-on the repair stage's database with its extraction read 47 pins over the limit at SS, the worst 912.6 ps at
-``_56781_/B``; the stage itself had read none over the limit after its halfway buffers, on the placement's
-estimates, before its router ran. The short repair laid these nets again (among its 15 nets over the limit) and
-left 58 pins, the worst 850.5 ps. Top run 18's final database, from the same route, read 28 pins at SS and none
-at TT or FF.
+stage (for example ``load_slew10435`` at x = 107.1 um driving ``net10417`` to ``_56781_`` at x = 138.2 um, y = 106.9
+um): their loads lie 20 to 35 um east, in the strip north of ``u_decision_mem1_0`` and ``u_decision_mem1_1``, and
+the stage's router took the nets round the hot spot over ``u_decision_mem1_1``. A probe on the repair stage's
+database with its extraction read 47 pins over the limit at SS, the worst 912.6 ps at ``_56781_/B``; the stage
+itself had read none over the limit after its halfway buffers, on the placement's estimates, before its router ran.
+The nets and their buffers are the same as in top run 18, where the repair stage's router laid them without the
+detour: ``net10417`` reads 10.1 fF on top run 18's repair-stage extraction and 66.3 fF on this run's, and the five
+nets beside it 9.9 to 21.5 fF against 48.8 to 79.7 fF. The short repair laid these nets again (among its 15 nets
+over the limit) and left 58 pins, the worst 850.5 ps, with ``net10417`` at 62.5 fF. Top run 18's final database,
+from the same route, read 28 pins at SS and none at TT or FF.
 
 Own checks
 ==========
