@@ -39,9 +39,14 @@ stage ran on the swapped database, and left the same 26 sets at the same places:
 M6 over ``u_decision_mem1_1`` and ``u_decision_mem2_1``, one of which holds ``VSS`` and 43 signal nets and
 another ``VDD``.
 
-The stage's first make run, at 16:45 UTC, ended at its last step with a Tcl error (``incomplete command at end
-of file``), because its script was edited for the trial below while the run was reading it; no result was
-written. Make ran the stage again from 17:35 to 18:36 UTC.
+The stage's first make run, at 16:45 UTC, ended at its last step with a Tcl error (``incomplete command at end of
+file``), because its script was edited for the trial below while the run was reading it; no result was written. Make
+started the stage again at 17:35 UTC, with the two-round form of the stage tried below, whose first round is the
+landed stage's code apart from its log lines; its router gave the same count after each of its nine rounds as top
+run 19's. A command of this session that ended a probe also ended that make run's shell at 17:38 UTC; the first
+round's openroad process ran on and wrote its result at 18:36 UTC, and the second round ran by hand with the same
+settings. When the stage was put back to the landed form, its stamp was renewed by hand with the flow's own stamp
+command, so that make took the first round's database and ran the later stages on it.
 
 A second round, tried and not landed
 ------------------------------------
