@@ -2,13 +2,13 @@
 Top run 20: the reordered repair stages, run whole
 ======================================================
 
-Top run 20 is the first whole run of the flow of commit 95fc81c from top run 18's detailed route
-(``5_2_route.odb``, flow of commit 926b5b2): the repair stage with its leaf buffers moved together with their step
-buffers (commit 6c029f3), the short repair on the repair stage's own database (commits 3a37af7 and 95fc81c), the
-threshold swaps on the short repair's extraction, the final stage, the stream and the views, all by
-``make top-gds top-views`` at the flow's pinned thread counts. The repair stage's database is top run 19's: its
-stamp matched the flow of commit 95fc81c, so make did not run it again. Every stage ahead of the repair stage is
-top run 18's.
+Top run 20 is the first whole run of the flow of commit 95fc81c from top run 18's detailed route (``5_2_route.odb``,
+flow of commit 926b5b2): the repair stage with its leaf buffers moved together with their step buffers (commit
+6c029f3), the short repair on the repair stage's own database (commits 3a37af7 and 95fc81c), the threshold swaps on
+the short repair's extraction, the final stage, the stream and the views, all by ``make top-gds top-views`` at the
+flow's pinned thread counts (the short repair with the note below). The repair stage's database is top run 19's: its
+stamp matched the flow of commit 95fc81c, so make did not run it again. Every stage ahead of the repair stage is top
+run 18's.
 
 Stages
 ======
