@@ -56,7 +56,7 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 | hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top run 18 +3.8 ps at FF (sign-off and flat timing), +4.3 ps at SS (sign-off); top run 15 (release 1.0) read +1.7 ps | ring_core_reset_split (848514b), top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee), release_1_0 (2760e9a) |
 | throughput | at least 6.0 symbols per cycle | 6.0 (`FIGURE symbols_per_cycle`, bench `+test=workload`) | sign-off bench check in `make ci` (bfb102c) |
 | clock insertion | at most 595 ps at every flop of all nine instances | 498.6 ps at SS and 328.6 ps at FF, with derates, on the routed tile and top run 18 with sign-off's parasitics (`make check-clocks CHECKS_STAGE=final`) | top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee) |
-| clock skew | at most 100 ps at every flop of all nine instances | 101.0 ps at SS (a miss by 1.0 ps) and 75.1 ps at FF over all flops on the routed tile and top run 18, with derates and sign-off's parasitics, between the earliest top registers (`u_control.u_error_path.echo_err_data`, 440.0 ps) and the latest (`u_dealer.g_tile[5]`'s shift registers, 498.6 ps, behind a leaf buffer that the repair stage moved for clock slew); each tile 62.2 ps at SS; top run 15 (release 1.0) read 100.1 ps; top run 20 (flow of 95fc81c, whole run, not the layout of record) reads 99.5 ps at SS, the clock report's PASS, its latest flops `u_tile1`'s at 496.5 ps | top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee), top_20_reordered_flow (flow of 95fc81c) |
+| clock skew | at most 100 ps at every flop of all nine instances | 101.0 ps at SS (a miss by 1.0 ps) and 75.1 ps at FF over all flops on the routed tile and top run 18, with derates and sign-off's parasitics, between the earliest top registers (`u_control.u_error_path.echo_err_data`, 440.0 ps) and the latest (`u_dealer.g_tile[5]`'s shift registers, 498.6 ps, behind a leaf buffer that the repair stage moved for clock slew); each tile 62.2 ps at SS; top run 15 (release 1.0) read 100.1 ps; top run 20 (flow of 95fc81c, whole run, not the layout of record) reads 99.5 ps at SS, the clock report's PASS, its latest flops `u_tile1`'s at 496.5 ps | top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee), top_20_reordered_flow (flow of 95fc81c, recorded at d0e5465) |
 | outline | twice as wide as tall, at most 60,469 um2 (top) and 4,844 um2 (tile) since RTL freeze | 347.76 x 173.88 um (60,468.5 um2), kept by the floorplan since the coefficient stages would derive 348.192 x 174.150 um; tile 79.38 x 61.02 um (4,843.8 um2, sign-off goal passed) | top_03_placement_timing (7a79830), top_06_unit_places (92b128d) |
 | tile utilization | starts at 58% | 58% at the floorplan, 64.6% routed | tile_08_routed (661bbd1) |
 | top utilization | starts at 52% | 52.2% at the floorplan, 55.2% routed (top run 18, `make check-utilization CHECKS_STAGE=final`) | top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee) |
