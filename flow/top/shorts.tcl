@@ -14,8 +14,7 @@ set reports $build/reports
 # reached. The others lie on M6 over the memories' pin edges. The gates beside a short on M1 to M4 outside a
 # memory are therefore spread, with two sites of padding on each side and every other cell where it stands, and the
 # wires of every signal net in a short or on a moved gate are laid again. Nets over the slew limit on the repair
-# stage's extraction are laid again too: on top run 19 the repair stage's router took wire10460's net round the hot
-# spot, 53.6 fF and 420.7 ps at SS.
+# stage's extraction are laid again too, and nets that its router laid far round their pins get new guides (below).
 #
 # The stage keeps its result only if the router leaves fewer sets of shorted nets than it was given; otherwise its
 # input stands, and the log says so.
@@ -126,6 +125,66 @@ foreach line [split $text "\n"] {
   dict set nets [$net getName] $net
 }
 
+# Nets that the repair stage's router laid far round their pins' box. The incremental global router routes again only
+# the nets whose pins moved: a net whose wires are taken out is laid again along its old guides. On top run 19's
+# repair stage it gave 17 of the new buffers' nets guides round u_tile1's outline, 322.5 um of wire for net10417 on
+# pins 46.1 um apart (top run 18: 58.6 um), and the short repair of top run 20 laid them again along those guides:
+# 58 pins over the slew limit at sign-off, worst 850.5 ps, and the worst setup path through net10442 (240.0 um on
+# 52.5 um). Such a net's guides are replaced by its pins' box on every routing layer, widened by two um, so that the
+# detailed router lays it inside that box.
+# the length of a routed net's wire, in um
+proc wire_length {wire} {
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set last {}
+  while 1 {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE]} {
+      set last {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if {[llength $last]} {
+        set length [expr {$length + abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+      }
+      set last $point
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return [expr {$length / 1000.0}]
+}
+set detour_ratio 2.0
+set detour_extra 40.0
+set detour_margin 2000
+set detours {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { error "shorts: no pin shape for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} continue
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set span [expr {($x1 - $x0 + $y1 - $y0) / 1000.0}]
+  set length [wire_length $wire]
+  if {$length <= $detour_ratio * $span + $detour_extra} continue
+  dict set detours [$net getName] [list $net $x0 $y0 $x1 $y1]
+  puts [format "shorts: %s laid %.1f um on pins %.1f um apart" [$net getName] $length $span]
+  if {![dict exists $nets [$net getName]]} { incr slow }
+  dict set nets [$net getName] $net
+}
+
 # gates within 1 um of a short on M1 to M4 outside the memories
 set reach 1000
 set gates {}
@@ -147,7 +206,7 @@ foreach inst [$block getInsts] {
 set filler_pattern {^(FILLER|DECAP)}
 set gates [lmap inst $gates {expr {[regexp $filler_pattern [[$inst getMaster] getName]] ? [continue] : $inst}}]
 puts "shorts: [llength $spots] shorts on M1 to M4 outside the memories, [llength $gates] gates beside them,\
-  $shorted nets in shorts and $slow more over the slew limit"
+  $shorted nets in shorts and $slow more over the slew limit or laid round"
 
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_layer_adjustments $::env(LAYER_ADJUSTMENT)
@@ -194,6 +253,38 @@ dict for {name net} $nets {
 }
 puts "shorts: $moved gates moved, [dict size $nets] nets laid again"
 global_route -end_incremental -congestion_report_file $reports/5_3_shorts_congestion.rpt
+
+# guides of the nets laid round: the pins' box on each routing layer, and each pin's own spot on M1 for its access
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set routing_layers {}
+lassign [split $::env(ROUTING_LAYERS) -] bottom top
+for {set level [string range $bottom 1 end]} {$level <= [string range $top 1 end]} {incr level} {
+  set layer [$tech findLayer M$level]
+  if {$layer eq "NULL"} { error "shorts: no layer M$level" }
+  lappend routing_layers $layer
+}
+set pin_layer [$tech findLayer M1]
+set pin_margin 570
+dict for {name entry} $detours {
+  lassign $entry net x0 y0 x1 y1
+  set x0 [expr {max([$die xMin], $x0 - $detour_margin)}]
+  set y0 [expr {max([$die yMin], $y0 - $detour_margin)}]
+  set x1 [expr {min([$die xMax], $x1 + $detour_margin)}]
+  set y1 [expr {min([$die yMax], $y1 + $detour_margin)}]
+  $net clearGuides
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set guide [odb::dbGuide_create $net $pin_layer [lindex $routing_layers 0] \
+      [odb::new_Rect [expr {[$box xMin] - $pin_margin}] [expr {[$box yMin] - $pin_margin}] \
+        [expr {[$box xMax] + $pin_margin}] [expr {[$box yMax] + $pin_margin}]] 0]
+    $guide setIsConnectedToTerm 1
+  }
+  foreach layer $routing_layers next [concat [lrange $routing_layers 1 end] [list [lindex $routing_layers end]]] {
+    odb::dbGuide_create $net $layer $next [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+}
+puts "shorts: [dict size $detours] nets laid round given their pins' box as guides"
 
 set route_command [list detailed_route -output_drc $reports/5_3_shorts_drc.rpt \
   -droute_end_iter [expr {$::env(ROUTE_ROUNDS) - 1}] -verbose 1]

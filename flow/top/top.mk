@@ -47,6 +47,9 @@ TOP_THREADS ?= 8
 TOP_ROUTE_CPUS ?= 0-13
 TOP_ROUTE_THREADS ?= 14
 TOP_ROUTE_ROUNDS ?= 9
+# The short repair's router works only where markers stand, so its later rounds are short: on top run 20 the
+# eighth took 7.5 min and took the count from 362 to 337 markers. Four rounds more are given to its shorts.
+TOP_SHORTS_ROUNDS ?= 13
 TOP_IR_LIMIT_PCT ?= 2.0
 TOP_MEMORY_W ?= 0.007
 TOP_TILE_W ?= 0.019
@@ -217,12 +220,12 @@ $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
 # short repair: the gates beside the repair stage's shorts on the lower layers spread, and the shorted nets laid
 # again; the stage keeps its route only if it leaves fewer sets of shorted nets
 $(TOP)/stamps/shorts: $(TOP)/5_3_eco.spef FORCE
-	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_THREADS) $(TOP_ROUTE_ROUNDS) \
+	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_THREADS) $(TOP_SHORTS_ROUNDS) \
 	  $(TOP_LAYER_ADJUSTMENT)" $(TOP)/5_3_eco.odb $< $(TOP)/reports/5_3_eco_drc.rpt $(OPENROAD_COMMON) \
 	  flow/top/corners.tcl flow/top/layers.tcl flow/top/shorts.tcl constraints/rsse_top.sdc
 
 $(TOP)/5_3_shorts.odb: $(TOP)/stamps/shorts
-	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_ROUNDS=$(TOP_ROUTE_ROUNDS) taskset -c $(TOP_ROUTE_CPUS) $(NICE) \
+	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_ROUNDS=$(TOP_SHORTS_ROUNDS) taskset -c $(TOP_ROUTE_CPUS) $(NICE) \
 	  $(OPENROAD) -no_init -exit flow/top/shorts.tcl 2>&1 | tee $(TOP)/logs/5_3_shorts.log | grep -E '^shorts|Error'
 
 # threshold swaps on the short-repair stage's extracted parasitics
