@@ -4,13 +4,13 @@ source flow/top/layers.tcl
 set build $::env(BUILD_DIR)
 
 read_top_corners
-read_db $build/5_3_shorts.odb
+read_db $build/5_3_slew.odb
 set ::clock_tree_built 1
 read_constraints constraints/rsse_top.sdc
 set_propagated_clock [all_clocks]
 set_kit_rc
 set_kit_dont_use
-foreach corner {SS FF} { read_spef -corner $corner $build/5_3_shorts.spef }
+foreach corner {SS FF} { read_spef -corner $corner $build/5_3_slew.spef }
 puts [format "swap: setup %.1f ps, hold %.1f ps extracted" [worst_slack -max] [worst_slack -min]]
 report_tns
 
@@ -26,6 +26,36 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMas
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_layer_adjustments $::env(LAYER_ADJUSTMENT)
 global_route -start_incremental
+
+# tile clock feeds
+# The tree feeds the tiles in pairs, one buffer a pair, and the tiles' flops are the top's latest. On top run 21
+# the pair u_tile1 and u_tile5, fed from the gap beside u_decision_mem1_1 over a 65 um net that the short repair
+# laid again, took its clock 10.2 ps after the earliest pair at SS, and the clock report read 101.3 ps of skew
+# over all flops. A probe on that route put the pair at 293.5 ps with its buffer in SLVT, beside the other pairs
+# (290.4 to 293.9 ps), with setup and hold as they were. A pair's buffer that is more than 5 ps later than the
+# earliest pair's is therefore swapped to SLVT, here with the other swaps.
+set feeds {}
+foreach pin [get_pins u_tile*/core_clk] {
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver eq "NULL"} { error "swap: no driver on [get_full_name $pin]" }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} { error "swap: no clock arrival at [get_full_name $pin]" }
+  set name [[$driver getInst] getName]
+  if {![dict exists $feeds $name] || $arrival > [dict get $feeds $name]} { dict set feeds $name $arrival }
+}
+set earliest [tcl::mathfunc::min {*}[dict values $feeds]]
+dict for {name arrival} $feeds {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  puts [format "swap: tile clock feed %s (%s) at %.1f ps at SS, %.1f ps after the earliest" $name $master $arrival \
+    [expr {$arrival - $earliest}]]
+  if {$arrival - $earliest <= 5.0 || ![regexp {^(BUF\S+)_ASAP7_75t_L$} $master -> cell]} continue
+  $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
+  puts [format "swap: %s to %s_ASAP7_75t_SL, its tiles' clock pins now at %.1f ps" $name $cell \
+    [tcl::mathfunc::max {*}[lmap pin [get_pins u_tile*/core_clk] {expr {[[[[sta::sta_to_db_pin $pin] getNet] \
+      getFirstOutput] getInst] eq $inst ? [get_property $pin arrival_max_rise] : 0}}]]]
+}
+
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap -skip_last_gasp
 
 set swaps {}

@@ -13,6 +13,7 @@
 #   make top-route       filler and detailed route (5_2_route.odb)
 #   make top-eco         slew, setup and hold repair on extracted parasitics, its nets routed again (5_3_eco.odb)
 #   make top-shorts      short repair on the repaired route (5_3_shorts.odb)
+#   make top-slew        slew repair on the short repair's route (5_3_slew.odb)
 #   make top-swap        threshold swaps on the repaired route's parasitics, chosen in one session and made in
 #                        another (5_4_swap.txt, 5_4_swap.odb)
 #   make top-final       final database, DEF, netlist and extracted timing (6_final.odb)
@@ -50,6 +51,8 @@ TOP_ROUTE_ROUNDS ?= 9
 # The short repair's router works only where markers stand, so its later rounds are short: on top run 20 the
 # eighth took 7.5 min and took the count from 362 to 337 markers. Four rounds more are given to its shorts.
 TOP_SHORTS_ROUNDS ?= 13
+# the slew repair's router lays a handful of nets and works the markers that it is given
+TOP_SLEW_ROUNDS ?= 5
 TOP_IR_LIMIT_PCT ?= 2.0
 TOP_MEMORY_W ?= 0.007
 TOP_TILE_W ?= 0.019
@@ -78,7 +81,7 @@ TOP_ENV := BUILD_DIR=$(TOP) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TH
   GRT_REPAIR=$(TOP_GRT_REPAIR) LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT)
 
 .PHONY: top-synth top-floorplan top-pdn top-gp top-place top-check top-picture top-clean ci \
-  top-clock top-cts top-ir top-grt top-route top-eco top-swap top-shorts top-final top-gds top-views signoff
+  top-clock top-cts top-ir top-grt top-route top-eco top-swap top-shorts top-slew top-final top-gds top-views signoff
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/2_pdn.odb
@@ -91,6 +94,7 @@ top-route: $(TOP)/5_2_route.odb
 top-eco: $(TOP)/5_3_eco.odb
 top-swap: $(TOP)/5_4_swap.odb
 top-shorts: $(TOP)/5_3_shorts.odb
+top-slew: $(TOP)/5_3_slew.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 top-views: $(TOP)/views/rsse_top_ss.lib $(TOP)/views/rsse_top_tt.lib $(TOP)/views/rsse_top_ff.lib
@@ -228,10 +232,21 @@ $(TOP)/5_3_shorts.odb: $(TOP)/stamps/shorts
 	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_ROUNDS=$(TOP_SHORTS_ROUNDS) taskset -c $(TOP_ROUTE_CPUS) $(NICE) \
 	  $(OPENROAD) -no_init -exit flow/top/shorts.tcl 2>&1 | tee $(TOP)/logs/5_3_shorts.log | grep -E '^shorts|Error'
 
-# threshold swaps on the short-repair stage's extracted parasitics
-$(TOP)/stamps/swap: $(TOP)/5_3_shorts.spef FORCE
+# slew repair: nets over the slew limit on the short repair's extraction laid again inside their pins' box or
+# given a stronger driver; the stage keeps its route only if it leaves no more sets of shorted nets
+$(TOP)/stamps/slew: $(TOP)/5_3_shorts.spef FORCE
+	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_THREADS) $(TOP_SLEW_ROUNDS) \
+	  $(TOP_LAYER_ADJUSTMENT)" $(TOP)/5_3_shorts.odb $< $(TOP)/reports/5_3_shorts_drc.rpt $(OPENROAD_COMMON) \
+	  flow/top/corners.tcl flow/top/layers.tcl flow/top/slew.tcl constraints/rsse_top.sdc
+
+$(TOP)/5_3_slew.odb: $(TOP)/stamps/slew
+	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_ROUNDS=$(TOP_SLEW_ROUNDS) taskset -c $(TOP_ROUTE_CPUS) $(NICE) \
+	  $(OPENROAD) -no_init -exit flow/top/slew.tcl 2>&1 | tee $(TOP)/logs/5_3_slew.log | grep -E '^slew|Error'
+
+# threshold swaps on the slew repair's extracted parasitics
+$(TOP)/stamps/swap: $(TOP)/5_3_slew.spef FORCE
 	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_SETUP_MARGIN) $(TOP_LAYER_ADJUSTMENT)" \
-	  $(TOP)/5_3_shorts.odb $< $(OPENROAD_COMMON) flow/top/corners.tcl flow/top/layers.tcl flow/top/swap.tcl \
+	  $(TOP)/5_3_slew.odb $< $(OPENROAD_COMMON) flow/top/corners.tcl flow/top/layers.tcl flow/top/swap.tcl \
 	  flow/top/swap_apply.tcl constraints/rsse_top.sdc
 
 $(TOP)/5_4_swap.odb: $(TOP)/stamps/swap
