@@ -271,3 +271,24 @@ reaches routing. Area is the standard-cell area without taps.
      - 429 router markers after the repair stage, 337 after the short repair; 333 route markers, 28 DRC markers
        and 26 LVS shorts at sign-off
      - 6,367.7 (sign-off's cell area)
+   * - top_21_detour_guides
+     - top run 18's route through top run 19's repair stage and the short repair of 160f88c (guides for nets laid
+       round their pins, 13 router rounds), then swaps and final by make, through the whole sign-off run and the
+       own checks
+     - +18.4 extracted after the short repair; +18.4 in the final report; +18.5 at sign-off
+     - 0.0 in the final report
+     - +3.6 in the final report and sign-off
+     - 0
+     - 197 router markers and 9 sets of shorted nets after the short repair; 200 route markers, 17 DRC markers
+       and 9 LVS shorts at sign-off
+     - 6,367.7 (sign-off's cell area)
+   * - top_22_slew_and_tile_feed
+     - top run 21's short repair through the slew repair and the swap stage's tile clock feeds of 8d2566a, then
+       final by make, through the whole sign-off run and the own checks
+     - +16.9 extracted after the slew repair; +16.9 in the final report and at sign-off
+     - 0.0 in the final report
+     - +3.4 in the final report and sign-off
+     - 0
+     - 193 router markers and 9 sets of shorted nets after the slew repair; 199 route markers, 17 DRC markers
+       and 9 LVS shorts at sign-off
+     - 6,368.0 (sign-off's cell area)

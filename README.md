@@ -8,34 +8,32 @@ adapts its own tail taps by LMS. Eight hardened tiles (`rsse_tile`) each decode 
 an 8-state trellis. The top (`rsse_top`) holds the window dealer, eight traceback units, the reorder stage, the
 adaptation unit and the register ring node around a band of 20 SRAMs.
 
-![Routed top (top run 18, final database): tiles in two rows around the SRAM band](doc/images/rsse_top_layout.png)
+![Routed top (top run 22, final database): tiles in two rows around the SRAM band](doc/images/rsse_top_layout.png)
 
-The design is **not signed off**. The current RTL and constraints are laid out as top run 18
-(`runs/top_18_core_reset_mend.rst`, flow of commit 926b5b2) on the tile of tile run 09, rebuilt with the current
-constraints (`runs/ring_core_reset_split.rst`). Since release 1.0 the ring node reads the core reset through one
-more `ring_clk` register, so that a core reset that meets a register access can no longer leave the node's request
-high and stop the ring (`make check-ring-split` shows the fault on the RTL of release 1.0), and mode `shift` times
-every register at both levels, where the release's constraints timed only those outside clock gates.
+The design is **not signed off**. The current RTL and constraints are laid out as top run 22
+(`runs/top_22_slew_and_tile_feed.rst`, flow of commit 8d2566a) on the tile of tile run 09, rebuilt with the
+current constraints (`runs/ring_core_reset_split.rst`). Since release 1.0 the ring node reads the core reset
+through one more `ring_clk` register, so that a core reset that meets a register access can no longer leave the
+node's request high and stop the ring (`make check-ring-split` shows the fault on the RTL of release 1.0), and mode
+`shift` times every register at both levels, where the release's constraints timed only those outside clock gates.
 
 The tile is signed off: its whole sign-off run on the routed GDS reads SIGNOFF PASS with the current constraints
-(28 checks). Top run 18's whole sign-off run passes setup and hold in both modes (+17.6 ps at SS and +3.8 ps at FF
-in mode `func`), the clock checks, the RTL comparison, gate-level simulation, equivalence, crossings, parasitics,
-IR drop and power, and misses slew (28 pins at SS), routing (477 markers, most over two memories), DRC (35 markers
-in 6 classes) and LVS (38 shorts from the same markers). The latest whole run (files of commit 640149f) reads SIGNOFF OPEN
-with 26 checks passed: every miss is on the pending list. The block's power on the sustained workload is 140.8 mW at TT, the tiles'
-share included. Flat timing passes. The own clock
-report misses skew by 1.0 ps (101.0 ps at SS). Every miss stands in `signoff/pending` with its figure and cause.
+(28 checks). Top run 22's whole sign-off run reads SIGNOFF OPEN with 25 checks passed. It passes setup and hold in
+both modes (+16.9 ps at SS and +3.4 ps at FF in mode `func`), the clock checks, the RTL comparison, gate-level
+simulation, equivalence, mutants, crossings, parasitics, IR drop and power (140.8 mW at TT on the sustained
+workload, the tiles' share included), and misses slew (2 pins at SS, none at TT or FF), routing (199 markers,
+all but three over `u_decision_mem1_1`), DRC (17 markers in 6 classes, there too) and LVS (9 shorts from the same
+markers). Every miss stands in `signoff/pending` with its figure and cause. Flat timing passes, and the own clock
+report passes (skew 94.8 ps at SS).
 
-Top run 20 (`runs/top_20_reordered_flow.rst`) is the first whole run of the flow in the tree (commit 95fc81c)
-from top run 18's detailed route. Its repair stage moves each moved leaf clock buffer together with its step
-buffers (commit 6c029f3), and a short-repair stage ahead of the threshold swaps spreads the gates beside the
-router's shorts on the lower layers and lays every shorted net again (commits 3a37af7 and 95fc81c). Its whole
-sign-off run reads SIGNOFF OPEN with 25 checks passed and the same four open. Against top run 18 the own clock
-report passes (skew 99.5 ps at SS), and the router markers fall to 333, the judged DRC markers to 28 and the LVS
-shorts to 26. Slew misses at 58 pins at SS and 37 at TT and FF, on nets that the repair stage's router took round
-the hot spot over `u_decision_mem1_1`, and setup is +4.6 ps. Its slew and setup fall below release 1.0's figures,
-so top run 18 stays the layout of the figures above and of the hand-off set, while the flow in the tree builds
-top run 20.
+Top run 22 comes from top run 18's route through the flow's repair stage and three later stages. The short repair
+(commit 160f88c, top run 21, `runs/top_21_detour_guides.rst`) gives each net that the repair stage's router laid
+far round its pins its pins' box as guides, since the incremental global router routes again only nets whose pins
+moved, and its router runs four rounds more: top run 20's slew and setup regressions went, and the LVS shorts fell
+from 26 to 9. The slew repair (commit 8d2566a) lays again the nets still laid round and makes the weak drivers of
+the rest stronger, and the swap stage swaps to SLVT the clock buffer of a tile pair that arrives more than 5 ps
+after the others, which took the clock report from 101.3 ps (top run 21) to 94.8 ps. The integration notes and the
+hand-off set are still top run 18's: they were not collected again from top run 22.
 
 Release 1.0 is made at commit 2760e9a from top run 15, with the RTL and constraints before these changes
 (`runs/release_1_0.rst`). `make signoff` in a clean clone rebuilt both levels to the same final netlists as tile
@@ -51,19 +49,19 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top run 18 routed +17.6 ps at SS (sign-off, TNS 0), -16.3 ps after its detailed route and +17.6 ps after its repair stage; top run 15 (release 1.0) read +5.8 ps | ring_core_reset_split (848514b), top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee), release_1_0 (2760e9a) |
-| add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | +3.5 ps in `u_tile1` and `u_tile5` and +3.6 ps in the other six, timed flat on the routed tile and top run 18 with sign-off's parasitics (`make check-flat-timing CHECKS_STAGE=final`, PASS); flat hold +3.8 ps at FF and +12.7 ps at SS in both modes, with every register clocked in mode `shift` | top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee) |
-| hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top run 18 +3.8 ps at FF (sign-off and flat timing), +4.3 ps at SS (sign-off); top run 15 (release 1.0) read +1.7 ps | ring_core_reset_split (848514b), top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee), release_1_0 (2760e9a) |
+| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top run 22 routed +16.9 ps at SS (sign-off, TNS 0), +16.9 ps in its final report; top run 18 read +17.6 ps and top run 15 (release 1.0) +5.8 ps | ring_core_reset_split (848514b), top_22_slew_and_tile_feed (flow of 8d2566a), top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee), release_1_0 (2760e9a) |
+| add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | +3.5 ps in `u_tile1` and `u_tile5` and +3.6 ps in the other six, timed flat on the routed tile and top run 22 with sign-off's parasitics (`make check-flat-timing CHECKS_STAGE=final`, PASS); flat hold +3.4 ps at FF and +13.1 ps at SS in both modes, with every register clocked in mode `shift` | top_22_slew_and_tile_feed (flow of 8d2566a) |
+| hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top run 22 +3.4 ps at FF (sign-off and flat timing), +5.9 ps at SS (sign-off); top run 18 read +3.8 ps and top run 15 (release 1.0) +1.7 ps | ring_core_reset_split (848514b), top_22_slew_and_tile_feed (flow of 8d2566a), release_1_0 (2760e9a) |
 | throughput | at least 6.0 symbols per cycle | 6.0 (`FIGURE symbols_per_cycle`, bench `+test=workload`) | sign-off bench check in `make ci` (bfb102c) |
-| clock insertion | at most 595 ps at every flop of all nine instances | 498.6 ps at SS and 328.6 ps at FF, with derates, on the routed tile and top run 18 with sign-off's parasitics (`make check-clocks CHECKS_STAGE=final`) | top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee) |
-| clock skew | at most 100 ps at every flop of all nine instances | 101.0 ps at SS (a miss by 1.0 ps) and 75.1 ps at FF over all flops on the routed tile and top run 18, with derates and sign-off's parasitics, between the earliest top registers (`u_control.u_error_path.echo_err_data`, 440.0 ps) and the latest (`u_dealer.g_tile[5]`'s shift registers, 498.6 ps, behind a leaf buffer that the repair stage moved for clock slew); each tile 62.2 ps at SS; top run 15 (release 1.0) read 100.1 ps; top run 20 (flow of 95fc81c, whole run, not the layout of record) reads 99.5 ps at SS, the clock report's PASS, its latest flops `u_tile1`'s at 496.5 ps | top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee), top_20_reordered_flow (flow of 95fc81c, recorded at d0e5465) |
+| clock insertion | at most 595 ps at every flop of all nine instances | 492.2 ps at SS and 328.7 ps at FF, with derates, on the routed tile and top run 22 with sign-off's parasitics (`make check-clocks CHECKS_STAGE=final`) | top_22_slew_and_tile_feed (flow of 8d2566a) |
+| clock skew | at most 100 ps at every flop of all nine instances | 94.8 ps at SS and 75.8 ps at FF over all flops on the routed tile and top run 22, with derates and sign-off's parasitics, between the earliest top registers (440.1 ps) and `u_tile1`'s latest flops (492.2 ps); each tile 62.2 ps at SS; top run 15 (release 1.0) read 100.1 ps, top run 18 101.0 ps and top run 21 101.3 ps | top_22_slew_and_tile_feed (flow of 8d2566a) |
 | outline | twice as wide as tall, at most 60,469 um2 (top) and 4,844 um2 (tile) since RTL freeze | 347.76 x 173.88 um (60,468.5 um2), kept by the floorplan since the coefficient stages would derive 348.192 x 174.150 um; tile 79.38 x 61.02 um (4,843.8 um2, sign-off goal passed) | top_03_placement_timing (7a79830), top_06_unit_places (92b128d) |
 | tile utilization | starts at 58% | 58% at the floorplan, 64.6% routed | tile_08_routed (661bbd1) |
-| top utilization | starts at 52% | 52.2% at the floorplan, 55.2% routed (top run 18, `make check-utilization CHECKS_STAGE=final`) | top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee) |
+| top utilization | starts at 52% | 52.2% at the floorplan, 55.2% routed (top run 22, `make check-utilization CHECKS_STAGE=final`) | top_22_slew_and_tile_feed (flow of 8d2566a) |
 | channels between tiles | at most 12 um | 8.08 um, 10 um in the middle of the south row | top_03_placement_timing (7a79830) |
-| static IR drop | at most 2.5% per rail (0.5% tile, 2.0% top) | tile 0.097% (sign-off, tile run 09); top 0.76% worst rail, sign-off's on top run 18 from its bumps, with the memories' power an estimate | tile_08_routed (661bbd1), top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee) |
-| SLVT share | at most 32% of cells | tile 20.9% routed, top 10.4% routed (top run 18, `make check-utilization CHECKS_STAGE=final`) | tile_09_useful_skew (eee35e8), top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee) |
-| size | about 190,000 placed cells and 20 SRAMs | 8 x 24,177 routed tile cells + 47,435 routed top cells (without taps, fill and decaps) = 240,851 at `TAPS` = 8 (top run 18; the specification's size table by unit gives top run 15's 47,664) | tile_09_useful_skew (eee35e8), top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee), top_12_band_margins (003e105) |
+| static IR drop | at most 2.5% per rail (0.5% tile, 2.0% top) | tile 0.097% (sign-off, tile run 09); top 0.76% worst rail, sign-off's on top run 22 from its bumps, with the memories' power an estimate | tile_08_routed (661bbd1), top_22_slew_and_tile_feed (flow of 8d2566a) |
+| SLVT share | at most 32% of cells | tile 20.9% routed, top 10.5% routed (top run 22, `make check-utilization CHECKS_STAGE=final`) | tile_09_useful_skew (eee35e8), top_22_slew_and_tile_feed (flow of 8d2566a) |
+| size | about 190,000 placed cells and 20 SRAMs | 8 x 24,177 routed tile cells + 47,435 routed top cells (without taps, fill and decaps) = 240,851 at `TAPS` = 8 (top runs 18 and 22; the specification's size table by unit gives top run 15's 47,664) | tile_09_useful_skew (eee35e8), top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee), top_22_slew_and_tile_feed (flow of 8d2566a), top_12_band_margins (003e105) |
 
 `TAPS` is 8, the smallest value the specification allows, because the tile's trial at 12 taps gave 32,088
 placed cells (tile run 03 in `runs/`). Even at 8 the design stays above the planned 190,000 cells, and the
@@ -101,9 +99,11 @@ both levels and `signoff run --early` on every level. `.ci/run` installs what is
 and the project's own checks on the final netlists and parasitics, and fails at the end if any of them failed. It
 takes hours. Other targets: the stages `make tile-place` to `tile-final` and `top-place` to `top-gds` (the top's
 include `top-eco`, a repair round on the routed top's extracted parasitics, `top-shorts`, which spreads the gates
-beside the repair round's shorts on the lower layers and lays the shorted nets again, and `top-swap`, threshold
-swaps chosen on the short repair's parasitics in one session and made on its database in another, so that every
-wire stands), `make tile-views` and `top-views` (LEF, Liberty at SS, TT and FF in a session each, SDC),
+beside the repair round's shorts on the lower layers, lays the shorted nets again and gives nets laid far round
+their pins their pins' box as guides, `top-slew`, which lays such nets again or makes their drivers stronger where
+they still slew over the limit, and `top-swap`, threshold swaps, the slow tile pairs' clock buffers among them,
+chosen on the slew repair's parasitics in one session and made on its database in another, so that every wire
+stands), `make tile-views` and `top-views` (LEF, Liberty at SS, TT and FF in a session each, SDC),
 `make top-picture`, and
 the own checks `make check-reset` (four-state reset simulation in Icarus), `check-ring-split` (the ring node across
 a core reset that reaches its flops apart), `check-scan-tile` and `check-scan-top`
@@ -136,8 +136,8 @@ the sign-off reports: commit 4b3b9bf pipelines the coefficient bus through a reg
 after flat timing missed the tile's input budget by 309.6 ps at `u_tile7/coef_data_q[6]`. Its review is in the
 design review's table (P2 and B1 to B8). Every later RTL change needs such a reason.
 
-Top run 18 (`runs/top_18_core_reset_mend.rst`) is the first whole run of the current flow and the best routed top
-of the current RTL. Its repair stage moves a leaf clock buffer that stands far from its registers to their middle,
+Top run 18 (`runs/top_18_core_reset_mend.rst`) was the first whole run of the current RTL from synthesis, and
+top runs 19 to 22 start from its route. Its repair stage moves a leaf clock buffer that stands far from its registers to their middle,
 buffers halfway along each net still over the slew limit after `repair_design` and repairs those buffers' nets
 once more, and repairs hold into the tiles with 10 ps more margin. Its router took the route's 968 markers to 481.
 A pin that the stage's router finds without an access point ends the stage, and make runs it again from its inputs
@@ -146,7 +146,8 @@ on the extracted parasitics in one session and makes them in another, so that ev
 run 18. The final database reads setup +17.6 ps and hold +3.8 ps. The hand-off set was collected from it and the
 rebuilt tile (`make handoff-collect`: 20 files, manifest PASS, written at commit d52c1ee with this README uncommitted).
 
-Most router markers gather over `u_decision_mem1_1` and `u_decision_mem2_1`. Read by place on top run 14's route,
+Top run 18's router markers gathered over `u_decision_mem1_1` and `u_decision_mem2_1`; top run 22's lie over
+`u_decision_mem1_1` alone. Read by place on top run 14's route,
 M6 over `u_decision_mem1_1` carries 411 nets, 88% of its capacity at global route with 26 full gcell rows and no
 overflow reported: tile 1's write interface arrives east of the memory while the pair's pins face west, the
 pair's traceback and control logic straddles the memory, and the column-1 clock cells stand at the height of its
@@ -157,15 +158,16 @@ Routing, DRC and LVS have been missed by three different, well-founded routed at
 gave the die's north and south margins to the band's cell strips, top run 16 held the traceback units' read side
 in the memory pin gaps and tried an M6 reserve over the memories (`runs/top_16_read_side_guides.rst`), and top run
 17 cleared the grid from the memory halos and pin edges (`runs/top_17_grid_and_register_steps.rst`). They stay in
-`signoff/pending` with top run 18's figures and their cause: over an SRAM only M6 runs east to west, and where the
+`signoff/pending` with top run 22's figures and their cause: over an SRAM only M6 runs east to west, and where the
 global route fills many gcell rows of it over an R0 memory the detailed router leaves hundreds of markers there.
 Run 17 also moved the west and east pins off the grid's conflicts, which removed the DRC markers at the west pins.
 
 The clock tree stage gives each column's tiles a driver of their own, puts the register taps in the south strip
-and steps the early leaves (`runs/top_13_clock_feeds.rst`). On top run 18 the skew over all flops is 101.0 ps at
-SS, between the echo error registers beside the west pins (440.0 ps) and registers of the dealer behind a leaf
-buffer that the repair stage moved for clock slew (498.6 ps). Each tile's own spread of 62.2 ps comes from the
-tile's useful skew.
+and steps the early leaves (`runs/top_13_clock_feeds.rst`). On top run 18 the skew over all flops was 101.0 ps at
+SS, behind a leaf buffer that the repair stage moved for clock slew without its step buffers; since commit
+6c029f3 the steps move with it. On top run 21 it was 101.3 ps, with `u_tile1` and `u_tile5` 10.2 ps after the
+other tile pairs; since commit 8d2566a the swap stage swaps such a pair's buffer to SLVT, and top run 22 reads
+94.8 ps. Each tile's own spread of 62.2 ps comes from the tile's useful skew.
 
 Release 1.0 is recorded in `runs/release_1_0.rst` with both verdicts, every own check, the final loop-slack and
 clock tables and the wall time of each stage. Its `make signoff` ran in a clean clone with an empty build folder:
@@ -180,10 +182,9 @@ failed; 37 min at `-j 8`).
 
 Open items, each with its figure and cause in `signoff/pending`:
 
-| item | figure (top run 18; release 1.0 in brackets) | cause |
+| item | figure (top run 22; release 1.0 in brackets) | cause |
 |---|---|---|
-| electrical | 28 pins over the 320 ps slew limit at SS, worst 351.3 ps at `_54045_/B` (53) | 19 on three nets of 10 pins that `u_control.u_lms_accumulator` flops drive through an `SDFHx1`'s QN, which the repair stage read under the limit on its own parasitics; top run 20 reads 58 pins at SS and 37 at TT and FF, on buffer nets that the repair stage's router took round the hot spot over `u_decision_mem1_1` |
-| routing | 477 markers in 26 rule classes, 166 of them M6 shorts (494); missed by three routed attempts at the cause (top runs 12, 16 and 17) | M6 over `u_decision_mem1_1` (283 markers) and `u_decision_mem2_1` with the strip north of it (149), the only layer that crosses the SRAM row |
-| drc | 35 markers in 6 rule classes (87 in 9); missed by the same three attempts | the same hot spots |
-| lvs | 38 shorts (21); missed by the same three attempts; top run 20, with the short-repair stage, reads 26 | the router's shorts at the same hot spots |
-| clock skew | 101.0 ps at SS against 100 ps (100.1 ps) | the echo error registers beside the west pins (440.0 ps) against dealer registers behind a leaf buffer that the repair stage moved for clock slew (498.6 ps); since commit 6c029f3 the buffer moves with its step buffers, and top run 20 reads 99.5 ps |
+| electrical | 2 pins over the 320 ps slew limit at SS, none at TT or FF, worst 343.6 ps at `u_control.u_error_path.clamped[62]`'s D (53 at SS) | two nets of about 175 um from an `OA21x2` each, for which the kit has no stronger cell and which the slew repair does not buffer |
+| routing | 199 markers in 16 rule classes, 81 of them M6 shorts (494); missed by three routed attempts at the cause (top runs 12, 16 and 17) | M6 over `u_decision_mem1_1`'s pin edge, the only layer that crosses the SRAM row (196 of the 199) |
+| drc | 17 markers in 6 rule classes (87 in 9) | the same hot spot |
+| lvs | 9 shorts (21), two of them joining `VDD` or `VSS` to a signal net | the router's shorts at the same hot spot |
