@@ -11,8 +11,10 @@ set reports $build/reports
 # again only nets whose pins moved); on top run 21 slew_0_net10472 ran 236.3 um on pins 100.0 um apart, against
 # 103.9 um on top run 18, and slewed at every corner. Or its driver is too weak for a wire laid along its pins; on
 # top run 21 a BUFx2 drove _10233_'s ten loads over 175.1 um, 378.8 ps at SS and 345.0 ps at TT. Such a driver
-# takes the same cell three times as strong, legalised with every other cell where it stands, and the nets of every
-# changed or moved cell are laid again.
+# takes the same cell three times as strong; a driver of which the kit has no stronger cell takes a BUFx6f beside it
+# that drives the net's loads (top run 22: two OA21x2 over about 175 um each, 343.6 ps and 326.6 ps at SS). New and
+# changed cells are legalised with every other cell where it stands, and the nets of every changed or moved cell are
+# laid again.
 #
 # The stage keeps its result only if the router leaves no more sets of shorted nets than it was given; otherwise
 # its input stands, and the log says so.
@@ -103,12 +105,15 @@ puts "slew: $given sets of shorted nets given"
 # nets over the limit on the short repair's extraction, at SS and FF
 tee -variable text -quiet {report_check_types -max_slew -violators}
 set slow_nets {}
+set sta_nets {}
 foreach line [split $text "\n"] {
   if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin]} continue
-  set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+  set sta_net [get_nets -of_objects [get_pins $pin]]
+  set net [sta::sta_to_db_net $sta_net]
   if {$net eq "NULL"} { error "slew: no net on $pin" }
   if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getFirstOutput] eq "NULL"} continue
   dict set slow_nets [$net getName] $net
+  dict set sta_nets [$net getName] $sta_net
 }
 puts "slew: [regexp -all {\(VIOLATED\)} $text] pins over the limit on [dict size $slow_nets] nets"
 
@@ -122,6 +127,7 @@ set detour_ratio 1.5
 set detour_extra 20.0
 set detours {}
 set upsized {}
+set buffered {}
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]] }
 dict for {name net} $slow_nets {
@@ -152,9 +158,14 @@ dict for {name net} $slow_nets {
     dict set upsized [$driver getName] [list $driver $new]
     puts [format "slew: %s laid %.1f um on pins %.1f um apart, driver %s from %s to %s" $name $length $span \
       [$driver getName] $master [$new getName]]
+  } elseif {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+    dict set buffered $name [list [dict get $sta_nets $name] $x $y \
+      BUFx6f_ASAP7_75t_$flavour]
+    puts [format "slew: %s laid %.1f um on pins %.1f um apart, driver %s (%s) given a BUFx6f beside it" $name \
+      $length $span [$driver getName] $master]
   } else {
-    puts [format "slew: %s laid %.1f um on pins %.1f um apart, driver %s (%s) left as it is" $name $length $span \
-      [$driver getName] $master]
+    error "slew: $name's driver [$driver getName] is $master, which the stage cannot mend"
   }
 }
 
@@ -167,9 +178,17 @@ dict for {name entry} $upsized {
   lassign $entry inst master
   $inst swapMaster $master
 }
+set count 0
+dict for {name entry} $buffered {
+  lassign $entry net x y cell
+  insert_buffer -buffer_cell $cell -net $net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name slew_drive_${count}_ -net_name slew_drive_${count}_net
+  incr count
+}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $upsized [$inst getName]]} continue
+  if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $upsized [$inst getName]] || \
+      ![dict exists $before [$inst getName]]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -198,7 +217,7 @@ dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "slew: [dict size $upsized] drivers made stronger, $moved cells changed or moved, [dict size $nets] nets laid again"
+puts "slew: [dict size $upsized] drivers made stronger, [dict size $buffered] given a buffer, $moved cells changed or moved, [dict size $nets] nets laid again"
 global_route -end_incremental -congestion_report_file $reports/5_3_slew_congestion.rpt
 
 # guides of the nets laid round: the pins' box on each routing layer, widened by two um, and each pin's own spot on
