@@ -292,3 +292,13 @@ reaches routing. Area is the standard-cell area without taps.
      - 193 router markers and 9 sets of shorted nets after the slew repair; 199 route markers, 17 DRC markers
        and 9 LVS shorts at sign-off
      - 6,368.0 (sign-off's cell area)
+   * - top_23_drive_buffers
+     - top run 21's short repair through the slew repair of a6a212c (a buffer beside a driver with no stronger
+       cell), the swaps and final by make, through the whole sign-off run and the own checks
+     - +16.9 extracted after the slew repair; +16.9 in the final report and at sign-off
+     - 0.0 in the final report
+     - +3.4 in the final report and sign-off
+     - 0
+     - 193 router markers and 9 sets of shorted nets after the slew repair; 199 route markers, 17 DRC markers
+       and 9 LVS shorts at sign-off
+     - 6,368.3 (sign-off's cell area)

@@ -15,7 +15,7 @@ rsse_tile,timed_endpoints,5030
 rsse_tile,wire_length_um,99969.9
 rsse_top,bench_cycles,4513
 rsse_top,bench_symbols_per_cycle,6
-rsse_top,cell_area_um2,6367.96
+rsse_top,cell_area_um2,6368.25
 rsse_top,core_area_um2,60468.5
 rsse_top,die_area_um2,60468.5
 rsse_top,excepted_endpoints,1480
@@ -24,7 +24,7 @@ rsse_top,hold_slack_ns,0.003389
 rsse_top,max_delays_ns,11.0667
 rsse_top,period_ns,1.0667
 rsse_top,power_mw,140.833
-rsse_top,setup_slack_ns,0.016929
+rsse_top,setup_slack_ns,0.016942
 rsse_top,synth_cells,41899
 rsse_top,timed_endpoints,25780
-rsse_top,wire_length_um,475096
+rsse_top,wire_length_um,475079

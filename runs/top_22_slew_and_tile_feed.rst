@@ -163,8 +163,9 @@ Against release 1.0 (top run 15), no figure in this record's table is worse exce
 (100.1 ps), inside the 100 ps limit; LVS 9 shorts (21); setup +16.9 ps (+5.8 ps); hold +3.4 ps at FF (+1.7 ps); 2
 slew pins at SS, worst 343.6 ps, and none at TT or FF (53 at SS, worst 359.1 ps); 199 router markers (494); 17
 judged DRC markers in 6 classes (87 in 9); IR drop 0.76% (0.84%). Power at TT reads 140.8 mW against release 1.0's
-140.6 mW, as top run 18 did on the current RTL. Top run 22 is the layout of the README's figures. The integration
-notes and the hand-off set stay top run 18's until they are collected again.
+140.6 mW, as top run 18 did on the current RTL. Top run 22 was the layout of the README's figures until top run 23
+(``runs/top_23_drive_buffers.rst``), which mends the two slew pins left. The integration notes and the hand-off set
+stay top run 18's until they are collected again.
 
 Routing, DRC, LVS and the two slew pins stay open, with all but three of the router's markers at the hot spot over
 ``u_decision_mem1_1``'s pin edge.
