@@ -53,11 +53,22 @@ default folder, printed, in part::
    SIGNOFF FAIL rsse_top (not signed off): 25 passed; failed: electrical; open: routing, drc, lvs; not applicable: frozen, antenna, rebuilt, faults, record
 
 No pin was over the slew limit at any corner; the check failed only on its pending row, which no longer named a
-miss. With the row taken out of ``signoff/pending``, ``signoff run signoff/rsse_top.toml --only electrical --out
-<scratch folder> -j 4`` printed ``PASS  electrical   13 of 13 items passed``. The whole run was not repeated after
-the row went, so the whole-run verdict on record is the one above; with the row gone it would read electrical as
-passed and routing, DRC and LVS as open. Every other check passed as on top run 22. The run wrote its figures to
-``runs/signoff.csv``.
+miss. With the row taken out of ``signoff/pending`` (commit 0ffaea3), ``signoff run signoff/rsse_top.toml --only
+electrical --out <scratch folder> -j 4`` printed ``PASS  electrical   13 of 13 items passed``, and the whole run,
+repeated at ``-j 8 --record`` on the same final database, printed, in part::
+
+   PASS  electrical   13 of 13 items passed, 208 s
+   PASS  slack        39 of 39 items passed, 210 s
+   PASS  power        4 of 4 items passed, 295 s
+   OPEN  lvs          6 of 7 items passed, 348 s
+   PASS  clocks       16 of 16 items passed, 364 s
+   OPEN  routing      4 of 21 items passed, 388 s
+   PASS  ir           2 of 2 items passed, 464 s
+   OPEN  drc          3 of 9 items passed, 1092 s
+   PASS  mutants      2 of 2 items passed, 1140 s
+   SIGNOFF OPEN rsse_top (not signed off): 26 passed; open: routing, drc, lvs; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed as on top run 22. The runs wrote their figures to ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +137,7 @@ On the final netlists with sign-off's parasitics (``CHECKS_STAGE=final``):
 Outcome
 =======
 
-Top run 23 is the layout of the README's figures. Slew, the clock report and every timing check pass; routing
-(199 markers), DRC (17 markers in 6 classes) and LVS (9 shorts) stay open, all at the router's hot spot over
-``u_decision_mem1_1``'s pin edge but for three routing markers. The integration notes and the hand-off set stay
-top run 18's until they are collected again.
+Top run 23 is the layout of the README's figures. Its whole sign-off run reads SIGNOFF OPEN with 26 checks passed.
+Slew, the clock report and every timing check pass; routing (199 markers), DRC (17 markers in 6 classes) and LVS (9
+shorts) stay open, all at the router's hot spot over ``u_decision_mem1_1``'s pin edge but for three routing
+markers. The integration notes and the hand-off set stay top run 18's until they are collected again.
