@@ -478,3 +478,38 @@ registers, 529.3 to 543.2 ps at the tiles' clock pins, memories 490 ps, by the f
 
 The tile figures in this run still come from the tile's clock-tree database with placement parasitics. Flat
 timing was not run again.
+
+Metal gaps
+==========
+
+``scripts/metal_gaps.py`` (``make check-metal-gaps``) reads a level's ``6_final.gds`` in KLayout and measures
+every gap under 18 nm on M1, M2 and M3, the smallest spacing of the kit's M1 to M3 table (ASAP7 design rule
+manual, section M1-M3 Design Rules). The gap is measured in any direction, at edges of any length, between
+polygons and inside one, whatever nets the shapes carry. The whole die is read. It stands in for two gaps of the
+sign-off's DRC. Sign-off reads only a sample of a large die's 10 um windows (36 of them or a fifth, whichever is
+more), and the flow's KLayout deck that it runs drops an M1 to M3 spacing marker that touches an edge of 36 nm or
+less (its rule M3.S.1 keeps markers that touch no such edge, and its tip-to-side rule M3.S.2 keeps only markers
+that touch no edge over 36 nm, so it can never report one). The script reports each place with its smallest gap
+and exits with 1 on any gap, on a missing file, cell or layer, or on a layer without shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - ``tests/cases/metal_gaps/write_case.py fault``: an 18 nm M3 tip 16 nm from the long edge of another wire
+     - FAIL, ``M3 gap 16.0 nm at (1.134, 0.249) um``, exit 1
+   * - ``tests/cases/metal_gaps/write_case.py clean``: the same tip 18 nm away
+     - PASS
+   * - a missing stream file
+     - FAIL, ``metal_gaps: FAIL /nonexistent.gds is missing``, exit 1
+   * - the tile's routed database (``5_2_route.odb``) streamed with the kit's cells, rebuilt from commit 37c573b
+     - PASS, no gap under 18 nm on M1 to M3, 14 s
+   * - the stock ``gcd`` design of the flow for ASAP7, ``6_final.gds``
+     - PASS
+
+The kit's table asks more than 18 nm at short edges, 25 nm from a tip of 36 nm or less to a longer edge for
+example. The router's rules in the kit's technology LEF give a line end only 18 nm (end-of-line spacing), so every
+routed block has such gaps. A probe of the table's tip-to-side rule found 2,174 M3 and 4,500 M1 edge pairs under
+25 nm on the tile's route (smallest 21.0 nm and 18.0 nm) and 8 and 84 on the stock ``gcd``. The script does not
+judge them, since they are a class that stock blocks break.

@@ -329,7 +329,8 @@ signoff:
 	status=0; \
 	signoff run signoff/rsse_tile.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	signoff run signoff/rsse_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	for check in check-reset check-ring-split check-scan-tile check-scan-top check-utilization check-flat-timing check-clocks; do \
+	for check in check-reset check-ring-split check-scan-tile check-scan-top check-utilization check-flat-timing check-clocks \
+	    check-metal-gaps; do \
 	  $(MAKE) $$check CHECKS_STAGE=final || status=1; \
 	done; \
 	exit $$status

@@ -80,7 +80,7 @@ specification records the figures.
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC by level, with the modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and make rules |
-| `scripts/` | own checks: floorplan settings, four-state reset simulation, scan shift; layout picture and route map |
+| `scripts/` | own checks: floorplan settings, four-state reset simulation, scan shift, flat timing, clock report, utilization, metal gaps; layout picture and route map |
 | `signoff/` | sign-off configuration, limits and the list of open items (`signoff/pending`) |
 | `runs/` | table of flow runs and a record of each run that decided something |
 
@@ -108,7 +108,8 @@ stands), `make tile-views` and `top-views` (LEF, Liberty at SS, TT and FF in a s
 `make top-picture`, and
 the own checks `make check-reset` (four-state reset simulation in Icarus), `check-ring-split` (the ring node across
 a core reset that reaches its flops apart), `check-scan-tile` and `check-scan-top`
-(scan shift through every chain), `check-flat-timing`, `check-clocks` and `check-utilization`. A stage is rebuilt
+(scan shift through every chain), `check-flat-timing`, `check-clocks`, `check-utilization` and `check-metal-gaps`
+(M1 to M3 gaps under 18 nm in each level's stream, over the whole die). A stage is rebuilt
 when the content of its inputs changes. `build/` holds every result.
 
 `make handoff` builds both levels to GDS and views through `tile-final`, `tile-views`, `top-gds` and `top-views`
@@ -189,3 +190,9 @@ Open items, each with its figure and cause in `signoff/pending`:
 | routing | 199 markers in 16 rule classes, 81 of them M6 shorts (494); missed by three routed attempts at the cause (top runs 12, 16 and 17) | M6 over `u_decision_mem1_1`'s pin edge, the only layer that crosses the SRAM row (196 of the 199) |
 | drc | 17 markers in 6 rule classes (87 in 9) | the same hot spot |
 | lvs | 9 shorts (21), two of them joining `VDD` or `VSS` to a signal net | the router's shorts at the same hot spot |
+| metal gaps (own check) | an M3 gap under 18 nm at (235.361, 67.230) um in top run 23's stream, at a short edge; not yet measured by `make check-metal-gaps` on a top stream; the tile's route passes | not yet traced |
+
+Sign-off's DRC cannot serve alone for the M1 to M3 spacing of the top. On a die of this size it reads a sample of
+the 10 um windows, and the flow's KLayout deck that it runs drops M1 to M3 spacing markers at edges of 36 nm or
+less. `make check-metal-gaps` (`scripts/metal_gaps.py`, run record Own checks, section Metal gaps) stands in. It
+measures every gap under the kit's 18 nm on M1 to M3 in each level's whole stream and runs in `make signoff`.
