@@ -302,3 +302,12 @@ reaches routing. Area is the standard-cell area without taps.
      - 193 router markers and 9 sets of shorted nets after the slew repair; 199 route markers, 17 DRC markers
        and 9 LVS shorts at sign-off
      - 6,368.3 (sign-off's cell area)
+   * - top_24_metal_gaps
+     - rebuild of top run 23's flow on a new machine through the detailed route (top run 18's route), with the own
+       check of M1 to M3 gaps on the route's stream
+     - +21.3 at global route
+     - 0.0 at global route
+     - +5.3 at global route
+     - 0
+     - 968 router markers; 41 gaps under 18 nm on M2 and M3, each on a router marker
+     - -
