@@ -9,8 +9,8 @@ gap lies at such an edge. The own check ``make check-metal-gaps`` (commit b58f6f
 Metal gaps) now measures every gap under 18 nm on M1 to M3 over each level's whole stream.
 
 The build folder was empty on a new machine, so both levels were built again from commit 37c573b's flow, whose
-stages are those of top run 23. Top run 24 is that rebuild. It reached the detailed route in this record; the
-repair stage and the later stages were still running when the record was written.
+stages are those of top run 23. Top run 24 is that rebuild. It reached the repair stage in this record; the short
+repair and the later stages were still running when the record was written.
 
 Rebuild
 =======
@@ -36,6 +36,9 @@ from the routed tile. ``make top-gds top-views`` then gave top run 18's figures 
    * - detailed route
      - 968 markers
      - 968 markers, 471,044 um
+   * - repair stage
+     - 429 markers, 34 sets of shorted nets (top runs 19 and 20)
+     - 429 markers, 34 sets of shorted nets
 
 Gaps
 ====
@@ -56,6 +59,9 @@ a signal wire to ``VDD`` or ``VSS``, and two of these lie outside the hot spots:
 router. The second is the gap found in top run 23's final stream, so the routers of the repair, short repair and
 slew repair stages did not clear it there.
 
+The repair stage's stream reads 10 gaps (M2 2, smallest 8.0 nm; M3 8, smallest 3.0 nm), again each on a router
+marker. Six of them join a signal wire to a grid pad at 15 nm, five in the hot spots and (235.361, 67.230) um.
+
 Cause
 =====
 
@@ -65,10 +71,35 @@ than a wire, across the neighbouring M3 tracks. At the reported place the ``VDD`
 The router marks the gap but leaves it, as it does with the 12 such gaps in the hot spots. The tile's grid is built
 the same way and its router cleared every such gap (the tile's route and final stream read no gap under 18 nm).
 
+Attempt on the repaired route
+=============================
+
+A probe on the repair stage's database (not part of the flow) blocked the M3 track beside the pad at each of the
+six markers, one wire wide and from 18 nm below the pad to 18 nm above it, laid the six signal nets again along their
+existing guides and ran the detailed router for three rounds at 14 threads (21 min), then took the blockages out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - repair stage
+     - probe
+   * - router markers
+     - 429
+     - 585
+   * - M3 markers between a signal net and a grid pad
+     - 6
+     - 3
+
+``_01190_`` moved off the blocked piece of track but stayed on the same track, and now passes the next ``VDD`` pad
+down the strap, 0.54 um lower (marker at x = 235.353 um, y = 66.673 um). Its pin reaches the track there. Three
+rounds also left the router with more markers than it was given, as the short repair's later rounds show that it
+needs more. The probe was not kept and no stage was added.
+
 Not done
 ========
 
-The gaps are not mended. The mend that follows from the cause is to keep signal wires off the M3 track beside each
-grid via pad, either by a blockage there ahead of the detailed route or by laying again, in a stage after the slew
-repair, each net that the router leaves at a gap, with that track blocked. Neither has been written or run. The
-top's final stream of this rebuild was not measured, since its later stages had not finished.
+The gaps are not mended. The probe shows that a blockage at one pad moves the wire to the next pad on the same
+track, so the track must be kept clear beside every grid pad ahead of the detailed route, or the grid's M3 pads
+made narrower. Either means a new detailed route of the top, which was not started. The top's final stream of
+this rebuild was not measured, since its later stages had not finished.
