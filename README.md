@@ -190,13 +190,14 @@ Open items, each with its figure and cause in `signoff/pending`:
 | routing | 199 markers in 16 rule classes, 81 of them M6 shorts (494); missed by three routed attempts at the cause (top runs 12, 16 and 17) | M6 over `u_decision_mem1_1`'s pin edge, the only layer that crosses the SRAM row (196 of the 199) |
 | drc | 17 markers in 6 rule classes (87 in 9) | the same hot spot |
 | lvs | 9 shorts (21), two of them joining `VDD` or `VSS` to a signal net | the router's shorts at the same hot spot |
-| metal gaps (own check) | an M3 gap of 15 nm at (235.361, 67.230) um in top run 23's final stream; 41 gaps under 18 nm on M2 and M3 in the rebuilt route stage (top run 24), 39 of them in the hot spots, and 10 after its repair stage; the tile passes | the router leaves a marker where a signal wire passes beside the end of an M3 pad of the grid's stacked vias, or in the hot spots (`runs/top_24_metal_gaps.rst`) |
+| metal gaps (own check) | one M3 gap of 15.0 nm at (235.361, 67.230) um in top run 24's final stream (`make check-metal-gaps`), as in top run 23's; 41 after the route stage and 10 after the repair stage; the tile passes | the router leaves a marker where a signal wire passes beside the end of an M3 pad of the grid's stacked vias (`runs/top_24_metal_gaps.rst`) |
 
 Sign-off's DRC cannot serve alone for the M1 to M3 spacing of the top. On a die of this size it reads a sample of
 the 10 um windows, and the flow's KLayout deck that it runs drops M1 to M3 spacing markers at edges of 36 nm or
 less. `make check-metal-gaps` (`scripts/metal_gaps.py`, run record Own checks, section Metal gaps) stands in. It
 measures every gap under the kit's 18 nm on M1 to M3 in each level's whole stream and runs in `make signoff`.
 Top run 24 (`runs/top_24_metal_gaps.rst`) rebuilt both levels on a new machine from the flow of top run 23 and
-matched tile run 09 and top run 18 at every stage it reached, the detailed route. On that route the check reads
-41 gaps under 18 nm on M2 and M3, each on a marker of the router's report, and 10 after the repair stage. The
-gaps are not mended yet: a blockage beside the pads on the repaired route only moved the wire to the next pad.
+matched tile run 09 and top run 23 at every stage (final setup +16.9 ps, hold +3.4 ps). On its route the check reads
+41 gaps under 18 nm on M2 and M3, each on a marker of the router's report, 10 after the repair stage and one in the
+final stream. The gap is not mended yet: a blockage beside the pads on the repaired route only moved the wire to
+the next pad.
