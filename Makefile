@@ -137,7 +137,12 @@ $(TILE)/5_2_route.odb: $(TILE)/stamps/route
 	$(TILE_ENV) $(NICE) $(OPENROAD) -no_init -exit flow/tile/detail_route.tcl 2>&1 | tee $(TILE)/logs/5_2_route.log \
 	  | grep -E 'Number of violations|Error'
 
-$(TILE)/5_%.spef: $(TILE)/5_%.odb flow/common/extract.tcl
+# Extraction and the final report hash their scripts into stamps, as the stages do, so that the dates of a fresh
+# checkout extract nothing again: a SPEF holds its date, and a new one would redo every stage that hashes it.
+$(TILE)/stamps/extract: FORCE
+	$(STAMP) $@ "$(TOOLS)" $(OPENROAD_COMMON) flow/common/extract.tcl
+
+$(TILE)/5_%.spef: $(TILE)/5_%.odb $(TILE)/stamps/extract
 	$(TILE_ENV) STAGE=5_$* $(NICE) $(OPENROAD) -no_init -exit flow/common/extract.tcl > $(TILE)/logs/5_$*_extract.log 2>&1
 
 $(TILE)/stamps/eco: $(TILE)/5_2_route.spef FORCE
@@ -165,7 +170,11 @@ $(TILE)/stamps/final: $(TILE)/5_4_skew.odb FORCE
 $(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v &: $(TILE)/stamps/final
 	$(TILE_ENV) $(NICE) $(OPENROAD) -no_init -exit flow/tile/finish.tcl 2>&1 | tee $(TILE)/logs/6_1_finish.log | grep -E '^finish|Error'
 
-$(TILE)/reports/6_final_summary.txt $(TILE)/6_final.spef &: $(TILE)/6_final.odb flow/common/corners.tcl flow/tile/final_report.tcl
+$(TILE)/stamps/report: FORCE
+	$(STAMP) $@ "$(TOOLS)" $(OPENROAD_COMMON) flow/common/corners.tcl flow/tile/clock.tcl flow/tile/final_report.tcl \
+	  constraints/rsse_tile.sdc
+
+$(TILE)/reports/6_final_summary.txt $(TILE)/6_final.spef &: $(TILE)/6_final.odb $(TILE)/stamps/report
 	$(TILE_ENV) SIGNOFF_MODE=func $(NICE) $(OPENROAD) -no_init -exit flow/tile/final_report.tcl 2>&1 \
 	  | tee $(TILE)/logs/6_2_report.log | grep -E '^(cells|slvt|area|util|SS|FF|final)|Error'
 

@@ -4,13 +4,13 @@ source flow/top/layers.tcl
 set build $::env(BUILD_DIR)
 
 read_top_corners
-read_db $build/5_3_slew.odb
+read_db $build/5_3_pads.odb
 set ::clock_tree_built 1
 read_constraints constraints/rsse_top.sdc
 set_propagated_clock [all_clocks]
 set_kit_rc
 set_kit_dont_use
-foreach corner {SS FF} { read_spef -corner $corner $build/5_3_slew.spef }
+foreach corner {SS FF} { read_spef -corner $corner $build/5_3_pads.spef }
 puts [format "swap: setup %.1f ps, hold %.1f ps extracted" [worst_slack -max] [worst_slack -min]]
 report_tns
 

@@ -4,7 +4,7 @@ set build $::env(BUILD_DIR)
 # threshold swaps of flow/top/swap.tcl, made on the repair stage's database without the global router's state
 # A cell's flavours share one layout, so every wire stands. A net of a swapped cell left without wires stops the
 # stage, as does a name or a cell that the database does not hold.
-read_db $build/5_3_slew.odb
+read_db $build/5_3_pads.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 set list [open $build/5_4_swap.txt]

@@ -14,6 +14,7 @@
 #   make top-eco         slew, setup and hold repair on extracted parasitics, its nets routed again (5_3_eco.odb)
 #   make top-shorts      short repair on the repaired route (5_3_shorts.odb)
 #   make top-slew        slew repair on the short repair's route (5_3_slew.odb)
+#   make top-pads        signal wires taken off the M3 track beside the grid's via pads (5_3_pads.odb)
 #   make top-swap        threshold swaps on the repaired route's parasitics, chosen in one session and made in
 #                        another (5_4_swap.txt, 5_4_swap.odb)
 #   make top-final       final database, DEF, netlist and extracted timing (6_final.odb)
@@ -53,6 +54,10 @@ TOP_ROUTE_ROUNDS ?= 9
 TOP_SHORTS_ROUNDS ?= 13
 # the slew repair's router lays a handful of nets and works the markers that it is given
 TOP_SLEW_ROUNDS ?= 5
+# the pad clearance's router lays the nets of its markers and works the markers that it is given; the track beside
+# a marked pad is blocked at every pad of its strap within this many um along the strap
+TOP_PADS_ROUNDS ?= 5
+TOP_PADS_WINDOW ?= 5.0
 TOP_IR_LIMIT_PCT ?= 2.0
 TOP_MEMORY_W ?= 0.007
 TOP_TILE_W ?= 0.019
@@ -81,7 +86,7 @@ TOP_ENV := BUILD_DIR=$(TOP) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TH
   GRT_REPAIR=$(TOP_GRT_REPAIR) LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT)
 
 .PHONY: top-synth top-floorplan top-pdn top-gp top-place top-check top-picture top-clean ci \
-  top-clock top-cts top-ir top-grt top-route top-eco top-swap top-shorts top-slew top-final top-gds top-views signoff
+  top-clock top-cts top-ir top-grt top-route top-eco top-swap top-shorts top-slew top-pads top-final top-gds top-views signoff
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/2_pdn.odb
@@ -95,6 +100,7 @@ top-eco: $(TOP)/5_3_eco.odb
 top-swap: $(TOP)/5_4_swap.odb
 top-shorts: $(TOP)/5_3_shorts.odb
 top-slew: $(TOP)/5_3_slew.odb
+top-pads: $(TOP)/5_3_pads.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 top-views: $(TOP)/views/rsse_top_ss.lib $(TOP)/views/rsse_top_tt.lib $(TOP)/views/rsse_top_ff.lib
@@ -195,7 +201,10 @@ $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_ROUNDS=$(TOP_ROUTE_ROUNDS) taskset -c $(TOP_ROUTE_CPUS) $(NICE) \
 	  $(OPENROAD) -no_init -exit flow/top/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_2_route.log | grep -E '^route|Error'
 
-$(TOP)/5_%.spef: $(TOP)/5_%.odb flow/common/extract.tcl
+$(TOP)/stamps/extract: FORCE
+	$(STAMP) $@ "$(TOOLS)" $(OPENROAD_COMMON) flow/common/extract.tcl
+
+$(TOP)/5_%.spef: $(TOP)/5_%.odb $(TOP)/stamps/extract
 	$(TOP_ENV) STAGE=5_$* $(TOP_RUN) $(OPENROAD) -no_init -exit flow/common/extract.tcl > $(TOP)/logs/5_$*_extract.log 2>&1
 
 # repair on extracted parasitics
@@ -243,10 +252,22 @@ $(TOP)/5_3_slew.odb: $(TOP)/stamps/slew
 	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_ROUNDS=$(TOP_SLEW_ROUNDS) taskset -c $(TOP_ROUTE_CPUS) $(NICE) \
 	  $(OPENROAD) -no_init -exit flow/top/slew.tcl 2>&1 | tee $(TOP)/logs/5_3_slew.log | grep -E '^slew|Error'
 
-# threshold swaps on the slew repair's extracted parasitics
-$(TOP)/stamps/swap: $(TOP)/5_3_slew.spef FORCE
+# pad clearance: the signal nets at the slew repair's M3 markers against the grid's via pads laid again with the
+# tracks beside the pads' ends blocked; the stage keeps its route only if fewer such markers remain, no more markers
+# in all and no more sets of shorted nets
+$(TOP)/stamps/pads: $(TOP)/5_3_slew.odb FORCE
+	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_THREADS) $(TOP_PADS_ROUNDS) \
+	  $(TOP_PADS_WINDOW)" $< $(TOP)/reports/5_3_slew_drc.rpt $(OPENROAD_COMMON) flow/top/pads.tcl
+
+$(TOP)/5_3_pads.odb: $(TOP)/stamps/pads
+	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_ROUNDS=$(TOP_PADS_ROUNDS) PADS_WINDOW=$(TOP_PADS_WINDOW) \
+	  taskset -c $(TOP_ROUTE_CPUS) $(NICE) $(OPENROAD) -no_init -exit flow/top/pads.tcl 2>&1 \
+	  | tee $(TOP)/logs/5_3_pads.log | grep -E '^pads|Error'
+
+# threshold swaps on the pad clearance's extracted parasitics
+$(TOP)/stamps/swap: $(TOP)/5_3_pads.spef FORCE
 	$(STAMP) $@ "$(TOOLS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_SETUP_MARGIN) $(TOP_LAYER_ADJUSTMENT)" \
-	  $(TOP)/5_3_slew.odb $< $(OPENROAD_COMMON) flow/top/corners.tcl flow/top/layers.tcl flow/top/swap.tcl \
+	  $(TOP)/5_3_pads.odb $< $(OPENROAD_COMMON) flow/top/corners.tcl flow/top/layers.tcl flow/top/swap.tcl \
 	  flow/top/swap_apply.tcl constraints/rsse_top.sdc
 
 $(TOP)/5_4_swap.odb: $(TOP)/stamps/swap
