@@ -8,10 +8,10 @@ and delivers symbols to the PCS at its east edge. Its core clock and core reset 
 and the register ring, its reset and the test pins sit in one group in the middle of the south edge. The block
 draws its supply from bumps on its own M9 straps.
 
-The figures below are those of top run 18, the layout from which the hand-off set is collected: the current RTL
-and constraints laid out by the flow of commit 926b5b2 (runs record Top run 18), with sign-off's whole run and the
-own checks on its final database and on tile run 09, rebuilt with the current constraints. The top is not signed
-off.
+The figures below are those of top run 25, the layout from which the hand-off set is collected: the current RTL
+and constraints laid out by the flow of commit fa98be2 (run record Top run 25), with sign-off's whole run and the
+own checks on its final database and on tile run 09, whose whole sign-off run reads SIGNOFF PASS with the current
+constraints. The top is not signed off.
 
 Outline
 =======
@@ -24,19 +24,19 @@ Outline
      - source
    * - outline, origin at the lower left corner
      - 347.76 x 173.88 um (60,468.5 um2), LEF class ``BLOCK``
-     - top run 18, LEF
+     - top run 25, LEF
    * - tile outline, eight instances inside
      - 79.38 x 61.02 um
      - tile run 09, LEF
    * - signal layers of the block
      - M1 to M7
-     - top run 18
+     - top run 25
    * - supply layers of the block
      - M1 to M9, with M8 and M9 for supplies alone
-     - top run 18
+     - top run 25
    * - obstruction in the abstract view
      - M1 to M9 and the threshold implant layers over the whole outline
-     - top run 18, LEF
+     - top run 25, LEF
 
 The chip routes nothing over the block, because the abstract view obstructs every layer. The tiles stand in two
 rows of four, ``u_tile0`` to ``u_tile3`` in the north row and ``u_tile4`` to ``u_tile7`` in the south row, with the
@@ -50,7 +50,7 @@ on M6 and 0.024 um on M4, and pins on the south edge 0.032 um on M7 and 0.024 um
 between the two layers of their edge. Coordinates are pin centres from the block's origin. The north edge has no
 pin.
 
-.. list-table:: Top pins (top run 18, LEF)
+.. list-table:: Top pins (top run 25, LEF)
    :header-rows: 1
 
    * - pin
@@ -179,7 +179,7 @@ block's tree reaches every flop of the top and of the eight tiles, so the DSP an
 ``core_clk`` flops against the arrivals below. The limits are 595 ps of insertion and 100 ps of skew at every flop
 of all nine instances, at SS and FF with the 5% derates.
 
-.. list-table:: Insertion and skew with derates (``make check-clocks CHECKS_STAGE=final`` on tile run 09 and top run 18, run record Top run 18)
+.. list-table:: Insertion and skew with derates (``make check-clocks CHECKS_STAGE=final`` on tile run 09 and top run 25)
    :header-rows: 1
 
    * - instance
@@ -190,28 +190,28 @@ of all nine instances, at SS and FF with the 5% derates.
      - skew at FF
    * - top
      - 5,319
-     - 440.0 to 498.6 ps
-     - 101.0 ps
-     - 277.1 to 310.4 ps
-     - 56.9 ps
+     - 440.6 to 479.2 ps
+     - 81.5 ps
+     - 276.2 to 307.9 ps
+     - 55.3 ps
    * - each tile
      - 1,212
-     - 444.7 to 496.8 ps
+     - 444.5 to 490.0 ps
      - 62.2 ps
-     - 296 to 329 ps
-     - 35 to 36 ps
+     - 296.1 to 326.5 ps
+     - 34.9 to 36.3 ps
    * - all nine
      - 15,015
-     - 440.0 to 498.6 ps
-     - 101.0 ps
-     - 277.1 to 328.6 ps
-     - 75.1 ps
+     - 440.6 to 490.0 ps
+     - 93.4 ps
+     - 276.2 to 326.5 ps
+     - 73.8 ps
 
-Insertion is inside its limit at both corners. Skew at SS is 1.0 ps over its limit and stands among the open
-items. The port budgets count from the mean arrival at the block's port registers, which sign-off measures as
-follows.
+The clock report passes, with insertion and skew inside their limits at both corners and the skew at SS 6.6 ps
+under its limit. The port budgets count from the mean arrival at the block's port registers, which sign-off
+measures as follows.
 
-.. list-table:: Mean clock arrival at the port registers (sign-off run of top run 18)
+.. list-table:: Mean clock arrival at the port registers (sign-off run of top run 25)
    :header-rows: 1
 
    * - clock
@@ -220,22 +220,22 @@ follows.
      - FF
      - largest distance of a port register from the mean
    * - ``core_clk``, 187 port registers
-     - 421.3 ps
-     - 324.0 ps
-     - 269.1 ps
-     - 20.9 ps at SS (limit 53.3 ps)
+     - 421.0 ps
+     - 323.8 ps
+     - 268.8 ps
+     - 22.0 ps at SS (limit 53.3 ps)
    * - ``ring_clk``, 48 port registers
      - 129.6 ps
      - 89.2 ps
      - 67.4 ps
-     - 1.6 ps at SS
+     - 1.5 ps at SS
 
 The Liberty views carry a clock tree path for each clock pin as the model writer computes it from the routed
-tree. In top run 18's view at SS, rising, ``core_clk`` has 434.9 ps as its ``max_clock_tree_path`` and 303.9 ps as
-its ``min_clock_tree_path``, below the registers' arrivals that the clock report gives (440.0 to 498.6 ps with
-derates). The figures above, not those of the views, are the ones to balance the DSP and the PCS against. The
-memories' clock pins arrive 376.1 to 389.3 ps at SS without derates (top run 18, final report), an estimate since
-it rests on the memory's typical-only view.
+tree. In the view at SS, rising, ``core_clk`` has 240.1 ps as its ``max_clock_tree_path`` and 303.8 ps as its
+``min_clock_tree_path``, both below the registers' arrivals that the clock report gives (440.6 to 490.0 ps with
+derates); the writer gives a maximum below its minimum. The figures above, not those of the views, are
+the ones to balance the DSP and the PCS against. The memories' clock pins arrive 376.0 to 388.9 ps at SS without
+derates (final report), an estimate since it rests on the memory's typical-only view.
 
 Ring clock and handshake
 ========================
@@ -276,8 +276,8 @@ during and shortly after a core reset.
      - a ring word at the 4th rising edge of ``ring_clk``
 
 In mode ``func`` both pins have an input delay of 0 from the mean arrival of their clock, a bound of 1,066.7 ps
-to every register and no hold or removal check. Sign-off reads a recovery slack of +409.2 ps at SS at the
-synchronizers (sign-off run of top run 18). In scan shift the tester holds both resets high.
+to every register and no hold or removal check. Sign-off reads a recovery slack of +407.2 ps at SS at the
+synchronizers (sign-off run of top run 25). In scan shift the tester holds both resets high.
 
 Port budgets
 ============
@@ -334,7 +334,7 @@ late, and 0.90 and 1.10 on the memories.
 Every functional port meets a register inside the block, and the timing views have no combinational arc. Sign-off
 reads the following at the ports.
 
-.. list-table:: Port slack in mode ``func`` (sign-off run of top run 18)
+.. list-table:: Port slack in mode ``func`` (sign-off run of top run 25)
    :header-rows: 1
 
    * - check
@@ -342,17 +342,17 @@ reads the following at the ports.
      - TT
      - FF
    * - output setup, worst at ``scan_out[1]`` from ``u_tile0``
-     - +188.8 ps
-     - +293.3 ps
-     - +351.8 ps
+     - +187.4 ps
+     - +293.2 ps
+     - +349.5 ps
    * - output hold, worst at ``sym_out_valid``
-     - +94.1 ps
-     - +60.8 ps
-     - +42.1 ps
+     - +94.4 ps
+     - +62.0 ps
+     - +41.1 ps
 
 Every output meets its budget at every corner. The echo-error registers are held beside their pins. The worst
-setup path of the block ends at ``echo_err_data[40]``'s register, from the error path's ``reliability``
-registers, and meets setup by 17.6 ps at SS (sign-off run of top run 18).
+setup path of the block ends at ``echo_err_data[13]``'s register, from the error path's ``reliability``
+registers, and meets setup by 18.5 ps at SS (sign-off run of top run 25).
 
 Test
 ====
@@ -360,7 +360,7 @@ Test
 Every flop but the synchronizers is a scan flop ``SDFHx1``, whose only output is the inverted ``QN``. A bit that
 passes an odd number of flops therefore leaves its chain complemented. A chain never mixes clocks.
 
-.. list-table:: Scan chains (``make check-scan-top`` on top run 18 with tile run 09)
+.. list-table:: Scan chains (``make check-scan-top`` on top run 25 with tile run 09)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bits
@@ -389,19 +389,19 @@ pin straight through its synchronizer, so the tester controls both resets. ``sca
 every scan flop. In functional operation both are low. Only shift is timed as a test mode. No mode of the
 constraints times a capture cycle with ``scan_mode`` high and ``scan_en`` low.
 
-.. list-table:: Shift timing, every register timed (sign-off run of top run 18)
+.. list-table:: Shift timing, every register timed (sign-off run of top run 25)
    :header-rows: 1
 
    * - check
      - slack
    * - setup at SS
-     - +443.4 ps, from the ring node's ``request_address`` registers to ``u_control.u_working_set``
+     - +443.9 ps, from the ring node's ``request_address`` registers to ``u_control.u_working_set``
    * - output setup at SS
-     - +1,150.6 ps, worst from ``scan_mode`` to ``ring_out_valid``
+     - +1,142.0 ps, worst from ``scan_mode`` to ``ring_out_valid``
    * - hold at SS
-     - +4.3 ps, from ``scan_in[42]`` to ``u_coefficient_stage0``
+     - +6.8 ps, from ``scan_in[42]`` to ``u_coefficient_stage0``
    * - hold at FF
-     - +3.8 ps, on a chain link from ``u_traceback1``'s ``window_base`` registers to ``u_traceback5``'s
+     - +3.4 ps, on a chain link from ``u_traceback1``'s ``window_base`` registers to ``u_traceback5``'s
 
 Power
 =====
@@ -411,7 +411,7 @@ M9 straps, and the sign-off configuration of the top states the same points as t
 view gives ``VDD`` and ``VSS`` only as the ends of the M1, M2, M6 and M8 wires at the west and east edges. The
 M9 straps and the bump points are in the layout and in the tables below.
 
-.. list-table:: Upper supply straps (top run 18, final database)
+.. list-table:: Upper supply straps (top run 25, final database)
    :header-rows: 1
 
    * - layer
@@ -430,7 +430,7 @@ M9 straps and the bump points are in the layout and in the tables below.
      - 10.800 um, ``VDD`` from x = 2.0 um and ``VSS`` 2.6 um east of it
      - whole die, carrying the bumps
 
-.. list-table:: Supply bumps on M9 (sign-off configuration of the top, top run 18 floorplan)
+.. list-table:: Supply bumps on M9 (sign-off configuration of the top, top run 25 floorplan)
    :header-rows: 1
 
    * - row
@@ -469,17 +469,17 @@ there.
      - source
    * - power of the block on the sustained workload, mode ``func``, TT
      - 140.8 mW
-     - sign-off run of top run 18
+     - sign-off run of top run 25
    * - of which the eight tiles, each at its own run's figure
      - 8 x 6.988 mW
      - sign-off run of tile run 09
    * - memories and tiles together
      - 123.1 mW
-     - sign-off run of top run 18
+     - sign-off run of top run 25
    * - static drop of the top grid, from the bumps to the band's cells and the tiles' pins
      - ``VDD`` 0.705% (4.94 mV), worst at ``u_tile7``, and ``VSS`` 0.764% (5.35 mV), worst at a clock cell in the
        band
-     - sign-off run of top run 18
+     - sign-off run of top run 25
    * - static drop inside a tile
      - 0.097% (0.68 mV)
      - sign-off run of tile run 09
@@ -499,7 +499,7 @@ derates, since the top derates them. ``make handoff`` collects them with the lay
 routed netlist, its parasitics and one constraint file for each mode (README, section Use). Times are in ps and
 loads in fF.
 
-.. list-table:: Corners (sign-off runs of top run 18 and tile run 09)
+.. list-table:: Corners (sign-off runs of top run 25 and tile run 09)
    :header-rows: 1
 
    * - view
@@ -510,17 +510,17 @@ loads in fF.
    * - ``_ss.lib``
      - 0.63 V, 100 C
      - setup
-     - +17.6 ps, +4.3 ps
+     - +18.5 ps, +6.8 ps
      - +3.5 ps, +16.1 ps
    * - ``_tt.lib``
      - 0.70 V, 25 C
      - power and static drop
-     - +181.9 ps, +6.9 ps
+     - +181.9 ps, +8.1 ps
      - +265.9 ps, +15.0 ps
    * - ``_ff.lib``
      - 0.77 V, 0 C
      - hold
-     - +259.9 ps, +3.8 ps
+     - +261.9 ps, +3.4 ps
      - +297.8 ps, +7.6 ps
 
 The memory ``fakeregfile_128x64`` has a single typical view (0.70 V, 25 C), which every corner uses with a derate
@@ -532,9 +532,9 @@ holds no memory. In the layout the memories are empty cells, since the kit has n
 Open items
 ==========
 
-The top is not signed off. Setup and hold in both modes, flat timing, the clock checks of sign-off and the
-comparison with the RTL pass on top run 18. Each item below stands in the project's list of open items with its
-figure.
+The top is not signed off. Its whole sign-off run reads SIGNOFF OPEN with 26 checks passed. Setup and hold in
+both modes, slew, the clock checks of sign-off, the comparison with the RTL, flat timing and the clock report pass
+on top run 25. Each item below stands in the project's list of open items with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -543,19 +543,10 @@ figure.
      - figure
      - source
      - meaning for integration
-   * - electrical
-     - 28 pins over the slew limit at SS, worst 351.3 ps at ``_54045_/B`` against 320 ps: 19 on three nets that
-       ``u_control.u_lms_accumulator``'s flops drive through their ``QN``, none at TT or FF
-     - sign-off run of top run 18
-     - none at the ports
    * - routing, drc and lvs
-     - 481 router markers after the repair stage and 477 in sign-off's route check (166 of them M6 shorts), most
-       over ``u_decision_mem1_1``'s pin edge and over ``u_decision_mem2_1`` and the rows north of it, 35 DRC
-       markers in 6 rule classes, and 38 shorts in the traced layout
-     - run record Top run 18 and its sign-off run
+     - 192 router markers after the pad clearance stage and 198 in sign-off's route check, in 15 rule classes (81
+       of them M6 shorts and 48 M6 end-of-line keep-outs), 196 of them over ``u_decision_mem1_1``'s pin edge, 17
+       DRC markers in 6 rule classes, and 9 shorts in the traced layout, two of which join ``VDD`` or ``VSS`` to a
+       signal net
+     - top run 25, its pad clearance stage and its sign-off run
      - the layout is not clean
-   * - clock skew
-     - 101.0 ps at SS over the 100 ps limit, with insertion 498.6 ps at SS and 328.6 ps at FF and skew 75.1 ps at
-       FF inside their limits
-     - run record Top run 18
-     - the DSP and PCS balance against a spread of 440.0 to 498.6 ps at SS until this closes

@@ -311,3 +311,13 @@ reaches routing. Area is the standard-cell area without taps.
      - 0
      - 968 router markers; 41 gaps under 18 nm on M2 and M3, each on a router marker
      - -
+   * - top_25_pad_clearance
+     - top run 24's slew repair through the pad clearance of fa98be2, the swaps, final, stream and views by make,
+       through the whole sign-off runs of both levels and the own checks
+     - +18.3 extracted after the pad clearance; +18.2 in the final report, +18.5 at sign-off
+     - 0.0 in the final report
+     - +3.4 in the final report and sign-off
+     - 0
+     - 192 router markers and 9 sets of shorted nets after the pad clearance; 198 route markers, 17 DRC markers
+       and 9 LVS shorts at sign-off; no M1 to M3 gap under 18 nm
+     - 6,368.3 (sign-off's cell area)
