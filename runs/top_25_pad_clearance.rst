@@ -30,8 +30,8 @@ Extraction and the tile's final report now hash their scripts into stamps, as th
 remade whenever its script's date was newer, and a fresh checkout's dates made ``make top-pads`` extract the
 route stage again; the new SPEF's date line changed the repair stage's stamp, and make started that stage again
 (it was stopped by its process group within a minute). The repair stage's database, whose inputs' content was
-unchanged but for the SPEF's date, was then given a newer date by hand with ``touch``, as were the SPEF files
-after it, so that no stage ran again.
+unchanged but for the SPEF's date, was then given a newer date by hand with ``touch``, as were the SPEF files of
+both levels and the tile's final summary, after the new stamps were written, so that no stage ran again.
 
 Stages
 ======
@@ -148,6 +148,20 @@ On the final netlists with sign-off's parasitics (``CHECKS_STAGE=final``):
 - ``check-flat-timing``: PASS. The add-compare-select loop reads +3.5 ps in ``u_tile1`` and ``u_tile5`` and
   +3.6 ps in the other six. Hold +13.7 ps at SS and +3.4 ps at FF in both modes; setup +443.9 ps at SS in mode
   ``shift``; all 15,092 registers clocked in every session.
+
+Hand-off
+========
+
+After the sign-off runs and the own checks, ``make handoff-collect`` at commit fa98be2 (the work tree differing only
+in documents, run records, ``runs/signoff.csv`` and ``signoff/pending``) printed::
+
+   handoff_manifest: PASS 20 files, 298,773,927 bytes, commit fa98be2 with a dirty tree, build/handoff/manifest.txt
+
+The integration notes take their figures from this run's sign-off reports, own checks, final report and views.
+Reading the views for them showed that the top's views give ``core_clk`` a ``max_clock_tree_path`` below its
+``min_clock_tree_path`` at every corner (rising: 240.1 against 303.8 ps at SS, 200.7 against 240.9 ps at TT,
+179.2 against 205.1 ps at FF); the tile's view at SS does not (180.0 against 130.6 ps). The cause was not looked
+into.
 
 .. figure:: ../doc/images/rsse_top_run25.png
 

@@ -36,9 +36,7 @@ drivers of the rest stronger and gives a driver with no stronger cell a buffer b
 to SLVT the clock buffer of a tile pair that arrives more than 5 ps after the others, which took the clock report
 from 101.3 ps (top run 21) to 94.8 ps (top run 22). The pad clearance (commit fa98be2, top run 25) takes signal
 wires off the M3 tracks that pass the grid's via pads closer than 18 nm; top run 23's final stream held one such
-gap of 15 nm at (235.361, 67.230) um. The integration notes and the hand-off set are top run 25's: the set was
-collected by `make handoff-collect` at commit fa98be2 after the run's sign-off and own checks (20 files, manifest
-PASS), with the work tree differing only in documents, run records, `runs/signoff.csv` and `signoff/pending`.
+gap of 15 nm at (235.361, 67.230) um.
 
 Release 1.0 is made at commit 2760e9a from top run 15, with the RTL and constraints before these changes
 (`runs/release_1_0.rst`). `make signoff` in a clean clone rebuilt both levels to the same final netlists as tile
@@ -137,6 +135,11 @@ branches, from the sign-off run on commit 4b3b9bf), constraints by mode, the flo
 hand-off views, and the tile's sign-off (SIGNOFF PASS, repeated on commit 0f60378 with the twelve-run bench, on
 commit f6596fe after the tile was rebuilt from committed files on a new machine, and on commit 0b99816, 27 checks
 passed).
+
+Hand-off: the set in `build/handoff/` and the integration notes are top run 25's. The set was collected by
+`make handoff-collect` at commit fa98be2, after top run 25's sign-off runs and own checks (20 files, manifest PASS),
+with the work tree differing from that commit only in documents, run records, `runs/signoff.csv` and
+`signoff/pending`.
 
 RTL freeze: the RTL was frozen at commit 1ce4a11, and the outline with it. One change followed, for a reason from
 the sign-off reports: commit 4b3b9bf pipelines the coefficient bus through a register stage in each tile column,
