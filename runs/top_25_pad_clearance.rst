@@ -128,6 +128,11 @@ Sign-off
      - 1 (top run 24, the same layout)
      - 0
 
+``signoff run signoff/rsse_top.toml --only drc --seed 1`` (126 of the die's 630 windows, which cover the reported
+place) read 15 judged markers in the same 6 classes, all within x = 128 to 131 um and y = 81 to 84 um, and no M3
+marker; the deck drops M1 to M3 spacing markers at short edges in any case, so the own check above is the measure of
+the gap.
+
 The two routing markers away from ``u_decision_mem1_1`` are an M4 end-of-line keep-out at (231.409, 77.364) um and
 an M7 spacing marker at (173.532, 0.334) um; the third of top run 23, the M3 gap at (235.361, 67.230) um, is gone.
 The runs wrote their figures to ``runs/signoff.csv``.
