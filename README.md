@@ -52,19 +52,19 @@ the tile is sign-off's, on extracted parasitics with propagated clocks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top run 25 routed +18.5 ps at SS (sign-off, TNS 0), +18.2 ps in its final report; top run 23 read +16.9 ps, top run 18 +17.6 ps and top run 15 (release 1.0) +5.8 ps | ring_core_reset_split (848514b), top_25_pad_clearance (flow of fa98be2), top_23_drive_buffers (flow of a6a212c, recorded at 0ffaea3), top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee), release_1_0 (2760e9a) |
-| add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | +3.5 ps in `u_tile1` and `u_tile5` and +3.6 ps in the other six, timed flat on the routed tile and top run 25 with sign-off's parasitics (`make check-flat-timing CHECKS_STAGE=final`, PASS); flat hold +3.4 ps at FF and +13.7 ps at SS in both modes, with every register clocked in mode `shift` | top_25_pad_clearance (flow of fa98be2) |
-| hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top run 25 +3.4 ps at FF (sign-off and flat timing), +6.8 ps at SS (sign-off); top run 18 read +3.8 ps and top run 15 (release 1.0) +1.7 ps | ring_core_reset_split (848514b), top_25_pad_clearance (flow of fa98be2), top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee), release_1_0 (2760e9a) |
+| core clock, setup at SS | 937.5 MHz (1.0667 ns) | tile routed +3.5 ps (sign-off); top run 25 routed +18.5 ps at SS (sign-off, TNS 0), +18.2 ps in its final report; top run 23 read +16.9 ps, top run 18 +17.6 ps and top run 15 (release 1.0) +5.8 ps | ring_core_reset_split (848514b), top_25_pad_clearance (flow of fa98be2, recorded at 65d23dd), top_23_drive_buffers (flow of a6a212c, recorded at 0ffaea3), top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee), release_1_0 (2760e9a) |
+| add-compare-select loop | no negative slack in any of the eight instances, timed flat, no exception | +3.5 ps in `u_tile1` and `u_tile5` and +3.6 ps in the other six, timed flat on the routed tile and top run 25 with sign-off's parasitics (`make check-flat-timing CHECKS_STAGE=final`, PASS); flat hold +3.4 ps at FF and +13.7 ps at SS in both modes, with every register clocked in mode `shift` | top_25_pad_clearance (flow of fa98be2, recorded at 65d23dd) |
+| hold at FF | 8 ps uncertainty | tile routed +7.6 ps (sign-off); top run 25 +3.4 ps at FF (sign-off and flat timing), +6.8 ps at SS (sign-off); top run 18 read +3.8 ps and top run 15 (release 1.0) +1.7 ps | ring_core_reset_split (848514b), top_25_pad_clearance (flow of fa98be2, recorded at 65d23dd), top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee), release_1_0 (2760e9a) |
 | throughput | at least 6.0 symbols per cycle | 6.0 (`FIGURE symbols_per_cycle`, bench `+test=workload`) | sign-off bench check in `make ci` (bfb102c) |
-| clock insertion | at most 595 ps at every flop of all nine instances | 490.0 ps at SS and 326.5 ps at FF, with derates, on the routed tile and top run 25 with sign-off's parasitics (`make check-clocks CHECKS_STAGE=final`) | top_25_pad_clearance (flow of fa98be2) |
-| clock skew | at most 100 ps at every flop of all nine instances | 93.4 ps at SS and 73.8 ps at FF over all flops on the routed tile and top run 25, with derates and sign-off's parasitics, between the earliest top registers (440.6 ps) and `u_tile1`'s latest flops (490.0 ps); each tile 62.2 ps at SS; top run 15 (release 1.0) read 100.1 ps, top run 18 101.0 ps, top run 21 101.3 ps, top run 22 94.8 ps and top run 23 93.5 ps | top_25_pad_clearance (flow of fa98be2), top_23_drive_buffers (flow of a6a212c, recorded at 0ffaea3), top_22_slew_and_tile_feed (flow of 8d2566a, recorded at 95bc6eb), top_21_detour_guides (flow of 160f88c, recorded at 8ac48ba), top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee), release_1_0 (2760e9a) |
+| clock insertion | at most 595 ps at every flop of all nine instances | 490.0 ps at SS and 326.5 ps at FF, with derates, on the routed tile and top run 25 with sign-off's parasitics (`make check-clocks CHECKS_STAGE=final`) | top_25_pad_clearance (flow of fa98be2, recorded at 65d23dd) |
+| clock skew | at most 100 ps at every flop of all nine instances | 93.4 ps at SS and 73.8 ps at FF over all flops on the routed tile and top run 25, with derates and sign-off's parasitics, between the earliest top registers (440.6 ps) and `u_tile1`'s latest flops (490.0 ps); each tile 62.2 ps at SS; top run 15 (release 1.0) read 100.1 ps, top run 18 101.0 ps, top run 21 101.3 ps, top run 22 94.8 ps and top run 23 93.5 ps | top_25_pad_clearance (flow of fa98be2, recorded at 65d23dd), top_23_drive_buffers (flow of a6a212c, recorded at 0ffaea3), top_22_slew_and_tile_feed (flow of 8d2566a, recorded at 95bc6eb), top_21_detour_guides (flow of 160f88c, recorded at 8ac48ba), top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee), release_1_0 (2760e9a) |
 | outline | twice as wide as tall, at most 60,469 um2 (top) and 4,844 um2 (tile) since RTL freeze | 347.76 x 173.88 um (60,468.5 um2), kept by the floorplan since the coefficient stages would derive 348.192 x 174.150 um; tile 79.38 x 61.02 um (4,843.8 um2, sign-off goal passed) | top_03_placement_timing (7a79830), top_06_unit_places (92b128d) |
 | tile utilization | starts at 58% | 58% at the floorplan, 64.6% routed | tile_08_routed (661bbd1) |
-| top utilization | starts at 52% | 52.2% at the floorplan, 55.2% routed (top run 25, `make check-utilization CHECKS_STAGE=final`) | top_25_pad_clearance (flow of fa98be2) |
+| top utilization | starts at 52% | 52.2% at the floorplan, 55.2% routed (top run 25, `make check-utilization CHECKS_STAGE=final`) | top_25_pad_clearance (flow of fa98be2, recorded at 65d23dd) |
 | channels between tiles | at most 12 um | 8.08 um, 10 um in the middle of the south row | top_03_placement_timing (7a79830) |
-| static IR drop | at most 2.5% per rail (0.5% tile, 2.0% top) | tile 0.097% (sign-off, tile run 09); top 0.76% worst rail, sign-off's on top run 25 from its bumps, with the memories' power an estimate | tile_08_routed (661bbd1), top_25_pad_clearance (flow of fa98be2) |
-| SLVT share | at most 32% of cells | tile 20.9% routed, top 10.4% routed (top run 25, `make check-utilization CHECKS_STAGE=final`) | tile_09_useful_skew (eee35e8), top_25_pad_clearance (flow of fa98be2) |
-| size | about 190,000 placed cells and 20 SRAMs | 8 x 24,177 routed tile cells + 47,437 routed top cells (without taps, fill and decaps) = 240,853 at `TAPS` = 8 (top run 25; the specification's size table by unit gives top run 15's 47,664) | tile_09_useful_skew (eee35e8), top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee), top_25_pad_clearance (flow of fa98be2), top_12_band_margins (003e105) |
+| static IR drop | at most 2.5% per rail (0.5% tile, 2.0% top) | tile 0.097% (sign-off, tile run 09); top 0.76% worst rail, sign-off's on top run 25 from its bumps, with the memories' power an estimate | tile_08_routed (661bbd1), top_25_pad_clearance (flow of fa98be2, recorded at 65d23dd) |
+| SLVT share | at most 32% of cells | tile 20.9% routed, top 10.4% routed (top run 25, `make check-utilization CHECKS_STAGE=final`) | tile_09_useful_skew (eee35e8), top_25_pad_clearance (flow of fa98be2, recorded at 65d23dd) |
+| size | about 190,000 placed cells and 20 SRAMs | 8 x 24,177 routed tile cells + 47,437 routed top cells (without taps, fill and decaps) = 240,853 at `TAPS` = 8 (top run 25; the specification's size table by unit gives top run 15's 47,664) | tile_09_useful_skew (eee35e8), top_18_core_reset_mend (flow of 926b5b2, recorded at d52c1ee), top_25_pad_clearance (flow of fa98be2, recorded at 65d23dd), top_12_band_margins (003e105) |
 
 `TAPS` is 8, the smallest value the specification allows, because the tile's trial at 12 taps gave 32,088
 placed cells (tile run 03 in `runs/`). Even at 8 the design stays above the planned 190,000 cells, and the
